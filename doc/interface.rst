@@ -1,0 +1,567 @@
+====================================
+Inveruno-CFA interface specification
+====================================
+
+The agent sits between its mesh stop and the rest of the chip. It talks to the
+mesh stop through four credit-based channels in each direction, is configured
+through a request and acknowledge register port on its own clock, and has a scan
+port. The owner table and the SEC-DED code of the staging buffers are internal,
+but a reference model needs them, and they are defined in the specification
+(sections Owner table and Staging buffers).
+
+
+Ports
+=====
+
+Every mesh port is sampled or launched on the rising edge of ``mesh_clk``, and
+every register port on the rising edge of ``reg_clk``.
+
+=======================  ===  =====  =====  ==============  ==============================
+Port                     Dir  Width  Edge   Clock           Meaning
+=======================  ===  =====  =====  ==============  ==============================
+``mesh_req_in_valid``    in   1      north  ``mesh_clk``    a request flit is present
+``mesh_req_in_flit``     in   128    north  ``mesh_clk``    request flit
+``mesh_req_in_credit``   out  1      north  ``mesh_clk``    one pulse returns one ``req_in`` slot
+``mesh_req_out_valid``   out  1      north  ``mesh_clk``    a request flit is present
+``mesh_req_out_flit``    out  128    north  ``mesh_clk``    request flit
+``mesh_req_out_credit``  in   1      north  ``mesh_clk``    one pulse returns one ``req_out`` slot
+``mesh_snp_in_valid``    in   1      north  ``mesh_clk``    a snoop-class flit is present
+``mesh_snp_in_flit``     in   128    north  ``mesh_clk``    snoop-class flit
+``mesh_snp_in_credit``   out  1      north  ``mesh_clk``    one pulse returns one ``snp_in`` slot
+``mesh_snp_out_valid``   out  1      north  ``mesh_clk``    a snoop-class flit is present
+``mesh_snp_out_flit``    out  128    north  ``mesh_clk``    snoop-class flit
+``mesh_snp_out_credit``  in   2      north  ``mesh_clk``    bit 0 returns a network-class slot, bit 1 a local-class slot
+``mesh_rsp_in_valid``    in   1      north  ``mesh_clk``    a response flit is present
+``mesh_rsp_in_flit``     in   64     north  ``mesh_clk``    response flit
+``mesh_rsp_in_credit``   out  1      north  ``mesh_clk``    one pulse returns one ``rsp_in`` slot
+``mesh_rsp_out_valid``   out  1      north  ``mesh_clk``    a response flit is present
+``mesh_rsp_out_flit``    out  64     north  ``mesh_clk``    response flit
+``mesh_rsp_out_credit``  in   1      north  ``mesh_clk``    one pulse returns one ``rsp_out`` slot
+``mesh_dat_in_valid``    in   1      north  ``mesh_clk``    a data flit is present
+``mesh_dat_in_flit``     in   320    north  ``mesh_clk``    data flit
+``mesh_dat_in_credit``   out  1      north  ``mesh_clk``    one pulse returns one ``dat_in`` slot
+``mesh_dat_out_valid``   out  1      north  ``mesh_clk``    a data flit is present
+``mesh_dat_out_flit``    out  320    north  ``mesh_clk``    data flit
+``mesh_dat_out_credit``  in   2      north  ``mesh_clk``    bit 0 returns a network-class slot, bit 1 a local-class slot
+``mesh_agent_id``        in   5      north  static          this stop's agent number, stable before ``mesh_rst_n`` is released
+``mesh_clk``             in   1      south                  mesh clock, 1.111 ns
+``mesh_rst_n``           in   1      south  async           mesh domain reset, active low
+``mesh_cold_rst_n``      in   1      south  async           power-on reset of the epoch, active low, asserted with ``mesh_rst_n``
+``reg_clk``              in   1      south                  register port clock, 10 ns, asynchronous to ``mesh_clk``
+``reg_rst_n``            in   1      south  async           register port reset, active low
+``reg_req``              in   1      south  ``reg_clk``     access request, a level
+``reg_write``            in   1      south  ``reg_clk``     1 for a write, 0 for a read
+``reg_addr``             in   8      south  ``reg_clk``     register address
+``reg_wdata``            in   32     south  ``reg_clk``     write data
+``reg_ack``              out  1      south  ``reg_clk``     access done, a level
+``reg_error``            out  1      south  ``reg_clk``     bad address or write to a read-only register, valid with ``reg_ack``
+``reg_rdata``            out  32     south  ``reg_clk``     read data, valid with ``reg_ack``
+``scan_en``              in   1      south  static in func  scan shift enable, 0 in functional use
+``test_mode``            in   1      south  static          reset synchronizer bypass for test, 0 in functional use
+``scan_in``              in   16     south  chain clock     scan chain inputs, chain 15 on ``reg_clk``, the others on ``mesh_clk``
+``scan_out``             out  16     south  chain clock     scan chain outputs, 0 in RTL
+=======================  ===  =====  =====  ==============  ==============================
+
+The north edge carries 1,303 pins and the south edge 115. ``reg_ack``,
+``reg_error`` and ``reg_rdata`` are 0 after ``reg_rst_n``, and ``reg_error`` and
+``reg_rdata`` are only meaningful while ``reg_ack`` is high.
+
+
+Flits
+=====
+
+Every flit starts with a common 24-bit header. Fields not listed are driven 0
+and ignored on input.
+
+=======  =======  ==============================
+Bits     Field    Meaning
+=======  =======  ==============================
+[3:0]    opcode   see Messages
+[8:4]    ``dst``  destination agent, the mesh routes on it (own ID for the local cluster)
+[13:9]   ``src``  source agent
+[23:14]  ``txn``  transaction ID
+=======  =======  ==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Flit
+     - Bits
+     - Field
+   * - ``req``, ``snp`` (128)
+     - [63:24]
+     - line address
+   * - 
+     - [68:64]
+     - ``req_agent``, original requester (``HOME_FWD`` only)
+   * - 
+     - [78:69]
+     - ``req_txn``, original requester's transaction ID (``HOME_FWD`` only)
+   * - ``rsp`` (64)
+     - [63:24]
+     - line address
+   * - ``dat`` (320)
+     - [24]
+     - beat, 0 for the lower 32 bytes of the line and 1 for the upper
+   * - 
+     - [25]
+     - poison
+   * - 
+     - [26]
+     - ``from_cache``, 1 when a cache supplied the line, 0 when home's memory did
+   * - 
+     - [319:64]
+     - 256 data bits
+
+The agent's own transaction IDs are ``txn[9:6]`` = epoch and ``txn[5:0]`` =
+request tracker entry. The home of a line address ``a`` is
+``a[4:0] ^ a[9:5] ^ a[14:10] ^ a[19:15]``.
+
+Messages
+--------
+
+====  ==============  =======================  =======  ==============================
+Code  Name            Channel                  Class    Use and fields
+====  ==============  =======================  =======  ==============================
+1     ``LOCAL_READ``  ``req_in``                        read from the local cluster: ``txn`` is the cluster's ID, address
+2     ``HOME_REQ``    ``req_out``                       to home: ``dst`` = home(address), ``src`` = own ID, ``txn`` = {epoch, entry}, address
+3     ``PRED_REQ``    ``snp_out``, ``snp_in``  network  direct request to the predicted owner: ``dst`` = owner, ``src`` = requester, ``txn`` = requester's ID, address
+4     ``HOME_FWD``    ``snp_in``                        forward from home of ``req_agent``'s request ``req_txn`` for the address
+5     ``SNOOP``       ``snp_out``              local    to the own cluster: ``dst`` = ``src`` = own ID, ``txn`` = forward tracker entry (0 to 31), address
+6     ``NOTICE``      ``rsp_out``                       to home with every ``PRED_REQ``: ``dst`` = home, ``src`` = own ID, ``txn`` = {epoch, entry}, address
+7     ``COMP``        ``rsp_out``                       to home when a request completes: same fields as ``NOTICE``
+8     ``NACK``        ``rsp_out``, ``rsp_in``           out: ``dst`` = requester, ``src`` = own ID, ``txn`` = requester's ID, address. In: from a predicted owner or a forward target, ``txn`` = ours
+9     ``SNP_MISS``    ``rsp_in``                        from the own cluster: the snoop with ``txn`` = forward entry found no line
+10    ``DATA``        ``dat_in``, ``dat_out``  network  in: a beat for our request (``txn`` = ours, ``src`` = supplier, ``from_cache``). Out: a beat for a remote requester (``dst`` = requester, ``txn`` = requester's ID, ``src`` = own ID, ``from_cache`` = 1)
+11    ``SNP_DATA``    ``dat_in``                        from the own cluster: a beat for forward entry ``txn``
+12    ``FILL``        ``dat_out``              local    to the own cluster: ``dst`` = own ID, ``txn`` = cluster's ID, ``src`` = supplier and ``from_cache`` as received
+====  ==============  =======================  =======  ==============================
+
+A line is two ``dat`` flits, beat 0 and beat 1, with the same ``txn``. The agent
+sends beat 0 first, and accepts the two beats of a line in either order and
+interleaved with other lines. Outgoing poison is the corrected poison OR an
+uncorrectable error in the staging buffer. A flit with an opcode that its channel
+does not carry is dropped and its credit returned.
+
+Responses
+---------
+
+==========================  ==============================
+Input                       What the agent sends
+==========================  ==============================
+``LOCAL_READ``              ``PRED_REQ`` and ``NOTICE`` when predicted, else ``HOME_REQ``. After both beats of the line, ``FILL`` beat 0, ``FILL`` beat 1, then ``COMP``.
+``PRED_REQ``                ``SNOOP``. On ``SNP_DATA``, two ``DATA`` beats to the requester. On ``SNP_MISS``, ``NACK`` to the requester.
+``HOME_FWD``                the same as ``PRED_REQ`` for requester ``req_agent`` and ID ``req_txn``, at once or after being held (see Collisions)
+``NACK``                    for an entry waiting in PRED: ``HOME_REQ`` with the same ``txn``, and its held forward is released. For an entry waiting in HOME: ``HOME_REQ`` again.
+``DATA``                    nothing until the line's second beat, then as for ``LOCAL_READ``
+``SNP_MISS``, ``SNP_DATA``  as for ``PRED_REQ``
+==========================  ==============================
+
+The lookup of a ``LOCAL_READ`` sampled at edge 0 drives its request on the pins
+from edge 6 when nothing competes for the channel and it has credit. Prediction
+and training follow the specification's Owner table section. ``COMP`` is never
+sent before the entry's ``NOTICE`` or before its ``FILL`` beat 1.
+
+
+Credits
+=======
+
+Every channel direction has one credit stream, except ``snp_out`` and
+``dat_out``, which have two. The local class (bit 1) carries ``SNOOP`` and
+``FILL`` to the own cluster and the network class (bit 0) carries ``PRED_REQ`` and
+``DATA`` to other agents. The mesh stop keeps separate buffers for the two
+classes, so a snoop or fill never waits behind traffic for other agents. A sender
+holds one counter per stream, 0 after reset. It sends a flit only when the
+flit's stream has a credit, and each flit takes one. Each cycle in which a credit
+bit is high at the sampling edge returns one slot to that stream.
+
+Receive side
+------------
+
+==================================  =====  ==============================
+Channel                             Slots  Note
+==================================  =====  ==============================
+``req_in``, ``snp_in``, ``rsp_in``  5
+``dat_in``                          6      one more for the wait for a staging write slot
+==================================  =====  ==============================
+
+A flit sampled at edge *t* gets its credit pulse from edge *t*\ +1 at the
+earliest, when it leaves the buffer in the cycle after it was sampled. The mesh
+stop samples the pulse at edge *t*\ +2, counts it at *t*\ +3 and can launch the
+next flit on that slot at *t*\ +4, sampled by the agent at *t*\ +5. That loop of
+five cycles is why five slots carry one flit per cycle. A flit that waits at the
+head returns its credit later. Pulses that fall due in the same cycle leave one
+per cycle. A flit that arrives without a credit is an interface violation and is
+caught by an assertion in the agent.
+
+``dat_in`` flits for one staging buffer can leave the head only every second
+cycle. Full rate on ``dat_in`` therefore needs ``DATA`` and ``SNP_DATA`` beats to
+alternate when both are waiting at the mesh stop, as a per-flit round robin
+between its network and local sources gives. Two beats for one buffer back to
+back cost one cycle.
+
+Send side
+---------
+
+A credit pulse sampled at edge *k* is counted at *k*\ +1, and a flit on that
+credit can be driven from edge *k*\ +3, sampled by the mesh stop at *k*\ +4.
+With a mesh stop that returns a credit two edges after it samples a flit, as the
+agent does, the loop is six cycles, so one flit per cycle on a stream needs six
+slots for it at the mesh stop. ``mesh_<c>_out_valid`` is high for one cycle per
+flit.
+
+Reset
+-----
+
+Both ends of every channel set their send counters to 0 at reset and return
+their receive slots only after their own reset, so nothing is sent to logic in
+reset. Let *r* be the first ``mesh_clk`` edge at which ``mesh_rst_n`` is sampled
+high. The agent's reset synchronizer releases after edge *r*\ +1. The agent
+counts credit pulses sampled from edge *r*\ +2 on, and it drives its first credit
+pulse on each input channel no earlier than edge *r*\ +33, 32 cycles after its
+release, then one per cycle until all of the channel's slots are announced. The
+two ends of a channel must leave reset at most 16 ``mesh_clk`` cycles apart, so
+with the 32-cycle wait no pulse reaches a counter that is still in reset, in
+either order.
+
+
+Register port
+=============
+
+Handshake
+---------
+
+The port uses a four-phase level handshake on ``reg_clk``:
+
+#. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` stable.
+#. The agent performs the access in the ``mesh_clk`` domain and raises
+   ``reg_ack`` with ``reg_rdata`` and ``reg_error`` valid.
+#. The host lowers ``reg_req``. ``reg_write``, ``reg_addr`` and ``reg_wdata``
+   may change from the next cycle.
+#. The agent lowers ``reg_ack``. The host may raise ``reg_req`` for the next
+   access once it has sampled ``reg_ack`` low.
+
+The port takes a request only if it has sampled ``reg_req`` low at some edge
+since its reset began, counting edges during the reset. A host that holds
+``reg_req`` low through a reset and raises it in the first cycle after release is
+served, while a request left high across a reset is ignored until it is lowered.
+The latency of each phase is set by the synchronizers and is not fixed. With the
+mesh side out of reset, ``reg_ack`` follows within eight ``reg_clk`` cycles,
+which a testbench may use as a time-out.
+
+A write of 0x3 to ``THRESHOLD``, with a typical latency:
+
+================  ===========  =============  ============  =============  ===========  ==============================
+``reg_clk`` edge  ``reg_req``  ``reg_write``  ``reg_addr``  ``reg_wdata``  ``reg_ack``  Note
+================  ===========  =============  ============  =============  ===========  ==============================
+0                 1            1              0x01          0x3            0            request sampled
+1                 1            1              0x01          0x3            0            written in the mesh domain about 3 ns after edge 0
+2                 1            1              0x01          0x3            0            acknowledge in the synchronizer
+3                 1            1              0x01          0x3            1            ``reg_ack`` high after edge 2
+4                 0            x              x             x              1            host lowers ``reg_req``
+6                 0            x              x             x              0            ``reg_ack`` low, the next access may start
+================  ===========  =============  ============  =============  ===========  ==============================
+
+Register map
+------------
+
+The registers live in the ``mesh_clk`` domain and only ``mesh_rst_n`` resets
+them. Unused bits read 0. Counters are 16 bits and saturate. A write of any value
+to a counter (RC) clears it, and a read leaves it unchanged. A clear and an event
+in the same cycle leave the counter at the number of events in that cycle.
+
+====  ======================  ======  ==========  ==============================
+Addr  Name                    Access  Reset       Fields
+====  ======================  ======  ==========  ==============================
+0x00  ``CONTROL``             RW      0x0000000F  [0] ``predict_en``, [1] ``train_en``, [2] ``ecc_correct_en``, [3] ``parity_en``
+0x01  ``THRESHOLD``           RW      0x00000002  [1:0] confidence threshold
+0x02  ``STATUS``              RO                  [0] ``init_busy``, [13:8] request entries in use, [21:16] forward entries in use, [27:24] epoch
+0x03  ``PARITY_ERRORS``       RC      0           [15:0] lookups that found a parity error
+0x04  ``FILL_CORRECTED``      RC      0           [15:0] fill staging words corrected
+0x05  ``FILL_UNCORRECTABLE``  RC      0           [15:0] fill staging words uncorrectable
+0x06  ``FWD_CORRECTED``       RC      0           [15:0] forward staging words corrected
+0x07  ``FWD_UNCORRECTABLE``   RC      0           [15:0] forward staging words uncorrectable
+0x08  ``DROPPED_UPDATES``     RC      0           [15:0] table updates dropped for a full training FIFO or update queue
+0x09  ``NACKS``               RC      0           [15:0] ``NACK`` received for our predicted requests
+====  ======================  ======  ==========  ==============================
+
+A write to ``STATUS`` or any access to 0x0A to 0xFF is acknowledged with
+``reg_error`` = 1 and changes nothing, and a read there returns 0. A change of
+``CONTROL`` or ``THRESHOLD`` applies to lookups that reach L3 after the write.
+
+
+Resets at the pins
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Mesh ports
+     - Register port and registers
+   * - ``mesh_rst_n`` alone
+     - ``out_valid`` and ``in_credit`` low, send counters 0, flits offered
+       during the reset ignored, every transaction in flight abandoned. After release the epoch advances by one, credits
+       return from edge *r*\ +33 and the table initializes for 256 cycles
+       (``STATUS.init_busy`` = 1), during which lookups go home and nothing
+       trains.
+     - Registers and counters take their reset values. ``reg_ack`` is held low
+       while the mesh domain is in reset. An access pending at the reset is
+       performed after release, on the reset values. An access whose
+       acknowledge the reset cut off is performed again, which is harmless
+       because reads have no side effects and writes are idempotent.
+   * - ``reg_rst_n`` alone
+     - unaffected
+     - ``reg_ack``, ``reg_error`` and ``reg_rdata`` go to 0. An access in flight
+       is performed once or not at all, with its own address and data. A request
+       left high is not replayed.
+   * - ``mesh_cold_rst_n``
+     - no effect of its own, other than the epoch in ``txn[9:6]``
+     - clears ``STATUS.epoch``. Released no earlier than ``mesh_rst_n``, the
+       epoch reads 0 after power-up and one more (modulo 16) after each later
+       mesh reset.
+
+``mesh_cold_rst_n`` is asserted only together with ``mesh_rst_n``, at power-up
+and after scan test. Asserted alone it clears the epoch and nothing else, which
+is not supported with transactions in flight. ``mesh_rst_n`` must be common to
+every agent, cluster, home and router that share transactions, and its pulses must be
+spaced so that fewer than 16 occur within the longest time a response can take.
+
+
+Pin order
+=========
+
+North edge, west to east. Within a channel the order is valid, flit bits from
+bit 0 up, then credit (bit 0 first where there are two).
+
+===========  ===============================  =====  ====
+Pins         Group                            Count  Half
+===========  ===============================  =====  ====
+0 to 129     ``req`` in                       130    west
+130 to 259   ``req`` out                      130    west
+260 to 389   ``snp`` in                       130    west
+390 to 520   ``snp`` out                      131    west
+521 to 586   ``rsp`` in                       66     west
+587 to 652   ``rsp`` out                      66     west
+653 to 657   ``mesh_agent_id[0]`` to ``[4]``  5      west
+658 to 979   ``dat`` in                       322    east
+980 to 1302  ``dat`` out                      323    east
+===========  ===============================  =====  ====
+
+For example, pin 0 is ``mesh_req_in_valid``, pin 1 is ``mesh_req_in_flit[0]``
+and pin 129 is ``mesh_req_in_credit``.
+
+South edge, west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - Pins
+     - Group
+     - Count
+   * - 0 to 4
+     - ``mesh_clk``, ``mesh_rst_n``, ``mesh_cold_rst_n``, ``reg_clk``,
+       ``reg_rst_n``
+     - 5
+   * - 5 to 80
+     - ``reg_req``, ``reg_write``, ``reg_addr[0..7]``, ``reg_wdata[0..31]``,
+       ``reg_ack``, ``reg_error``, ``reg_rdata[0..31]``
+     - 76
+   * - 81 to 114
+     - ``scan_en``, ``test_mode``, ``scan_in[0..15]``, ``scan_out[0..15]``
+     - 34
+
+
+Collisions and ordering
+=======================
+
+Each row gives the outcome where two requests can meet on one address or
+resource, or says that the order is free. Design review findings are named where
+a row covers one.
+
+One line, lookup and forward
+----------------------------
+
+A ``HOME_FWD`` for line X is compared in the cycle after it is sampled. The
+table gives the outcome by the stage of a lookup for X in that cycle.
+
+================  ==============================
+Lookup stage      Outcome
+================  ==============================
+L0, L1, L2        Not compared. The forward goes to the forward tracker (unless an older entry holds it), and the lookup later allocates its own entry. The order of the ``SNOOP`` and the lookup's request is free.
+L3                The forward goes along with the lookup. It is held in the new entry if the lookup is predicted, and otherwise enters the forward tracker (R3).
+L4                Held in the entry being allocated if the lookup is predicted, otherwise to the forward tracker (R3).
+L5, L6 and later  The entry exists. Held if it is in PRED with a free slot, otherwise to the forward tracker.
+================  ==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - two ``LOCAL_READ`` to one line
+     - Each gets its own entry and messages, nothing is merged, and the order of
+       their completions is free.
+   * - ``HOME_FWD`` matching several entries
+     - Held by the lowest-numbered entry in PRED with a free slot.
+   * - ``HOME_FWD`` matching an entry that completes in the compare cycle
+     - Forward tracker (R2).
+   * - ``HOME_FWD`` matching a PRED entry whose ``NACK`` is taken in the compare
+       cycle
+     - Forward tracker.
+   * - ``HOME_FWD`` matching a PRED entry whose second beat arrives in the
+       compare cycle
+     - Held, and released after completion.
+   * - ``HOME_FWD`` matching an entry in HOME or FILL
+     - Forward tracker.
+   * - second ``HOME_FWD`` for an entry whose slot is full
+     - Forward tracker (second review case 2). Home keeps at most one forward per
+       line outstanding to an agent, so this is not expected.
+   * - ``NACK`` for a PRED entry that holds a forward
+     - ``HOME_REQ`` reissued, the forward released at once, and the entry holds
+       no more forwards (second review case 2).
+   * - ``PRED_REQ`` for a line that has an entry here
+     - Never compared. It goes to the forward tracker and the cluster's answer
+       decides between ``DATA`` and ``NACK``.
+   * - held forward released and ``snp_in`` head for the forward tracker in one
+       cycle
+     - The released forward enters first and the head waits a cycle.
+
+One entry
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``DATA`` and ``NACK`` for one entry
+     - The first to arrive decides. After a ``NACK`` the entry reissues and takes
+       the line that answers the reissue. After a ``DATA`` beat a ``NACK`` is
+       dropped.
+   * - two lines for one entry
+     - The first beat 0 and the first beat 1 are taken. A repeated beat, or any
+       beat after the entry has both, is dropped with its credit returned. The
+       system sends at most one line per request.
+   * - response with an old epoch (R6, second review case 5)
+     - ``DATA`` or ``NACK`` is dropped and its credit returned. No fill line is
+       taken, nothing trains and nothing is counted.
+   * - response for a free entry or an entry number at or above
+       ``TRACKER_DEPTH``
+     - Dropped, credit returned.
+   * - ``SNP_DATA`` or ``SNP_MISS`` for a free forward entry, or after the
+       entry has its answer
+     - Dropped, credit returned. The cluster answers each ``SNOOP`` once.
+   * - ``NOTICE`` and ``COMP`` of one entry
+     - ``NOTICE`` always leaves first.
+   * - ``NOTICE`` and ``PRED_REQ``, ``NOTICE`` and a reissued ``HOME_REQ``
+     - Free, they use different channels.
+   * - ``FILL`` beat 1 and ``COMP``
+     - ``COMP`` leaves after ``FILL`` beat 1 has been taken by the ``dat_out``
+       arbiter.
+
+Owner table
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - updates and lookups to one set one or two cycles apart (R10)
+     - Every read at L3 takes the newest copy of the row, so each update builds on
+       the one before and no lookup predicts from a replaced row.
+   * - two update requests in one cycle
+     - Both enter the training FIFO if it has room, the request tracker's first.
+       Any that does not fit is dropped and counted.
+   * - training FIFO full or update queue full
+     - The update is dropped and counted in ``DROPPED_UPDATES``.
+   * - update while ``train_en`` is clear or the table initializes
+     - Dropped, not counted.
+   * - lookup while the table initializes
+     - Goes home without a parity check.
+   * - table write and a lookup to one bank
+     - The lookup reads first, and the write waits in the update queue.
+   * - ``CONTROL`` or ``THRESHOLD`` written while lookups are in flight
+     - A lookup uses the values present when it is in L3. For lookups in L0 to L3
+       at the write, old or new is free.
+
+Resources
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - request tracker full
+     - The ``req_in`` head waits and its credit is withheld.
+   * - forward tracker full
+     - A ``snp_in`` head bound for it waits with its credit withheld. A
+       ``HOME_FWD`` that is held is still taken.
+   * - fill lines exhausted (R11, second review case 6)
+     - The ``dat_in`` head waits with its credit withheld, and every flit behind
+       it waits too. Fills drain to the cluster on their own class, so a line
+       always frees.
+   * - ``dat_in`` beat for a staging buffer outside its write slot
+     - Waits one cycle at the head.
+   * - ``PRED_REQ`` and ``SNOOP`` on ``snp_out``, ``DATA`` and ``FILL`` on
+       ``dat_out`` (R1, second review cases 1 and 6)
+     - Round robin among the flits whose class has a credit. A snoop or fill is
+       sent while the network class has none.
+   * - several sources on one output channel
+     - Round robin among ready sources. Order between different channels is
+       free.
+
+Credits
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - both bits of ``snp_out_credit`` or ``dat_out_credit`` high in one cycle
+     - One slot returned to each class.
+   * - credit pulses on several channels in one cycle
+     - Independent, each counted.
+   * - initial announcement and a consumed flit due in one cycle
+     - Queued, one pulse per cycle.
+   * - flit offered in the first cycle after release (R5)
+     - Not possible without a credit, and the first credit comes 32 cycles after
+       release.
+   * - release of the two ends up to 16 cycles apart, either order (second
+       review case 3)
+     - No pulse is lost.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - access during a mesh reset (R7)
+     - ``reg_ack`` stays low, and the access is performed after release on the
+       reset values.
+   * - mesh reset after the access was performed but before ``reg_ack`` rose
+     - Performed again after release, harmless.
+   * - register port reset during an access (R7)
+     - Performed once or not at all. The port returns to idle.
+   * - access in the first cycle after either reset ends
+     - Served, provided ``reg_req`` was low during the reset.
+   * - access during table initialization
+     - Served normally, ``STATUS.init_busy`` reads 1.
+   * - counter cleared by a write while an event occurs
+     - The counter holds the number of events of that cycle.

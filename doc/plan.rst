@@ -1,0 +1,720 @@
+==========================
+Inveruno-CFA specification
+==========================
+
+Inveruno-CFA is the coherent forwarding agent at one mesh stop of the compute
+chiplet. There are eight on each chiplet and 32 in the package. For every read
+from its local cluster the agent guesses which agent owns the line and sends the
+request straight there, with a notice to the line's home, so that a correct guess
+saves the hop through home. A wrong or missing guess goes to home as usual. The
+agent also serves the forwards that other agents and homes send to it: it snoops
+its own cluster and returns the line straight to the requester.
+
+The block is one flat level, ``inveruno_cfa``, closed on ASAP7 at 900 MHz for the
+long-life automotive grade. It has about 50,000 cells and 12 SRAM macros. Ports,
+flit formats, credits, the register map and every ordering rule seen at the pins
+are in the interface specification. This document covers the inside.
+
+
+Parameters
+==========
+
+=======================  =====================  ==============================
+Name                     Value                  Note
+=======================  =====================  ==============================
+``TRACKER_DEPTH``        32                     request tracker entries, 24 to 48 accepted
+forward tracker entries  32                     entry *i* owns forward staging line *i*
+fill lines               32                     fill staging lines, taken at the first beat of a fill
+agents                   32                     5-bit agent ID, this stop's ID on ``mesh_agent_id``
+line address             40 bits                46-bit physical address, 64-byte lines
+transaction ID           10 bits                our own IDs are {epoch[3:0], entry[5:0]}
+epoch                    4 bits                 see Reset
+receive buffers          5 flits, 6 on ``dat``  see Budgets
+=======================  =====================  ==============================
+
+Cell counts are estimates. ``TRACKER_DEPTH`` moves them most, and the number of
+outstanding misses scales with it, because a fill line is taken only when data
+arrives.
+
+
+Units
+=====
+
+Every unit runs on ``mesh_clk`` except ``cfa_reg_port``. State sizes are first
+estimates in flops, before scan and before synthesis merges anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Module
+     - Function
+     - State
+   * - ``cfa_chan_rx`` (x4)
+     - input register at the pin, receive buffer, credit return
+     - 5 flits on ``req``, ``snp``, ``rsp`` and 6 on ``dat``, about 3,500 flops
+   * - ``cfa_chan_tx`` (x4)
+     - round-robin output arbiter, credit counters (two on ``snp`` and ``dat``),
+       output register at the pin
+     - output registers, 640 flops, and 4-bit counters
+   * - ``cfa_lookup``
+     - hash, bank read, tag compare, prediction, training path
+     - stages L0 to L3, about 400 flops, and a 4-entry training FIFO
+   * - ``cfa_owner_table``
+     - eight banks with parity, bank port arbiter, initialization counter
+     - 8 x ``fakeram_256x64`` (256 sets of two 32-bit ways)
+   * - ``cfa_update_queue``
+     - rows waiting to be written
+     - 8 full rows with bank and set, about 600 flops
+   * - ``cfa_write_line_buffer``
+     - the last rows written, which answer lookups to sets still being written
+     - 8 rows with bank and set, about 600 flops
+   * - ``cfa_req_tracker``
+     - outstanding local requests, address CAM, NACK reissue, held forwards
+     - ``TRACKER_DEPTH`` entries of about 90 bits, 2,900 flops at depth 32
+   * - ``cfa_fwd_tracker``
+     - direct and home-routed forwards, local snoop, data return, NACK
+     - 32 entries of about 60 bits, 1,900 flops
+   * - ``cfa_stage_buffer`` (x2)
+     - fill and forward line staging, SEC-DED encode on write and correct on read
+     - ``fakeram7_64x256`` and ``fakeram7_64x21`` each, and a 2-word output queue
+   * - ``cfa_secded_enc``, ``cfa_secded_dec``
+     - the two codes of a staging word
+     - none
+   * - ``cfa_reg_port``
+     - handshake on ``reg_clk``
+     - about 80 flops, in the ``reg_clk`` scan chain
+   * - ``cfa_regs``
+     - registers and error counters on ``mesh_clk``
+     - about 200 flops
+   * - ``cfa_sram_256x64``, ``cfa_sram_64x256``, ``cfa_sram_64x21``
+     - macro wrappers
+     - none
+   * - ``cfa_clock_gate``, ``cfa_sync``, ``cfa_reset_sync``
+     - ICG, two-flop synchronizer, reset synchronizer
+     - none
+
+``cfa_pkg`` holds widths, opcodes, field positions, hashes and parameters.
+
+
+Message flows
+=============
+
+The examples use four agents: A is this agent, O the owner of line X, H the home
+of X, and C a remote requester. The channel of every message is in the interface
+specification.
+
+Predicted hit
+-------------
+
+#. A's cluster sends ``LOCAL_READ`` X on ``req_in``.
+#. The lookup finds a confident way for X naming O. Entry *e* is allocated in
+   state PRED. A sends ``PRED_REQ`` to O on ``snp_out`` (network class) and
+   ``NOTICE`` to H on ``rsp_out``, both with transaction ID {epoch, *e*}.
+#. O's forward tracker snoops O's cluster, receives the line and sends two
+   ``DATA`` flits to A with ``from_cache`` set. O trains its own table with A as
+   the new owner.
+#. A writes both beats into a fill line, reads them out corrected and sends two
+   ``FILL`` flits to its cluster on ``dat_out`` (local class). The fill trains
+   A's table towards O.
+#. After the second ``FILL`` has been taken by the output arbiter, A sends
+   ``COMP`` to H and frees the line and the entry.
+
+Miss
+----
+
+A lookup that does not predict allocates an entry in state HOME and sends
+``HOME_REQ`` to H on ``req_out``. H supplies the line from memory (``DATA`` with
+``src`` = H and ``from_cache`` clear, which never trains) or forwards the request
+to the owner with ``HOME_FWD``, and the owner sends ``DATA`` to A with
+``from_cache`` set. The fill, ``FILL`` and ``COMP`` then follow as for a hit.
+
+NACK and reissue
+----------------
+
+If O's cluster no longer holds X, O's forward tracker answers A's ``PRED_REQ``
+with ``NACK``. A's entry lowers the confidence of the way that predicted O, counts
+the NACK, sends ``HOME_REQ`` to H with the same transaction ID and moves to
+HOME. From here it is a miss. A ``NACK`` that reaches an entry in HOME state
+(a home-routed forward that the owner could not serve) also sends ``HOME_REQ``
+again, without training or counting.
+
+Direct forward
+--------------
+
+C sends ``PRED_REQ`` X to A. It goes from the head of ``snp_in`` to a free
+forward tracker entry *i*, without any compare. A sends ``SNOOP`` with
+transaction ID *i* to its own cluster on ``snp_out`` (local class). The cluster
+answers with two ``SNP_DATA`` beats, which are written into forward line *i*, or
+with ``SNP_MISS``. On data A sends two ``DATA`` flits to C (``dst`` = C, C's
+transaction ID, ``src`` = A, ``from_cache`` set) and trains its table with C as
+the owner. On a miss A sends ``NACK`` to C. The entry frees once its last read
+or its ``NACK`` has been taken.
+
+Home-routed forward held and released
+-------------------------------------
+
+A has entry *e* in PRED for X and has sent ``NOTICE`` to H. C's ``HOME_REQ`` for
+X reaches H, which takes A to be the coming owner and sends A a ``HOME_FWD`` for
+X with ``req_agent`` = C. A compares it with every tracker entry, finds *e*, and
+keeps C's agent and transaction ID in *e*'s forward slot. When O's data arrives,
+A fills its cluster, sends ``COMP`` to H and then releases the forward to its
+forward tracker. That snoops A's cluster, which now holds X, and sends the line
+to C as for a direct forward. If O answers with ``NACK`` instead, the forward is
+released at once and *e* holds no further forwards. The snoop then misses, C gets
+``NACK`` and sends its ``HOME_REQ`` again. Holding a forward behind a failed
+prediction would deadlock with A's own reissued request at H.
+
+
+Lookup pipeline
+===============
+
+The pipeline takes one lookup per cycle while the request tracker has a free
+entry for it. It never stalls after L0. A ``LOCAL_READ`` captured at edge 0
+leaves on the pins after edge 6 when the output channel has credit and no other
+message competes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Stage
+     - Work
+     - Placement
+   * - L0
+     - ``req_in`` input register, head of the receive buffer, bank, set and tag
+       hashes
+     - north pins
+   * - L1
+     - bank, set and tag registered, compare with the update queue and the write
+       line buffer, bank port arbitration
+     - logic channel of the bank pair
+   * - L2
+     - SRAM read, data registered in the macro
+     - bank
+   * - L3
+     - newest copy of the row chosen, parity, two-way tag compare, decision
+       registered
+     - logic channel
+   * - L4
+     - entry allocated, forward compare with the new entry, message built and
+       registered
+     - request tracker
+   * - L5
+     - output arbitration, credit taken
+     - request tracker
+   * - L6
+     - output register
+     - north pins
+
+The full 40-bit address of L1 to L4 is kept in registers beside the request
+tracker, and only the bank, set and tag go south to the banks. That keeps the
+forward compare against L3 and L4 local to the tracker. The L0 acceptance
+condition counts the lookups in L1 to L4 against the free entries, so that L4
+always finds one.
+
+Forward intake
+--------------
+
+A forward is captured by the ``snp_in`` input register at edge 0 and is at the
+head of the receive buffer during the next cycle. A ``PRED_REQ`` at the head goes
+to the forward tracker. A ``HOME_FWD`` is compared in that cycle with the
+addresses of every tracker entry, of the lookup in L4 and of the lookup in L3,
+and the first rule that applies decides:
+
+#. A matching entry in PRED with a free forward slot holds the forward (the
+   lowest-numbered such entry). The state at the start of the cycle counts,
+   except that an entry whose ``NACK`` is taken in the same cycle is not in
+   PRED. An entry whose second beat arrives in that cycle still holds it.
+#. If the L4 lookup matches and is being allocated as a predicted request, the
+   new entry holds the forward.
+#. If the L3 lookup matches, the forward travels with it into L4, where the new
+   entry holds it if the lookup is predicted. Otherwise it enters the forward
+   tracker from L4. A forward tracker entry is reserved for it in the compare
+   cycle and returned if the forward is held.
+#. Otherwise the forward goes to the forward tracker. That covers entries in
+   HOME or FILL, entries that free in the compare cycle, and PRED entries whose
+   slot is full.
+
+Lookups in L0 to L2 are not compared. They will allocate their entries after the
+forward has been decided, so the order of the two is free. A held forward is
+taken from the head at once. A forward for the forward tracker waits at the head
+while the tracker is full or while a released forward enters it, and it is
+compared again in every cycle it waits. The forward tracker takes one forward per
+cycle, the L3 forward first, then released forwards by entry number, then the
+head of ``snp_in``.
+
+
+Owner table
+===========
+
+The table is a hint. A wrong entry costs a ``NACK`` round trip and never
+correctness, so the table drops updates when its queues are full, and it needs
+no error correction.
+
+Entry and row
+-------------
+
+======  ==========  ==============================
+Bits    Field       Meaning
+======  ==========  ==============================
+[31:8]  tag         folded from the line address
+[7:3]   owner       predicted owner's agent ID
+[2:1]   confidence  0 means empty
+[0]     parity      even, the XOR of all 32 bits is 0
+======  ==========  ==============================
+
+A row holds way 0 in [31:0] and way 1 in [63:32], so every write is a full
+64-bit row.
+
+Hashes
+------
+
+For a 40-bit line address ``a``::
+
+   bank[2:0] = a[2:0]   ^ a[13:11] ^ a[24:22] ^ a[35:33]
+   set[7:0]  = a[10:3]  ^ a[21:14] ^ a[32:25] ^ {4'b0, a[39:36]}
+   tag[23:0] = a[34:11] ^ {19'b0, a[39:35]}
+
+For example ``a`` = 0x00_0000_0808 gives bank 1, set 0x01 and tag 0x000001.
+The home hash is part of the message formats in the interface specification.
+
+Prediction
+----------
+
+A way hits when its confidence is not 0 and its tag matches. Way 0 wins when
+both hit. A parity error is odd parity on either way of the row while
+``parity_en`` is set. It is counted once per lookup in ``PARITY_ERRORS`` and the
+request goes home. The lookup predicts when all of these hold:
+
+* a way hits and the row has no parity error,
+* ``predict_en`` is set and the hit way's confidence is at least ``THRESHOLD``,
+* the hit way's owner is not this agent,
+* the table is not initializing.
+
+Training
+--------
+
+Three events train the table. Each becomes an update request (kind, line
+address, agent S):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Kind
+     - Source
+     - New row
+   * - ``FILL_TRAIN``
+     - a ``DATA`` fill for our request with ``from_cache`` set and ``src`` not
+       this agent, S = ``src``
+     - see below
+   * - ``SERVED``
+     - the forward tracker sent our cluster's line to requester R, S = R
+     - see below
+   * - ``NACK_TRAIN``
+     - a ``NACK`` for our predicted request
+     - the way whose tag matches loses one confidence (0 empties it), and
+       without a match nothing is written
+
+For ``FILL_TRAIN`` and ``SERVED``, a way whose tag matches and whose owner is S
+gains one confidence, up to 3. A matching way with another owner takes owner S
+and confidence 1. Without a match the victim is the way with the lower
+confidence (empty counts as 0, way 0 on a tie), which gets the tag, owner S and
+confidence 1. Both ways of the new row get fresh parity. An update does not check
+the parity of the row it read, since a corrupted way can at worst cause a wrong
+prediction.
+
+With the default threshold of 2 a line is predicted after two fills from one
+owner. Fills from memory never train, so a line that lives in memory is never
+predicted to belong to its home.
+
+Update path
+-----------
+
+Update requests from the request tracker and the forward tracker enter a 4-entry
+training FIFO, the request tracker's first when both arrive in one cycle. A
+request that finds the FIFO full is dropped and counted in ``DROPPED_UPDATES``.
+The FIFO head re-reads its row through L1 to L3 in a cycle that no lookup uses.
+At L3 the new row is built and joins the 8-row update queue, or is dropped and
+counted when the queue is full. A queued row is written in a cycle in which its
+bank has no read in L2, and then enters the write line buffer, which keeps the
+last eight rows written.
+
+A lookup or re-read reaching L3 takes the newest copy of its row from, in order
+of age: the update in L2 or L3 for the same bank and set, the update queue, the
+write line buffer and the SRAM. Without this, an update that reads a row two
+cycles after another update read it would write the older way back (design
+review R10). The write line buffer is the one of Section 3.2 of the paper on an
+STT-RAM based L1 instruction cache with selective way access and a write line
+buffer, applied to table rows. It answers reads of a row whose write is pending
+or in progress, so the reader never waits for the write.
+
+Updates are dropped without counting while ``train_en`` is clear or while the
+table initializes. Back-to-back lookups leave no cycle for re-reads, and in a
+long burst updates are dropped and counted.
+
+Initialization
+--------------
+
+After every release of the mesh reset the table writes zero rows into sets 0 to
+255 of all eight banks at once, which takes 256 cycles. ``STATUS.init_busy`` is
+set meanwhile. Lookups are still taken and go home without a parity check, and
+updates are dropped. This keeps power-up and scan patterns from predicting from
+garbage or counting false parity errors.
+
+
+Trackers
+========
+
+Request tracker
+---------------
+
+=====  ==============================
+State  Meaning
+=====  ==============================
+FREE   unused
+PRED   ``PRED_REQ`` sent, waiting for ``DATA`` or ``NACK``, may hold one forward
+HOME   ``HOME_REQ`` sent, waiting for ``DATA``
+FILL   both beats received, line being sent to the cluster, ``COMP`` to follow
+=====  ==============================
+
+An entry holds the line address, state, predicted owner, the cluster's
+transaction ID, a fill line number, two beat-received bits, a ``NOTICE``-sent
+bit and a forward slot (valid, ``req_agent``, ``req_txn``).
+
+The first ``DATA`` beat for an entry takes a fill line from the free list, and
+the second uses the same line. Either beat may come first, and beats of different
+lines may interleave. When no fill line is free, the ``dat_in`` head waits and
+its credit is withheld. Fill lines drain only to the cluster, on their own credit
+class, and the cluster accepts fills unconditionally, so the wait always ends.
+This is what lets ``TRACKER_DEPTH`` above 32 add outstanding misses.
+
+In FILL the entry sends ``FILL`` beat 0 then beat 1. Once beat 1 has been read
+from the staging buffer the fill line is free, and once the ``dat_out`` arbiter
+has taken it the entry sends ``COMP``. ``COMP`` never leaves before the entry's
+``NOTICE``. The entry frees when ``COMP`` has been taken and its held forward, if
+any, has entered the forward tracker.
+
+Forward tracker
+---------------
+
+Each of the 32 entries owns forward staging line *i* and holds the line address,
+the requester's agent and transaction ID, and its state (snoop to send, waiting,
+data to send, ``NACK`` to send). A full forward tracker makes the ``snp_in`` head
+wait with its credit withheld, unless the head is a forward that is held.
+
+
+Staging buffers
+===============
+
+Each staging buffer pairs a ``fakeram7_64x256`` data macro with a
+``fakeram7_64x21`` check macro, both addressed by {line[4:0], beat}. A flit's 256
+data bits and its poison bit are stored as one word with 21 check bits, and every
+word is corrected on the way out.
+
+Slot schedule
+-------------
+
+At 14.4 GB/s in each direction a buffer writes two flits and reads two flits
+every four cycles, which is one access every cycle for a single-port macro. A
+free-running phase bit alternates the port between a write slot and a read slot.
+The fill buffer writes in even cycles and reads in odd ones, and the forward
+buffer the other way round. With opposite phases a fill beat and a forward beat
+can leave the head of ``dat_in`` in consecutive cycles. A ``dat_in`` flit whose
+buffer has no write slot in the current cycle waits one cycle at the head, which
+is what the sixth ``dat`` receive slot covers. A read is taken only when the
+2-word output queue has room for its result.
+
+Check word
+----------
+
+=======  ==============================
+Bits     Content
+=======  ==============================
+[8:0]    code A over {poison, data[127:0]}
+[17:9]   code B over data[255:128]
+[18]     poison as stored
+[20:19]  spare, written 0 and never read
+=======  ==============================
+
+``data[255:0]`` is ``flit[319:64]`` of the ``dat`` flit and poison is
+``flit[25]``.
+
+Code
+----
+
+Both codes are extended Hamming codes with 8 check bits and an overall parity
+bit. The data bits of code A are ``data[127:0]`` as bits 0 to 127 and poison as
+bit 128 (N = 129). Code B has ``data[255:128]`` as bits 0 to 127 (N = 128).
+
+* Data bit *k* sits at the *k*-th position, counting from 0, of the sequence
+  1, 2, 3, ... with the powers of two removed. So bit 0 is at position 3, bit 1
+  at 5, bit 2 at 6, bit 4 at 9. The last positions are 137 in code A and 136 in
+  code B.
+* Check bit *i* (*i* = 0 to 7) is the XOR of the data bits whose position has
+  bit *i* set. It stands for position 2\ :sup:`i`.
+* Check bit 8 is the XOR of all data bits and check bits 0 to 7.
+
+Examples for code A: all zero gives 0x000. Only data bit 0 set gives 0x103. Only
+data bit 127 (position 136) gives 0x188. Only poison (position 137) gives 0x089.
+Code B with only ``data[128]`` set gives 0x103.
+
+On read the syndrome *s* is the recomputed check bits 0 to 7 XOR the stored ones,
+and *p* is the XOR of every stored bit of the code, data and check bits 0 to 8.
+
+================================  ==============================
+Syndrome                          Outcome
+================================  ==============================
+*s* = 0, *p* = 0                  clean
+*p* = 1, *s* = 0                  check bit 8 flipped, corrected
+*p* = 1, *s* a used position      the bit at position *s* flipped, corrected
+*p* = 1, *s* not a used position  uncorrectable (*s* above 137 in A or 136 in B)
+*p* = 0, *s* not 0                uncorrectable
+================================  ==============================
+
+A word counts once in its buffer's uncorrectable counter when either code is
+uncorrectable, and otherwise once in its corrected counter when either code
+corrected a bit. The output poison is the corrected poison OR uncorrectable.
+With ``ecc_correct_en`` clear, data and poison leave as stored and errors are
+still counted. A flip of a spare bit changes nothing and is not counted.
+
+
+Reset and modes
+===============
+
+Each clock domain has its own reset, asserted asynchronously and released
+through ``cfa_reset_sync`` (two flops). Flops behind it reset synchronously,
+because ASAP7 scan flops have no reset pin. The synchronizer releases at the
+second ``mesh_clk`` edge after the pin rises.
+
+===================  ==============================
+Reset                Effect
+===================  ==============================
+``mesh_rst_n``       Empties both trackers, the training FIFO, the update queue, the write line buffer, the free lists of both staging buffers and the receive buffers. Send credit counters go to 0 and ``in_credit`` and ``out_valid`` are held low. Registers return to their reset values. At release the epoch advances by one, each receiver waits 32 cycles and then announces its slots, and the table initializes for 256 cycles. Transactions in flight are abandoned, and their late responses are dropped by the epoch check.
+``mesh_cold_rst_n``  Clears the epoch to 0 and nothing else. It is asserted with ``mesh_rst_n`` at power-up and after scan test. If it is released no earlier than ``mesh_rst_n``, the epoch reads 0 after power-up.
+``reg_rst_n``        Resets only the request and acknowledge state of ``cfa_reg_port``. The address, data and direction registers keep their values, so an access that the mesh side has already seen completes with them. The port then takes a new request only after it has sampled ``reg_req`` low, so a request left high is never replayed.
+===================  ==============================
+
+The staging and table macros are not reset. A staging word is read only after it
+has been written, and the table is initialized.
+
+=======  ===========  =============  ==============================
+Mode     ``scan_en``  ``test_mode``  Behaviour
+=======  ===========  =============  ==============================
+func     0            0              normal operation, ``mesh_clk`` 1.111 ns and ``reg_clk`` 10 ns
+shift    1            1              both clocks at 10 ns, every chain shifts, clock gates are enabled through their test enable, reset synchronizers pass the reset pins through
+capture  0            1              functional logic with the reset pins driving the resets directly, so that the tester controls them (not a separate timing mode)
+=======  ===========  =============  ==============================
+
+
+Clocking
+========
+
+``mesh_clk`` (1.111 ns) clocks everything except ``cfa_reg_port``, which runs on
+``reg_clk`` (10 ns). The two clocks are asynchronous. Every register group with
+an enable is clock gated, through ``cfa_clock_gate`` (``ICGx1_ASAP7_75t_R``,
+test enable on ``scan_en``) where the RTL gates explicitly and through clock
+gates inferred in synthesis elsewhere. Clock nets above the last buffer level
+route only on M6 and M7.
+
+The register port crosses in both directions with levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - Direction
+     - Crossing
+   * - ``port_req``
+     - reg to mesh
+     - ``cfa_sync``
+   * - ``port_write``, ``port_addr``, ``port_wdata``
+     - reg to mesh
+     - stable while ``port_req`` is high, not synchronized
+   * - ``mesh_ack``
+     - mesh to reg
+     - ``cfa_sync``
+   * - ``mesh_error``, ``mesh_rdata``
+     - mesh to reg
+     - stable while ``mesh_ack`` is high, not synchronized
+   * - ``mesh_in_reset``
+     - mesh to reg
+     - ``cfa_sync``
+
+The unsynchronized buses are held for at least two cycles of the receiving clock
+before the level that qualifies them arrives, so their paths get a maximum delay
+of one ``mesh_clk`` period instead of being timed as synchronous paths.
+
+Scan is full scan in 16 chains, stitched by location after global placement.
+Chains never mix clocks. Chain 15 holds the ``reg_clk`` flops, about 80, and
+chains 0 to 14 share the ``mesh_clk`` flops evenly, about 800 each (estimate).
+The reset synchronizers' flops are the only ones left out. In RTL ``scan_out``
+is tied to 0.
+
+
+Floorplan
+=========
+
+Utilization is measured on the routed design: standard cells, taps and macros
+over the core area, without fill. The outline is a rectangle of about 2:1.
+
+.. code-block:: text
+
+    north: req snp rsp in and out, agent ID (west half)   dat in, dat out (east half)
+   +---------------------------------------------------------------------------------+
+   | channel registers and credits              | dat registers and credits          |
+   | request tracker (CAM), L0, L4 to L6        | [fwd stage MY] ECC [fill stage R0] |
+   | forward tracker, output arbiters           |  data path, output queues          |
+   | training FIFO, update queue, write line buffer                                  |
+   | [B0 MY|ch|B1 R0] [B2 MY|ch|B3 R0]  |  [B4 MY|ch|B5 R0] [B6 MY|ch|B7 R0]  reg   |
+   +---------------------------------------------------------------------------------+
+    south: clocks and resets in the middle gap, register port and scan to the east
+
+Macros
+------
+
+==================  ===================  =====  ============  ============
+Instance            Macro                Count  Size (um)     Power for IR
+==================  ===================  =====  ============  ============
+owner-table bank    ``fakeram_256x64``   8      16.72 x 42.0  2.5 mW each
+staging data        ``fakeram7_64x256``  2      33.25 x 46.8  4 mW each
+staging check bits  ``fakeram7_64x21``   2      5.51 x 11.2   0.5 mW each
+==================  ===================  =====  ============  ============
+
+Every signal pin is on the macro's west side on M4 (the 11.2 um side of the
+64x21), so macros are placed R0 or MY only. The eight banks sit on the south edge
+in four pairs, MY on the west and R0 on the east of each pair, their pins facing
+a shared channel that holds L1 to L3 for the pair. The staging buffers sit under
+the ``dat`` pins as a mirrored pair, forward MY and fill R0, with the encoders,
+decoders and both check macros between them. The request tracker sits just below
+the ``req`` and ``snp`` pins, so that the forward compare is one cycle from the
+``snp_in`` input register.
+
+Pins
+----
+
+The north edge carries every mesh channel, 1,303 pins, in the mesh stop's order.
+``req``, ``snp``, ``rsp`` and the agent ID take the west half (658 pins) and
+``dat`` the east half (645). The south edge carries 115 pins, clocks and resets in
+the gap between the second and third bank pairs, then the register port and scan
+east of the bank row. The exact order is in the interface specification and the
+pin order file in flow/. Pins are spread on M5 and M7.
+
+Power grid
+----------
+
+Signals use M1 to M7 and power uses M8 and M9. The grid has M1 and M2 rails under
+the standard cells, M8 and M9 straps over the whole core, and via stacks from M8
+down to the rails and to each macro's M4 power pins. The macros draw 29 mW at the
+stated figures (8 x 2.5 + 2 x 4 + 2 x 0.5). The limit is a static drop of 2.5%
+per rail for this block alone, since the chip's own drop adds to it.
+
+
+Budgets
+=======
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area (um2)
+   * - 8 banks, 16.72 x 42.0
+     - 5,618
+   * - 2 staging data macros, 33.25 x 46.8
+     - 3,112
+   * - 2 check macros, 5.51 x 11.2
+     - 123
+   * - macros
+     - 8,854
+   * - standard cells with scan flops (estimate)
+     - 7,100
+   * - with the clock tree, repair and about 5,900 SRAM hold buffers (estimate)
+     - 9,000
+   * - core at 52% utilization, (8,854 + 9,000) / 0.52
+     - 34,300
+
+At 2:1 this gives about 262 x 131 um. The outline is re-derived from the first
+placement with scan flops inserted and fixed at RTL freeze. An outline sized
+from the synthesis netlist alone (about 243 x 122 um) ends at 56 to 61% once the
+tree, repair and hold buffers are in.
+
+Throughput
+----------
+
+The target is 64 bytes every four cycles in each direction, 64 B / (4 x
+1.111 ns) = 14.4 GB/s. A line is two ``dat`` flits. With fills and forwards
+running at once, ``dat_in`` carries two fill beats and two snoop-data beats
+every four cycles and ``dat_out`` two ``FILL`` and two ``DATA`` flits, one flit
+per cycle on each. Each staging buffer does two writes and two reads every four
+cycles, one access per cycle. The data channels and the staging ports therefore
+run at full use at the target, with no headroom. The lookup and forward rates
+of one per cycle are acceptance rates. ``snp_out`` carries both direct requests
+and snoops, so sustained rates are set by the output channels.
+
+Credit loop and receive buffers
+-------------------------------
+
+A slot returns to the mesh stop after five cycles: the mesh stop's output
+register launches the flit (edge *t*-1), the input register captures it (edge
+*t*), it leaves the buffer and the credit register is set (edge *t*\ +1), the
+mesh stop registers the credit (edge *t*\ +2) and counts it (edge *t*\ +3), and
+the next flit on that slot is launched at edge *t*\ +4. One flit per cycle
+therefore needs five slots. A ``dat_in`` flit may wait one cycle for its staging
+write slot, so ``dat`` gets six. At four slots the rate would fall to 0.8 flit
+per cycle, 11.5 GB/s.
+
+Ports
+-----
+
+All figures are at ``SS_aged``, with 30 ps setup uncertainty, 5% OCV and the 6%
+aging derate on top (1.113 late).
+
+============================  ==============================
+Path                          Budget
+============================  ==============================
+mesh input to first register  1,111 - 445 = 666 ps, less 30 ps uncertainty, with the register within about 30 um of its pin
+last register to mesh output  1,111 - 500 = 611 ps, less 30 ps uncertainty
+register port, each way       10,000 - 4,500 = 5,500 ps
+forward compare               ``snp_in`` register to hold decision in one cycle, about 40 um, over ``TRACKER_DEPTH`` 40-bit compares and the L3 and L4 lookups
+SRAM read                     218 ps x 1.1 x 1.06 = 254 ps clock to data, leaving about 800 ps for L3 (estimate, typical-only macro model)
+============================  ==============================
+
+SRAM models
+-----------
+
+The kit ships no model for ``fakeram7_64x256`` and its other models OR their
+writes, so the project has its own behavioural models of all three macros. Their
+Liberty is typical only (clock to data 218 ps, setup and hold 50 ps), so the
+macros carry a 10% derate and every figure that rests on them is an estimate.
+The 50 ps hold takes about five buffers on each of the 1,178 macro inputs, about
+5,900 buffers, unless the macros' clock arrival is set to need fewer. The
+channels facing the macro pins must leave room for them.
+
+North pin pitch
+---------------
+
+1,303 pins on about 262 um is one pin every 200 nm, or one every 400 nm on each
+of M5 and M7. That is about eight M5 tracks and six M7 tracks per pin, enough
+for the channel registers to sit within 30 um of their pins.
+
+
+Verification
+============
+
+The message protocol and the request tracker pipeline are model-checked in
+Murphi before the tracker RTL is written (``model/murphi/messages.m`` and
+``model/murphi/pipeline.m``), with the races of the design review among their
+cases. A SystemVerilog reference model drives the self-checking testbench, whose
+mesh-stop model follows the interface specification. Under a load that drops no
+update (``DROPPED_UPDATES`` stays 0) the reference model follows the table
+exactly. The workload run reports ``fill_gbps`` and ``forward_gbps`` as lines
+delivered per cycle in steady state, with both directions at once over at least
+256 lines each after the first 32, times 64 bytes over 1.111 ns. The burst runs
+report ``lookups_per_cycle`` and ``forwards_per_cycle`` over back-to-back bursts
+of at least 16, each run alone, with free entries and credit.
