@@ -1,0 +1,41 @@
+// Simulation model of the fakeram_256x64 macro, with fault injection on read
+module fakeram_256x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [63:0]  wd_in,
+  output logic [63:0]  rd_out
+);
+
+  logic [63:0] mem [256];
+  string instance_name;
+
+  initial instance_name = $sformatf("%m");
+
+  function automatic bit name_matches(input string name, input string part);
+    for (int i = 0; i + part.len() <= name.len(); i++) begin
+      if (name.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A write replaces the word. The kit models OR the new data into it instead.
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      if (cfa_sram_fault::where != "" && int'(addr_in) == cfa_sram_fault::addr
+          && name_matches(instance_name, cfa_sram_fault::where)) begin
+        rd_out <= mem[addr_in] ^ cfa_sram_fault::mask64;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule
