@@ -53,9 +53,10 @@ Mesh stop
 * At least six slots per credit stream for one flit per cycle on that stream.
 * Flits with ``dst`` equal to the own agent ID on a network class (a line or
   ``NACK`` the agent sends to itself) are delivered back to the agent.
-* On ``dat_in``, a per-flit round robin between network sources (``DATA``) and
-  the local cluster (``SNP_DATA``). The two staging buffers take writes in
-  alternate cycles, so full rate needs the two kinds to alternate when both wait.
+* On ``dat_in``, a fair arbitration between network sources (``DATA``) and the
+  local cluster (``SNP_DATA``). Each staging buffer absorbs a run of up to four
+  beats for itself at one per cycle, so full rate needs no run longer than that
+  while both kinds wait.
 * No flit without a credit.
 
 

@@ -195,11 +195,12 @@ head returns its credit later. Pulses that fall due in the same cycle leave one
 per cycle. A flit that arrives without a credit is an interface violation and is
 caught by an assertion in the agent.
 
-``dat_in`` flits for one staging buffer can leave the head only every second
-cycle. Full rate on ``dat_in`` therefore needs ``DATA`` and ``SNP_DATA`` beats to
-alternate when both are waiting at the mesh stop, as a per-flit round robin
-between its network and local sources gives. Two beats for one buffer back to
-back cost one cycle.
+Each staging buffer writes one beat every second cycle and queues two more, so
+``dat_in`` flits for one buffer leave the head at one per cycle for a run of up
+to four beats. A longer run for one buffer holds the head one cycle for every
+second beat beyond that. Full rate on ``dat_in`` therefore needs the mesh stop
+to mix ``DATA`` and ``SNP_DATA`` beats when both are waiting, in runs of at most
+four (two lines).
 
 Send side
 ---------

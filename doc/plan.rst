@@ -64,11 +64,11 @@ estimates in flops, before scan and before synthesis merges anything.
      - eight banks with parity, bank port arbiter, initialization counter
      - 8 x ``fakeram_256x64`` (256 sets of two 32-bit ways)
    * - ``cfa_update_queue``
-     - rows waiting to be written
-     - 8 full rows with bank and set, about 600 flops
+     - order of the rows waiting to be written
+     - head and tail pointers over the write line buffer
    * - ``cfa_write_line_buffer``
-     - the last rows written, which answer lookups to sets still being written
-     - 8 rows with bank and set, about 600 flops
+     - rows queued for their bank, which answer lookups to sets still being written
+     - 8 rows with bank, set and a written flag, about 600 flops
    * - ``cfa_req_tracker``
      - outstanding local requests, address CAM, NACK reissue, held forwards
      - ``TRACKER_DEPTH`` entries of about 90 bits, 2,900 flops at depth 32
@@ -77,7 +77,7 @@ estimates in flops, before scan and before synthesis merges anything.
      - 32 entries of about 60 bits, 1,900 flops
    * - ``cfa_stage_buffer`` (x2)
      - fill and forward line staging, SEC-DED encode on write and correct on read
-     - ``fakeram7_64x256`` and ``fakeram7_64x21`` each, and a 2-word output queue
+     - ``fakeram7_64x256`` and ``fakeram7_64x21`` each, a 2-word write queue and a 3-word output queue
    * - ``cfa_secded_enc``, ``cfa_secded_dec``
      - the two codes of a staging word
      - none
@@ -186,8 +186,8 @@ message competes.
        hashes
      - north pins
    * - L1
-     - bank, set and tag registered, compare with the update queue and the write
-       line buffer, bank port arbitration
+     - bank, set and tag registered, compare with the write line buffer, bank
+       port arbitration
      - logic channel of the bank pair
    * - L2
      - SRAM read, data registered in the macro
@@ -336,19 +336,35 @@ Update requests from the request tracker and the forward tracker enter a 4-entry
 training FIFO, the request tracker's first when both arrive in one cycle. A
 request that finds the FIFO full is dropped and counted in ``DROPPED_UPDATES``.
 The FIFO head re-reads its row through L1 to L3 in a cycle that no lookup uses.
-At L3 the new row is built and joins the 8-row update queue, or is dropped and
-counted when the queue is full. A queued row is written in a cycle in which its
-bank has no read in L2, and then enters the write line buffer, which keeps the
-last eight rows written.
+Every row that training builds at L3 is placed in the write line buffer, which
+has eight entries, each holding the bank, the set, the 64-bit row and a flag that
+is set once the row is in its bank. The update queue keeps no rows of its own. It
+is a pair of pointers over the buffer, which is filled and written in ring order,
+so a new row always takes the oldest written entry and the queue head is the
+oldest unwritten one. The row at the head is written to its bank in any cycle in
+which that bank has no read, and the entry then stays in the buffer until it is
+reused. When all eight entries are unwritten the queue is full, and a new row is
+dropped and counted in ``DROPPED_UPDATES``, unless the head is written in that
+same cycle and its entry is taken at once. A later update to the same set gets an
+entry of its own rather than changing the earlier one, so one set can have
+several entries.
 
-A lookup or re-read reaching L3 takes the newest copy of its row from, in order
-of age: the update in L2 or L3 for the same bank and set, the update queue, the
-write line buffer and the SRAM. Without this, an update that reads a row two
-cycles after another update read it would write the older way back (design
-review R10). The write line buffer is the one of Section 3.2 of the paper on an
-STT-RAM based L1 instruction cache with selective way access and a write line
-buffer, applied to table rows. It answers reads of a row whose write is pending
-or in progress, so the reader never waits for the write.
+At L1 every lookup and re-read compares its bank and set with all eight entries
+and keeps the newest match, and at L3 a row from an update to the same set that
+is still in L2 or L3 is newer still. The bank row is used only when none of these
+matched, and a row taken from the buffer is not checked for parity, because it
+was built with fresh parity on both ways. Without this choice, an update that
+reads a row two cycles after another update read it would write the older way
+back (design review R10).
+
+The write line buffer is the one of Section 3.2 of the paper on an STT-RAM based
+L1 instruction cache with selective way access and a write line buffer, applied
+to table rows. It answers reads of a row whose write is pending, so the reader
+never waits for the write. The plan first put rows into the buffer only after
+their write, behind a separate 8-row queue. A bank write is readable in the next
+cycle, so that buffer never changed a result, and a lookup that ignored it gave
+the same answers. Holding the pending rows in the buffer itself removes the
+queue's own row storage (about 680 flip-flops).
 
 Updates are dropped without counting while ``train_en`` is clear or while the
 table initializes. Back-to-back lookups leave no cycle for re-reads, and in a
@@ -419,12 +435,12 @@ Slot schedule
 At 14.4 GB/s in each direction a buffer writes two flits and reads two flits
 every four cycles, which is one access every cycle for a single-port macro. A
 free-running phase bit alternates the port between a write slot and a read slot.
-The fill buffer writes in even cycles and reads in odd ones, and the forward
-buffer the other way round. With opposite phases a fill beat and a forward beat
-can leave the head of ``dat_in`` in consecutive cycles. A ``dat_in`` flit whose
-buffer has no write slot in the current cycle waits one cycle at the head, which
-is what the sixth ``dat`` receive slot covers. A read is taken only when the
-2-word output queue has room for its result.
+Writes wait in a two-entry queue in front of the write slot, so the two beats
+of a line can leave the head of ``dat_in`` back to back while the other buffer
+takes the next two. A read of a word whose write is still queued waits, so it
+never passes that write. A read takes five cycles to the output queue (request
+register, macro read, macro output register, syndrome, correction) and is taken
+only when the 3-word output queue has room for its result.
 
 Check word
 ----------
