@@ -71,6 +71,17 @@ package cfa_pkg;
   localparam int TAG_W = 24;
   localparam int CONF_W = 2;
 
+  // Tracker counts
+  localparam int COUNT_W = 7;
+  localparam int USED_W = 6;
+  localparam int FWD_ENTRY_W = 5;
+
+  // Read tags carried through the staging buffers
+  localparam int FILL_TAG_W = ENTRY_W + TXN_W + AGENT_W + 2;
+  localparam int FWD_TAG_W = FWD_ENTRY_W + AGENT_W + TXN_W + 1;
+
+  // Each hash reads only its own address bits.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [2:0] bank_hash(input logic [ADDR_W-1:0] a);
     return a[2:0] ^ a[13:11] ^ a[24:22] ^ a[35:33];
   endfunction
@@ -85,6 +96,17 @@ package cfa_pkg;
 
   function automatic logic [AGENT_W-1:0] home_hash(input logic [ADDR_W-1:0] a);
     return a[4:0] ^ a[9:5] ^ a[14:10] ^ a[19:15];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [HDR_W-1:0] header(input opcode_t op, input logic [AGENT_W-1:0] dst,
+                                               input logic [AGENT_W-1:0] src, input logic [TXN_W-1:0] txn);
+    logic [HDR_W-1:0] fields;
+    fields[OP_LSB +: 4] = op;
+    fields[DST_LSB +: AGENT_W] = dst;
+    fields[SRC_LSB +: AGENT_W] = src;
+    fields[TXN_LSB +: TXN_W] = txn;
+    return fields;
   endfunction
 
 endpackage

@@ -1,0 +1,924 @@
+// Every local request holds a request tracker entry from its lookup result at L4 until its line has
+// reached the cluster and its COMP has gone to home. The entry sends HOME_REQ, or PRED_REQ with a
+// NOTICE, reissues HOME_REQ after a NACK and passes the two fill beats through a fill staging line.
+// A home-routed forward for a line with a direct request in flight is held in that entry until the
+// request completes, and the forward CAM also covers the lookups in L3 and L4 for this.
+module cfa_req_tracker
+  import cfa_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 32
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  cold_rst,
+  input  logic [AGENT_W-1:0]    agent_id,
+  output logic [EPOCH_W-1:0]    epoch,
+  output logic [COUNT_W-1:0]    tracker_free,
+  output logic [USED_W-1:0]     req_used,
+
+  // Lookup
+  input  logic                  l3_valid,
+  input  logic [ADDR_W-1:0]     l3_addr,
+  input  logic                  res_valid,
+  input  logic [ADDR_W-1:0]     res_addr,
+  input  logic [TXN_W-1:0]      res_cluster_txn,
+  input  logic                  res_predict,
+  input  logic [AGENT_W-1:0]    res_owner,
+
+  // Forwards from snp_in, and NACK from rsp_in, which is always taken. Only a few header fields
+  // of these flits are read here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  snp_valid,
+  input  logic [SNP_W-1:0]      snp_flit,
+  output logic                  snp_ready,
+  input  logic                  nack_valid,
+  input  logic [RSP_W-1:0]      nack_flit,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Forwards to the forward tracker
+  output logic                  fwd_valid,
+  output logic [ADDR_W-1:0]     fwd_addr,
+  output logic [AGENT_W-1:0]    fwd_agent,
+  output logic [TXN_W-1:0]      fwd_txn,
+  input  logic                  fwd_ready,
+
+  // DATA from dat_in
+  input  logic                  data_valid,
+  input  logic [DAT_W-1:0]      data_flit,
+  output logic                  data_ready,
+
+  // Fill staging buffer
+  output logic                  stage_wr_valid,
+  output logic [LINE_W-1:0]     stage_wr_line,
+  output logic                  stage_wr_beat,
+  output logic [255:0]          stage_wr_data,
+  output logic                  stage_wr_poison,
+  input  logic                  stage_wr_ready,
+  output logic                  stage_rd_valid,
+  output logic [LINE_W-1:0]     stage_rd_line,
+  output logic                  stage_rd_beat,
+  output logic [FILL_TAG_W-1:0] stage_rd_tag,
+  input  logic                  stage_rd_ready,
+  input  logic                  stage_out_valid,
+  input  logic [255:0]          stage_out_data,
+  input  logic                  stage_out_poison,
+  input  logic [FILL_TAG_W-1:0] stage_out_tag,
+  output logic                  stage_out_ready,
+
+  // HOME_REQ on req_out
+  output logic                  home_valid,
+  output logic [REQ_W-1:0]      home_flit,
+  input  logic                  home_ready,
+
+  // PRED_REQ on snp_out, network class
+  output logic                  pred_valid,
+  output logic [SNP_W-1:0]      pred_flit,
+  input  logic                  pred_ready,
+
+  // NOTICE and COMP on rsp_out
+  output logic                  rsp_valid,
+  output logic [RSP_W-1:0]      rsp_flit,
+  input  logic                  rsp_ready,
+
+  // FILL on dat_out, local class
+  output logic                  fill_valid,
+  output logic [DAT_W-1:0]      fill_flit,
+  input  logic                  fill_ready,
+
+  // Training
+  output logic                  upd_valid,
+  output logic [1:0]            upd_kind,
+  output logic [ADDR_W-1:0]     upd_addr,
+  output logic [AGENT_W-1:0]    upd_agent,
+  output logic                  ev_nack
+);
+
+  localparam int N = TRACKER_DEPTH;
+  localparam int SLOT_W = ENTRY_W + ADDR_W;
+  localparam int PRED_SLOT_W = ENTRY_W + ADDR_W + AGENT_W;
+  localparam int RSP_SLOT_W = 1 + ENTRY_W + ADDR_W;
+  localparam int FWD_W = ADDR_W + AGENT_W + TXN_W;
+  localparam int FWD_QUEUE_DEPTH = 3;
+
+  // Entry state
+  logic [N-1:0]           valid;
+  logic [N-1:0]           predicted;
+  logic [N-1:0]           pending_home;
+  logic [N-1:0]           pending_pred;
+  logic [N-1:0]           pending_notice;
+  logic [N-1:0]           pending_comp;
+  logic [N-1:0]           pending_read;
+  logic [N-1:0]           got0;
+  logic [N-1:0]           got1;
+  logic [N-1:0]           line_valid;
+  logic [N-1:0]           fill_sent;
+  logic [N-1:0]           done;
+  logic [N-1:0]           hold_valid;
+  logic [N-1:0]           from_cache;
+  logic [ADDR_W-1:0]      entry_addr [N];
+  logic [TXN_W-1:0]       entry_cluster_txn [N];
+  logic [AGENT_W-1:0]     entry_owner [N];
+  logic [LINE_W-1:0]      entry_line [N];
+  logic [AGENT_W-1:0]     entry_src [N];
+  logic [AGENT_W-1:0]     hold_agent [N];
+  logic [TXN_W-1:0]       hold_txn [N];
+
+  // Epoch, cleared only by the cold reset and advanced at every release of the mesh reset
+  // A mesh reset released together with the cold reset leaves the epoch at 0, so it reads 0 after
+  // power-up.
+  logic rst_delayed;
+  logic cold_rst_delayed;
+
+  always_ff @(posedge clk) begin
+    rst_delayed <= rst;
+    cold_rst_delayed <= cold_rst;
+    if (cold_rst) begin
+      epoch <= '0;
+    end else if (rst_delayed && !rst && !cold_rst_delayed) begin
+      epoch <= epoch + 1'b1;
+    end
+  end
+
+  // Allocation pointer
+  // The pointer ignores entries freed in this cycle. That is safe because the lookup counted free
+  // entries four cycles before this allocation, and those entries are free in the registers now.
+  logic [N-1:0]       alloc_onehot;
+  logic [ENTRY_W-1:0] alloc_index;
+  logic               alloc_ok;
+  logic [N-1:0]       alloc_now;
+  logic [N-1:0]       alloc_next_onehot;
+  logic [ENTRY_W-1:0] alloc_next_index;
+  logic               alloc_next_any;
+
+  assign alloc_now = res_valid ? alloc_onehot : '0;
+
+  cfa_pick_first #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_alloc_pick (
+    .request (~valid & ~alloc_now),
+    .onehot  (alloc_next_onehot),
+    .index   (alloc_next_index),
+    .any     (alloc_next_any)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_onehot <= N'(1);
+      alloc_index <= '0;
+      alloc_ok <= 1'b1;
+    end else begin
+      alloc_onehot <= alloc_next_onehot;
+      alloc_index <= alloc_next_index;
+      alloc_ok <= alloc_next_any;
+    end
+  end
+
+  // Message slots
+  logic                   home_push;
+  logic [SLOT_W-1:0]      home_push_data;
+  logic [SLOT_W-1:0]      home_head;
+  logic [1:0]             home_count;
+  logic                   pred_push;
+  logic [PRED_SLOT_W-1:0] pred_push_data;
+  logic [PRED_SLOT_W-1:0] pred_head;
+  logic [1:0]             pred_count;
+  logic                   rsp_push;
+  logic [RSP_SLOT_W-1:0]  rsp_push_data;
+  logic [RSP_SLOT_W-1:0]  rsp_head;
+  logic [1:0]             rsp_count;
+
+  cfa_fifo #(.WIDTH(SLOT_W), .DEPTH(2)) u_home_slot (
+    .clk        (clk),
+    .rst        (rst),
+    .push       (home_push),
+    .push_data  (home_push_data),
+    .pop        (home_ready),
+    .head_valid (home_valid),
+    .head_data  (home_head),
+    .count      (home_count)
+  );
+
+  cfa_fifo #(.WIDTH(PRED_SLOT_W), .DEPTH(2)) u_pred_slot (
+    .clk        (clk),
+    .rst        (rst),
+    .push       (pred_push),
+    .push_data  (pred_push_data),
+    .pop        (pred_ready),
+    .head_valid (pred_valid),
+    .head_data  (pred_head),
+    .count      (pred_count)
+  );
+
+  cfa_fifo #(.WIDTH(RSP_SLOT_W), .DEPTH(2)) u_rsp_slot (
+    .clk        (clk),
+    .rst        (rst),
+    .push       (rsp_push),
+    .push_data  (rsp_push_data),
+    .pop        (rsp_ready),
+    .head_valid (rsp_valid),
+    .head_data  (rsp_head),
+    .count      (rsp_count)
+  );
+
+  // Direct pushes from the allocation, ahead of the schedulers
+  logic home_fast_request;
+  logic pred_fast_request;
+  logic home_fast;
+  logic pred_fast;
+  logic notice_fast;
+
+  assign home_fast_request = res_valid & ~res_predict;
+  assign pred_fast_request = res_valid & res_predict;
+  assign home_fast = home_fast_request & (home_count != 2'd2);
+  assign pred_fast = pred_fast_request & (pred_count != 2'd2);
+  assign notice_fast = pred_fast_request & (rsp_count != 2'd2);
+
+  // HOME_REQ and PRED_REQ scheduler, for requests that found their slot full and for reissues
+  logic               home_room;
+  logic               pred_room;
+  logic [N-1:0]       request_candidates;
+  logic [N-1:0]       request_pick;
+  logic [ENTRY_W-1:0] request_pick_index;
+  logic               request_pick_any;
+  logic [ADDR_W-1:0]  request_pick_addr;
+  logic [AGENT_W-1:0] request_pick_owner;
+  logic               request_pick_pred;
+  logic [N-1:0]       home_pick;
+  logic [N-1:0]       pred_pick;
+
+  assign home_room = (home_count != 2'd2) & ~home_fast_request;
+  assign pred_room = (pred_count != 2'd2) & ~pred_fast_request;
+  assign request_candidates = (pending_home & {N{home_room}}) | (pending_pred & {N{pred_room}});
+
+  cfa_pick_first #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_request_pick (
+    .request (request_candidates),
+    .onehot  (request_pick),
+    .index   (request_pick_index),
+    .any     (request_pick_any)
+  );
+
+  always_comb begin
+    request_pick_addr = '0;
+    request_pick_owner = '0;
+    request_pick_pred = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      request_pick_addr = request_pick_addr | ({ADDR_W{request_pick[i]}} & entry_addr[i]);
+      request_pick_owner = request_pick_owner | ({AGENT_W{request_pick[i]}} & entry_owner[i]);
+      request_pick_pred = request_pick_pred | (request_pick[i] & pending_pred[i]);
+    end
+  end
+
+  assign home_pick = request_pick_pred ? '0 : request_pick;
+  assign pred_pick = request_pick_pred ? request_pick : '0;
+
+  assign home_push = home_fast | (request_pick_any & ~request_pick_pred);
+  assign home_push_data = home_fast ? {alloc_index, res_addr} : {request_pick_index, request_pick_addr};
+  assign pred_push = pred_fast | (request_pick_any & request_pick_pred);
+  assign pred_push_data = pred_fast ? {alloc_index, res_addr, res_owner} : {request_pick_index, request_pick_addr, request_pick_owner};
+
+  // NOTICE and COMP scheduler
+  // COMP waits while the entry's NOTICE is pending, and both share one slot, so home never sees
+  // the completion of a direct request before its notice.
+  logic [N-1:0]       rsp_candidates;
+  logic [N-1:0]       rsp_pick;
+  logic [ENTRY_W-1:0] rsp_pick_index;
+  logic               rsp_pick_any;
+  logic [ADDR_W-1:0]  rsp_pick_addr;
+  logic               rsp_pick_notice;
+  logic               rsp_room;
+
+  assign rsp_room = (rsp_count != 2'd2) && !pred_fast_request;
+  assign rsp_candidates = rsp_room ? (pending_notice | pending_comp) : '0;
+
+  cfa_pick_first #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_rsp_pick (
+    .request (rsp_candidates),
+    .onehot  (rsp_pick),
+    .index   (rsp_pick_index),
+    .any     (rsp_pick_any)
+  );
+
+  always_comb begin
+    rsp_pick_addr = '0;
+    rsp_pick_notice = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      rsp_pick_addr = rsp_pick_addr | ({ADDR_W{rsp_pick[i]}} & entry_addr[i]);
+      rsp_pick_notice = rsp_pick_notice | (rsp_pick[i] & pending_notice[i]);
+    end
+  end
+
+  assign rsp_push = notice_fast | rsp_pick_any;
+  assign rsp_push_data = notice_fast ? {1'b0, alloc_index, res_addr} : {~rsp_pick_notice, rsp_pick_index, rsp_pick_addr};
+
+  // Outgoing request flits
+  logic [ENTRY_W-1:0] home_entry;
+  logic [ADDR_W-1:0]  home_line_addr;
+  logic [ENTRY_W-1:0] pred_entry;
+  logic [ADDR_W-1:0]  pred_line_addr;
+  logic [AGENT_W-1:0] pred_owner;
+  logic               rsp_is_comp;
+  logic [ENTRY_W-1:0] rsp_entry;
+  logic [ADDR_W-1:0]  rsp_line_addr;
+  opcode_t            rsp_opcode;
+
+  assign {home_entry, home_line_addr} = home_head;
+  assign {pred_entry, pred_line_addr, pred_owner} = pred_head;
+  assign {rsp_is_comp, rsp_entry, rsp_line_addr} = rsp_head;
+  assign rsp_opcode = rsp_is_comp ? OP_COMP : OP_NOTICE;
+
+  assign home_flit = {64'b0, home_line_addr, header(OP_HOME_REQ, home_hash(home_line_addr), agent_id, {epoch, home_entry})};
+  assign pred_flit = {64'b0, pred_line_addr, header(OP_PRED_REQ, pred_owner, agent_id, {epoch, pred_entry})};
+  assign rsp_flit = {rsp_line_addr, header(rsp_opcode, home_hash(rsp_line_addr), agent_id, {epoch, rsp_entry})};
+
+  // NACK intake, straight from the head of the rsp_in buffer
+  logic [TXN_W-1:0] nack_txn;
+  logic [N-1:0]     nack_hit;
+
+  assign nack_txn = nack_flit[TXN_LSB +: TXN_W];
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      nack_hit[i] = nack_valid && nack_txn[TXN_W-1 -: EPOCH_W] == epoch && nack_txn[ENTRY_W-1:0] == ENTRY_W'(i)
+                    && valid[i] && !got0[i] && !got1[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_nack <= 1'b0;
+    end else begin
+      ev_nack <= |(nack_hit & predicted);
+    end
+  end
+
+  // Fill line free list
+  logic [FILL_LINES-1:0] line_free;
+  logic [FILL_LINES-1:0] line_ptr_onehot;
+  logic [LINE_W-1:0]     line_ptr;
+  logic                  line_ptr_valid;
+  logic [FILL_LINES-1:0] line_next_onehot;
+  logic [LINE_W-1:0]     line_next;
+  logic                  line_next_valid;
+  logic                  line_take;
+  logic                  line_release;
+  logic [LINE_W-1:0]     line_release_index;
+
+  cfa_pick_first #(.WIDTH(FILL_LINES), .INDEX_W(LINE_W)) u_line_pick (
+    .request (line_free & ~(line_take ? line_ptr_onehot : '0)),
+    .onehot  (line_next_onehot),
+    .index   (line_next),
+    .any     (line_next_valid)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_free <= '1;
+      line_ptr_onehot <= FILL_LINES'(1);
+      line_ptr <= '0;
+      line_ptr_valid <= 1'b1;
+    end else begin
+      for (int j = 0; j < FILL_LINES; j++) begin
+        if (line_take && line_ptr_onehot[j]) begin
+          line_free[j] <= 1'b0;
+        end else if (line_release && line_release_index == LINE_W'(j)) begin
+          line_free[j] <= 1'b1;
+        end
+      end
+      line_ptr_onehot <= line_next_onehot;
+      line_ptr <= line_next;
+      line_ptr_valid <= line_next_valid;
+    end
+  end
+
+  // DATA intake, straight from the head of the dat_in buffer
+  logic [TXN_W-1:0]   data_txn;
+  logic               data_beat;
+  logic               data_epoch_ok;
+  logic [N-1:0]       data_match;
+  logic               data_ok;
+  logic               data_has_line;
+  logic [LINE_W-1:0]  data_line;
+  logic               data_line_ok;
+  logic               data_write;
+  logic [N-1:0]       data_hit;
+  logic [AGENT_W-1:0] data_src;
+  logic               data_from_cache;
+  logic               update_block;
+
+  assign data_txn = data_flit[TXN_LSB +: TXN_W];
+  assign data_beat = data_flit[BEAT_BIT];
+  assign data_src = data_flit[SRC_LSB +: AGENT_W];
+  assign data_from_cache = data_flit[FROM_CACHE_BIT];
+  assign data_epoch_ok = data_txn[TXN_W-1 -: EPOCH_W] == epoch;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      data_match[i] = data_txn[ENTRY_W-1:0] == ENTRY_W'(i) && valid[i] && !(data_beat ? got1[i] : got0[i]);
+    end
+  end
+
+  always_comb begin
+    data_line = '0;
+    for (int i = 0; i < N; i++) begin
+      data_line = data_line | ({LINE_W{data_match[i]}} & entry_line[i]);
+    end
+  end
+
+  assign data_ok = data_epoch_ok & (|data_match);
+  assign data_has_line = |(data_match & line_valid);
+  assign data_line_ok = (data_has_line | line_ptr_valid) & ~update_block;
+  assign stage_wr_valid = data_valid & data_ok & data_line_ok;
+  assign stage_wr_line = data_has_line ? data_line : line_ptr;
+  assign stage_wr_beat = data_beat;
+  assign stage_wr_data = data_flit[DATA_LSB +: 256];
+  assign stage_wr_poison = data_flit[POISON_BIT];
+  assign data_ready = ~data_ok | (data_line_ok & stage_wr_ready);
+  assign data_write = data_valid & data_ok & data_line_ok & stage_wr_ready;
+  assign data_hit = data_write ? data_match : '0;
+  assign line_take = data_write & ~data_has_line;
+
+  // Training updates
+  // Each update is made as its NACK or first fill beat arrives, so that updates to one row reach the
+  // table in the order of arrival, also against the forward tracker's. A fill update that meets a
+  // NACK update waits one turn, and DATA waits while it does.
+  logic               nack_event;
+  logic               fill_event;
+  logic               train_valid;
+  logic               train_is_nack;
+  logic [N-1:0]       train_select;
+  logic [AGENT_W-1:0] train_fill_agent;
+  logic               wait_valid;
+  logic [N-1:0]       wait_select;
+  logic [AGENT_W-1:0] wait_agent;
+  logic [ADDR_W-1:0]  train_addr;
+  logic [AGENT_W-1:0] train_owner;
+
+  assign nack_event = |(nack_hit & predicted);
+  assign fill_event = data_write & ~data_has_line & data_from_cache & (data_src != agent_id);
+  assign update_block = wait_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      train_valid <= 1'b0;
+      wait_valid <= 1'b0;
+    end else begin
+      train_valid <= nack_event | wait_valid | fill_event;
+      wait_valid <= nack_event & (wait_valid | fill_event);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    train_is_nack <= nack_event;
+    if (nack_event) begin
+      train_select <= nack_hit & predicted;
+    end else if (wait_valid) begin
+      train_select <= wait_select;
+      train_fill_agent <= wait_agent;
+    end else begin
+      train_select <= data_match;
+      train_fill_agent <= data_src;
+    end
+    if (!wait_valid) begin
+      wait_select <= data_match;
+      wait_agent <= data_src;
+    end
+  end
+
+  always_comb begin
+    train_addr = '0;
+    train_owner = '0;
+    for (int i = 0; i < N; i++) begin
+      train_addr = train_addr | ({ADDR_W{train_select[i]}} & entry_addr[i]);
+      train_owner = train_owner | ({AGENT_W{train_select[i]}} & entry_owner[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      upd_valid <= 1'b0;
+    end else begin
+      upd_valid <= train_valid;
+    end
+    upd_kind <= train_is_nack ? UPD_NACK : UPD_FILL;
+    upd_addr <= train_addr;
+    upd_agent <= train_is_nack ? train_owner : train_fill_agent;
+  end
+
+  // Fill reader, two beats per line in order
+  logic [N-1:0]       read_pick;
+  logic [ENTRY_W-1:0] read_pick_index;
+  logic               read_pick_any;
+  logic [LINE_W-1:0]  read_pick_line;
+  logic [TXN_W-1:0]   read_pick_cluster_txn;
+  logic [AGENT_W-1:0] read_pick_src;
+  logic               read_pick_from_cache;
+  logic               reader_busy;
+  logic               reader_beat;
+  logic [ENTRY_W-1:0] reader_entry;
+  logic [LINE_W-1:0]  reader_line;
+  logic [TXN_W-1:0]   reader_cluster_txn;
+  logic [AGENT_W-1:0] reader_src;
+  logic               reader_from_cache;
+  logic               reader_last;
+  logic               reader_load;
+
+  assign reader_last = reader_busy & reader_beat & stage_rd_ready;
+  assign reader_load = ~reader_busy | reader_last;
+
+  cfa_pick_first #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_read_pick (
+    .request (reader_load ? pending_read : '0),
+    .onehot  (read_pick),
+    .index   (read_pick_index),
+    .any     (read_pick_any)
+  );
+
+  always_comb begin
+    read_pick_line = '0;
+    read_pick_cluster_txn = '0;
+    read_pick_src = '0;
+    read_pick_from_cache = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      read_pick_line = read_pick_line | ({LINE_W{read_pick[i]}} & entry_line[i]);
+      read_pick_cluster_txn = read_pick_cluster_txn | ({TXN_W{read_pick[i]}} & entry_cluster_txn[i]);
+      read_pick_src = read_pick_src | ({AGENT_W{read_pick[i]}} & entry_src[i]);
+      read_pick_from_cache = read_pick_from_cache | (read_pick[i] & from_cache[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reader_busy <= 1'b0;
+      reader_beat <= 1'b0;
+    end else if (reader_load) begin
+      reader_busy <= read_pick_any;
+      reader_beat <= 1'b0;
+    end else if (stage_rd_ready) begin
+      reader_beat <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reader_load) begin
+      reader_entry <= read_pick_index;
+      reader_line <= read_pick_line;
+      reader_cluster_txn <= read_pick_cluster_txn;
+      reader_src <= read_pick_src;
+      reader_from_cache <= read_pick_from_cache;
+    end
+  end
+
+  assign stage_rd_valid = reader_busy;
+  assign stage_rd_line = reader_line;
+  assign stage_rd_beat = reader_beat;
+  assign stage_rd_tag = {reader_entry, reader_cluster_txn, reader_src, reader_from_cache, reader_beat};
+  assign line_release = reader_last;
+  assign line_release_index = reader_line;
+
+  // FILL flits to the cluster
+  logic [ENTRY_W-1:0] out_entry;
+  logic [TXN_W-1:0]   out_cluster_txn;
+  logic [AGENT_W-1:0] out_src;
+  logic               out_from_cache;
+  logic               out_beat;
+  logic [N-1:0]       fill_done_hit;
+
+  assign {out_entry, out_cluster_txn, out_src, out_from_cache, out_beat} = stage_out_tag;
+  assign fill_valid = stage_out_valid;
+  assign stage_out_ready = fill_ready;
+  assign fill_flit = {stage_out_data, 37'b0, out_from_cache, stage_out_poison, out_beat,
+                      header(OP_FILL, agent_id, out_src, out_cluster_txn)};
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      fill_done_hit[i] = stage_out_valid && fill_ready && out_beat && out_entry == ENTRY_W'(i);
+    end
+  end
+
+  // COMP taken by the sender
+  logic [N-1:0] comp_take_hit;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      comp_take_hit[i] = rsp_valid && rsp_ready && rsp_is_comp && rsp_entry == ENTRY_W'(i);
+    end
+  end
+
+  // Forward intake: F0 register, F1 compare, F2 decision
+  logic               f0_valid;
+  logic               f0_home;
+  logic [ADDR_W-1:0]  f0_addr;
+  logic [AGENT_W-1:0] f0_agent;
+  logic [TXN_W-1:0]   f0_txn;
+  logic               f1_valid;
+  logic               f1_home;
+  logic [ADDR_W-1:0]  f1_addr;
+  logic [AGENT_W-1:0] f1_agent;
+  logic [TXN_W-1:0]   f1_txn;
+  logic               f2_valid;
+  logic [N-1:0]       f2_match;
+  logic               f2_ride;
+  logic [ADDR_W-1:0]  f2_addr;
+  logic [AGENT_W-1:0] f2_agent;
+  logic [TXN_W-1:0]   f2_txn;
+  logic               stall;
+  logic [1:0]         fwd_queue_count;
+  opcode_t            snp_opcode;
+  logic               snp_is_home_fwd;
+  logic               snp_is_forward;
+
+  // F1 and F0 wait unless the queue has room for the forwards in F2 and F1 both. F2 therefore never
+  // waits, and a forward riding with an L3 lookup meets that lookup at L4 in the next cycle.
+  assign stall = ({1'b0, fwd_queue_count} + {2'b0, f2_valid}) >= 3'(FWD_QUEUE_DEPTH);
+  assign snp_ready = ~stall;
+  assign snp_opcode = opcode_t'(snp_flit[OP_LSB +: 4]);
+  assign snp_is_home_fwd = snp_opcode == OP_HOME_FWD;
+  assign snp_is_forward = snp_is_home_fwd | (snp_opcode == OP_PRED_REQ);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f0_valid <= 1'b0;
+      f1_valid <= 1'b0;
+      f2_valid <= 1'b0;
+    end else begin
+      if (!stall) begin
+        f0_valid <= snp_valid & snp_is_forward;
+        f1_valid <= f0_valid;
+      end
+      f2_valid <= f1_valid & ~stall;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      f0_home <= snp_is_home_fwd;
+      f0_addr <= snp_flit[ADDR_LSB +: ADDR_W];
+      f0_agent <= snp_is_home_fwd ? snp_flit[REQ_AGENT_LSB +: AGENT_W] : snp_flit[SRC_LSB +: AGENT_W];
+      f0_txn <= snp_is_home_fwd ? snp_flit[REQ_TXN_LSB +: TXN_W] : snp_flit[TXN_LSB +: TXN_W];
+      f1_home <= f0_home;
+      f1_addr <= f0_addr;
+      f1_agent <= f0_agent;
+      f1_txn <= f0_txn;
+    end
+  end
+
+  // Forward CAM
+  // Registered forward address against registered entry addresses, the L4 result being allocated
+  // and the L3 lookup. The outcome is registered and acted on in F2.
+  logic [N-1:0] cam_match;
+  logic         cam_alloc;
+  logic         cam_l3;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      cam_match[i] = valid[i] && entry_addr[i] == f1_addr;
+    end
+  end
+
+  assign cam_alloc = res_valid && res_addr == f1_addr;
+  assign cam_l3 = l3_valid && l3_addr == f1_addr;
+
+  always_ff @(posedge clk) begin
+    f2_match <= (f1_valid && f1_home) ? (cam_match | (cam_alloc ? alloc_onehot : '0)) : '0;
+    f2_ride <= f1_valid & f1_home & cam_l3;
+    f2_addr <= f1_addr;
+    f2_agent <= f1_agent;
+    f2_txn <= f1_txn;
+  end
+
+  // Forward decision
+  logic [N-1:0] hold_candidates;
+  logic [N-1:0] hold_pick;
+  logic [ENTRY_W-1:0] hold_index;
+  logic         hold_any;
+  logic [N-1:0] hold_write;
+  logic         ride_hold;
+  logic         to_queue;
+
+  // An entry stops taking forwards once its line has gone to the sender, so no forward is held in
+  // an entry that frees in the same cycle.
+  assign hold_candidates = f2_match & valid & predicted & ~hold_valid & ~fill_sent;
+
+  cfa_pick_first #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_hold_pick (
+    .request (hold_candidates),
+    .onehot  (hold_pick),
+    .index   (hold_index),
+    .any     (hold_any)
+  );
+
+  assign hold_write = f2_valid ? hold_pick : '0;
+  assign ride_hold = f2_valid & ~hold_any & f2_ride & res_valid & res_predict;
+  assign to_queue = f2_valid & ~hold_any & ~ride_hold;
+
+  // Forward queue toward the forward tracker
+  logic               fwd_queue_valid;
+  logic [FWD_W-1:0]   fwd_queue_head;
+  logic               release_valid;
+  logic [ADDR_W-1:0]  release_addr;
+  logic [AGENT_W-1:0] release_agent;
+  logic [TXN_W-1:0]   release_txn;
+  logic [ADDR_W-1:0]  queue_addr;
+  logic [AGENT_W-1:0] queue_agent;
+  logic [TXN_W-1:0]   queue_txn;
+
+  cfa_fifo #(.WIDTH(FWD_W), .DEPTH(FWD_QUEUE_DEPTH)) u_fwd_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .push       (to_queue),
+    .push_data  ({f2_addr, f2_agent, f2_txn}),
+    .pop        (fwd_ready & ~release_valid),
+    .head_valid (fwd_queue_valid),
+    .head_data  (fwd_queue_head),
+    .count      (fwd_queue_count)
+  );
+
+  assign {queue_addr, queue_agent, queue_txn} = fwd_queue_head;
+
+  // A released forward goes ahead of forwards from snp_in
+  assign fwd_valid = release_valid | fwd_queue_valid;
+  assign fwd_addr = release_valid ? release_addr : queue_addr;
+  assign fwd_agent = release_valid ? release_agent : queue_agent;
+  assign fwd_txn = release_valid ? release_txn : queue_txn;
+
+  // Release of held forwards, on a NACK or when the entry has completed
+  logic [N-1:0]       release_candidates;
+  logic [N-1:0]       release_pick;
+  logic [ENTRY_W-1:0] release_index;
+  logic               release_pick_any;
+  logic [ADDR_W-1:0]  release_pick_addr;
+  logic [AGENT_W-1:0] release_pick_agent;
+  logic [TXN_W-1:0]   release_pick_txn;
+
+  assign release_candidates = release_valid ? '0 : (hold_valid & (~predicted | done));
+
+  cfa_pick_first #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_release_pick (
+    .request (release_candidates),
+    .onehot  (release_pick),
+    .index   (release_index),
+    .any     (release_pick_any)
+  );
+
+  always_comb begin
+    release_pick_addr = '0;
+    release_pick_agent = '0;
+    release_pick_txn = '0;
+    for (int i = 0; i < N; i++) begin
+      release_pick_addr = release_pick_addr | ({ADDR_W{release_pick[i]}} & entry_addr[i]);
+      release_pick_agent = release_pick_agent | ({AGENT_W{release_pick[i]}} & hold_agent[i]);
+      release_pick_txn = release_pick_txn | ({TXN_W{release_pick[i]}} & hold_txn[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_valid <= 1'b0;
+    end else if (release_pick_any) begin
+      release_valid <= 1'b1;
+    end else if (fwd_ready) begin
+      release_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_pick_any) begin
+      release_addr <= release_pick_addr;
+      release_agent <= release_pick_agent;
+      release_txn <= release_pick_txn;
+    end
+  end
+
+  // Entry free: completed, with no held forward left
+  logic [N-1:0] free_now;
+  logic         free_by_comp;
+  logic         free_by_release;
+
+  assign free_now = valid & (done | comp_take_hit) & (~hold_valid | release_pick);
+  assign free_by_comp = |(free_now & comp_take_hit);
+  assign free_by_release = |(free_now & done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tracker_free <= COUNT_W'(N);
+    end else begin
+      tracker_free <= tracker_free - COUNT_W'(res_valid) + COUNT_W'(free_by_comp) + COUNT_W'(free_by_release);
+    end
+  end
+
+  assign req_used = USED_W'(COUNT_W'(N) - tracker_free);
+
+  // Entries
+  for (genvar i = 0; i < N; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid[i] <= 1'b0;
+        predicted[i] <= 1'b0;
+        pending_home[i] <= 1'b0;
+        pending_pred[i] <= 1'b0;
+        pending_notice[i] <= 1'b0;
+        pending_comp[i] <= 1'b0;
+        pending_read[i] <= 1'b0;
+        got0[i] <= 1'b0;
+        got1[i] <= 1'b0;
+        line_valid[i] <= 1'b0;
+        fill_sent[i] <= 1'b0;
+        done[i] <= 1'b0;
+        hold_valid[i] <= 1'b0;
+      end else if (alloc_now[i]) begin
+        valid[i] <= 1'b1;
+        predicted[i] <= res_predict;
+        pending_home[i] <= home_fast_request & ~home_fast;
+        pending_pred[i] <= pred_fast_request & ~pred_fast;
+        pending_notice[i] <= pred_fast_request & ~notice_fast;
+        pending_comp[i] <= 1'b0;
+        pending_read[i] <= 1'b0;
+        got0[i] <= 1'b0;
+        got1[i] <= 1'b0;
+        line_valid[i] <= 1'b0;
+        fill_sent[i] <= 1'b0;
+        done[i] <= 1'b0;
+        hold_valid[i] <= ride_hold;
+      end else if (free_now[i]) begin
+        valid[i] <= 1'b0;
+        predicted[i] <= 1'b0;
+        pending_home[i] <= 1'b0;
+        pending_pred[i] <= 1'b0;
+        pending_notice[i] <= 1'b0;
+        pending_comp[i] <= 1'b0;
+        pending_read[i] <= 1'b0;
+        got0[i] <= 1'b0;
+        got1[i] <= 1'b0;
+        line_valid[i] <= 1'b0;
+        fill_sent[i] <= 1'b0;
+        done[i] <= 1'b0;
+        hold_valid[i] <= 1'b0;
+      end else begin
+        // NACK: reissue to home, and train down when the request was a direct one
+        if (nack_hit[i]) begin
+          predicted[i] <= 1'b0;
+          pending_home[i] <= 1'b1;
+        end else if (home_pick[i]) begin
+          pending_home[i] <= 1'b0;
+          end
+        if (pred_pick[i]) begin
+          pending_pred[i] <= 1'b0;
+        end
+        if (rsp_pick[i] && pending_notice[i]) begin
+          pending_notice[i] <= 1'b0;
+        end
+
+        // Fill beats
+        if (data_hit[i]) begin
+          if (data_beat) begin
+            got1[i] <= 1'b1;
+          end else begin
+            got0[i] <= 1'b1;
+          end
+          line_valid[i] <= 1'b1;
+          pending_read[i] <= data_beat ? got0[i] : got1[i];
+        end else if (read_pick[i]) begin
+          pending_read[i] <= 1'b0;
+        end
+
+        // Line delivered, then COMP
+        if (fill_done_hit[i]) begin
+          fill_sent[i] <= 1'b1;
+          pending_comp[i] <= 1'b1;
+        end else if (rsp_pick[i] && !pending_notice[i]) begin
+          pending_comp[i] <= 1'b0;
+        end
+        if (comp_take_hit[i]) begin
+          done[i] <= 1'b1;
+        end
+
+        // Held forward
+        if (hold_write[i]) begin
+          hold_valid[i] <= 1'b1;
+        end else if (release_pick[i]) begin
+          hold_valid[i] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc_now[i]) begin
+        entry_addr[i] <= res_addr;
+        entry_cluster_txn[i] <= res_cluster_txn;
+        entry_owner[i] <= res_owner;
+      end
+      if (alloc_now[i] || hold_write[i]) begin
+        hold_agent[i] <= f2_agent;
+        hold_txn[i] <= f2_txn;
+      end
+      if (data_hit[i]) begin
+        if (!line_valid[i]) begin
+          entry_line[i] <= line_ptr;
+        end
+        entry_src[i] <= data_src;
+        from_cache[i] <= data_from_cache;
+      end
+    end
+  end
+
+  // Checks
+  alloc_has_entry: assert property (@(posedge clk) disable iff (rst) !(res_valid) || (alloc_ok && (alloc_onehot & valid) == '0));
+  hold_in_one_entry: assert property (@(posedge clk) disable iff (rst) !(hold_any) || (hold_pick == (N'(1) << hold_index) && (hold_pick & ~hold_candidates) == '0));
+  release_from_holder: assert property (@(posedge clk) disable iff (rst) !(release_pick_any) || ((release_pick & ~hold_valid) == '0 && release_pick == (N'(1) << release_index)));
+  fill_line_taken_once: assert property (@(posedge clk) disable iff (rst) !(line_take) || (line_ptr_valid));
+
+endmodule
