@@ -1,0 +1,32 @@
+# inveruno_cfa constraints (ps, fF), read by synthesis, layout and sign-off
+
+# Mode and corner
+# Sign-off names both in the environment. The flow takes func at SS_aged,
+# with scan_en left free (cfa_flow).
+set cfa_flow [expr {![info exists ::env(SIGNOFF_MODE)]}]
+set cfa_mode [expr {$cfa_flow ? "func" : $::env(SIGNOFF_MODE)}]
+set cfa_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS_aged"}]
+set cfa_constraints [file dirname [file normalize [info script]]]
+if {$cfa_mode ni {func shift}} {
+    error "inveruno_cfa.sdc: unknown mode $cfa_mode"
+}
+
+# Clocks and case analysis of the mode
+source [file join $cfa_constraints $cfa_mode.tcl]
+
+# Uncertainty
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Transition limits and corner derates
+source [file join $cfa_constraints grade.tcl]
+
+# Port budgets and reset pins
+source [file join $cfa_constraints ports.tcl]
+
+# Crossings between the clocks
+source [file join $cfa_constraints crossings.tcl]
