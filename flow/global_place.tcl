@@ -1,0 +1,17 @@
+# First global placement, timing and routing driven
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route_layer_min-$signal_layer_max
+
+global_placement -timing_driven -routability_driven \
+  -density $place_density -random_seed $place_seed
+
+check_macros
+check_supplies 0
+estimate_parasitics -placement
+lassign [corner_slack $setup_corner max] worst total
+puts [format "global placement: setup WNS %.1f ps, TNS %.1f ps at %s" $worst $total $setup_corner]
+
+save_stage

@@ -1,0 +1,35 @@
+# Power grid: M1 and M2 rails, M8 and M9 straps, stacks down to the rails and macro pins
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 0
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Core grid
+# The M9 straps become the block's supply pins, where the chip grid lands.
+define_pdn_grid -name core -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
+  -offset [expr {($m8_first_gap + 0.5) * $row_height - $m8_width / 2}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+# Narrow stacks leave the vertical signal tracks of M3, M5 and M7 free
+# between the straps.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via_cut_pitch_m8_m9
+
+# Macro grid
+# Only stacks from the M9 straps down to the macros' M4 supply pins.
+define_pdn_grid -name macros -macro -cells [list $bank_master $stage_master $check_master] \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns $stack_columns
+
+pdngen
+
+check_supplies
+
+save_stage

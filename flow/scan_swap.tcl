@@ -1,0 +1,70 @@
+# Scan flops in place of plain ones
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 0
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  fail "scan_en drives nothing"
+}
+
+# Every plain flop becomes its scan twin, with SE on scan_en. The reset
+# synchronizers' flops have an asynchronous reset and no twin, so they stay.
+set swapped 0
+set swaps {}
+set kept {}
+set missing {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential]} {
+    continue
+  }
+  set name [$master getName]
+  if {![regexp {^(DFF[A-Z]*x\d+)(_ASAP7_75t_\w+)$} $name -> base suffix]} {
+    continue
+  }
+  if {[dict exists $scan_flop_map $base]} {
+    set twin [$db findMaster [dict get $scan_flop_map $base]$suffix]
+    if {$twin eq "NULL"} {
+      fail "no master [dict get $scan_flop_map $base]$suffix"
+    }
+    lappend swaps [list $inst $twin]
+  } elseif {[$master findMTerm RESETN] ne "NULL" || [$master findMTerm SETN] ne "NULL"} {
+    lappend kept [$inst getName]
+  } else {
+    lappend missing "[$inst getName] ($name)"
+  }
+}
+if {[llength $missing] > 0} {
+  puts "  [join [lrange $missing 0 19] "\n  "]"
+  fail "[llength $missing] flops have no scan twin"
+}
+# The twin has two more pins, so each flop is made anew under its own name.
+foreach swap $swaps {
+  lassign $swap inst twin
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "scan: $swapped flops swapped, [llength $kept] asynchronous flops left out"
+foreach name $kept {
+  puts "  left out: $name"
+}
+
+global_connect
+check_supplies
+
+save_stage

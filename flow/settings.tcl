@@ -1,0 +1,99 @@
+# Layout settings of inveruno_cfa, by stage
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram_256x64.lef \
+  $platform_dir/lef/fakeram7_64x256.lef \
+  $platform_dir/lef/fakeram7_64x21.lef]
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Corners: setup at the aged slow corner, hold at the fast one
+set setup_corner SS_aged
+set hold_corner FF
+
+# Floorplan
+# Sized for 52% on the routed design: (macros + routed cells) / 0.52 at 2:1.
+# See the run records for the derivation from the first placement.
+set core_sites 5420
+set core_rows 542
+set core_margin 1.08
+set target_utilization 0.52
+
+# Signal and supply layers
+set signal_layer_min M1
+set signal_layer_max M7
+set supply_layers {M8 M9}
+set route_layer_min M2
+
+# Macros
+# The channel between the two banks of a pair takes L1 to L3 of that pair and
+# about five hold buffers on each of the 2 x 74 SRAM inputs, about 400 um2 in
+# all. At 42 um of height and 70% fill that is 13.6 um, so 14 um.
+set bank_master fakeram_256x64
+set stage_master fakeram7_64x256
+set check_master fakeram7_64x21
+set bank_channel 14.0
+set bank_pair_gap 2.16
+# The north band holds the data channels' input registers and receive
+# buffers (about 2,600 flops on the east half), about 1,300 um2 over 131 um.
+set north_band 20.0
+# Between the staging macros lie the check-bit macros, encoders and correctors.
+set stage_channel 40.0
+set macro_halo 1.08
+set check_strap_inset 1.3
+# Taps 24 um apart keep every cell well inside the 30 um tap rule.
+set tap_distance 24
+
+# Pins
+set pin_layers {M5 M7}
+set pin_pitch 0.2
+
+# Power grid
+# M9 straps run north to south every 2.7 um, alternating VDD and VSS, so that
+# even the 5.51 um check-bit macros are crossed by one strap of each net.
+set rail_width 0.018
+set m9_width 0.32
+set m9_pitch 5.4
+set m9_offset 1.35
+# M8 runs parallel to the rails, so a strap over a rail would cut that rail
+# off from M9. Each strap therefore lies midway between two rails, narrow
+# enough to clear the rail stacks on either side.
+set m8_width 0.08
+set m8_pitch 10.8
+set m8_first_gap 10
+set stack_columns 2
+set via_cut_pitch_m8_m9 0.114
+set m8_resistance 0.0084
+set m9_resistance 0.0089
+
+# Scan
+set scan_chains 16
+set scan_clock_port reg_clk
+set scan_reg_chain 15
+set scan_flop_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+set sync_first_stage_pattern {*sync_q1*}
+set buffer_master_pattern {^(BUF|INV|HB)[^_]*_ASAP7}
+
+# Placement
+# Cells that repair may not choose: the smallest drives crowd the pins, and
+# scan flops and clock gates are set by the netlist.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set place_density 0.62
+set place_seed 1
+set setup_target_ps -55.0
