@@ -56,8 +56,8 @@ module cfa_chan_rx #(parameter int WIDTH = 128, parameter int DEPTH = 5) (
   assign out_flit = empty ? pin_flit : slot[read_index];
   assign take = out_valid && out_ready;
   assign pop = take && !empty;
-  assign push = pin_valid && (empty ? !out_ready : !full || pop);
-  assign pin_hold = pin_valid && !empty && full && !pop;
+  assign push = pin_valid && (empty ? !out_ready : !full);
+  assign pin_hold = pin_valid && full;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -75,8 +75,11 @@ module cfa_chan_rx #(parameter int WIDTH = 128, parameter int DEPTH = 5) (
     end
   end
 
+  // The slot under the write index is free unless the buffer is full, so the flit is written there
+  // without waiting for the head's ready. A flit that meets a full buffer waits in the input register
+  // for one more cycle even when the head leaves, which no credit can overtake.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (pin_valid && !full) begin
       slot[write_index] <= pin_flit;
     end
   end
@@ -87,6 +90,7 @@ module cfa_chan_rx #(parameter int WIDTH = 128, parameter int DEPTH = 5) (
   logic               waited;
   logic [COUNT_W-1:0] owed;
   logic               give;
+  logic               credit_pulse;
 
   assign waited = wait_count == 5'd31;
   assign give = waited && (owed != '0 || take);
@@ -95,15 +99,19 @@ module cfa_chan_rx #(parameter int WIDTH = 128, parameter int DEPTH = 5) (
     if (rst) begin
       wait_count <= 5'd0;
       owed <= COUNT_W'(DEPTH);
-      in_credit <= 1'b0;
+      credit_pulse <= 1'b0;
     end else begin
       if (!waited) begin
         wait_count <= wait_count + 5'd1;
       end
       owed <= owed + COUNT_W'(take) - COUNT_W'(give);
-      in_credit <= give;
+      credit_pulse <= give;
     end
   end
+
+  // A pulse still on the pin when the reset asserts is dropped at once, because the sender resets
+  // with us and would count it after its own release.
+  assign in_credit = credit_pulse && !rst;
 
   // A flit may only arrive while the sender holds a credit for it
   always_ff @(posedge clk) begin

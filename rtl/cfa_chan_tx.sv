@@ -1,8 +1,10 @@
 // Send end of a credit-based mesh channel
 //
-// Sources that are valid and whose credit class has a credit left compete round-robin. The winner
-// is registered with its credit taken (L5), then moves to the output register at the pins (L6).
-// Each class counts its own credit pulses, so a class without credit never blocks the other.
+// Sources that are valid and whose credit class has a credit left compete round-robin, and an
+// urgent source goes ahead of the others. The winner
+// takes its credit and loads the output register at the pins in the same cycle, so a flit leaves
+// one cycle after its source offers it. Each class counts its own credit pulses, so a class without
+// credit never blocks the other.
 module cfa_chan_tx #(parameter int WIDTH = 128, parameter int SOURCES = 2,
                      parameter int CLASSES = 1, parameter int CREDIT_MAX = 15) (
   input  logic                     clk,
@@ -10,6 +12,7 @@ module cfa_chan_tx #(parameter int WIDTH = 128, parameter int SOURCES = 2,
   input  logic [SOURCES-1:0]       src_valid,
   input  logic [WIDTH-1:0]         src_flit [SOURCES],
   input  logic [SOURCES-1:0]       src_class,
+  input  logic [SOURCES-1:0]       src_urgent,
   output logic [SOURCES-1:0]       src_ready,
   output logic                     out_valid,
   output logic [WIDTH-1:0]         out_flit,
@@ -84,15 +87,17 @@ module cfa_chan_tx #(parameter int WIDTH = 128, parameter int SOURCES = 2,
     assign network_taken = |grant;
   end
 
-  // Round-robin pick. The first eligible source at or above the priority pointer wins, else the
-  // first eligible one overall.
+  // Round-robin pick. The first contender at or above the priority pointer wins, else the first
+  // contender overall.
+  logic [SOURCES-1:0] contenders;
   logic [SOURCES-1:0] priority_mask;
   logic [SOURCES-1:0] upper;
   logic [SOURCES-1:0] candidates;
   logic [SOURCES-1:0] next_first;
 
-  assign upper = eligible & ~(priority_mask - 1'b1);
-  assign candidates = upper != '0 ? upper : eligible;
+  assign contenders = (eligible & src_urgent) != '0 ? eligible & src_urgent : eligible;
+  assign upper = contenders & ~(priority_mask - 1'b1);
+  assign candidates = upper != '0 ? upper : contenders;
   assign grant = candidates & (~candidates + 1'b1);
   assign src_ready = grant;
 
@@ -116,36 +121,18 @@ module cfa_chan_tx #(parameter int WIDTH = 128, parameter int SOURCES = 2,
   assign grant_wide = 8'(grant);
   assign grant_index = INDEX_W'({|(grant_wide & INDEX_BIT2), |(grant_wide & INDEX_BIT1), |(grant_wide & INDEX_BIT0)});
 
-  // L5 pick register
-  logic             pick_valid;
-  logic [WIDTH-1:0] pick_flit;
-
+  // Output register at the pins
   always_ff @(posedge clk) begin
     if (rst) begin
-      pick_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      pick_valid <= grant != '0;
+      out_valid <= grant != '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant != '0) begin
-      pick_flit <= src_flit[grant_index];
-    end
-  end
-
-  // L6 output register
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= pick_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pick_valid) begin
-      out_flit <= pick_flit;
+      out_flit <= src_flit[grant_index];
     end
   end
 

@@ -360,8 +360,10 @@ module cfa_req_tracker
   logic                  line_release;
   logic [LINE_W-1:0]     line_release_index;
 
+  // The next line is picked beside the current one every cycle, so that the pick does not wait for
+  // the DATA match that decides whether the current line is taken.
   cfa_pick_first #(.WIDTH(FILL_LINES), .INDEX_W(LINE_W)) u_line_pick (
-    .request (line_free & ~(line_take ? line_ptr_onehot : '0)),
+    .request (line_free & ~line_ptr_onehot),
     .onehot  (line_next_onehot),
     .index   (line_next),
     .any     (line_next_valid)
@@ -381,9 +383,11 @@ module cfa_req_tracker
           line_free[j] <= 1'b1;
         end
       end
-      line_ptr_onehot <= line_next_onehot;
-      line_ptr <= line_next;
-      line_ptr_valid <= line_next_valid;
+      if (line_take || !line_ptr_valid) begin
+        line_ptr_onehot <= line_next_onehot;
+        line_ptr <= line_next;
+        line_ptr_valid <= line_next_valid;
+      end
     end
   end
 

@@ -1,12 +1,15 @@
 // Staging buffer of 32 lines of two beats, protected by SEC-DED and corrected on the way out
 //
-// A data macro and a check-bit macro share the address {line, beat}. The single port alternates
-// between writes and reads on a free-running phase bit, and both requests are registered before
-// they reach the macros. Writes wait in a two-entry queue, so that two beats of one line can
-// arrive back to back while the other buffer takes the next two. A read takes five cycles to the output queue: request register, macro
-// read, macro output register, syndrome and then correction. A read is only taken while the queue
-// has a free entry for its result, and its tag is written into that entry when the read is taken.
-module cfa_stage_buffer #(parameter int TAG_W = 24) (
+// A data macro and a check-bit macro share the address {line, beat}. The single port serves one
+// access a cycle and is work-conserving: a queued write goes first unless a read can go and the last
+// access was a write, so writes and reads alternate under load and neither side waits for a slot
+// the other does not use. A read takes four cycles to the output queue (request register, macro
+// read, syndrome, correction) and is only taken while the queue has an entry free for its result.
+module cfa_stage_buffer #(
+  parameter int TAG_W = 24,
+  parameter int WRITE_DEPTH = 8,
+  parameter int OUT_DEPTH = 8
+) (
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
@@ -23,6 +26,7 @@ module cfa_stage_buffer #(parameter int TAG_W = 24) (
   input  logic [TAG_W-1:0] rd_tag,
   output logic             rd_ready,
   output logic             out_valid,
+  output logic             out_urgent,
   output logic [255:0]     out_data,
   output logic             out_poison,
   output logic [TAG_W-1:0] out_tag,
@@ -31,81 +35,101 @@ module cfa_stage_buffer #(parameter int TAG_W = 24) (
   output logic             err_uncorrectable
 );
 
-  // Port schedule. The read slot trails the write slot, so that neither is open in reset.
-  logic write_slot;
-  logic read_slot;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
-    end else begin
-      write_slot <= !write_slot;
-      read_slot <= write_slot;
-    end
-  end
+  localparam int WRITE_INDEX_W = $clog2(WRITE_DEPTH);
+  localparam int WRITE_COUNT_W = $clog2(WRITE_DEPTH + 1);
+  localparam int OUT_INDEX_W = $clog2(OUT_DEPTH);
+  localparam int OUT_COUNT_W = $clog2(OUT_DEPTH + 1);
 
   // Write queue
-  logic         queue_push;
-  logic         write_take;
-  logic [1:0]   pending_valid;
-  logic         pending_head;
-  logic         pending_tail;
-  logic [5:0]   pending_addr [2];
-  logic         pending_poison [2];
-  logic [255:0] pending_data0;
-  logic [255:0] pending_data1;
-  logic         pending0_clk;
-  logic         pending1_clk;
+  logic [WRITE_COUNT_W-1:0] pending_count;
+  logic [WRITE_INDEX_W-1:0] pending_head;
+  logic [WRITE_INDEX_W-1:0] pending_tail;
+  logic [WRITE_DEPTH-1:0]   pending_valid;
+  logic [5:0]               pending_addr [WRITE_DEPTH];
+  logic                     pending_poison [WRITE_DEPTH];
+  logic [255:0]             pending_data [WRITE_DEPTH];
+  logic [WRITE_DEPTH-1:0]   pending_load;
+  logic                     queue_push;
+  logic                     write_take;
 
-  assign wr_ready = !rst && pending_valid != 2'b11;
+  assign wr_ready = !rst && pending_count != WRITE_COUNT_W'(WRITE_DEPTH);
   assign queue_push = wr_valid && wr_ready;
-  assign write_take = write_slot && pending_valid[pending_head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending_valid <= 2'b00;
-      pending_head <= 1'b0;
-      pending_tail <= 1'b0;
+      pending_count <= '0;
+      pending_head <= '0;
+      pending_tail <= '0;
+      pending_valid <= '0;
     end else begin
-      pending_valid <= (pending_valid | ({1'b0, queue_push} << pending_tail))
-                       & ~({1'b0, write_take} << pending_head);
+      pending_count <= pending_count + WRITE_COUNT_W'(queue_push) - WRITE_COUNT_W'(write_take);
       if (queue_push) begin
-        pending_tail <= !pending_tail;
+        pending_tail <= pending_tail == WRITE_INDEX_W'(WRITE_DEPTH - 1) ? '0 : pending_tail + 1'b1;
       end
       if (write_take) begin
-        pending_head <= !pending_head;
+        pending_head <= pending_head == WRITE_INDEX_W'(WRITE_DEPTH - 1) ? '0 : pending_head + 1'b1;
+      end
+      pending_valid <= (pending_valid | pending_load)
+                       & ~({WRITE_DEPTH{write_take}} & (WRITE_DEPTH'(1) << pending_head));
+    end
+  end
+
+  for (genvar i = 0; i < WRITE_DEPTH; i++) begin : g_pending
+    logic entry_clk;
+
+    assign pending_load[i] = queue_push && pending_tail == WRITE_INDEX_W'(i);
+
+    always_ff @(posedge clk) begin
+      if (pending_load[i]) begin
+        pending_addr[i] <= {wr_line, wr_beat};
+        pending_poison[i] <= wr_poison;
+      end
+    end
+
+    cfa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pending_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [255:0] entry_data;
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= wr_data;
+    end
+
+    assign pending_data[i] = entry_data;
+  end
+
+  // Port arbitration
+  // A read waits while a write to its word is still queued, so it never passes that write.
+  logic [OUT_COUNT_W-1:0] queue_count;
+  logic                   read_blocked;
+  logic                   read_possible;
+  logic                   read_take;
+  logic                   last_was_read;
+
+  always_comb begin
+    read_blocked = 1'b0;
+    for (int i = 0; i < WRITE_DEPTH; i++) begin
+      if (pending_valid[i] && pending_addr[i] == {rd_line, rd_beat}) begin
+        read_blocked = 1'b1;
       end
     end
   end
 
+  assign read_possible = !rst && queue_count != OUT_COUNT_W'(OUT_DEPTH) && !read_blocked;
+  assign write_take = pending_count != '0 && (!(rd_valid && read_possible) || last_was_read);
+  assign rd_ready = read_possible && !write_take;
+  assign read_take = rd_valid && rd_ready;
+
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      pending_addr[pending_tail] <= {wr_line, wr_beat};
-      pending_poison[pending_tail] <= wr_poison;
+    if (rst) begin
+      last_was_read <= 1'b0;
+    end else if (write_take || read_take) begin
+      last_was_read <= read_take;
     end
-  end
-
-  cfa_clock_gate u_pending0_gate (
-    .clk         (clk),
-    .enable      (queue_push && !pending_tail),
-    .test_enable (scan_en),
-    .gated_clk   (pending0_clk)
-  );
-
-  cfa_clock_gate u_pending1_gate (
-    .clk         (clk),
-    .enable      (queue_push && pending_tail),
-    .test_enable (scan_en),
-    .gated_clk   (pending1_clk)
-  );
-
-  always_ff @(posedge pending0_clk) begin
-    pending_data0 <= wr_data;
-  end
-
-  always_ff @(posedge pending1_clk) begin
-    pending_data1 <= wr_data;
   end
 
   // Write request register
@@ -138,7 +162,7 @@ module cfa_stage_buffer #(parameter int TAG_W = 24) (
   );
 
   always_ff @(posedge write_clk) begin
-    write_data <= pending_head ? pending_data1 : pending_data0;
+    write_data <= pending_data[pending_head];
   end
 
   // Check bits
@@ -158,22 +182,9 @@ module cfa_stage_buffer #(parameter int TAG_W = 24) (
 
   assign write_check = {2'b00, write_poison, check_high, check_low};
 
-  // Read request register and output queue reservation
-  logic             read_take;
-  logic             read_valid;
-  logic [5:0]       read_addr;
-  logic [1:0]       queue_count;
-  logic [1:0]       queue_alloc;
-  logic [1:0]       queue_head;
-  logic             queue_pop;
-
-  // A read waits while a write to its word is still queued, so it never passes that write.
-  logic read_blocked;
-
-  assign read_blocked = (pending_valid[0] && pending_addr[0] == {rd_line, rd_beat})
-                        || (pending_valid[1] && pending_addr[1] == {rd_line, rd_beat});
-  assign rd_ready = read_slot && queue_count != 2'd3 && !read_blocked;
-  assign read_take = rd_valid && rd_ready;
+  // Read request register
+  logic       read_valid;
+  logic [5:0] read_addr;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -219,10 +230,9 @@ module cfa_stage_buffer #(parameter int TAG_W = 24) (
     .rdata (macro_check)
   );
 
-  // Macro output register. Reads are at least two cycles apart, so it holds its word through
-  // both decode stages.
+  // Syndrome straight from the macro outputs, registered with the word
   logic         macro_valid;
-  logic         stored_valid;
+  logic         syndrome_valid;
   logic         stored_clk;
   logic [255:0] stored_data;
   logic [18:0]  stored_check;
@@ -230,10 +240,10 @@ module cfa_stage_buffer #(parameter int TAG_W = 24) (
   always_ff @(posedge clk) begin
     if (rst) begin
       macro_valid <= 1'b0;
-      stored_valid <= 1'b0;
+      syndrome_valid <= 1'b0;
     end else begin
       macro_valid <= read_valid;
-      stored_valid <= macro_valid;
+      syndrome_valid <= macro_valid;
     end
   end
 
@@ -258,7 +268,6 @@ module cfa_stage_buffer #(parameter int TAG_W = 24) (
   logic [7:0]   syndrome_high_q;
   logic         parity_error_low_q;
   logic         parity_error_high_q;
-  logic         syndrome_valid;
   logic [128:0] fixed_low;
   logic [127:0] fixed_high;
   logic         corrected_low;
@@ -268,12 +277,60 @@ module cfa_stage_buffer #(parameter int TAG_W = 24) (
   logic         word_uncorrectable;
   logic         word_corrected;
   logic         fixed_poison;
+  // The stored-data ports only serve the correction; the syndrome comes from the macro word.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0]   stored_syndrome_low;
+  logic [7:0]   stored_syndrome_high;
+  logic         stored_parity_low;
+  logic         stored_parity_high;
+  logic [128:0] macro_fixed_low;
+  logic [127:0] macro_fixed_high;
+  logic         macro_corrected_low;
+  logic         macro_corrected_high;
+  logic         macro_uncorrectable_low;
+  logic         macro_uncorrectable_high;
+  // verilator lint_on UNUSEDSIGNAL
+
+  cfa_secded_dec #(.DATA_W(129)) u_syndrome_low (
+    .data           ({macro_check[18], macro_data[127:0]}),
+    .check          (macro_check[8:0]),
+    .syndrome       (syndrome_low),
+    .parity_error   (parity_error_low),
+    .syndrome_q     (8'd0),
+    .parity_error_q (1'b0),
+    .correct_en     (1'b0),
+    .data_out       (macro_fixed_low),
+    .corrected      (macro_corrected_low),
+    .uncorrectable  (macro_uncorrectable_low)
+  );
+
+  cfa_secded_dec #(.DATA_W(128)) u_syndrome_high (
+    .data           (macro_data[255:128]),
+    .check          (macro_check[17:9]),
+    .syndrome       (syndrome_high),
+    .parity_error   (parity_error_high),
+    .syndrome_q     (8'd0),
+    .parity_error_q (1'b0),
+    .correct_en     (1'b0),
+    .data_out       (macro_fixed_high),
+    .corrected      (macro_corrected_high),
+    .uncorrectable  (macro_uncorrectable_high)
+  );
+
+  always_ff @(posedge clk) begin
+    if (macro_valid) begin
+      syndrome_low_q <= syndrome_low;
+      syndrome_high_q <= syndrome_high;
+      parity_error_low_q <= parity_error_low;
+      parity_error_high_q <= parity_error_high;
+    end
+  end
 
   cfa_secded_dec #(.DATA_W(129)) u_dec_low (
     .data           ({stored_check[18], stored_data[127:0]}),
     .check          (stored_check[8:0]),
-    .syndrome       (syndrome_low),
-    .parity_error   (parity_error_low),
+    .syndrome       (stored_syndrome_low),
+    .parity_error   (stored_parity_low),
     .syndrome_q     (syndrome_low_q),
     .parity_error_q (parity_error_low_q),
     .correct_en     (ecc_correct_en),
@@ -285,8 +342,8 @@ module cfa_stage_buffer #(parameter int TAG_W = 24) (
   cfa_secded_dec #(.DATA_W(128)) u_dec_high (
     .data           (stored_data[255:128]),
     .check          (stored_check[17:9]),
-    .syndrome       (syndrome_high),
-    .parity_error   (parity_error_high),
+    .syndrome       (stored_syndrome_high),
+    .parity_error   (stored_parity_high),
     .syndrome_q     (syndrome_high_q),
     .parity_error_q (parity_error_high_q),
     .correct_en     (ecc_correct_en),
@@ -294,23 +351,6 @@ module cfa_stage_buffer #(parameter int TAG_W = 24) (
     .corrected      (corrected_high),
     .uncorrectable  (uncorrectable_high)
   );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      syndrome_valid <= 1'b0;
-    end else begin
-      syndrome_valid <= stored_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stored_valid) begin
-      syndrome_low_q <= syndrome_low;
-      syndrome_high_q <= syndrome_high;
-      parity_error_low_q <= parity_error_low;
-      parity_error_high_q <= parity_error_high;
-    end
-  end
 
   // A word with a double error in either half counts once as uncorrectable and goes out poisoned
   // while correction is on. Otherwise a single error in either half counts once as corrected.
@@ -328,106 +368,78 @@ module cfa_stage_buffer #(parameter int TAG_W = 24) (
     end
   end
 
-  // Output queue of three entries, the least that keeps one read every other cycle
-  logic [1:0]       queue_fill;
-  logic [2:0]       queue_ready;
-  logic [TAG_W-1:0] queue_tag [3];
-  logic [255:0]     queue_data0;
-  logic [255:0]     queue_data1;
-  logic [255:0]     queue_data2;
-  logic [2:0]       queue_poison;
-  logic [2:0]       entry_load;
-  logic             entry0_clk;
-  logic             entry1_clk;
-  logic             entry2_clk;
+  // Output queue
+  // Entries are reserved when a read is taken and filled in request order four cycles later.
+  logic [OUT_INDEX_W-1:0] queue_alloc;
+  logic [OUT_INDEX_W-1:0] queue_fill;
+  logic [OUT_INDEX_W-1:0] queue_head;
+  logic [OUT_DEPTH-1:0]   queue_ready;
+  logic [OUT_DEPTH-1:0]   entry_load;
+  logic [TAG_W-1:0]       queue_tag [OUT_DEPTH];
+  logic [255:0]           queue_data [OUT_DEPTH];
+  logic                   queue_poison [OUT_DEPTH];
+  logic                   queue_pop;
 
   assign queue_pop = out_valid && out_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= 2'd0;
-      queue_alloc <= 2'd0;
-      queue_fill <= 2'd0;
-      queue_head <= 2'd0;
+      queue_count <= '0;
+      queue_alloc <= '0;
+      queue_fill <= '0;
+      queue_head <= '0;
+      queue_ready <= '0;
     end else begin
-      queue_count <= queue_count + 2'(read_take) - 2'(queue_pop);
+      queue_count <= queue_count + OUT_COUNT_W'(read_take) - OUT_COUNT_W'(queue_pop);
       if (read_take) begin
-        queue_alloc <= queue_alloc == 2'd2 ? 2'd0 : queue_alloc + 2'd1;
+        queue_alloc <= queue_alloc == OUT_INDEX_W'(OUT_DEPTH - 1) ? '0 : queue_alloc + 1'b1;
       end
       if (syndrome_valid) begin
-        queue_fill <= queue_fill == 2'd2 ? 2'd0 : queue_fill + 2'd1;
+        queue_fill <= queue_fill == OUT_INDEX_W'(OUT_DEPTH - 1) ? '0 : queue_fill + 1'b1;
       end
       if (queue_pop) begin
-        queue_head <= queue_head == 2'd2 ? 2'd0 : queue_head + 2'd1;
+        queue_head <= queue_head == OUT_INDEX_W'(OUT_DEPTH - 1) ? '0 : queue_head + 1'b1;
+      end
+      queue_ready <= (queue_ready | entry_load)
+                     & ~({OUT_DEPTH{queue_pop}} & (OUT_DEPTH'(1) << queue_head));
+    end
+  end
+
+  for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    assign entry_load[i] = syndrome_valid && queue_fill == OUT_INDEX_W'(i);
+
+    always_ff @(posedge clk) begin
+      if (read_take && queue_alloc == OUT_INDEX_W'(i)) begin
+        queue_tag[i] <= rd_tag;
+      end
+      if (entry_load[i]) begin
+        queue_poison[i] <= fixed_poison;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (read_take) begin
-      queue_tag[queue_alloc] <= rd_tag;
+    cfa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [255:0] entry_data;
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= {fixed_high, fixed_low[127:0]};
     end
-  end
 
-  assign entry_load = {3{syndrome_valid}} & (3'b001 << queue_fill);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_ready <= 3'b000;
-    end else begin
-      queue_ready <= (queue_ready | entry_load) & ~({2'b00, queue_pop} << queue_head);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (syndrome_valid) begin
-      queue_poison[queue_fill] <= fixed_poison;
-    end
-  end
-
-  cfa_clock_gate u_entry0_gate (
-    .clk         (clk),
-    .enable      (entry_load[0]),
-    .test_enable (scan_en),
-    .gated_clk   (entry0_clk)
-  );
-
-  cfa_clock_gate u_entry1_gate (
-    .clk         (clk),
-    .enable      (entry_load[1]),
-    .test_enable (scan_en),
-    .gated_clk   (entry1_clk)
-  );
-
-  cfa_clock_gate u_entry2_gate (
-    .clk         (clk),
-    .enable      (entry_load[2]),
-    .test_enable (scan_en),
-    .gated_clk   (entry2_clk)
-  );
-
-  always_ff @(posedge entry0_clk) begin
-    queue_data0 <= {fixed_high, fixed_low[127:0]};
-  end
-
-  always_ff @(posedge entry1_clk) begin
-    queue_data1 <= {fixed_high, fixed_low[127:0]};
-  end
-
-  always_ff @(posedge entry2_clk) begin
-    queue_data2 <= {fixed_high, fixed_low[127:0]};
+    assign queue_data[i] = entry_data;
   end
 
   assign out_valid = queue_ready[queue_head];
 
-  always_comb begin
-    case (queue_head)
-      2'd1: out_data = queue_data1;
-      2'd2: out_data = queue_data2;
-      default: out_data = queue_data0;
-    endcase
-  end
-
+  // Every entry is taken while a read waits, so the port can only write until this head leaves.
+  assign out_urgent = queue_count == OUT_COUNT_W'(OUT_DEPTH) && rd_valid;
+  assign out_data = queue_data[queue_head];
   assign out_poison = queue_poison[queue_head];
   assign out_tag = queue_tag[queue_head];
 

@@ -318,6 +318,7 @@ module inveruno_cfa
   logic [FILL_TAG_W-1:0] fill_rd_tag;
   logic                  fill_rd_ready;
   logic                  fill_out_valid;
+  logic                  fill_out_urgent;
   logic [255:0]          fill_out_data;
   logic                  fill_out_poison;
   logic [FILL_TAG_W-1:0] fill_out_tag;
@@ -334,6 +335,7 @@ module inveruno_cfa
   logic [FWD_TAG_W-1:0]  fwd_rd_tag;
   logic                  fwd_rd_ready;
   logic                  fwd_out_valid;
+  logic                  fwd_out_urgent;
   logic [255:0]          fwd_out_data;
   logic                  fwd_out_poison;
   logic [FWD_TAG_W-1:0]  fwd_out_tag;
@@ -356,6 +358,7 @@ module inveruno_cfa
     .rd_tag            (fill_rd_tag),
     .rd_ready          (fill_rd_ready),
     .out_valid         (fill_out_valid),
+    .out_urgent        (fill_out_urgent),
     .out_data          (fill_out_data),
     .out_poison        (fill_out_poison),
     .out_tag           (fill_out_tag),
@@ -381,6 +384,7 @@ module inveruno_cfa
     .rd_tag            (fwd_rd_tag),
     .rd_ready          (fwd_rd_ready),
     .out_valid         (fwd_out_valid),
+    .out_urgent        (fwd_out_urgent),
     .out_data          (fwd_out_data),
     .out_poison        (fwd_out_poison),
     .out_tag           (fwd_out_tag),
@@ -544,6 +548,7 @@ module inveruno_cfa
     .src_valid  (home_valid),
     .src_flit   (req_tx_flit),
     .src_class  (1'b0),
+    .src_urgent (1'b0),
     .src_ready  (req_tx_ready),
     .out_valid  (mesh_req_out_valid),
     .out_flit   (mesh_req_out_flit),
@@ -562,6 +567,7 @@ module inveruno_cfa
     .src_valid  ({snoop_valid, pred_valid}),
     .src_flit   (snp_tx_flit),
     .src_class  ({1'(CLASS_LOCAL), 1'(CLASS_NETWORK)}),
+    .src_urgent (2'b00),
     .src_ready  (snp_tx_ready),
     .out_valid  (mesh_snp_out_valid),
     .out_flit   (mesh_snp_out_flit),
@@ -579,13 +585,15 @@ module inveruno_cfa
     .src_valid  ({nack_out_valid, notice_valid}),
     .src_flit   (rsp_tx_flit),
     .src_class  (2'b00),
+    .src_urgent (2'b00),
     .src_ready  (rsp_tx_ready),
     .out_valid  (mesh_rsp_out_valid),
     .out_flit   (mesh_rsp_out_flit),
     .out_credit (mesh_rsp_out_credit)
   );
 
-  // dat_out: lines to requesters in the network class, fills in the local class
+  // dat_out: lines to requesters in the network class, fills in the local class. A staging buffer
+  // whose output queue holds a read back goes first, so that its port does not stall.
   assign dat_tx_flit[0] = data_out_flit;
   assign dat_tx_flit[1] = fill_flit;
   assign data_out_ready = dat_tx_ready[0];
@@ -597,6 +605,7 @@ module inveruno_cfa
     .src_valid  ({fill_valid, data_out_valid}),
     .src_flit   (dat_tx_flit),
     .src_class  ({1'(CLASS_LOCAL), 1'(CLASS_NETWORK)}),
+    .src_urgent ({fill_out_urgent, fwd_out_urgent}),
     .src_ready  (dat_tx_ready),
     .out_valid  (mesh_dat_out_valid),
     .out_flit   (mesh_dat_out_flit),
