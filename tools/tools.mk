@@ -16,7 +16,9 @@ SYNTH_COMMAND ?= $(GATESYN) tools/synth.tcl $(BUILD)/synth
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 BENCH_COMMAND ?=
-EQCHECK_COMMAND ?= sh tools/eqcheck/run.sh $(BUILD)/synth $(BUILD)/synth/eqcheck
+EQCHECK_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) GRADE_DIR=$(BUILD)/grade sh tools/eqcheck/run.sh
+EQCHECK_COMMAND ?= $(EQCHECK_RUN) $(SYNTH_NETLIST) $(BUILD)/synth/hints $(BUILD)/synth/eqcheck
+PLACED_EQUIVALENCE_COMMAND ?= $(EQCHECK_RUN) $(CI_NETLIST) $(BUILD)/synth/hints $(BUILD)/ci/eqcheck scan
 
 # Liberty grading and protocol models
 GRADE_COMMAND ?= tclsh scripts/grade_liberty.tcl $(BUILD)/grade && tclsh scripts/grade_check.tcl $(BUILD)/grade
@@ -28,7 +30,7 @@ define run_or_fail
 $(2)
 endef
 
-.PHONY: synth grade eqcheck bench model
+.PHONY: synth grade eqcheck eqcheck-selftest bench model
 
 synth: $(SYNTH_NETLIST)
 
@@ -49,6 +51,21 @@ $(BUILD)/grade/done: $(BUILD)/grade/inputs.sha
 
 eqcheck: $(SYNTH_NETLIST)
 	$(call run_or_fail,eqcheck,$(EQCHECK_COMMAND))
+
+# The check must find a netlist of the last CI stage with one gate changed
+# (the buffer at reg_ack made an inverter) unequal, and say so by exit 1.
+SELFTEST_DIR := $(BUILD)/ci/eqcheck-selftest
+eqcheck-selftest: ci-netlist synth
+	@mkdir -p $(SELFTEST_DIR)
+	tclsh tools/eqcheck/break_gate.tcl $(CI_NETLIST) $(SELFTEST_DIR)/broken.v reg_ack
+	@status=0; $(EQCHECK_RUN) $(SELFTEST_DIR)/broken.v $(BUILD)/synth/hints $(SELFTEST_DIR)/work scan \
+	  > $(SELFTEST_DIR)/eqcheck.out 2>&1 || status=$$?; \
+	grep -h "Verdict" $(SELFTEST_DIR)/eqcheck.out; \
+	if [ $$status -ne 1 ]; then \
+	  tail -n 20 $(SELFTEST_DIR)/eqcheck.out; \
+	  echo "eqcheck ended with exit $$status on the changed netlist, 1 expected"; exit 1; \
+	fi
+	@echo "eqcheck found the changed netlist unequal"
 
 bench:
 	$(call run_or_fail,bench,$(BENCH_COMMAND))

@@ -1,12 +1,24 @@
 #!/bin/sh
-# Equivalence of the synthesized netlist with the RTL
+# Equivalence of a netlist with the RTL
 #
-# usage (from the project root): sh tools/eqcheck/run.sh ?SYNTH_DIR? ?WORK_DIR?
+# usage (from the project root):
+#   sh tools/eqcheck/run.sh ?NETLIST? ?HINTS_DIR? ?WORK_DIR? ?scan?
+# With "scan", test_mode is held low as well and scan_out is taken off both
+# designs, because the chains drive it in the layout and the RTL ties it low.
 set -eu
 
-synth_dir=${1:-build/synth}
-work_dir=${2:-build/synth/eqcheck}
-grade_dir=build/grade/lib/SS
+netlist=${1:-build/synth/inveruno_cfa.v}
+hints_dir=${2:-build/synth/hints}
+work_dir=${3:-build/synth/eqcheck}
+scan=${4:-}
+grade_dir=${GRADE_DIR:-build/grade}/lib/SS
+
+for input in "$netlist" "$hints_dir" "$grade_dir"; do
+    if [ ! -e "$input" ]; then
+        echo "eqcheck: $input is missing"
+        exit 5
+    fi
+done
 
 # Work folder
 # eqcheck refuses paths through symbolic links and inputs in its own
@@ -14,7 +26,7 @@ grade_dir=build/grade/lib/SS
 mkdir -p "$work_dir"
 work_dir=$(cd "$work_dir" && pwd -P)
 root=$(pwd -P)
-rm -rf "$work_dir/inputs" "$work_dir/report.json" "$work_dir/eqcheck.log"
+rm -rf "$work_dir/inputs" "$work_dir/job.yaml" "$work_dir/report.json" "$work_dir/eqcheck.log"
 mkdir -p "$work_dir/inputs"
 
 # Libraries, as synthesis read them
@@ -35,15 +47,26 @@ for library in $libraries; do
 done
 
 # Reference from the RTL
+remove_flags=""
+constants="{scan_en: 0}"
+if [ "$scan" = scan ]; then
+    remove_flags="--remove-port scan_out"
+    constants="{scan_en: 0, test_mode: 0}"
+fi
 sources="rtl/cfa_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/cfa_pkg.sv$')"
-gatesyn ref --top inveruno_cfa $lib_flags --findings "$work_dir/inputs/ref.findings" \
+"${GATESYN:-gatesyn}" ref --top inveruno_cfa $lib_flags $remove_flags --findings "$work_dir/inputs/ref.findings" \
     -o "$work_dir/inputs/ref.v" $sources
 
-# Netlist and hints of the same synthesis run
-cp "$synth_dir/inveruno_cfa.v" "$work_dir/inputs/inveruno_cfa.v"
-cp -r "$synth_dir/hints" "$work_dir/inputs/hints"
+# Netlist and hints of the synthesis run behind it
+if [ "$scan" = scan ]; then
+    tclsh "$root/tools/eqcheck/remove_port.tcl" "$netlist" "$work_dir/inputs/inveruno_cfa.v" scan_out
+else
+    cp "$netlist" "$work_dir/inputs/inveruno_cfa.v"
+fi
+cp -r "$hints_dir" "$work_dir/inputs/hints"
 
 # Job
-sed "s|LIBERTY_FILES|[$lib_list]|" "$root/tools/eqcheck/job.yaml" > "$work_dir/job.yaml"
+sed -e "s|LIBERTY_FILES|[$lib_list]|" -e "s|CONSTANTS|$constants|" \
+    "$root/tools/eqcheck/job.yaml" > "$work_dir/job.yaml"
 cd "$work_dir"
-exec eqcheck --config job.yaml
+exec "${EQCHECK:-eqcheck}" --config job.yaml
