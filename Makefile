@@ -24,6 +24,7 @@ GRADE_LIB := $(BUILD)/grade/lib
 LIB_SETUP ?= $(GRADE_LIB)/SS
 LIB_HOLD ?= $(GRADE_LIB)/FF
 
+FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC := $(SDC)
@@ -33,9 +34,11 @@ export FLOW_LIBS_HOLD := $(LIB_HOLD)
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
 
 .DELETE_ON_ERROR:
 .PHONY: all place ci-flow early picture check-floorplan check-floorplan-selftest clean-flow FORCE
+.PHONY: ci ci-signoff ci-netlist ci-equivalence
 
 all: place picture check-floorplan
 
@@ -71,10 +74,10 @@ SCAN_CHAINS := $(FLOW_BUILD)/scan_stitch/scan_chains.txt
 
 place: $(PLACED)
 
-# Flow through global placement, as CI runs it. The stage scripts stop on an
-# unconstrained endpoint, a constraint that matches nothing, an illegal macro
-# or an unconnected supply.
-ci-flow: $(call stage_odb,global_place)
+# Flow through global placement, scan stitching and detailed placement, as
+# CI runs it. The stage scripts stop on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply.
+ci-flow: $(PLACED)
 
 # Picture of the placed design
 # Cells are only drawn at 0.27 um a pixel or finer, and that picture is too
@@ -88,7 +91,7 @@ picture: runs/placed.png
 
 # Sign-off checks before routing, in a folder of their own
 early: $(PLACED)
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(PLACED)
@@ -110,6 +113,42 @@ check-floorplan-selftest:
 	done < $(CHECK_CASE)/expected.txt; \
 	grep "MISS" $(FLOW_BUILD)/selftest/check_floorplan.out; exit $$status
 	@echo "check_floorplan failed on the bad case with every expected miss"
+
+# Continuous integration
+# Every step runs with its output in a log of its own. The first failure
+# stops the run and prints the end of its log. CI runs the flow on to
+# detailed placement, because the keep-out check needs legal cells.
+CI_GROUPS ?= lock,design,bench
+CI_DIR := $(BUILD)/ci
+CI_NETLIST := $(FLOW_BUILD)/place/$(DESIGN).v
+CI_STEPS := grade ci-signoff synth ci-flow ci-netlist ci-equivalence early check-floorplan check-floorplan-selftest
+
+ci:
+	@mkdir -p $(CI_DIR)/logs
+	@total=0; for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/logs/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  seconds=$$(( $$(date +%s) - start )); total=$$(( total + seconds )); \
+	  printf 'ci: %-26s %-4s %3dm%02ds\n' $$step $$result $$((seconds / 60)) $$((seconds % 60)); \
+	  if [ $$result = FAIL ]; then \
+	    tail -n 40 $(CI_DIR)/logs/$$step.log; \
+	    echo "ci: stopped at $$step, log in $(CI_DIR)/logs/$$step.log"; exit 1; \
+	  fi; \
+	done; \
+	printf 'ci: %-26s %-4s %3dm%02ds\n' total pass $$((total / 60)) $$((total % 60))
+
+ci-signoff: $(GRADE_LIB)/SS
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_GROUPS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
+
+# Netlist of the placed design, scan flops and chains included, without the
+# tap cells
+$(CI_NETLIST): $(PLACED) flow/write_netlist.tcl flow/settings.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) -log $(FLOW_BUILD)/place/write_netlist.log flow/write_netlist.tcl
+
+ci-netlist: $(CI_NETLIST)
+
+ci-equivalence: $(CI_NETLIST) $(SYNTH_NETLIST)
+	$(call run_or_fail,equivalence,$(PLACED_EQUIVALENCE_COMMAND))
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/macros $(FLOW_BUILD)/pins $(FLOW_BUILD)/pdn \
