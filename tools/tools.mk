@@ -20,9 +20,8 @@ EQCHECK_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) GRADE_DIR=$(BUILD)/grade sh 
 EQCHECK_COMMAND ?= $(EQCHECK_RUN) $(SYNTH_NETLIST) $(BUILD)/synth/hints $(BUILD)/synth/eqcheck
 PLACED_EQUIVALENCE_COMMAND ?= $(EQCHECK_RUN) $(CI_NETLIST) $(BUILD)/synth/hints $(BUILD)/ci/eqcheck scan
 
-# Liberty grading and protocol models
+# Liberty grading
 GRADE_COMMAND ?= tclsh scripts/grade_liberty.tcl $(BUILD)/grade && tclsh scripts/grade_check.tcl $(BUILD)/grade
-MODEL_COMMAND ?=
 
 # Each of these fails until its command line is filled in.
 define run_or_fail
@@ -30,7 +29,7 @@ define run_or_fail
 $(2)
 endef
 
-.PHONY: synth grade eqcheck eqcheck-selftest bench model
+.PHONY: synth grade eqcheck eqcheck-selftest bench
 
 synth: $(SYNTH_NETLIST)
 
@@ -70,5 +69,3 @@ eqcheck-selftest: ci-netlist synth
 bench:
 	$(call run_or_fail,bench,$(BENCH_COMMAND))
 
-model:
-	$(call run_or_fail,model,$(MODEL_COMMAND))
