@@ -15,6 +15,7 @@ define stamp
 endef
 
 include tools/tools.mk
+include model/murphi/model.mk
 
 # Design inputs
 NETLIST ?= $(SYNTH_NETLIST)
