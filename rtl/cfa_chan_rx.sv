@@ -49,11 +49,22 @@ module cfa_chan_rx #(parameter int WIDTH = 128, parameter int DEPTH = 5) (
   logic               take;
   logic               push;
   logic               pop;
+  logic [WIDTH-1:0]   head_slot;
+
+  // Head read over the slots that exist, so that no index runs past the end
+  always_comb begin
+    head_slot = slot[0];
+    for (int i = 1; i < SLOTS; i++) begin
+      if (read_index == INDEX_W'(i)) begin
+        head_slot = slot[i];
+      end
+    end
+  end
 
   assign empty = used == '0;
   assign full = used == COUNT_W'(SLOTS);
   assign out_valid = pin_valid || !empty;
-  assign out_flit = empty ? pin_flit : slot[read_index];
+  assign out_flit = empty ? pin_flit : head_slot;
   assign take = out_valid && out_ready;
   assign pop = take && !empty;
   assign push = pin_valid && (empty ? !out_ready : !full);
@@ -79,8 +90,10 @@ module cfa_chan_rx #(parameter int WIDTH = 128, parameter int DEPTH = 5) (
   // without waiting for the head's ready. A flit that meets a full buffer waits in the input register
   // for one more cycle even when the head leaves, which no credit can overtake.
   always_ff @(posedge clk) begin
-    if (pin_valid && !full) begin
-      slot[write_index] <= pin_flit;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (pin_valid && !full && write_index == INDEX_W'(i)) begin
+        slot[i] <= pin_flit;
+      end
     end
   end
 

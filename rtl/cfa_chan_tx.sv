@@ -122,13 +122,19 @@ module cfa_chan_tx #(parameter int WIDTH = 128, parameter int SOURCES = 2,
   assign grant_index = INDEX_W'({|(grant_wide & INDEX_BIT2), |(grant_wide & INDEX_BIT1), |(grant_wide & INDEX_BIT0)});
 
   // Output register at the pins
+  logic sent;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      sent <= 1'b0;
     end else begin
-      out_valid <= grant != '0;
+      sent <= grant != '0;
     end
   end
+
+  // A flit still on the pins when the reset asserts is dropped at once, because the mesh stop resets
+  // with us and has already cleared our credits.
+  assign out_valid = sent && !rst;
 
   always_ff @(posedge clk) begin
     if (grant != '0) begin

@@ -248,11 +248,16 @@ module cfa_fwd_tracker
   logic               reader_last;
   logic               reader_load;
 
+  logic [N-1:0]       read_take;
+
+  // The pick runs every cycle and the staging port's ready only enables its load, which keeps the
+  // port arbitration off the pick and the entry mux.
   assign reader_last = reader_busy & reader_beat & stage_rd_ready;
   assign reader_load = ~reader_busy | reader_last;
+  assign read_take = reader_load ? read_pick : '0;
 
   cfa_pick_first #(.WIDTH(N), .INDEX_W(W)) u_read_pick (
-    .request (reader_load ? pending_read : '0),
+    .request (pending_read),
     .onehot  (read_pick),
     .index   (read_pick_index),
     .any     (read_pick_any)
@@ -385,7 +390,7 @@ module cfa_fwd_tracker
             waiting[i] <= 1'b0;
             pending_read[i] <= 1'b1;
           end
-        end else if (read_pick[i]) begin
+        end else if (read_take[i]) begin
           pending_read[i] <= 1'b0;
         end
       end

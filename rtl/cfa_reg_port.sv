@@ -53,7 +53,9 @@ module cfa_reg_port (
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
-      armed <= 1'b0;
+      // A request seen low during the reset arms the port. The synchronizer holds the reset two
+      // cycles past the pin, and a host may raise reg_req again in that time.
+      armed <= armed || !reg_req;
       port_req <= 1'b0;
       reg_ack <= 1'b0;
     end else begin

@@ -127,6 +127,17 @@ module cfa_regs (
   logic [15:0] fwd_uncorrectable;
   logic [15:0] dropped_updates;
   logic [15:0] nacks;
+  logic [6:0]  clear;
+
+  // The clear selects after the increment, so that the address decode stays off the carry chain.
+  // A count of the clearing cycle's event is the same as counting it after the clear.
+  assign clear[0] = do_write && port_addr == ADDR_PARITY_ERRORS;
+  assign clear[1] = do_write && port_addr == ADDR_FILL_CORRECTED;
+  assign clear[2] = do_write && port_addr == ADDR_FILL_UNCORRECTABLE;
+  assign clear[3] = do_write && port_addr == ADDR_FWD_CORRECTED;
+  assign clear[4] = do_write && port_addr == ADDR_FWD_UNCORRECTABLE;
+  assign clear[5] = do_write && port_addr == ADDR_DROPPED_UPDATES;
+  assign clear[6] = do_write && port_addr == ADDR_NACKS;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -138,19 +149,15 @@ module cfa_regs (
       dropped_updates <= 16'd0;
       nacks <= 16'd0;
     end else begin
-      parity_errors <= count_up(do_write && port_addr == ADDR_PARITY_ERRORS ? 16'd0 : parity_errors,
-                                {1'b0, parity_event});
-      fill_corrected <= count_up(do_write && port_addr == ADDR_FILL_CORRECTED ? 16'd0 : fill_corrected,
-                                 {1'b0, fill_corrected_event});
-      fill_uncorrectable <= count_up(do_write && port_addr == ADDR_FILL_UNCORRECTABLE ? 16'd0 : fill_uncorrectable,
-                                     {1'b0, fill_uncorrectable_event});
-      fwd_corrected <= count_up(do_write && port_addr == ADDR_FWD_CORRECTED ? 16'd0 : fwd_corrected,
-                                {1'b0, fwd_corrected_event});
-      fwd_uncorrectable <= count_up(do_write && port_addr == ADDR_FWD_UNCORRECTABLE ? 16'd0 : fwd_uncorrectable,
-                                    {1'b0, fwd_uncorrectable_event});
-      dropped_updates <= count_up(do_write && port_addr == ADDR_DROPPED_UPDATES ? 16'd0 : dropped_updates,
-                                  dropped_event);
-      nacks <= count_up(do_write && port_addr == ADDR_NACKS ? 16'd0 : nacks, {1'b0, nack_event});
+      parity_errors <= clear[0] ? {15'd0, parity_event} : count_up(parity_errors, {1'b0, parity_event});
+      fill_corrected <= clear[1] ? {15'd0, fill_corrected_event} : count_up(fill_corrected, {1'b0, fill_corrected_event});
+      fill_uncorrectable <= clear[2] ? {15'd0, fill_uncorrectable_event}
+                                     : count_up(fill_uncorrectable, {1'b0, fill_uncorrectable_event});
+      fwd_corrected <= clear[3] ? {15'd0, fwd_corrected_event} : count_up(fwd_corrected, {1'b0, fwd_corrected_event});
+      fwd_uncorrectable <= clear[4] ? {15'd0, fwd_uncorrectable_event}
+                                    : count_up(fwd_uncorrectable, {1'b0, fwd_uncorrectable_event});
+      dropped_updates <= clear[5] ? {14'd0, dropped_event} : count_up(dropped_updates, dropped_event);
+      nacks <= clear[6] ? {15'd0, nack_event} : count_up(nacks, {1'b0, nack_event});
     end
   end
 

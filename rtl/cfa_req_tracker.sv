@@ -124,17 +124,18 @@ module cfa_req_tracker
   logic [TXN_W-1:0]       hold_txn [N];
 
   // Epoch, cleared only by the cold reset and advanced at every release of the mesh reset
-  // A mesh reset released together with the cold reset leaves the epoch at 0, so it reads 0 after
-  // power-up.
+  // A cold reset seen at any time during a mesh reset cancels the advance at its release. The two
+  // reset pins pass separate synchronizers, which may resolve a common release a cycle apart, and
+  // the epoch must still read 0 after power-up.
   logic rst_delayed;
-  logic cold_rst_delayed;
+  logic cold_in_reset;
 
   always_ff @(posedge clk) begin
     rst_delayed <= rst;
-    cold_rst_delayed <= cold_rst;
+    cold_in_reset <= cold_rst | (cold_in_reset & rst);
     if (cold_rst) begin
       epoch <= '0;
-    end else if (rst_delayed && !rst && !cold_rst_delayed) begin
+    end else if (rst_delayed && !rst && !cold_in_reset) begin
       epoch <= epoch + 1'b1;
     end
   end
@@ -523,11 +524,16 @@ module cfa_req_tracker
   logic               reader_last;
   logic               reader_load;
 
+  logic [N-1:0]       read_take;
+
+  // The pick runs every cycle and the staging port's ready only enables its load, which keeps the
+  // port arbitration off the pick and the entry mux.
   assign reader_last = reader_busy & reader_beat & stage_rd_ready;
   assign reader_load = ~reader_busy | reader_last;
+  assign read_take = reader_load ? read_pick : '0;
 
   cfa_pick_first #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_read_pick (
-    .request (reader_load ? pending_read : '0),
+    .request (pending_read),
     .onehot  (read_pick),
     .index   (read_pick_index),
     .any     (read_pick_any)
@@ -875,7 +881,7 @@ module cfa_req_tracker
           end
           line_valid[i] <= 1'b1;
           pending_read[i] <= data_beat ? got0[i] : got1[i];
-        end else if (read_pick[i]) begin
+        end else if (read_take[i]) begin
           pending_read[i] <= 1'b0;
         end
 

@@ -292,18 +292,52 @@ module inveruno_cfa
   assign miss_in_valid = rsp_head_valid && rsp_head_flit[OP_LSB +: 4] == OP_SNP_MISS;
 
   // Data dispatch: DATA to the fill staging buffer, SNP_DATA to the forward staging buffer
-  logic fill_in_valid;
-  logic fill_in_ready;
-  logic snoop_data_in_valid;
-  logic snoop_data_in_ready;
-  logic dat_is_data;
-  logic dat_is_snoop_data;
+  // The dat_in head is registered here before either tracker decodes it, so that the entry match and
+  // the staging queue's acceptance start from flops. The register refills in the cycle it empties,
+  // so it adds a cycle of latency to a line but none to the credit loop.
+  logic             fill_in_valid;
+  logic             fill_in_ready;
+  logic             snoop_data_in_valid;
+  logic             snoop_data_in_ready;
+  logic             dispatch_valid;
+  logic [DAT_W-1:0] dispatch_flit;
+  logic             dispatch_is_data;
+  logic             dispatch_is_snoop_data;
+  logic             dispatch_take;
+  logic             dispatch_load;
+  logic             dispatch_clk;
 
-  assign dat_is_data = dat_head_flit[OP_LSB +: 4] == OP_DATA;
-  assign dat_is_snoop_data = dat_head_flit[OP_LSB +: 4] == OP_SNP_DATA;
-  assign fill_in_valid = dat_head_valid & dat_is_data;
-  assign snoop_data_in_valid = dat_head_valid & dat_is_snoop_data;
-  assign dat_head_ready = dat_is_data ? fill_in_ready : (dat_is_snoop_data ? snoop_data_in_ready : 1'b1);
+  assign dispatch_take = dispatch_is_data ? fill_in_ready : (dispatch_is_snoop_data ? snoop_data_in_ready : 1'b1);
+  assign dat_head_ready = ~dispatch_valid | dispatch_take;
+  assign dispatch_load = dat_head_valid & dat_head_ready;
+  assign fill_in_valid = dispatch_valid & dispatch_is_data;
+  assign snoop_data_in_valid = dispatch_valid & dispatch_is_snoop_data;
+
+  always_ff @(posedge mesh_clk) begin
+    if (mesh_rst) begin
+      dispatch_valid <= 1'b0;
+    end else if (dat_head_ready) begin
+      dispatch_valid <= dat_head_valid;
+    end
+  end
+
+  always_ff @(posedge mesh_clk) begin
+    if (dispatch_load) begin
+      dispatch_is_data <= dat_head_flit[OP_LSB +: 4] == OP_DATA;
+      dispatch_is_snoop_data <= dat_head_flit[OP_LSB +: 4] == OP_SNP_DATA;
+    end
+  end
+
+  cfa_clock_gate u_dispatch_gate (
+    .clk         (mesh_clk),
+    .enable      (dispatch_load),
+    .test_enable (scan_en),
+    .gated_clk   (dispatch_clk)
+  );
+
+  always_ff @(posedge dispatch_clk) begin
+    dispatch_flit <= dat_head_flit;
+  end
 
   // Staging buffers
   logic                  fill_wr_valid;
@@ -447,7 +481,7 @@ module inveruno_cfa
     .nack_valid       (nack_in_valid),
     .nack_flit        (rsp_head_flit),
     .data_valid       (fill_in_valid),
-    .data_flit        (dat_head_flit),
+    .data_flit        (dispatch_flit),
     .data_ready       (fill_in_ready),
     .stage_wr_valid   (fill_wr_valid),
     .stage_wr_line    (fill_wr_line),
@@ -497,7 +531,7 @@ module inveruno_cfa
     .miss_valid       (miss_in_valid),
     .miss_flit        (rsp_head_flit),
     .snoop_data_valid (snoop_data_in_valid),
-    .snoop_data_flit  (dat_head_flit),
+    .snoop_data_flit  (dispatch_flit),
     .snoop_data_ready (snoop_data_in_ready),
     .stage_wr_valid   (fwd_wr_valid),
     .stage_wr_line    (fwd_wr_line),
