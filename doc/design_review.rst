@@ -6,10 +6,10 @@ The plan was reviewed before any design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show with a failing case. The
 plan was then fixed, and no requirement was eased. A second review of the fixed
-plan gave six more cases, settled the same way. Bench runs are named by their
-plusargs, and the Murphi models are ``model/murphi/messages.m`` (messages between
-agents, home and clusters) and ``model/murphi/pipeline.m`` (the lookup pipeline
-and request tracker, cycle by cycle).
+plan gave six more cases, settled the same way (IDs 2.1 to 2.6). Bench runs are
+named by their plusargs, and the Murphi models are ``model/murphi/messages.m``
+(messages between agents, home and clusters) and ``model/murphi/pipeline.m`` (the
+lookup pipeline and request tracker, cycle by cycle).
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +91,8 @@ and request tracker, cycle by cycle).
        update's read sees the old row, so a prediction is stale or an update is
        undone.
      - medium
-     - At L3 a read takes the newest of the update in L2 or L3, the update
-       queue, the write line buffer and the SRAM.
+     - At L3 a read takes the newest of a row formed at L3 while it was in L1
+       or L2, the write line buffer with the queued rows, and the SRAM.
      - ``pipeline.m``, ``+test=races``
    * - R11
      - Taking a fill line at issue capped outstanding misses at 32 whatever the
@@ -169,3 +169,108 @@ and request tracker, cycle by cycle).
 Two slips of the plan were also corrected: the south edge pin count (114, now
 115 with the cold reset) and the side that carries the pins of the 64x21 macro
 (its 11.2 um side).
+
+
+Review of the changed plan
+==========================
+
+The plan as changed by the two rounds above, and by the work on the data path
+and the write line buffer since, was reviewed again in the same way. The ten
+findings below were settled in the specification, the interface specification
+and the integration notes, and in the design where the fix needed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 3.1
+     - At a ``TRACKER_DEPTH`` of 48, with the beats of many lines interleaved on
+       ``dat_in``, each of the 32 fill lines holds a beat 0. The next beat 0
+       waits at the head for a line, and the beat 1s that would free the lines
+       are stuck behind it.
+     - high
+     - The two beats of a ``DATA`` or ``SNP_DATA`` line arrive back to back,
+       beat 0 first (interface rule). The agent still takes any order, but full
+       rate and freedom from deadlock above depth 32 hold only for this one.
+     - ``make bench-depth48``
+   * - 3.2
+     - An agent's direct request fails and it reissues to home. Home still takes
+       it for the coming owner of the line from its notice, or forwards the
+       request again to the agent that has just refused it, and the request
+       circles between home and the agents.
+     - high
+     - Home rules: a ``HOME_REQ`` from an agent whose ``NOTICE`` home recorded
+       cancels it as the coming owner, a forward refused by an agent is never
+       sent to it again for that request, and the reissue bit marks a repeated
+       request. Home keys transactions by (agent, line), so no generation bit is
+       needed.
+     - ``make model``
+   * - 3.3
+     - With fixed write and read phases and short queues, a run of beats for one
+       staging buffer is written at most every second cycle, so ``dat_in`` is
+       held to half rate, well below 14.4 GB/s.
+     - medium
+     - A work-conserving port with an 8-beat write queue and an 8-beat output
+       queue, and a buffer whose output queue is fully reserved goes ahead on
+       ``dat_out``.
+     - ``+test=workload``
+   * - 3.4
+     - A mesh stop that announces 16 slots on one stream wraps the agent's 4-bit
+       send counter to 0, and the stream stops for good.
+     - medium
+     - At most 15 slots per credit stream (interface rule), and an assertion on
+       any pulse that would overflow a counter.
+     - the interface assertion in the sender
+   * - 3.5
+     - With short reset pulses and the 16-cycle release skew, one end of a
+       channel can leave reset before the other has entered it, so credits it
+       announces or flits it sends are wiped by the other end's reset.
+     - medium
+     - ``mesh_rst_n`` is held low for at least 20 cycles at both ends, so the two
+       resets always overlap. ``out_valid`` falls as soon as the reset asserts,
+       and a flit on the pins then is lost with the credits.
+     - ``+test=mesh_reset``
+   * - 3.6
+     - A lookup near the end of table initialization reads a set that is not yet
+       zeroed, but its initializing flag is taken at a later stage, so it is
+       predicted or counted as a parity error from an unwritten row.
+     - medium
+     - Lookups read no bank during initialization, and the flag is taken in the
+       cycle of the bank read. Such a lookup goes home without a parity check.
+     - ``+test=regs``, ``+test=mesh_reset`` (lookup at the end of
+       initialization)
+   * - 3.7
+     - A forward that travels with an L3 lookup is held in the new entry, and a
+       second forward for the same line, compared against that lookup while it
+       allocates, is written into the same slot. One of the two is lost.
+     - low
+     - The travelling forward fills the slot first, so the second one finds it
+       full and goes to the forward tracker.
+     - ``+test=races``
+   * - 3.8
+     - ``mesh_rst_n`` and ``mesh_cold_rst_n`` released together pass separate
+       synchronizers, which can resolve a cycle apart, and the epoch reads 1
+       instead of 0 after power-up.
+     - low
+     - A cold reset seen at any time during a mesh reset cancels the epoch
+       advance at that release, and the cold reset is released together with
+       the mesh reset or later (integration rule).
+     - ``+test=mesh_reset``
+   * - 3.9
+     - The interface specification still said that a ``dat_in`` beat outside its
+       staging write slot waits one cycle at the head, which no longer held.
+     - low
+     - Replaced by the write queue rule.
+     - doc only
+   * - 3.10
+     - The SRAM read budget, 218 x 1.1 x 1.06 = 254 ps, left out the 5% OCV on
+       top of the macro derate.
+     - low
+     - 218 x 1.1 x 1.113 = 267 ps, which leaves about 790 ps for the bank select
+       and the row register.
+     - sign-off timing at ``SS_aged``

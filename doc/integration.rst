@@ -26,16 +26,19 @@ Resets
 ===================  ==============================
 Reset                Rule
 ===================  ==============================
-``mesh_cold_rst_n``  Asserted with ``mesh_rst_n`` at power-up and after scan test, and released no earlier than it. Never asserted alone while transactions are in flight.
+``mesh_cold_rst_n``  Asserted with ``mesh_rst_n`` at power-up and after scan test, and released together with it or later, so that the epoch starts at 0. Never asserted alone while transactions are in flight.
 ``mesh_rst_n``       Common to every agent, cluster, home and router that share transactions. A reset of one stop alone with live transactions elsewhere is not supported, because remote requesters would wait forever on the forwards it abandons.
 ``reg_rst_n``        May be asserted alone at any time.
 ===================  ==============================
 
-Every reset must stay asserted for at least four cycles of its running clock,
-because the flops behind the synchronizers reset synchronously. The two ends of
-any mesh channel must leave reset at most 16 ``mesh_clk`` cycles apart, and the
-mesh stop must follow the same rule as the agent: send counters at 0, and its
-first credit pulse no earlier than 32 cycles after its own release.
+``reg_rst_n`` and ``mesh_cold_rst_n`` must stay asserted for at least four
+cycles of their clock, because the flops behind the synchronizers reset
+synchronously. The reset rules of the mesh channels are in the interface
+specification (section Credits, Reset). In short, the two ends of a channel
+leave reset at most 16 ``mesh_clk`` cycles apart, ``mesh_rst_n`` is held low for
+at least 20 cycles at both ends so that the two resets always overlap, and the
+mesh stop follows the same rule as the agent: send counters at 0, and its first
+credit pulse no earlier than 32 cycles after its own release.
 
 The epoch in the agent's transaction IDs has 4 bits and advances at every mesh
 reset. Fewer than 16 mesh resets may occur within the longest time a response
@@ -50,29 +53,36 @@ Mesh stop
   on ``snp_out`` and ``dat_out`` (bit 1 and bit 0 of the credit port). Local
   class flits (``SNOOP``, ``FILL``) go to the own cluster, whose buffers must
   always drain.
-* At least six slots per credit stream for one flit per cycle on that stream.
+* At least five slots per credit stream for one flit per cycle on that stream,
+  and never more than 15, the size of the agent's send counters.
 * Flits with ``dst`` equal to the own agent ID on a network class (a line or
   ``NACK`` the agent sends to itself) are delivered back to the agent.
-* On ``dat_in``, a fair arbitration between network sources (``DATA``) and the
-  local cluster (``SNP_DATA``). Each staging buffer absorbs a run of up to four
-  beats for itself at one per cycle, so full rate needs no run longer than that
-  while both kinds wait.
+* On ``dat_in``, the two beats of a ``DATA`` or ``SNP_DATA`` line back to back,
+  beat 0 first, with no beat of another line between them. Between lines, a fair
+  arbitration between network sources (``DATA``) and the local cluster
+  (``SNP_DATA``).
+* Point-to-point order within each class between the agent and any other agent
+  or home.
 * No flit without a credit.
 
 
 Home
 ====
 
-* At most one forward per line outstanding to an agent. A second forward for the
-  same line may be sent only after the first has been answered.
-* An agent whose direct request is refused with ``NACK`` sends ``HOME_REQ`` with
-  the same transaction ID as its ``NOTICE``. A requester whose home-routed
-  forward is refused sends ``HOME_REQ`` again with the same ID. Home must take
-  both as the live request.
-* ``NOTICE`` and ``HOME_REQ`` travel on different channels and may arrive in
-  either order. ``COMP`` always follows the request's ``NOTICE``.
-* A line supplied from memory carries ``from_cache`` = 0. Each request is
-  answered with at most one line.
+Home agents must keep the rules of the interface specification (section Home
+agents). Those that a plain directory home would not keep by itself are:
+
+* A transaction is keyed by (agent, line), and one transaction per line is served
+  at a time, from the ``HOME_REQ`` until its ``COMP``.
+* A ``HOME_REQ`` from an agent whose ``NOTICE`` home recorded cancels that agent
+  as the coming owner of the line. A ``HOME_REQ`` with the reissue bit (bit 79)
+  set repeats an earlier request of that agent for that line.
+* A forward that an agent answered with ``NACK`` is never sent to that agent
+  again for the same request. Home serves it from memory or from the real owner.
+* At most one forward per line is outstanding to an agent.
+
+``NOTICE`` and ``HOME_REQ`` travel on different channels and may arrive in either
+order. ``COMP`` always follows the request's ``NOTICE``.
 
 
 Cluster

@@ -98,6 +98,9 @@ Bits     Field    Meaning
    * - 
      - [78:69]
      - ``req_txn``, original requester's transaction ID (``HOME_FWD`` only)
+   * - 
+     - [79]
+     - reissue, set on a ``HOME_REQ`` that follows a ``NACK`` for the same request
    * - ``rsp`` (64)
      - [63:24]
      - line address
@@ -139,10 +142,13 @@ Code  Name            Channel                  Class    Use and fields
 ====  ==============  =======================  =======  ==============================
 
 A line is two ``dat`` flits, beat 0 and beat 1, with the same ``txn``. The agent
-sends beat 0 first, and accepts the two beats of a line in either order and
-interleaved with other lines. Outgoing poison is the corrected poison OR an
-uncorrectable error in the staging buffer. A flit with an opcode that its channel
-does not carry is dropped and its credit returned.
+sends beat 0 first. On ``dat_in`` the two beats of a ``DATA`` or ``SNP_DATA``
+line must arrive back to back, beat 0 first, with no beat of another line between
+them. The agent also accepts the beats in any other order, but full rate and
+freedom from deadlock at a ``TRACKER_DEPTH`` above 32 are specified only for this
+one. Outgoing poison is the corrected poison OR an uncorrectable error in the
+staging buffer. A flit with an opcode that its channel does not carry is dropped
+and its credit returned.
 
 Responses
 ---------
@@ -153,7 +159,7 @@ Input                       What the agent sends
 ``LOCAL_READ``              ``PRED_REQ`` and ``NOTICE`` when predicted, else ``HOME_REQ``. After both beats of the line, ``FILL`` beat 0, ``FILL`` beat 1, then ``COMP``.
 ``PRED_REQ``                ``SNOOP``. On ``SNP_DATA``, two ``DATA`` beats to the requester. On ``SNP_MISS``, ``NACK`` to the requester.
 ``HOME_FWD``                the same as ``PRED_REQ`` for requester ``req_agent`` and ID ``req_txn``, at once or after being held (see Collisions)
-``NACK``                    for an entry waiting in PRED: ``HOME_REQ`` with the same ``txn``, and its held forward is released. For an entry waiting in HOME: ``HOME_REQ`` again.
+``NACK``                    for an entry that has no beat of its line yet: ``HOME_REQ`` with the same ``txn`` and the reissue bit set. An entry in PRED also releases its held forward and trains its owner down. Otherwise dropped.
 ``DATA``                    nothing until the line's second beat, then as for ``LOCAL_READ``
 ``SNP_MISS``, ``SNP_DATA``  as for ``PRED_REQ``
 ==========================  ==============================
@@ -176,41 +182,42 @@ holds one counter per stream, 0 after reset. It sends a flit only when the
 flit's stream has a credit, and each flit takes one. Each cycle in which a credit
 bit is high at the sampling edge returns one slot to that stream.
 
+The agent's send counters are 4 bits wide, so a stream may have at most 15 slots
+at the mesh stop. A pulse that would take a counter past 15 is an interface
+violation and is caught by an assertion in the agent.
+
 Receive side
 ------------
 
-==================================  =====  ==============================
-Channel                             Slots  Note
-==================================  =====  ==============================
+==================================  =====
+Channel                             Slots
+==================================  =====
 ``req_in``, ``snp_in``, ``rsp_in``  5
-``dat_in``                          6      one more for the wait for a staging write slot
-==================================  =====  ==============================
+``dat_in``                          6
+==================================  =====
 
 A flit sampled at edge *t* gets its credit pulse from edge *t*\ +1 at the
 earliest, when it leaves the buffer in the cycle after it was sampled. The mesh
 stop samples the pulse at edge *t*\ +2, counts it at *t*\ +3 and can launch the
 next flit on that slot at *t*\ +4, sampled by the agent at *t*\ +5. That loop of
-five cycles is why five slots carry one flit per cycle. A flit that waits at the
-head returns its credit later. Pulses that fall due in the same cycle leave one
-per cycle. A flit that arrives without a credit is an interface violation and is
-caught by an assertion in the agent.
-
-Each staging buffer writes one beat every second cycle and queues two more, so
-``dat_in`` flits for one buffer leave the head at one per cycle for a run of up
-to four beats. A longer run for one buffer holds the head one cycle for every
-second beat beyond that. Full rate on ``dat_in`` therefore needs the mesh stop
-to mix ``DATA`` and ``SNP_DATA`` beats when both are waiting, in runs of at most
-four (two lines).
+five cycles is why five slots carry one flit per cycle. The sixth slot on
+``dat_in`` covers a cycle in which a beat cannot leave the dispatch register
+behind the buffer. A flit returns its credit in the cycle after it leaves the
+head, so a run of flits taken at one per cycle gives one pulse per cycle, each
+one cycle behind its flit, and a flit that waits at the head returns its credit
+that much later. Only the announcement after reset can leave pulses owed, and
+those go out one per cycle ahead of the later ones. A flit that arrives without a
+credit is an interface violation and is caught by an assertion in the agent.
 
 Send side
 ---------
 
 A credit pulse sampled at edge *k* is counted at *k*\ +1, and a flit on that
-credit can be driven from edge *k*\ +3, sampled by the mesh stop at *k*\ +4.
-With a mesh stop that returns a credit two edges after it samples a flit, as the
-agent does, the loop is six cycles, so one flit per cycle on a stream needs six
-slots for it at the mesh stop. ``mesh_<c>_out_valid`` is high for one cycle per
-flit.
+credit can be driven from edge *k*\ +2, sampled by the mesh stop at *k*\ +3.
+With a mesh stop that returns a credit as the agent does, sampled by the agent
+two edges after the mesh stop sampled the flit, the loop is five cycles, so one
+flit per cycle on a stream needs five slots for it at the mesh stop.
+``mesh_<c>_out_valid`` is high for one cycle per flit.
 
 Reset
 -----
@@ -224,7 +231,12 @@ pulse on each input channel no earlier than edge *r*\ +33, 32 cycles after its
 release, then one per cycle until all of the channel's slots are announced. The
 two ends of a channel must leave reset at most 16 ``mesh_clk`` cycles apart, so
 with the 32-cycle wait no pulse reaches a counter that is still in reset, in
-either order.
+either order. ``mesh_rst_n`` must be held low for at least 20 ``mesh_clk`` cycles
+at both ends, so that with that skew the two resets always overlap.
+
+``out_valid`` and ``in_credit`` fall as soon as ``mesh_rst_n`` is asserted,
+without waiting for a clock edge. A flit or credit pulse on the pins at that
+moment is lost together with the credits, because the mesh stop resets too.
 
 
 Register port
@@ -244,10 +256,12 @@ The port uses a four-phase level handshake on ``reg_clk``:
 #. The agent lowers ``reg_ack``. The host may raise ``reg_req`` for the next
    access once it has sampled ``reg_ack`` low.
 
-The port takes a request only if it has sampled ``reg_req`` low at some edge
-since its reset began, counting edges during the reset. A host that holds
-``reg_req`` low through a reset and raises it in the first cycle after release is
-served, while a request left high across a reset is ignored until it is lowered.
+The port arms whenever it samples ``reg_req`` low, at any ``reg_clk`` edge and
+also during a ``reg_rst_n`` reset, and it disarms when it starts an access. It
+starts an access only while armed. A host that has ``reg_req`` low at some edge
+during a reset and raises it in the first cycle after release is served, while a
+request whose access had already started is not replayed after a reset and is
+ignored until it is lowered.
 The latency of each phase is set by the synchronizers and is not fixed. With the
 mesh side out of reset, ``reg_ack`` follows within eight ``reg_clk`` cycles,
 which a testbench may use as a time-out.
@@ -305,10 +319,10 @@ Resets at the pins
      - Register port and registers
    * - ``mesh_rst_n`` alone
      - ``out_valid`` and ``in_credit`` low, send counters 0, flits offered
-       during the reset ignored, every transaction in flight abandoned. After release the epoch advances by one, credits
-       return from edge *r*\ +33 and the table initializes for 256 cycles
-       (``STATUS.init_busy`` = 1), during which lookups go home and nothing
-       trains.
+       during the reset ignored, every transaction in flight abandoned. After
+       release the epoch advances by one, credits return from edge *r*\ +33
+       and the table initializes for 256 cycles (``STATUS.init_busy`` = 1),
+       during which lookups go home and nothing trains.
      - Registers and counters take their reset values. ``reg_ack`` is held low
        while the mesh domain is in reset. An access pending at the reset is
        performed after release, on the reset values. An access whose
@@ -321,15 +335,47 @@ Resets at the pins
        left high is not replayed.
    * - ``mesh_cold_rst_n``
      - no effect of its own, other than the epoch in ``txn[9:6]``
-     - clears ``STATUS.epoch``. Released no earlier than ``mesh_rst_n``, the
-       epoch reads 0 after power-up and one more (modulo 16) after each later
-       mesh reset.
+     - clears ``STATUS.epoch``. A cold reset seen at any time during a mesh
+       reset also cancels the advance at that mesh release. Released together
+       with ``mesh_rst_n`` or after it, the epoch reads 0 after power-up and one
+       more (modulo 16) after each later mesh reset.
 
 ``mesh_cold_rst_n`` is asserted only together with ``mesh_rst_n``, at power-up
 and after scan test. Asserted alone it clears the epoch and nothing else, which
 is not supported with transactions in flight. ``mesh_rst_n`` must be common to
-every agent, cluster, home and router that share transactions, and its pulses must be
-spaced so that fewer than 16 occur within the longest time a response can take.
+every agent, cluster, home and router that share transactions, and its pulses
+must be spaced so that fewer than 16 occur within the longest time a response can
+take.
+
+
+Home agents
+===========
+
+The agent relies on these rules of the home agents, and a testbench's home model
+must keep them:
+
+* Home keys a transaction by (agent, line) and serves one transaction per line
+  at a time, from the ``HOME_REQ`` until its ``COMP``. Requests, notices and
+  completions for other lines never wait behind it.
+* A ``NOTICE`` records its agent as the coming owner of the line. A later
+  ``HOME_REQ`` from that agent for the line cancels it as the coming owner,
+  because its direct request has failed.
+* A ``HOME_REQ`` with the reissue bit set is a reissue of an earlier request of
+  that agent for that line, and not a new request.
+* A forward that an agent answered with ``NACK`` is never sent to that agent
+  again for the same request. Home serves the request from memory or from the
+  real owner.
+* Home has at most one forward per line outstanding to an agent, and it never
+  forwards a request to its own requester.
+* A request has at most one answer outstanding, a line or a ``NACK``, and gets
+  at most one line in all. A line from memory carries ``from_cache`` = 0.
+
+The mesh keeps point-to-point order within each class between one agent and one
+home, so home sees an agent's ``NOTICE`` and ``COMP`` for a line in the order the
+agent sent them. ``HOME_REQ`` travels on another channel and may arrive before or
+after them. The agent sends the ``COMP`` of a request on ``rsp_out`` before the
+``NOTICE`` of its next request for the same line, so home, which matches by
+(agent, line), needs no generation count beside the transaction ID.
 
 
 Pin order
@@ -387,8 +433,10 @@ a row covers one.
 One line, lookup and forward
 ----------------------------
 
-A ``HOME_FWD`` for line X is compared in the cycle after it is sampled. The
-table gives the outcome by the stage of a lookup for X in that cycle.
+A ``HOME_FWD`` for line X sampled at edge 0, with the ``snp_in`` buffer empty, is
+compared with the tracker and the lookups in the cycle from edge 2 to edge 3, and
+the outcome takes effect one cycle later. The table gives the outcome by the
+stage of a lookup for X in the compare cycle.
 
 ================  ==============================
 Lookup stage      Outcome
@@ -396,8 +444,14 @@ Lookup stage      Outcome
 L0, L1, L2        Not compared. The forward goes to the forward tracker (unless an older entry holds it), and the lookup later allocates its own entry. The order of the ``SNOOP`` and the lookup's request is free.
 L3                The forward goes along with the lookup. It is held in the new entry if the lookup is predicted, and otherwise enters the forward tracker (R3).
 L4                Held in the entry being allocated if the lookup is predicted, otherwise to the forward tracker (R3).
-L5, L6 and later  The entry exists. Held if it is in PRED with a free slot, otherwise to the forward tracker.
+L5, L6 and later  The entry exists. Held if it can hold a forward, otherwise to the forward tracker.
 ================  ==============================
+
+An entry can hold a forward while its request is a predicted one that has had no
+``NACK``, its slot is free, and its ``FILL`` beat 1 has not yet been taken by the
+``dat_out`` sender. The held forward is released to the forward tracker once the
+entry's ``COMP`` has been taken by the ``rsp_out`` sender, or at once on a
+``NACK``.
 
 .. list-table::
    :header-rows: 1
@@ -409,17 +463,22 @@ L5, L6 and later  The entry exists. Held if it is in PRED with a free slot, othe
      - Each gets its own entry and messages, nothing is merged, and the order of
        their completions is free.
    * - ``HOME_FWD`` matching several entries
-     - Held by the lowest-numbered entry in PRED with a free slot.
-   * - ``HOME_FWD`` matching an entry that completes in the compare cycle
-     - Forward tracker (R2).
-   * - ``HOME_FWD`` matching a PRED entry whose ``NACK`` is taken in the compare
-       cycle
+     - Held by the lowest-numbered entry that can hold it.
+   * - ``HOME_FWD`` matching a predicted entry whose ``FILL`` beat 1 has been
+       taken
+     - Forward tracker. Such an entry is about to free (R2).
+   * - ``HOME_FWD`` matching a predicted entry that has both beats, before its
+       ``FILL`` beat 1 is taken
+     - Held, and released when the entry's ``COMP`` has been taken.
+   * - ``HOME_FWD`` matching a PRED entry whose ``NACK`` arrives around the
+       compare
+     - Forward tracker, either at once or after being held for one cycle.
+   * - ``HOME_FWD`` matching an entry in HOME
      - Forward tracker.
-   * - ``HOME_FWD`` matching a PRED entry whose second beat arrives in the
-       compare cycle
-     - Held, and released after completion.
-   * - ``HOME_FWD`` matching an entry in HOME or FILL
-     - Forward tracker.
+   * - a forward that went along with an L3 lookup, and a second ``HOME_FWD``
+       for the same line compared while that lookup allocates
+     - The first fills the new entry's slot if the lookup is predicted, and the
+       second goes to the forward tracker (third review finding 7).
    * - second ``HOME_FWD`` for an entry whose slot is full
      - Forward tracker (second review case 2). Home keeps at most one forward per
        line outstanding to an agent, so this is not expected.
@@ -429,9 +488,15 @@ L5, L6 and later  The entry exists. Held if it is in PRED with a free slot, othe
    * - ``PRED_REQ`` for a line that has an entry here
      - Never compared. It goes to the forward tracker and the cluster's answer
        decides between ``DATA`` and ``NACK``.
-   * - held forward released and ``snp_in`` head for the forward tracker in one
-       cycle
-     - The released forward enters first and the head waits a cycle.
+   * - released held forward and forwards from ``snp_in`` for the forward
+       tracker in one cycle
+     - The released forward enters first. Released forwards enter one at a time,
+       the lowest entry number first, and forwards from ``snp_in`` wait in their
+       arrival order.
+   * - ``SNOOP`` of a released held forward and the entry's ``FILL`` beat 1
+     - Free, they use different channels. When the ``SNOOP`` reaches the cluster
+       first, the cluster answers ``SNP_MISS`` and the requester gets ``NACK``
+       and reissues through home.
 
 One entry
 ---------
@@ -442,10 +507,15 @@ One entry
 
    * - Case
      - Outcome
-   * - ``DATA`` and ``NACK`` for one entry
+   * - ``DATA`` and ``NACK`` for one entry in different cycles
      - The first to arrive decides. After a ``NACK`` the entry reissues and takes
        the line that answers the reissue. After a ``DATA`` beat a ``NACK`` is
        dropped.
+   * - ``DATA`` and ``NACK`` for one entry in the same cycle
+     - Both are taken, because they come from different channels. The beat is
+       staged, and the ``NACK`` makes the entry reissue ``HOME_REQ`` (and train
+       and count as for any ``NACK`` in PRED). Home never sends two answers for
+       one request, so this needs a fault elsewhere.
    * - two lines for one entry
      - The first beat 0 and the first beat 1 are taken. A repeated beat, or any
        beat after the entry has both, is dropped with its credit returned. The
@@ -460,12 +530,13 @@ One entry
        entry has its answer
      - Dropped, credit returned. The cluster answers each ``SNOOP`` once.
    * - ``NOTICE`` and ``COMP`` of one entry
-     - ``NOTICE`` always leaves first.
+     - They share one queue toward ``rsp_out``, and ``NOTICE`` always leaves
+       first.
    * - ``NOTICE`` and ``PRED_REQ``, ``NOTICE`` and a reissued ``HOME_REQ``
      - Free, they use different channels.
    * - ``FILL`` beat 1 and ``COMP``
-     - ``COMP`` leaves after ``FILL`` beat 1 has been taken by the ``dat_out``
-       arbiter.
+     - ``COMP`` is queued for ``rsp_out`` only after ``FILL`` beat 1 has been
+       taken by the ``dat_out`` sender.
 
 Owner table
 -----------
@@ -480,14 +551,22 @@ Owner table
      - Every read at L3 takes the newest copy of the row, so each update builds on
        the one before and no lookup predicts from a replaced row.
    * - two update requests in one cycle
-     - Both enter the training FIFO if it has room, the request tracker's first.
-       Any that does not fit is dropped and counted.
-   * - training FIFO full or update queue full
-     - The update is dropped and counted in ``DROPPED_UPDATES``.
+     - The request tracker's always enters the training FIFO. The forward
+       tracker's enters too when there is room for both, counting a place that
+       the FIFO head frees in that cycle, and is otherwise dropped and counted.
+   * - training FIFO full
+     - Its head takes the next L1 slot, and a lookup at the ``req_in`` head
+       waits that cycle. Otherwise lookups go first.
+   * - update queue full when a new row is formed at L3
+     - The row is dropped and counted in ``DROPPED_UPDATES``, unless the queue
+       head is written in that cycle.
    * - update while ``train_en`` is clear or the table initializes
      - Dropped, not counted.
    * - lookup while the table initializes
-     - Goes home without a parity check.
+     - A lookup whose bank read (L1) falls in the initialization reads no bank
+       and goes home without a parity check. The flag is taken in that cycle,
+       so a lookup that reads its bank in the first cycle after initialization
+       is a normal one.
    * - table write and a lookup to one bank
      - The lookup reads first, and the write waits in the update queue.
    * - ``CONTROL`` or ``THRESHOLD`` written while lookups are in flight
@@ -506,18 +585,23 @@ Resources
    * - request tracker full
      - The ``req_in`` head waits and its credit is withheld.
    * - forward tracker full
-     - A ``snp_in`` head bound for it waits with its credit withheld. A
-       ``HOME_FWD`` that is held is still taken.
+     - Forwards wait in a 3-entry forward queue, and once that is full every
+       ``snp_in`` forward waits at the head with its credit withheld, also one
+       that an entry would hold.
    * - fill lines exhausted (R11, second review case 6)
-     - The ``dat_in`` head waits with its credit withheld, and every flit behind
-       it waits too. Fills drain to the cluster on their own class, so a line
-       always frees.
-   * - ``dat_in`` beat for a staging buffer outside its write slot
-     - Waits one cycle at the head.
+     - The beat waits in the dispatch register, and the ``dat_in`` head and
+       every flit behind it wait with their credits withheld. Fills drain to
+       the cluster on their own class, so a line always frees.
+   * - staging buffer write queue full
+     - The beat waits in the dispatch register and the ``dat_in`` head waits
+       behind it.
    * - ``PRED_REQ`` and ``SNOOP`` on ``snp_out``, ``DATA`` and ``FILL`` on
        ``dat_out`` (R1, second review cases 1 and 6)
      - Round robin among the flits whose class has a credit. A snoop or fill is
        sent while the network class has none.
+   * - staging buffer whose output queue is fully reserved while a read waits
+     - Its flit goes ahead of the round robin on ``dat_out``, if its class has a
+       credit.
    * - several sources on one output channel
      - Round robin among ready sources. Order between different channels is
        free.
@@ -543,6 +627,8 @@ Credits
    * - release of the two ends up to 16 cycles apart, either order (second
        review case 3)
      - No pulse is lost.
+   * - a pulse that would raise a send counter past 15
+     - Interface violation, caught by an assertion (third review finding 4).
 
 Register port
 -------------

@@ -72,8 +72,9 @@ Home
 ----
 
 Home is not part of the design, so the model gives it the smallest behaviour
-that the agents need. The interface specification has to state the same rules
-for the mesh's home agents:
+that the agents need. The rules that the agents rely on are stated for the mesh's
+home agents in the interface specification (section Home agents), and the
+model's home keeps them in this form:
 
 - Home takes every request, notice and completion into queues of its own, so a
   message that must wait never blocks another line. ``NOTICE`` and ``COMP``
@@ -96,6 +97,15 @@ for the mesh's home agents:
 - A second ``HOME_REQ`` from the agent that home is serving is a retry. Home
   forwards it again, skipping agents whose prediction has failed.
 - Home sends at most one forward per line to an agent at a time.
+- Home matches notices, completions and reissues by transaction ID, so it needs
+  a generation bit per entry, toggled at every allocation, to tell the requests
+  of a reused entry apart. The design's home matches by (agent, line) and needs
+  none, because the agent sends the ``COMP`` of a request before the ``NOTICE``
+  of its next request for the line and the mesh keeps their order.
+- The model tells home directly whether a repeated ``HOME_REQ`` follows a failed
+  prediction or a refused home-routed forward. In the design both carry the
+  reissue bit, and home tells them apart by whether it holds a ``NOTICE`` of that
+  agent for the line.
 
 Checks
 ------
@@ -124,6 +134,9 @@ What it leaves out
   owner that home has already ordered to forward the line elsewhere, and the
   home rules above have not been checked for it.
 - Evictions and write-backs: a cluster keeps a line until it is snooped.
+- Fill staging by line. The model stages a fill by beat (see Decisions), and
+  its ``OLD_FILL_BY_LINE`` run interleaves the beats of two lines, which the
+  interface specification no longer allows.
 - The ``req`` channel into home: a ``HOME_REQ`` reaches home's queue at once,
   so it can overtake a notice but is never slower than one.
 - Separate credit classes on ``snp_out`` and ``dat_out`` (review cases 2.1 and
@@ -210,6 +223,10 @@ What it leaves out
 - Hashing, parity, the confidence and way choice, table initialization and
   L0, L5 and L6.
 - More than one completion per cycle, and a full forward tracker.
+- The intake registers F0 and F1 and the forward queue. The model compares a
+  forward in the cycle after capture and hands the forward that travelled with
+  an L3 lookup to the forward tracker first.
+- A full training FIFO taking the L1 slot from a lookup.
 - Messages: entries complete at a free choice of the model.
 
 Results
@@ -361,30 +378,38 @@ Decisions
 =========
 
 These rules came out of the models. The specification and the interface
-specification must carry them, and the fixed runs above check them.
+specification carry them, and where the design settled a rule differently from
+the model, the entry says so.
 
 #. A ``NACK`` for an entry waiting for home's data (state HOME) makes the entry
-   send its ``HOME_REQ`` again with the same transaction ID. Only a ``NACK``
-   with an old epoch or for a free entry is dropped.
-#. A ``HOME_REQ`` sent after a NACK carries a reissue bit. Home needs it to tell a
-   reissue from a new request that has overtaken the previous request's
-   ``COMP``, since the two travel on different channels.
-#. Notices, completions and reissues carry one generation bit per entry,
-   toggled at every allocation. Without it home cannot tell which request of a
-   reused entry a ``NOTICE`` or ``COMP`` belongs to. The transaction ID has no
-   spare bit at ``TRACKER_DEPTH`` 48, so the bit needs a field of its own.
-#. ``COMP`` enters the ``rsp_out`` queue in the cycle of the last ``FILL`` flit,
-   and ``rsp_out`` keeps the order of an agent's ``COMP`` and ``NOTICE``.
-#. A fill beat goes to the cluster as a ``FILL`` flit once it has been staged,
-   and its staging word is freed then. ``COMP`` follows the second beat. The
-   cluster must accept the two beats in either order. Keeping a whole fill line
-   until both beats are in deadlocks whenever ``TRACKER_DEPTH`` exceeds
-   ``FILL_LINES`` and the beats of different lines interleave on ``dat_in``.
-#. The forward tracker takes the forward riding with the L4 lookup first, then a
-   released held forward, then ``snp_in``. A release that loses keeps its entry
-   allocated for another cycle.
-#. The L3 bypass covers rows formed at L3 while the read is in L1 or L2, which
-   is what the specification means by updates to the same set in L2 or L3.
+   send its ``HOME_REQ`` again with the same transaction ID and the reissue bit
+   set. Only a ``NACK`` with an old epoch, for a free entry or for an entry that
+   already has a beat of its line is dropped.
+#. Every ``HOME_REQ`` that follows a ``NACK`` carries the reissue bit (bit 79 of
+   the ``req`` flit). Home needs it to tell a reissue from a new request that has
+   overtaken the previous request's ``COMP``, since the two travel on different
+   channels.
+#. The design has no generation bit. Its home matches by (agent, line), and
+   ``rsp_out`` keeps an agent's ``NOTICE`` and ``COMP`` in order. The message
+   model carries one only because its home matches by transaction ID.
+#. ``COMP`` enters the ``rsp_out`` queue only after ``FILL`` beat 1 has been
+   taken by the ``dat_out`` sender. ``NOTICE`` and ``COMP`` share one queue, so
+   ``COMP`` never overtakes ``NOTICE``. The model queues ``COMP`` in the cycle
+   of the last ``FILL`` flit.
+#. The model stages a fill by beat: each beat goes to the cluster once it is
+   staged, and its word is freed then. The design keeps a whole fill line until
+   both beats are in and sends ``FILL`` beat 0 then beat 1. The deadlock that the
+   model finds for line staging (``r11_fill_by_line``) needs the beats of
+   different lines to interleave on ``dat_in``, and the interface specification
+   requires the two beats of a line back to back instead. Line staging under
+   that rule rests on ``make bench-depth48``.
+#. The forward tracker takes a released held forward first, one at a time by
+   entry number, and then the forward queue, which keeps the arrival order of
+   ``snp_in``. A forward that travelled with an L3 lookup that was not predicted
+   enters that queue like any other. The pipeline model hands it to the forward
+   tracker first instead, which changes only the order in which forwards enter.
+#. The L3 bypass covers rows formed at L3 while the read is in L1 or L2. A
+   write line buffer row matched at L1 is copied there and carried to L3.
 #. A held forward released at completion can reach the cluster before the last
    ``FILL`` flit, because snoops and fills use different channels. The snoop
    then misses and the requester retries through home (decision 1). This

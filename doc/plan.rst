@@ -70,14 +70,17 @@ estimates in flops, before scan and before synthesis merges anything.
      - rows queued for their bank, which answer lookups to sets still being written
      - 8 rows with bank, set and a written flag, about 600 flops
    * - ``cfa_req_tracker``
-     - outstanding local requests, address CAM, NACK reissue, held forwards
-     - ``TRACKER_DEPTH`` entries of about 90 bits, 2,900 flops at depth 32
+     - outstanding local requests, forward intake and CAM, NACK reissue, held
+       forwards
+     - ``TRACKER_DEPTH`` entries of about 90 bits, 2,900 flops at depth 32, and
+       a 3-entry forward queue
    * - ``cfa_fwd_tracker``
      - direct and home-routed forwards, local snoop, data return, NACK
      - 32 entries of about 60 bits, 1,900 flops
    * - ``cfa_stage_buffer`` (x2)
      - fill and forward line staging, SEC-DED encode on write and correct on read
-     - ``fakeram7_64x256`` and ``fakeram7_64x21`` each, a 2-word write queue and a 3-word output queue
+     - ``fakeram7_64x256`` and ``fakeram7_64x21`` each, an 8-beat write queue
+       and an 8-beat output queue, about 4,900 flops
    * - ``cfa_secded_enc``, ``cfa_secded_dec``
      - the two codes of a staging word
      - none
@@ -115,10 +118,10 @@ Predicted hit
    ``DATA`` flits to A with ``from_cache`` set. O trains its own table with A as
    the new owner.
 #. A writes both beats into a fill line, reads them out corrected and sends two
-   ``FILL`` flits to its cluster on ``dat_out`` (local class). The fill trains
-   A's table towards O.
-#. After the second ``FILL`` has been taken by the output arbiter, A sends
-   ``COMP`` to H and frees the line and the entry.
+   ``FILL`` flits to its cluster on ``dat_out`` (local class). The first beat
+   trains A's table towards O as it arrives.
+#. After the second ``FILL`` has been taken by the ``dat_out`` sender, A sends
+   ``COMP`` to H, and the entry frees once ``COMP`` has been taken.
 
 Miss
 ----
@@ -134,10 +137,13 @@ NACK and reissue
 
 If O's cluster no longer holds X, O's forward tracker answers A's ``PRED_REQ``
 with ``NACK``. A's entry lowers the confidence of the way that predicted O, counts
-the NACK, sends ``HOME_REQ`` to H with the same transaction ID and moves to
-HOME. From here it is a miss. A ``NACK`` that reaches an entry in HOME state
-(a home-routed forward that the owner could not serve) also sends ``HOME_REQ``
-again, without training or counting.
+the NACK, sends ``HOME_REQ`` to H with the same transaction ID and the reissue
+bit set, and moves to HOME. H takes the reissue as the end of A's direct request
+and no longer counts A as the coming owner of X. From here it is a miss. A
+``NACK`` that reaches an entry in HOME state (a home-routed forward that the
+target could not serve) also sends ``HOME_REQ`` again with the reissue bit,
+without training or counting. H then serves it from memory or from the real
+owner, never from the agent that refused it.
 
 Direct forward
 --------------
@@ -147,9 +153,10 @@ forward tracker entry *i*, without any compare. A sends ``SNOOP`` with
 transaction ID *i* to its own cluster on ``snp_out`` (local class). The cluster
 answers with two ``SNP_DATA`` beats, which are written into forward line *i*, or
 with ``SNP_MISS``. On data A sends two ``DATA`` flits to C (``dst`` = C, C's
-transaction ID, ``src`` = A, ``from_cache`` set) and trains its table with C as
-the owner. On a miss A sends ``NACK`` to C. The entry frees once its last read
-or its ``NACK`` has been taken.
+transaction ID, ``src`` = A, ``from_cache`` set). The first ``SNP_DATA`` beat
+trains A's table with C as the owner as it arrives. On a miss A sends ``NACK`` to
+C. The entry frees once the sender has taken its ``DATA`` beat 1 or its
+``NACK``.
 
 Home-routed forward held and released
 -------------------------------------
@@ -158,21 +165,26 @@ A has entry *e* in PRED for X and has sent ``NOTICE`` to H. C's ``HOME_REQ`` for
 X reaches H, which takes A to be the coming owner and sends A a ``HOME_FWD`` for
 X with ``req_agent`` = C. A compares it with every tracker entry, finds *e*, and
 keeps C's agent and transaction ID in *e*'s forward slot. When O's data arrives,
-A fills its cluster, sends ``COMP`` to H and then releases the forward to its
-forward tracker. That snoops A's cluster, which now holds X, and sends the line
-to C as for a direct forward. If O answers with ``NACK`` instead, the forward is
-released at once and *e* holds no further forwards. The snoop then misses, C gets
-``NACK`` and sends its ``HOME_REQ`` again. Holding a forward behind a failed
-prediction would deadlock with A's own reissued request at H.
+A fills its cluster, sends ``COMP`` to H and, once ``COMP`` has been taken,
+releases the forward to its forward tracker. That snoops A's cluster, which now
+holds X, and sends the line to C as for a direct forward. The ``SNOOP`` and the
+last ``FILL`` use different channels, so the snoop can reach the cluster first.
+The cluster then answers ``SNP_MISS``, C gets ``NACK`` and asks home again, which
+costs a round trip and nothing else.
+
+If O answers with ``NACK`` instead, the forward is released at once and *e* holds
+no further forwards. The snoop then misses, C gets ``NACK`` and sends its
+``HOME_REQ`` again. Holding a forward behind a failed prediction would deadlock
+with A's own reissued request at H.
 
 
 Lookup pipeline
 ===============
 
 The pipeline takes one lookup per cycle while the request tracker has a free
-entry for it. It never stalls after L0. A ``LOCAL_READ`` captured at edge 0
-leaves on the pins after edge 6 when the output channel has credit and no other
-message competes.
+entry for it and the training FIFO is not full. It never stalls after L0. A
+``LOCAL_READ`` captured at edge 0 leaves on the pins after edge 6, seven cycles
+port to port, when the output channel has credit and no other message competes.
 
 .. list-table::
    :header-rows: 1
@@ -183,28 +195,30 @@ message competes.
      - Placement
    * - L0
      - ``req_in`` input register, head of the receive buffer, bank, set and tag
-       hashes
+       hashes, L1 slot given to the lookup or to the training FIFO head
      - north pins
    * - L1
-     - bank, set and tag registered, compare with the write line buffer, bank
-       port arbitration
+     - bank, set, tag and address registered, bank port arbitration, compare
+       with the eight write line buffer entries and copy of the newest match
      - logic channel of the bank pair
    * - L2
-     - SRAM read, data registered in the macro
-     - bank
+     - SRAM read, the row of the bank read selected and registered, compare with
+       the rows formed at L3 in this cycle and in the last one
+     - bank and logic channel
    * - L3
      - newest copy of the row chosen, parity, two-way tag compare, decision
-       registered
+       registered (an update forms its new row here instead)
      - logic channel
    * - L4
      - entry allocated, forward compare with the new entry, message built and
-       registered
+       placed in its output slot
      - request tracker
    * - L5
-     - output arbitration, credit taken
+     - the sender picks among its sources, takes the credit and loads its
+       output register
      - request tracker
    * - L6
-     - output register
+     - output register drives the pins
      - north pins
 
 The full 40-bit address of L1 to L4 is kept in registers beside the request
@@ -217,32 +231,41 @@ Forward intake
 --------------
 
 A forward is captured by the ``snp_in`` input register at edge 0 and is at the
-head of the receive buffer during the next cycle. A ``PRED_REQ`` at the head goes
-to the forward tracker. A ``HOME_FWD`` is compared in that cycle with the
-addresses of every tracker entry, of the lookup in L4 and of the lookup in L3,
-and the first rule that applies decides:
+head of the receive buffer during the next cycle. From the head it is taken into
+the intake register F0, and one cycle later into F1. In the F1 cycle the address
+of a ``HOME_FWD`` is compared, from that register, with every tracker entry, with
+the lookup allocating in L4 and with the lookup in L3, and the outcome is
+registered. In the next cycle (F2) the first rule that
+applies decides:
 
-#. A matching entry in PRED with a free forward slot holds the forward (the
-   lowest-numbered such entry). The state at the start of the cycle counts,
-   except that an entry whose ``NACK`` is taken in the same cycle is not in
-   PRED. An entry whose second beat arrives in that cycle still holds it.
-#. If the L4 lookup matches and is being allocated as a predicted request, the
-   new entry holds the forward.
-#. If the L3 lookup matches, the forward travels with it into L4, where the new
-   entry holds it if the lookup is predicted. Otherwise it enters the forward
-   tracker from L4. A forward tracker entry is reserved for it in the compare
-   cycle and returned if the forward is held.
-#. Otherwise the forward goes to the forward tracker. That covers entries in
-   HOME or FILL, entries that free in the compare cycle, and PRED entries whose
-   slot is full.
+#. A matching entry that can hold a forward holds it, the lowest-numbered one
+   first. An entry can hold while its request is a predicted one that has had
+   no ``NACK``, its slot is free, and its ``FILL`` beat 1 has not been taken by
+   the ``dat_out`` sender. The state in the F2 cycle counts, and the lookup that
+   was allocating at the compare is an entry by then.
+#. If the L3 lookup matched, the forward has travelled with it to L4, where that
+   lookup is now allocating. The new entry holds the forward if the lookup is
+   predicted.
+#. Otherwise the forward enters the forward queue toward the forward tracker.
+   That covers entries in HOME, entries whose ``FILL`` beat 1 has been taken,
+   and entries whose slot is full.
 
-Lookups in L0 to L2 are not compared. They will allocate their entries after the
-forward has been decided, so the order of the two is free. A held forward is
-taken from the head at once. A forward for the forward tracker waits at the head
-while the tracker is full or while a released forward enters it, and it is
-compared again in every cycle it waits. The forward tracker takes one forward per
-cycle, the L3 forward first, then released forwards by entry number, then the
-head of ``snp_in``.
+A ``PRED_REQ`` takes the same path without a compare and enters the forward
+queue. Because an entry stops holding once its ``FILL`` beat 1 has gone, no
+forward is ever written into an entry that frees (R2). A forward that travels with
+an L3 lookup fills the new entry's slot, so a second forward compared while that
+lookup allocates finds the slot full and goes to the forward queue.
+
+The forward queue has three entries, and the forward tracker takes one forward
+per cycle from it or from the released held forwards. A released forward goes
+first, one at a time by entry number, and the queue keeps arrival order. F0 and
+F1 advance only while the queue has room for the forwards in F1 and F2, so F2
+never waits, and a forward travelling with an L3 lookup always meets it at L4.
+A forward that waits in F1 is compared again in every cycle, and only the
+compare of the cycle in which it advances counts. While the queue is full the
+``snp_in`` head waits with its credit withheld. Lookups in L0 to L2 at the
+compare are not compared. They allocate their entries after the forward has been
+decided, so the order of the two is free.
 
 
 Owner table
@@ -296,7 +319,8 @@ Training
 --------
 
 Three events train the table. Each becomes an update request (kind, line
-address, agent S):
+address, agent S) as the event arrives, so that updates to one row reach the
+table in the order of their events:
 
 .. list-table::
    :header-rows: 1
@@ -306,14 +330,15 @@ address, agent S):
      - Source
      - New row
    * - ``FILL_TRAIN``
-     - a ``DATA`` fill for our request with ``from_cache`` set and ``src`` not
-       this agent, S = ``src``
+     - the first beat of a ``DATA`` fill for our request, with ``from_cache``
+       set and ``src`` not this agent, S = ``src``
      - see below
    * - ``SERVED``
-     - the forward tracker sent our cluster's line to requester R, S = R
+     - the first ``SNP_DATA`` beat of a forward, whose line goes to requester
+       R, S = R
      - see below
    * - ``NACK_TRAIN``
-     - a ``NACK`` for our predicted request
+     - a ``NACK`` for our predicted request, when it arrives
      - the way whose tag matches loses one confidence (0 empties it), and
        without a match nothing is written
 
@@ -325,6 +350,10 @@ confidence 1. Both ways of the new row get fresh parity. An update does not chec
 the parity of the row it read, since a corrupted way can at worst cause a wrong
 prediction.
 
+The request tracker raises one update per cycle. When a ``NACK`` update and a
+fill update fall in the same cycle, the fill update follows one cycle later and
+``dat_in`` waits for that cycle.
+
 With the default threshold of 2 a line is predicted after two fills from one
 owner. Fills from memory never train, so a line that lives in memory is never
 predicted to belong to its home.
@@ -333,9 +362,13 @@ Update path
 -----------
 
 Update requests from the request tracker and the forward tracker enter a 4-entry
-training FIFO, the request tracker's first when both arrive in one cycle. A
-request that finds the FIFO full is dropped and counted in ``DROPPED_UPDATES``.
-The FIFO head re-reads its row through L1 to L3 in a cycle that no lookup uses.
+training FIFO, the request tracker's first when both arrive in one cycle. The
+FIFO head re-reads its row through L1 to L3 in a cycle that no lookup uses. When
+the FIFO is full, its head takes the L1 slot ahead of the lookup at the
+``req_in`` head, which waits that cycle, and the place it frees is written in
+the same cycle. One request therefore always fits, and only the forward
+tracker's, arriving together with the request tracker's, can find no room. It is
+then dropped and counted in ``DROPPED_UPDATES``.
 Every row that training builds at L3 is placed in the write line buffer, which
 has eight entries, each holding the bank, the set, the 64-bit row and a flag that
 is set once the row is in its bank. The update queue keeps no rows of its own. It
@@ -350,9 +383,9 @@ entry of its own rather than changing the earlier one, so one set can have
 several entries.
 
 At L1 every lookup and re-read compares its bank and set with all eight entries
-and keeps the newest match, and at L3 a row from an update to the same set that
-is still in L2 or L3 is newer still. The bank row is used only when none of these
-matched, and a row taken from the buffer is not checked for parity, because it
+and copies the newest match into the pipeline. A row formed at L3 for the same
+set while the read is in L1 or L2 is newer still and replaces that copy at L3.
+The bank row is used only when none of these matched, and a row taken from the buffer is not checked for parity, because it
 was built with fresh parity on both ways. Without this choice, an update that
 reads a row two cycles after another update read it would write the older way
 back (design review R10).
@@ -367,16 +400,18 @@ the same answers. Holding the pending rows in the buffer itself removes the
 queue's own row storage (about 680 flip-flops).
 
 Updates are dropped without counting while ``train_en`` is clear or while the
-table initializes. Back-to-back lookups leave no cycle for re-reads, and in a
-long burst updates are dropped and counted.
+table initializes. Back-to-back lookups leave no cycle for re-reads until the
+FIFO fills, and from then on each update takes one cycle from the burst.
 
 Initialization
 --------------
 
 After every release of the mesh reset the table writes zero rows into sets 0 to
 255 of all eight banks at once, which takes 256 cycles. ``STATUS.init_busy`` is
-set meanwhile. Lookups are still taken and go home without a parity check, and
-updates are dropped. This keeps power-up and scan patterns from predicting from
+set meanwhile, and updates are dropped. Lookups are still taken but read no
+bank. A lookup whose bank read (L1) falls in the initialization goes home without
+a parity check, because the flag is taken in that cycle, and a lookup in L1 in
+the first cycle after initialization reads its bank as usual. This keeps power-up and scan patterns from predicting from
 garbage or counting false parity errors.
 
 
@@ -390,35 +425,54 @@ Request tracker
 State  Meaning
 =====  ==============================
 FREE   unused
-PRED   ``PRED_REQ`` sent, waiting for ``DATA`` or ``NACK``, may hold one forward
-HOME   ``HOME_REQ`` sent, waiting for ``DATA``
+PRED   ``PRED_REQ`` sent, waiting for ``DATA`` or ``NACK``
+HOME   ``HOME_REQ`` sent, waiting for ``DATA`` (or a ``NACK`` from a forward target)
 FILL   both beats received, line being sent to the cluster, ``COMP`` to follow
 =====  ==============================
 
 An entry holds the line address, state, predicted owner, the cluster's
 transaction ID, a fill line number, two beat-received bits, a ``NOTICE``-sent
-bit and a forward slot (valid, ``req_agent``, ``req_txn``).
+bit, a reissue bit and a forward slot (valid, ``req_agent``, ``req_txn``). A
+predicted entry can hold a forward from its allocation until its ``FILL`` beat 1
+has been taken by the ``dat_out`` sender, as long as no ``NACK`` has come.
 
-The first ``DATA`` beat for an entry takes a fill line from the free list, and
-the second uses the same line. Either beat may come first, and beats of different
-lines may interleave. When no fill line is free, the ``dat_in`` head waits and
-its credit is withheld. Fill lines drain only to the cluster, on their own credit
-class, and the cluster accepts fills unconditionally, so the wait always ends.
-This is what lets ``TRACKER_DEPTH`` above 32 add outstanding misses.
+A ``NACK`` for an entry that has no beat of its line yet, in PRED or in HOME,
+sets the reissue bit and queues ``HOME_REQ`` with the same transaction ID, and
+every later ``HOME_REQ`` of the entry carries the bit. In PRED the entry also
+releases its held forward at once, trains the predicting way down and counts the
+``NACK``, and it holds no more forwards.
 
-In FILL the entry sends ``FILL`` beat 0 then beat 1. Once beat 1 has been read
-from the staging buffer the fill line is free, and once the ``dat_out`` arbiter
-has taken it the entry sends ``COMP``. ``COMP`` never leaves before the entry's
-``NOTICE``. The entry frees when ``COMP`` has been taken and its held forward, if
-any, has entered the forward tracker.
+``dat_in`` flits pass one dispatch register behind the receive buffer before
+either tracker takes them. The register takes the next head in the cycle it
+empties, so it adds a cycle to a line but none to the credit loop. The first
+``DATA`` beat for an entry takes a fill line from the free list, and the second
+uses the same line. When no fill line is free, the beat waits in the dispatch
+register and the ``dat_in`` head waits behind it with its credit withheld. The
+beats of a line arrive back to back on ``dat_in``, so a line that has its first
+beat gets the second next. Fill lines drain only to the cluster, on their own
+credit class, and the cluster accepts fills unconditionally. The wait therefore
+always ends, and this is what lets ``TRACKER_DEPTH`` above 32 add outstanding misses.
+The entry takes beats in any order, but if beats of different lines interleave
+at a depth above 32, every fill line can hold one beat while the next first beat
+waits at the head in front of the second beats, and ``dat_in`` stops.
+
+Once both beats are in, the fill reader reads beat 0 and then beat 1 of the line
+and the entry sends them as ``FILL`` flits. The fill line is free once beat 1 has
+been read. Once the ``dat_out`` sender has taken ``FILL`` beat 1 the entry queues
+``COMP``, which shares one queue with ``NOTICE`` and so never leaves before the
+entry's ``NOTICE``. The entry frees when ``COMP`` has been taken by the
+``rsp_out`` sender, or, when it holds a forward, once that forward has been
+released toward the forward tracker.
 
 Forward tracker
 ---------------
 
 Each of the 32 entries owns forward staging line *i* and holds the line address,
 the requester's agent and transaction ID, and its state (snoop to send, waiting,
-data to send, ``NACK`` to send). A full forward tracker makes the ``snp_in`` head
-wait with its credit withheld, unless the head is a forward that is held.
+data to send, ``NACK`` to send). The entry frees when the ``dat_out`` sender
+has taken its ``DATA`` beat 1, or when the ``rsp_out`` sender has taken its
+``NACK``. A full forward tracker fills the forward queue, and then the
+``snp_in`` head waits with its credit withheld.
 
 
 Staging buffers
@@ -429,18 +483,23 @@ Each staging buffer pairs a ``fakeram7_64x256`` data macro with a
 data bits and its poison bit are stored as one word with 21 check bits, and every
 word is corrected on the way out.
 
-Slot schedule
+Port schedule
 -------------
 
 At 14.4 GB/s in each direction a buffer writes two flits and reads two flits
-every four cycles, which is one access every cycle for a single-port macro. A
-free-running phase bit alternates the port between a write slot and a read slot.
-Writes wait in a two-entry queue in front of the write slot, so the two beats
-of a line can leave the head of ``dat_in`` back to back while the other buffer
-takes the next two. A read of a word whose write is still queued waits, so it
-never passes that write. A read takes five cycles to the output queue (request
-register, macro read, macro output register, syndrome, correction) and is taken
-only when the 3-word output queue has room for its result.
+every four cycles, which is one access every cycle for a single-port macro. The
+port is work-conserving. A queued write goes first unless a read can be taken
+and the last access was a write, so under load writes and reads alternate, and
+neither side waits for a cycle that the other does not use. A run of beats for
+one buffer is written at one per cycle while it has no reads.
+
+Writes wait in an 8-beat write queue. A read of a word whose write is still
+queued waits, so it never passes that write. A read reaches the 8-beat output
+queue four cycles after it is taken (request register, macro read, syndrome,
+correction), and it is taken only while the output queue has an entry free for
+its result. When every entry of the output queue is reserved and a read is
+waiting, the buffer's flit goes ahead of the round robin on ``dat_out``, so that
+the other class cannot hold its port.
 
 Check word
 ----------
@@ -493,7 +552,9 @@ A word counts once in its buffer's uncorrectable counter when either code is
 uncorrectable, and otherwise once in its corrected counter when either code
 corrected a bit. The output poison is the corrected poison OR uncorrectable.
 With ``ecc_correct_en`` clear, data and poison leave as stored and errors are
-still counted. A flip of a spare bit changes nothing and is not counted.
+still counted. Spare bits 20:19 are never read, so a flip there is neither seen
+nor counted. Of the 277 stored bits of a word, a single flip of any of the other
+275 is corrected and counted.
 
 
 Reset and modes
@@ -502,14 +563,15 @@ Reset and modes
 Each clock domain has its own reset, asserted asynchronously and released
 through ``cfa_reset_sync`` (two flops). Flops behind it reset synchronously,
 because ASAP7 scan flops have no reset pin. The synchronizer releases at the
-second ``mesh_clk`` edge after the pin rises.
+second ``mesh_clk`` edge after the pin rises. ``mesh_cold_rst_n`` has a
+synchronizer of its own on ``mesh_clk``.
 
 ===================  ==============================
 Reset                Effect
 ===================  ==============================
-``mesh_rst_n``       Empties both trackers, the training FIFO, the update queue, the write line buffer, the free lists of both staging buffers and the receive buffers. Send credit counters go to 0 and ``in_credit`` and ``out_valid`` are held low. Registers return to their reset values. At release the epoch advances by one, each receiver waits 32 cycles and then announces its slots, and the table initializes for 256 cycles. Transactions in flight are abandoned, and their late responses are dropped by the epoch check.
-``mesh_cold_rst_n``  Clears the epoch to 0 and nothing else. It is asserted with ``mesh_rst_n`` at power-up and after scan test. If it is released no earlier than ``mesh_rst_n``, the epoch reads 0 after power-up.
-``reg_rst_n``        Resets only the request and acknowledge state of ``cfa_reg_port``. The address, data and direction registers keep their values, so an access that the mesh side has already seen completes with them. The port then takes a new request only after it has sampled ``reg_req`` low, so a request left high is never replayed.
+``mesh_rst_n``       Empties both trackers, the training FIFO, the update queue, the write line buffer, the free lists of both staging buffers and the receive buffers. Send credit counters go to 0, and ``in_credit`` and ``out_valid`` fall as soon as the reset asserts and stay low. Registers return to their reset values. At release the epoch advances by one, each receiver waits 32 cycles and then announces its slots, and the table initializes for 256 cycles. Transactions in flight are abandoned, and their late responses are dropped by the epoch check.
+``mesh_cold_rst_n``  Clears the epoch to 0 and nothing else. It is asserted with ``mesh_rst_n`` at power-up and after scan test. A cold reset seen at any time during a mesh reset cancels the epoch advance at that mesh release, because the two synchronizers can resolve a common release a cycle apart. Released together with ``mesh_rst_n`` or after it, the epoch reads 0 after power-up.
+``reg_rst_n``        Resets only the request and acknowledge state of ``cfa_reg_port``. The address, data and direction registers keep their values, so an access that the mesh side has already seen completes with them. The port arms whenever it samples ``reg_req`` low, during the reset too, and starts an access only while armed, so a request whose access had already started is never replayed.
 ===================  ==============================
 
 The staging and table macros are not reset. A staging word is read only after it
@@ -605,8 +667,8 @@ in four pairs, MY on the west and R0 on the east of each pair, their pins facing
 a shared channel that holds L1 to L3 for the pair. The staging buffers sit under
 the ``dat`` pins as a mirrored pair, forward MY and fill R0, with the encoders,
 decoders and both check macros between them. The request tracker sits just below
-the ``req`` and ``snp`` pins, so that the forward compare is one cycle from the
-``snp_in`` input register.
+the ``req`` and ``snp`` pins, so that the forward intake registers and the compare stay close
+to the ``snp_in`` input register.
 
 Pins
 ----
@@ -681,9 +743,9 @@ register launches the flit (edge *t*-1), the input register captures it (edge
 *t*), it leaves the buffer and the credit register is set (edge *t*\ +1), the
 mesh stop registers the credit (edge *t*\ +2) and counts it (edge *t*\ +3), and
 the next flit on that slot is launched at edge *t*\ +4. One flit per cycle
-therefore needs five slots. A ``dat_in`` flit may wait one cycle for its staging
-write slot, so ``dat`` gets six. At four slots the rate would fall to 0.8 flit
-per cycle, 11.5 GB/s.
+therefore needs five slots. A ``dat_in`` beat may wait a cycle in the dispatch
+register, for example while a fill update follows a ``NACK`` update, so ``dat``
+gets six. At four slots the rate would fall to 0.8 flit per cycle, 11.5 GB/s.
 
 Ports
 -----
@@ -697,8 +759,8 @@ Path                          Budget
 mesh input to first register  1,111 - 445 = 666 ps, less 30 ps uncertainty, with the register within about 30 um of its pin
 last register to mesh output  1,111 - 500 = 611 ps, less 30 ps uncertainty
 register port, each way       10,000 - 4,500 = 5,500 ps
-forward compare               ``snp_in`` register to hold decision in one cycle, about 40 um, over ``TRACKER_DEPTH`` 40-bit compares and the L3 and L4 lookups
-SRAM read                     218 ps x 1.1 x 1.06 = 254 ps clock to data, leaving about 800 ps for L3 (estimate, typical-only macro model)
+forward compare               F1 register to the registered outcome in one cycle, about 40 um, over ``TRACKER_DEPTH`` 40-bit compares and the L3 and L4 lookups
+SRAM read                     218 ps x 1.1 x 1.113 = 267 ps clock to data, leaving about 790 ps for the bank select up to the setup of the row register at the end of L2 (estimate, typical-only macro model)
 ============================  ==============================
 
 SRAM models
