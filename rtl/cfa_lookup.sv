@@ -1,9 +1,10 @@
 // Owner prediction for local requests, and training of the owner table.
 // A lookup is hashed in L0, reads its bank in L1 and L2, compares both ways of its row in L3
-// and registers the decision as the L4 result. Training updates wait in a small FIFO, re-read their
-// row through an L1 slot that no lookup takes, and build the new row in L3, which then waits in the
-// write line buffer until its bank has a free cycle. In L3 every read takes the newest copy of its
-// row (an update one or two cycles ahead, the write line buffer, then the bank).
+// and registers the decision as the L4 result. Training updates wait in a small FIFO and re-read
+// their row through an L1 slot that no lookup takes, or that the FIFO takes from the lookup when it
+// is full. They build the new row in L3, which then waits in the write line buffer until its bank
+// has a free cycle. In L3 every read takes the newest copy of its row (an update one or two cycles
+// ahead, the write line buffer, then the bank).
 module cfa_lookup (
   input  logic         clk,
   input  logic         rst,
@@ -51,6 +52,7 @@ module cfa_lookup (
   logic             train_open;
   logic             fifo_valid;
   logic [46:0]      fifo_update;
+  logic             fifo_full;
   logic             fifo_pop;
   logic [1:0]       fifo_dropped;
   logic [2:0]       lookups_in_flight;
@@ -146,6 +148,7 @@ module cfa_lookup (
     .second_update({UPD_SERVED, upd_fwd_agent, upd_fwd_addr}),
     .head_valid(fifo_valid),
     .head_update(fifo_update),
+    .full(fifo_full),
     .pop(fifo_pop),
     .dropped(fifo_dropped)
   );
@@ -159,7 +162,9 @@ module cfa_lookup (
     end
   end
 
-  assign in_ready = tracker_free > {4'b0, lookups_in_flight};
+  // A full training FIFO takes the L1 slot ahead of the lookup, so that updates are not lost
+  // under back-to-back lookups.
+  assign in_ready = (tracker_free > {4'b0, lookups_in_flight}) & ~fifo_full;
   assign take_lookup = in_valid & in_ready;
   assign take_update = ~take_lookup & fifo_valid;
   assign fifo_pop = take_update;

@@ -55,6 +55,7 @@ package cfa_pkg;
   localparam int ADDR_LSB = 24;
   localparam int REQ_AGENT_LSB = 64;
   localparam int REQ_TXN_LSB = 69;
+  localparam int REISSUE_BIT = 79;
 
   // Data flits
   localparam int BEAT_BIT = 24;

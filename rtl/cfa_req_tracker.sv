@@ -94,7 +94,7 @@ module cfa_req_tracker
 );
 
   localparam int N = TRACKER_DEPTH;
-  localparam int SLOT_W = ENTRY_W + ADDR_W;
+  localparam int SLOT_W = 1 + ENTRY_W + ADDR_W;
   localparam int PRED_SLOT_W = ENTRY_W + ADDR_W + AGENT_W;
   localparam int RSP_SLOT_W = 1 + ENTRY_W + ADDR_W;
   localparam int FWD_W = ADDR_W + AGENT_W + TXN_W;
@@ -104,6 +104,7 @@ module cfa_req_tracker
   logic [N-1:0]           valid;
   logic [N-1:0]           predicted;
   logic [N-1:0]           pending_home;
+  logic [N-1:0]           reissue;
   logic [N-1:0]           pending_pred;
   logic [N-1:0]           pending_notice;
   logic [N-1:0]           pending_comp;
@@ -242,6 +243,7 @@ module cfa_req_tracker
   logic [ADDR_W-1:0]  request_pick_addr;
   logic [AGENT_W-1:0] request_pick_owner;
   logic               request_pick_pred;
+  logic               request_pick_reissue;
   logic [N-1:0]       home_pick;
   logic [N-1:0]       pred_pick;
 
@@ -260,10 +262,12 @@ module cfa_req_tracker
     request_pick_addr = '0;
     request_pick_owner = '0;
     request_pick_pred = 1'b0;
+    request_pick_reissue = 1'b0;
     for (int i = 0; i < N; i++) begin
       request_pick_addr = request_pick_addr | ({ADDR_W{request_pick[i]}} & entry_addr[i]);
       request_pick_owner = request_pick_owner | ({AGENT_W{request_pick[i]}} & entry_owner[i]);
       request_pick_pred = request_pick_pred | (request_pick[i] & pending_pred[i]);
+      request_pick_reissue = request_pick_reissue | (request_pick[i] & reissue[i]);
     end
   end
 
@@ -271,7 +275,7 @@ module cfa_req_tracker
   assign pred_pick = request_pick_pred ? request_pick : '0;
 
   assign home_push = home_fast | (request_pick_any & ~request_pick_pred);
-  assign home_push_data = home_fast ? {alloc_index, res_addr} : {request_pick_index, request_pick_addr};
+  assign home_push_data = home_fast ? {1'b0, alloc_index, res_addr} : {request_pick_reissue, request_pick_index, request_pick_addr};
   assign pred_push = pred_fast | (request_pick_any & request_pick_pred);
   assign pred_push_data = pred_fast ? {alloc_index, res_addr, res_owner} : {request_pick_index, request_pick_addr, request_pick_owner};
 
@@ -309,6 +313,7 @@ module cfa_req_tracker
   assign rsp_push_data = notice_fast ? {1'b0, alloc_index, res_addr} : {~rsp_pick_notice, rsp_pick_index, rsp_pick_addr};
 
   // Outgoing request flits
+  logic               home_reissue;
   logic [ENTRY_W-1:0] home_entry;
   logic [ADDR_W-1:0]  home_line_addr;
   logic [ENTRY_W-1:0] pred_entry;
@@ -319,12 +324,16 @@ module cfa_req_tracker
   logic [ADDR_W-1:0]  rsp_line_addr;
   opcode_t            rsp_opcode;
 
-  assign {home_entry, home_line_addr} = home_head;
+  assign {home_reissue, home_entry, home_line_addr} = home_head;
   assign {pred_entry, pred_line_addr, pred_owner} = pred_head;
   assign {rsp_is_comp, rsp_entry, rsp_line_addr} = rsp_head;
   assign rsp_opcode = rsp_is_comp ? OP_COMP : OP_NOTICE;
 
-  assign home_flit = {64'b0, home_line_addr, header(OP_HOME_REQ, home_hash(home_line_addr), agent_id, {epoch, home_entry})};
+  always_comb begin
+    home_flit = {64'b0, home_line_addr, header(OP_HOME_REQ, home_hash(home_line_addr), agent_id, {epoch, home_entry})};
+    home_flit[REISSUE_BIT] = home_reissue;
+  end
+
   assign pred_flit = {64'b0, pred_line_addr, header(OP_PRED_REQ, pred_owner, agent_id, {epoch, pred_entry})};
   assign rsp_flit = {rsp_line_addr, header(rsp_opcode, home_hash(rsp_line_addr), agent_id, {epoch, rsp_entry})};
 
@@ -819,6 +828,7 @@ module cfa_req_tracker
         valid[i] <= 1'b0;
         predicted[i] <= 1'b0;
         pending_home[i] <= 1'b0;
+        reissue[i] <= 1'b0;
         pending_pred[i] <= 1'b0;
         pending_notice[i] <= 1'b0;
         pending_comp[i] <= 1'b0;
@@ -833,6 +843,7 @@ module cfa_req_tracker
         valid[i] <= 1'b1;
         predicted[i] <= res_predict;
         pending_home[i] <= home_fast_request & ~home_fast;
+        reissue[i] <= 1'b0;
         pending_pred[i] <= pred_fast_request & ~pred_fast;
         pending_notice[i] <= pred_fast_request & ~notice_fast;
         pending_comp[i] <= 1'b0;
@@ -847,6 +858,7 @@ module cfa_req_tracker
         valid[i] <= 1'b0;
         predicted[i] <= 1'b0;
         pending_home[i] <= 1'b0;
+        reissue[i] <= 1'b0;
         pending_pred[i] <= 1'b0;
         pending_notice[i] <= 1'b0;
         pending_comp[i] <= 1'b0;
@@ -862,6 +874,7 @@ module cfa_req_tracker
         if (nack_hit[i]) begin
           predicted[i] <= 1'b0;
           pending_home[i] <= 1'b1;
+          reissue[i] <= 1'b1;
         end else if (home_pick[i]) begin
           pending_home[i] <= 1'b0;
           end

@@ -13,6 +13,7 @@ module cfa_train_fifo (
 
   output logic        head_valid,
   output logic [46:0] head_update,
+  output logic        full,
   input  logic        pop,
 
   output logic [1:0]  dropped
@@ -23,25 +24,25 @@ module cfa_train_fifo (
   logic [2:0]       count;
   logic [3:0]       tail;
   logic [3:0]       after_tail;
-  logic             room_one;
   logic             room_two;
   logic             take_first;
   logic             take_second;
   logic [3:0]       write_first;
   logic [3:0]       write_second;
 
-  // Space is counted at the start of the cycle, so a pop in the same cycle frees no slot yet.
-  assign room_one = count != 3'd4;
-  assign room_two = count < 3'd3;
+  // A full FIFO always pops, because its head then takes the L1 slot, and the freed place is
+  // written in the same cycle. One writer therefore always fits, and only a second can be dropped.
+  assign room_two = (count < 3'd3) | ((count == 3'd3) & pop);
   assign tail = 4'b0001 << (head + count[1:0]);
   assign after_tail = {tail[2:0], tail[3]};
-  assign take_first = first_valid & room_one;
-  assign take_second = second_valid & (first_valid ? room_two : room_one);
+  assign take_first = first_valid;
+  assign take_second = second_valid & (~first_valid | room_two);
   assign write_first = tail & {4{take_first}};
   assign write_second = (first_valid ? after_tail : tail) & {4{take_second}};
-  assign dropped = {1'b0, first_valid & ~take_first} + {1'b0, second_valid & ~take_second};
+  assign dropped = {1'b0, second_valid & ~take_second};
 
   assign head_valid = count != 3'd0;
+  assign full = count == 3'd4;
   assign head_update = entry[head];
 
   // Entry writes
@@ -67,5 +68,6 @@ module cfa_train_fifo (
   end
 
   pop_when_empty: assert property (@(posedge clk) disable iff (rst) pop |-> head_valid);
+  pop_when_full: assert property (@(posedge clk) disable iff (rst) full |-> pop);
 
 endmodule
