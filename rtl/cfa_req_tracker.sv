@@ -106,8 +106,6 @@ module cfa_req_tracker
   logic [N-1:0]           pending_home;
   logic [N-1:0]           reissue;
   logic [N-1:0]           pending_pred;
-  logic [N-1:0]           pending_notice;
-  logic [N-1:0]           pending_comp;
   logic [N-1:0]           pending_read;
   logic [N-1:0]           got0;
   logic [N-1:0]           got1;
@@ -174,6 +172,7 @@ module cfa_req_tracker
   end
 
   // Message slots
+  // The rsp slot is fed only by the NOTICE and COMP queue further down.
   logic                   home_push;
   logic [SLOT_W-1:0]      home_push_data;
   logic [SLOT_W-1:0]      home_head;
@@ -225,13 +224,11 @@ module cfa_req_tracker
   logic pred_fast_request;
   logic home_fast;
   logic pred_fast;
-  logic notice_fast;
 
   assign home_fast_request = res_valid & ~res_predict;
   assign pred_fast_request = res_valid & res_predict;
   assign home_fast = home_fast_request & (home_count != 2'd2);
   assign pred_fast = pred_fast_request & (pred_count != 2'd2);
-  assign notice_fast = pred_fast_request & (rsp_count != 2'd2);
 
   // HOME_REQ and PRED_REQ scheduler, for requests that found their slot full and for reissues
   logic               home_room;
@@ -278,39 +275,6 @@ module cfa_req_tracker
   assign home_push_data = home_fast ? {1'b0, alloc_index, res_addr} : {request_pick_reissue, request_pick_index, request_pick_addr};
   assign pred_push = pred_fast | (request_pick_any & request_pick_pred);
   assign pred_push_data = pred_fast ? {alloc_index, res_addr, res_owner} : {request_pick_index, request_pick_addr, request_pick_owner};
-
-  // NOTICE and COMP scheduler
-  // COMP waits while the entry's NOTICE is pending, and both share one slot, so home never sees
-  // the completion of a direct request before its notice.
-  logic [N-1:0]       rsp_candidates;
-  logic [N-1:0]       rsp_pick;
-  logic [ENTRY_W-1:0] rsp_pick_index;
-  logic               rsp_pick_any;
-  logic [ADDR_W-1:0]  rsp_pick_addr;
-  logic               rsp_pick_notice;
-  logic               rsp_room;
-
-  assign rsp_room = (rsp_count != 2'd2) && !pred_fast_request;
-  assign rsp_candidates = rsp_room ? (pending_notice | pending_comp) : '0;
-
-  cfa_pick_first #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_rsp_pick (
-    .request (rsp_candidates),
-    .onehot  (rsp_pick),
-    .index   (rsp_pick_index),
-    .any     (rsp_pick_any)
-  );
-
-  always_comb begin
-    rsp_pick_addr = '0;
-    rsp_pick_notice = 1'b0;
-    for (int i = 0; i < N; i++) begin
-      rsp_pick_addr = rsp_pick_addr | ({ADDR_W{rsp_pick[i]}} & entry_addr[i]);
-      rsp_pick_notice = rsp_pick_notice | (rsp_pick[i] & pending_notice[i]);
-    end
-  end
-
-  assign rsp_push = notice_fast | rsp_pick_any;
-  assign rsp_push_data = notice_fast ? {1'b0, alloc_index, res_addr} : {~rsp_pick_notice, rsp_pick_index, rsp_pick_addr};
 
   // Outgoing request flits
   logic               home_reissue;
@@ -610,6 +574,92 @@ module cfa_req_tracker
     end
   end
 
+  // NOTICE and COMP queue
+  // NOTICE and COMP wait here in the order they were made and then move to the rsp slot, so a
+  // COMP always leaves ahead of the NOTICE of a later request for its line. A COMP made in the
+  // same cycle as a NOTICE goes first. Every entry has at most one NOTICE and one COMP waiting,
+  // so 2N places never overflow, even with rsp_out out of credit.
+  localparam int ORDER_DEPTH = 2 * N;
+  localparam int ORDER_PTR_W = $clog2(ORDER_DEPTH);
+  localparam int ORDER_W = 1 + ENTRY_W;
+
+  logic                   comp_new;
+  logic                   notice_new;
+  logic [ORDER_W-1:0]     order_store [ORDER_DEPTH];
+  logic [ORDER_PTR_W-1:0] order_write;
+  logic [ORDER_PTR_W-1:0] order_write_second;
+  logic [ORDER_PTR_W-1:0] order_write_third;
+  logic [ORDER_PTR_W-1:0] order_notice_place;
+  logic [ORDER_PTR_W-1:0] order_read;
+  logic [ORDER_PTR_W-1:0] order_read_next;
+  logic [ORDER_PTR_W:0]   order_count;
+  logic                   order_pop;
+  logic [ORDER_W-1:0]     order_head;
+  logic                   order_head_comp;
+  logic [ENTRY_W-1:0]     order_head_entry;
+  logic [ADDR_W-1:0]      order_head_addr;
+
+  assign comp_new = stage_out_valid & fill_ready & out_beat;
+  assign notice_new = res_valid & res_predict;
+
+  assign order_write_second = (order_write == ORDER_PTR_W'(ORDER_DEPTH - 1)) ? '0 : order_write + 1'b1;
+  assign order_write_third = (order_write_second == ORDER_PTR_W'(ORDER_DEPTH - 1)) ? '0 : order_write_second + 1'b1;
+  assign order_notice_place = comp_new ? order_write_second : order_write;
+  assign order_read_next = (order_read == ORDER_PTR_W'(ORDER_DEPTH - 1)) ? '0 : order_read + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_write <= '0;
+      order_read <= '0;
+      order_count <= '0;
+    end else begin
+      if (comp_new && notice_new) begin
+        order_write <= order_write_third;
+      end else if (comp_new || notice_new) begin
+        order_write <= order_write_second;
+      end
+      if (order_pop) begin
+        order_read <= order_read_next;
+      end
+      order_count <= order_count + (ORDER_PTR_W + 1)'(comp_new) + (ORDER_PTR_W + 1)'(notice_new)
+                     - (ORDER_PTR_W + 1)'(order_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ORDER_DEPTH; k++) begin
+      if (comp_new && order_write == ORDER_PTR_W'(k)) begin
+        order_store[k] <= {1'b1, out_entry};
+      end else if (notice_new && order_notice_place == ORDER_PTR_W'(k)) begin
+        order_store[k] <= {1'b0, alloc_index};
+      end
+    end
+  end
+
+  always_comb begin
+    order_head = order_store[0];
+    for (int k = 1; k < ORDER_DEPTH; k++) begin
+      if (order_read == ORDER_PTR_W'(k)) begin
+        order_head = order_store[k];
+      end
+    end
+  end
+
+  assign {order_head_comp, order_head_entry} = order_head;
+
+  always_comb begin
+    order_head_addr = '0;
+    for (int i = 0; i < N; i++) begin
+      if (order_head_entry == ENTRY_W'(i)) begin
+        order_head_addr = entry_addr[i];
+      end
+    end
+  end
+
+  assign order_pop = (order_count != '0) && (rsp_count != 2'd2);
+  assign rsp_push = order_pop;
+  assign rsp_push_data = {order_head_comp, order_head_entry, order_head_addr};
+
   // COMP taken by the sender
   logic [N-1:0] comp_take_hit;
 
@@ -830,8 +880,6 @@ module cfa_req_tracker
         pending_home[i] <= 1'b0;
         reissue[i] <= 1'b0;
         pending_pred[i] <= 1'b0;
-        pending_notice[i] <= 1'b0;
-        pending_comp[i] <= 1'b0;
         pending_read[i] <= 1'b0;
         got0[i] <= 1'b0;
         got1[i] <= 1'b0;
@@ -845,8 +893,6 @@ module cfa_req_tracker
         pending_home[i] <= home_fast_request & ~home_fast;
         reissue[i] <= 1'b0;
         pending_pred[i] <= pred_fast_request & ~pred_fast;
-        pending_notice[i] <= pred_fast_request & ~notice_fast;
-        pending_comp[i] <= 1'b0;
         pending_read[i] <= 1'b0;
         got0[i] <= 1'b0;
         got1[i] <= 1'b0;
@@ -860,8 +906,6 @@ module cfa_req_tracker
         pending_home[i] <= 1'b0;
         reissue[i] <= 1'b0;
         pending_pred[i] <= 1'b0;
-        pending_notice[i] <= 1'b0;
-        pending_comp[i] <= 1'b0;
         pending_read[i] <= 1'b0;
         got0[i] <= 1'b0;
         got1[i] <= 1'b0;
@@ -881,9 +925,6 @@ module cfa_req_tracker
         if (pred_pick[i]) begin
           pending_pred[i] <= 1'b0;
         end
-        if (rsp_pick[i] && pending_notice[i]) begin
-          pending_notice[i] <= 1'b0;
-        end
 
         // Fill beats
         if (data_hit[i]) begin
@@ -901,9 +942,6 @@ module cfa_req_tracker
         // Line delivered, then COMP
         if (fill_done_hit[i]) begin
           fill_sent[i] <= 1'b1;
-          pending_comp[i] <= 1'b1;
-        end else if (rsp_pick[i] && !pending_notice[i]) begin
-          pending_comp[i] <= 1'b0;
         end
         if (comp_take_hit[i]) begin
           done[i] <= 1'b1;
@@ -943,5 +981,49 @@ module cfa_req_tracker
   hold_in_one_entry: assert property (@(posedge clk) disable iff (rst) !(hold_any) || (hold_pick == (N'(1) << hold_index) && (hold_pick & ~hold_candidates) == '0));
   release_from_holder: assert property (@(posedge clk) disable iff (rst) !(release_pick_any) || ((release_pick & ~hold_valid) == '0 && release_pick == (N'(1) << release_index)));
   fill_line_taken_once: assert property (@(posedge clk) disable iff (rst) !(line_take) || (line_ptr_valid));
+  order_queue_room: assert property (@(posedge clk) disable iff (rst) order_count <= (ORDER_PTR_W + 1)'(ORDER_DEPTH));
+
+`ifndef SYNTHESIS
+  // COMP before a later NOTICE for its line
+  // Each NOTICE and COMP gets a serial number when it is made. A NOTICE that leaves while a COMP
+  // for its line with a lower number still waits in another entry breaks the rule.
+  int unsigned  message_serial;
+  int unsigned  notice_serial [N];
+  int unsigned  comp_serial [N];
+  int unsigned  leaving_serial;
+  logic [N-1:0] comp_overtaken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      message_serial <= 0;
+    end else begin
+      message_serial <= message_serial + 2;
+    end
+    for (int i = 0; i < N; i++) begin
+      if (fill_done_hit[i]) begin
+        comp_serial[i] <= message_serial;
+      end
+      if (alloc_now[i]) begin
+        notice_serial[i] <= message_serial + 1;
+      end
+    end
+  end
+
+  always_comb begin
+    leaving_serial = 0;
+    for (int i = 0; i < N; i++) begin
+      if (rsp_entry == ENTRY_W'(i)) begin
+        leaving_serial = notice_serial[i];
+      end
+    end
+    for (int i = 0; i < N; i++) begin
+      comp_overtaken[i] = rsp_valid && rsp_ready && !rsp_is_comp && rsp_entry != ENTRY_W'(i)
+                          && valid[i] && fill_sent[i] && !done[i] && entry_addr[i] == rsp_line_addr
+                          && comp_serial[i] < leaving_serial;
+    end
+  end
+
+  comp_before_later_notice: assert property (@(posedge clk) disable iff (rst) comp_overtaken == '0);
+`endif
 
 endmodule

@@ -4,7 +4,8 @@
 // The caller registers those and holds the data word for one more cycle, in which the second stage
 // flips the bit that the syndrome points at. A single error has odd overall parity, and its syndrome
 // is the position of the failing bit (0 for the overall parity bit itself, a power of two for a check
-// bit). An even overall parity with a nonzero syndrome is a double error.
+// bit). An even overall parity with a nonzero syndrome is a double error. An odd one whose syndrome
+// points past the last used position (DATA_W + 8, for DATA_W from 120 to 129) is uncorrectable too.
 module cfa_secded_dec #(parameter int DATA_W = 128) (
   input  logic [DATA_W-1:0] data,
   input  logic [8:0]        check,
@@ -26,9 +27,11 @@ module cfa_secded_dec #(parameter int DATA_W = 128) (
   localparam logic [255:0] COVER5 = {4{{32{1'b1}}, {32{1'b0}}}};
   localparam logic [255:0] COVER6 = {2{{64{1'b1}}, {64{1'b0}}}};
   localparam logic [255:0] COVER7 = {{128{1'b1}}, {128{1'b0}}};
+  localparam logic [7:0] LAST_POSITION = 8'(DATA_W + 8);
 
   logic [128:0] data_full;
   logic [255:0] placed;
+  logic         single_error;
   // Positions of check bits and unused top bits decode to no data bit.
   // verilator lint_off UNUSEDSIGNAL
   logic [137:0] position;
@@ -52,12 +55,13 @@ module cfa_secded_dec #(parameter int DATA_W = 128) (
   assign parity_error = (^data) ^ (^check);
 
   // Stage 2: flip the data bit at the syndrome's position
+  assign single_error = parity_error_q && syndrome_q <= LAST_POSITION;
   assign position = 138'b1 << syndrome_q;
   assign flip = {position[137:129], position[127:65], position[63:33], position[31:17], position[15:9],
-                 position[7:5], position[3]} & {129{parity_error_q}};
+                 position[7:5], position[3]} & {129{single_error}};
 
   assign data_out = correct_en ? data ^ flip[DATA_W-1:0] : data;
-  assign corrected = parity_error_q;
-  assign uncorrectable = !parity_error_q && syndrome_q != 8'd0;
+  assign corrected = single_error;
+  assign uncorrectable = !single_error && syndrome_q != 8'd0;
 
 endmodule

@@ -352,7 +352,7 @@ module cfa_stage_buffer #(
     .uncorrectable  (uncorrectable_high)
   );
 
-  // A word with a double error in either half counts once as uncorrectable and goes out poisoned
+  // A word with an uncorrectable error in either half counts once as uncorrectable and goes out poisoned
   // while correction is on. Otherwise a single error in either half counts once as corrected.
   assign word_uncorrectable = uncorrectable_low || uncorrectable_high;
   assign word_corrected = (corrected_low || corrected_high) && !word_uncorrectable;
