@@ -459,8 +459,12 @@ waits at the head in front of the second beats, and ``dat_in`` stops.
 Once both beats are in, the fill reader reads beat 0 and then beat 1 of the line
 and the entry sends them as ``FILL`` flits. The fill line is free once beat 1 has
 been read. Once the ``dat_out`` sender has taken ``FILL`` beat 1 the entry queues
-``COMP``, which shares one queue with ``NOTICE`` and so never leaves before the
-entry's ``NOTICE``. The entry frees when ``COMP`` has been taken by the
+``COMP``. ``NOTICE`` and ``COMP`` leave in the order they were made, a ``COMP``
+made in the same cycle as a ``NOTICE`` first, so an older ``COMP`` for a line is
+never overtaken by a newer ``NOTICE`` for it. They wait in an ordered queue of
+2 x ``TRACKER_DEPTH`` places, which is enough because every entry has at most
+one ``NOTICE`` and one ``COMP`` waiting. A ``NOTICE`` may leave one or more
+cycles after its ``PRED_REQ``. The entry frees when ``COMP`` has been taken by the
 ``rsp_out`` sender, or, when it holds a forward, once that forward has been
 released toward the forward tracker.
 
