@@ -5,6 +5,7 @@ THREADS ?= 8
 # Place and route
 LAYPNR ?= laypnr
 PNR = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+export FLOW_HOOKS := tools/layout_hooks.tcl
 
 # Synthesis
 GATESYN ?= gatesyn
@@ -15,7 +16,6 @@ SYNTH_COMMAND ?= $(GATESYN) tools/synth.tcl $(BUILD)/synth
 # Simulator and equivalence checker
 POPPY ?= poppy
 EQCHECK ?= eqcheck
-BENCH_COMMAND ?=
 EQCHECK_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) GRADE_DIR=$(BUILD)/grade sh tools/eqcheck/run.sh
 EQCHECK_COMMAND ?= $(EQCHECK_RUN) $(SYNTH_NETLIST) $(BUILD)/synth/hints $(BUILD)/synth/eqcheck
 PLACED_EQUIVALENCE_COMMAND ?= $(EQCHECK_RUN) $(CI_NETLIST) $(BUILD)/synth/hints $(BUILD)/ci/eqcheck scan
@@ -29,7 +29,7 @@ define run_or_fail
 $(2)
 endef
 
-.PHONY: synth grade eqcheck eqcheck-selftest bench
+.PHONY: synth grade eqcheck eqcheck-selftest
 
 synth: $(SYNTH_NETLIST)
 
@@ -66,6 +66,12 @@ eqcheck-selftest: ci-netlist synth
 	fi
 	@echo "eqcheck found the changed netlist unequal"
 
-bench:
-	$(call run_or_fail,bench,$(BENCH_COMMAND))
-
+# Simulator
+# The kit's cell models stand in for the clock gate cell in local runs; the
+# sign-off command brings its own.
+KIT_CELL_MODELS := -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                   -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+SIM_OPTIONS := --timescale 1ns/1ps --threads 4 --seed 1 -nospecify
+SIM_BENCH = $(POPPY) sim $(SIM_OPTIONS) --top $(BENCH_TOP) $(BENCH_FILES) $(KIT_CELL_MODELS)
+SIM_BENCH_DEPTH48 = $(POPPY) sim $(SIM_OPTIONS) -D CFA_DEPTH48 --top $(BENCH_TOP) $(BENCH_FILES) $(KIT_CELL_MODELS)
+SIM_XCHECK = $(POPPY) sim $(SIM_OPTIONS) --top xcheck_tb $(XCHECK_FILES) $(KIT_CELL_MODELS)
