@@ -346,9 +346,11 @@ For ``FILL_TRAIN`` and ``SERVED``, a way whose tag matches and whose owner is S
 gains one confidence, up to 3. A matching way with another owner takes owner S
 and confidence 1. Without a match the victim is the way with the lower
 confidence (empty counts as 0, way 0 on a tie), which gets the tag, owner S and
-confidence 1. Both ways of the new row get fresh parity. An update does not check
-the parity of the row it read, since a corrupted way can at worst cause a wrong
-prediction.
+confidence 1. Both ways of the new row get fresh parity. While ``parity_en`` is
+set, an update treats a way of the bank row with bad parity as empty: it can be
+the victim, and if it is not, it is written back as zero. Such a read is not
+counted in ``PARITY_ERRORS``, which counts lookups only. While ``parity_en`` is
+clear, the ways are taken as read and the untouched way gets fresh parity.
 
 The request tracker raises one update per cycle. When a ``NACK`` update and a
 fill update fall in the same cycle, the fill update follows one cycle later and

@@ -1,0 +1,2349 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the forwarding agent
+module inveruno_cfa_tb;
+  import cfa_ref_model::*;
+  import cfa_bench_pkg::*;
+
+  localparam logic [4:0] SELF = 5'd6;
+  localparam logic [4:0] PEER = 5'd9;
+
+  // Bench timing, in mesh_clk cycles. A lookup driven before edge 0 is seen after edge 6.
+  localparam int LOOKUP_LATENCY = 7;
+  localparam int MS_SLOTS       = 8;
+  localparam int SETTLE         = 40;
+  localparam int MAX_ERRORS     = 10;
+
+  localparam int CH_REQ = 0;
+  localparam int CH_SNP = 1;
+  localparam int CH_RSP = 2;
+  localparam int CH_DAT = 3;
+  localparam int NETWORK = 0;
+  localparam int LOCAL   = 1;
+
+  // Send kinds, for the model
+  localparam int K_PLAIN      = 0;
+  localparam int K_LOCAL_READ = 1;
+  localparam int K_FORWARD    = 2;
+  localparam int K_FILL_BEAT  = 3;
+  localparam int K_OWNER_NACK = 4;
+  localparam int K_SNP_BEAT   = 5;
+  localparam int K_SNP_MISS   = 6;
+  localparam int K_HOME_NACK  = 7;
+
+  // Clocks
+  real period_ns = 1.111;
+  logic mesh_clk = 1'b0;
+  logic reg_clk  = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) mesh_clk = ~mesh_clk;
+    end
+  end
+
+  always #5.0 reg_clk = ~reg_clk;
+
+  // Design under test
+  logic         mesh_rst_n = 1'b0;
+  logic         mesh_cold_rst_n = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic [3:0]   in_valid = '0;
+  logic [319:0] in_flit [4];
+  logic [3:0]   in_credit;
+  logic [3:0]   out_valid;
+  logic [319:0] out_flit [4];
+  logic [1:0]   out_credit [4];
+  logic         reg_req = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [7:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic         reg_error;
+  logic [31:0]  reg_rdata;
+  logic [15:0]  scan_out;
+  logic [127:0] req_out_flit;
+  logic [127:0] snp_out_flit;
+  logic [63:0]  rsp_out_flit;
+  logic [319:0] dat_out_flit;
+
+  initial begin
+    for (int c = 0; c < 4; c++) begin
+      in_flit[c] = '0;
+      out_credit[c] = '0;
+    end
+  end
+
+  assign out_flit[CH_REQ] = {192'b0, req_out_flit};
+  assign out_flit[CH_SNP] = {192'b0, snp_out_flit};
+  assign out_flit[CH_RSP] = {256'b0, rsp_out_flit};
+  assign out_flit[CH_DAT] = dat_out_flit;
+
+`ifdef CFA_DEPTH48
+  inveruno_cfa #(.TRACKER_DEPTH(48)) dut (
+`else
+  inveruno_cfa dut (
+`endif
+    .mesh_req_in_valid   (in_valid[CH_REQ]),
+    .mesh_req_in_flit    (in_flit[CH_REQ][127:0]),
+    .mesh_req_in_credit  (in_credit[CH_REQ]),
+    .mesh_req_out_valid  (out_valid[CH_REQ]),
+    .mesh_req_out_flit   (req_out_flit),
+    .mesh_req_out_credit (out_credit[CH_REQ][0]),
+    .mesh_snp_in_valid   (in_valid[CH_SNP]),
+    .mesh_snp_in_flit    (in_flit[CH_SNP][127:0]),
+    .mesh_snp_in_credit  (in_credit[CH_SNP]),
+    .mesh_snp_out_valid  (out_valid[CH_SNP]),
+    .mesh_snp_out_flit   (snp_out_flit),
+    .mesh_snp_out_credit (out_credit[CH_SNP]),
+    .mesh_rsp_in_valid   (in_valid[CH_RSP]),
+    .mesh_rsp_in_flit    (in_flit[CH_RSP][63:0]),
+    .mesh_rsp_in_credit  (in_credit[CH_RSP]),
+    .mesh_rsp_out_valid  (out_valid[CH_RSP]),
+    .mesh_rsp_out_flit   (rsp_out_flit),
+    .mesh_rsp_out_credit (out_credit[CH_RSP][0]),
+    .mesh_dat_in_valid   (in_valid[CH_DAT]),
+    .mesh_dat_in_flit    (in_flit[CH_DAT]),
+    .mesh_dat_in_credit  (in_credit[CH_DAT]),
+    .mesh_dat_out_valid  (out_valid[CH_DAT]),
+    .mesh_dat_out_flit   (dat_out_flit),
+    .mesh_dat_out_credit (out_credit[CH_DAT]),
+    .mesh_agent_id       (SELF),
+    .mesh_clk            (mesh_clk),
+    .mesh_rst_n          (mesh_rst_n),
+    .mesh_cold_rst_n     (mesh_cold_rst_n),
+    .reg_clk             (reg_clk),
+    .reg_rst_n           (reg_rst_n),
+    .reg_req             (reg_req),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ack             (reg_ack),
+    .reg_error           (reg_error),
+    .reg_rdata           (reg_rdata),
+    .scan_en             (1'b0),
+    .test_mode           (1'b0),
+    .scan_in             (16'b0),
+    .scan_out            (scan_out)
+  );
+
+`ifdef CFA_DEPTH48
+  localparam int tracker_depth = 48;
+`else
+  localparam int tracker_depth = TRACKER_DEPTH;
+`endif
+
+  // Run state
+  string  test_name = "random";
+  int     seed = 1;
+  int     errors = 0;
+  longint cycle = 0;
+  bit     finished = 1'b0;
+
+  always @(posedge mesh_clk) cycle <= cycle + 1;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) finish_run();
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic logic [255:0] rand_line();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++) value[i*32 +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic int slots_of(input int c);
+    return c == CH_DAT ? RX_SLOTS_DAT : RX_SLOTS_REQ;
+  endfunction
+
+  // Model state: registers, epoch, table, counters
+  logic [3:0]  model_control = CONTROL_RESET[3:0];
+  logic [1:0]  model_threshold = THRESHOLD_RESET[1:0];
+  logic [3:0]  epoch = 4'd0;
+  longint      agent_release = 0;
+  longint      init_end = 0;
+  int          expect_parity = 0;
+  int          expect_nacks = 0;
+  int          expect_fill_corrected = 0;
+  int          expect_fill_uncorrectable = 0;
+  int          expect_fwd_corrected = 0;
+  int          expect_fwd_uncorrectable = 0;
+  int          expect_dropped = 0;
+  RowHistory   table_rows [int];
+  bit          fault_on = 1'b0;
+  logic [2:0]  fault_bank;
+  logic [7:0]  fault_set;
+  logic [63:0] fault_mask;
+
+  function automatic int row_key(input logic [39:0] a);
+    return {bank_of(a), set_of(a)};
+  endfunction
+
+  function automatic RowHistory history_of(input logic [39:0] a);
+    int key = row_key(a);
+    if (!table_rows.exists(key)) begin
+      table_rows[key] = new();
+      table_rows[key].base = '0;
+    end
+    return table_rows[key];
+  endfunction
+
+  function automatic logic [63:0] current_row(input logic [39:0] a);
+    RowHistory history = history_of(a);
+    if (history.updates.size() == 0) return history.base;
+    return history.updates[history.updates.size() - 1].row;
+  endfunction
+
+  // A set is busy while an update to it may still be on its way into the table
+  function automatic bit set_busy(input logic [39:0] a);
+    RowHistory history = history_of(a);
+    foreach (history.updates[i]) begin
+      if (history.updates[i].finish < 0 || history.updates[i].finish > cycle) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit training_live();
+    return model_control[1] && cycle > init_end;
+  endfunction
+
+  function automatic RowUpdate model_train(input logic [39:0] a, input int kind,
+                                           input logic [4:0] agent);
+    RowHistory history;
+    RowUpdate  update;
+    bit        written;
+    logic [63:0] row;
+    if (!training_live()) return null;
+    history = history_of(a);
+    row = train(current_row(a), a, kind, agent, written);
+    if (!written) return null;
+    update = new();
+    update.start  = cycle;
+    update.finish = -1;
+    update.row    = row;
+    history.updates.push_back(update);
+    return update;
+  endfunction
+
+  function automatic void settle(input RowUpdate update);
+    if (update != null && update.finish < 0) update.finish = cycle + SETTLE;
+  endfunction
+
+  // Decisions the agent may take for a lookup between its capture and its first output
+  function automatic void allowed_outcomes(input Request request, output bit home_ok,
+                                           output logic [31:0] owners, output int parity_count);
+    RowHistory history = history_of(request.addr);
+    int first_row = -1;
+    int last_row = -1;
+    int parity_rows = 0;
+    int rows = 0;
+    home_ok = 1'b0;
+    owners = '0;
+    foreach (history.updates[i]) begin
+      if (history.updates[i].finish >= 0 && history.updates[i].finish <= request.t_in + 1)
+        first_row = i;
+      if (history.updates[i].start <= cycle) last_row = i;
+    end
+    for (int i = first_row; i <= last_row; i++) begin
+      logic [63:0] row = i < 0 ? history.base : history.updates[i].row;
+      int owner;
+      if (fault_on && bank_of(request.addr) == fault_bank && set_of(request.addr) == fault_set)
+        row ^= fault_mask;
+      owner = decide(row, request.addr, model_control, model_threshold, SELF,
+                     request.t_in + 1 < init_end);
+      if (owner < 0) home_ok = 1'b1;
+      else owners[owner] = 1'b1;
+      if (model_control[3] && request.t_in + 1 >= init_end && row_parity_error(row))
+        parity_rows++;
+      rows++;
+    end
+    parity_count = parity_rows == rows ? 1 : 0;
+    if (parity_rows != 0 && parity_rows != rows) parity_count = -1;
+  endfunction
+
+  function automatic void reset_model_table();
+    table_rows.delete();
+  endfunction
+
+  // Transactions
+  // Live records, and every record by its number
+  Request requests [int];
+  Forward forwards [int];
+  Request request_by_id [int];
+  Forward forward_by_id [int];
+  int     next_request = 0;
+  int     next_forward = 0;
+  int     entry_owner [64];
+  int     forward_owner [32];
+  int     next_cluster_txn = 0;
+  int     fill_lines_done = 0;
+  int     forward_lines_done = 0;
+  longint fill_done_at [$];
+  longint forward_done_at [$];
+
+  function automatic Request live_request_for(input logic [39:0] a);
+    foreach (requests[i]) begin
+      if (!requests[i].done && requests[i].addr == a) return requests[i];
+    end
+    return null;
+  endfunction
+
+  function automatic bit address_busy(input logic [39:0] a);
+    return live_request_for(a) != null;
+  endfunction
+
+  function automatic bit forward_address_busy(input logic [39:0] a);
+    foreach (forwards[i]) begin
+      if (!forwards[i].done && forwards[i].addr == a) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int live_requests();
+    int count = 0;
+    foreach (requests[i]) if (!requests[i].done) count++;
+    return count;
+  endfunction
+
+  function automatic int live_forwards();
+    int count = 0;
+    foreach (forwards[i]) if (!forwards[i].done) count++;
+    return count;
+  endfunction
+
+  function automatic int requests_in_entries();
+    int count = 0;
+    for (int i = 0; i < 64; i++) if (entry_owner[i] >= 0) count++;
+    return count;
+  endfunction
+
+  // Mesh stop: inbound queues and credits
+  InFlit  inbound [4][$];
+  int     in_credits [4];
+  int     in_credit_stage [4];
+  OutFlit outbound [4][2][$];
+  int     agent_credits [4][2];
+  longint credit_due [4][2][$];
+  int     announce_left [4][2];
+  bit     drain_enable [4][2];
+  int     drain_budget [4][2];
+  int     drain_stall_pct = 0;
+  bit     ms_in_reset = 1'b1;
+  longint ms_release_at = 0;
+  longint dut_reset_low_since = 0;
+  longint dut_release_at = 0;
+  int     in_sent [4];
+  int     last_dat_kind = K_PLAIN;
+  longint last_send [4];
+
+  // Peer agent for the two-agent run
+  bit     peer_mode = 1'b0;
+  int     peer_slots = 4;
+  int     peer_held = 0;
+  logic [319:0] peer_waiting [$];
+
+  function automatic void clear_mesh_stop();
+    for (int c = 0; c < 4; c++) begin
+      inbound[c].delete();
+      in_credits[c] = 0;
+      in_credit_stage[c] = 0;
+      for (int k = 0; k < 2; k++) begin
+        outbound[c][k].delete();
+        agent_credits[c][k] = 0;
+        credit_due[c][k].delete();
+        announce_left[c][k] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void send_in(input int c, input logic [319:0] flit, input longint ready,
+                                  input int kind = K_PLAIN, input int request = -1,
+                                  input int forward = -1);
+    InFlit item = new();
+    item.flit    = flit;
+    item.ready   = ready;
+    item.kind    = kind;
+    item.request = request;
+    item.forward = forward;
+    inbound[c].push_back(item);
+  endfunction
+
+  function automatic int class_of(input int c, input logic [319:0] flit);
+    if (c == CH_SNP && f_op(flit) == OP_SNOOP) return LOCAL;
+    if (c == CH_DAT && f_op(flit) == OP_FILL) return LOCAL;
+    return NETWORK;
+  endfunction
+
+  // Requests and forwards
+  function automatic Request new_request(input logic [39:0] a);
+    Request request = new();
+    request.id            = next_request++;
+    request.addr          = a;
+    request.cluster_txn   = 10'(next_cluster_txn);
+    next_cluster_txn      = (next_cluster_txn + 1) % 1024;
+    request.owner         = -1;
+    request.pred_answer   = ANSWER_DATA;
+    request.home_answer   = ANSWER_DATA;
+    request.home_source   = -1;
+    request.latency       = 4;
+    request.data0         = rand_line();
+    request.data1         = rand_line();
+    request.poison0       = 1'b0;
+    request.poison1       = 1'b0;
+    request.t_out         = -1;
+    request.t_comp        = -1;
+    request.t_nack        = -1;
+    request.fill_mode     = 0;
+    requests[request.id]  = request;
+    request_by_id[request.id] = request;
+    return request;
+  endfunction
+
+  function automatic void issue_request(input Request request, input longint ready);
+    send_in(CH_REQ, req_flit(OP_LOCAL_READ, SELF, SELF, request.cluster_txn, request.addr),
+            ready, K_LOCAL_READ, request.id);
+  endfunction
+
+  function automatic Forward new_forward(input logic [3:0] op, input logic [4:0] requester,
+                                         input logic [9:0] requester_txn, input logic [39:0] a);
+    Forward forward = new();
+    forward.id            = next_forward++;
+    forward.op            = op;
+    forward.requester     = requester;
+    forward.requester_txn = requester_txn;
+    forward.addr          = a;
+    forward.hold_request  = -1;
+    forward.hold          = HOLD_NO;
+    forward.answer        = ANSWER_DATA;
+    forward.data0         = rand_line();
+    forward.data1         = rand_line();
+    forward.poison0       = 1'b0;
+    forward.poison1       = 1'b0;
+    forward.latency       = 3;
+    forwards[forward.id]  = forward;
+    forward_by_id[forward.id] = forward;
+    return forward;
+  endfunction
+
+  function automatic void issue_forward(input Forward forward, input longint ready);
+    logic [127:0] flit;
+    if (forward.op == OP_PRED_REQ)
+      flit = req_flit(OP_PRED_REQ, SELF, forward.requester, forward.requester_txn, forward.addr);
+    else
+      flit = req_flit(OP_HOME_FWD, SELF, home_of(forward.addr), 10'h3ff, forward.addr,
+                      forward.requester, forward.requester_txn);
+    send_in(CH_SNP, flit, ready, K_FORWARD, -1, forward.id);
+  endfunction
+
+  // Responders
+  int     answer_kind [$];
+  int     answer_id [$];
+  longint answer_time [$];
+
+  localparam int A_FILL  = 0;
+  localparam int A_OWNER = 1;
+  localparam int A_SNOOP = 2;
+
+  function automatic void schedule_answer(input int kind, input int id, input longint at);
+    answer_kind.push_back(kind);
+    answer_id.push_back(id);
+    answer_time.push_back(at);
+  endfunction
+
+  function automatic bit fill_trains(input Request request);
+    return request.from_cache && request.supplier != SELF;
+  endfunction
+
+  // Returns 0 when the answer has to wait for its set to settle
+  function automatic bit try_answer(input int kind, input int id);
+    if (kind == A_FILL || kind == A_OWNER) begin
+      Request request = request_by_id[id];
+      if (request.done) return 1'b1;
+      if (kind == A_OWNER && request.pred_answer == ANSWER_NACK) begin
+        if (set_busy(request.addr)) return 1'b0;
+        send_in(CH_RSP, rsp_flit(OP_NACK, SELF, 5'(request.owner), request.txn, request.addr),
+                cycle, K_OWNER_NACK, id);
+        return 1'b1;
+      end
+      if (kind == A_OWNER) begin
+        request.supplier   = 5'(request.owner);
+        request.from_cache = 1'b1;
+      end else if (request.home_source < 0) begin
+        request.supplier   = home_of(request.addr);
+        request.from_cache = 1'b0;
+      end else begin
+        request.supplier   = 5'(request.home_source);
+        request.from_cache = 1'b1;
+      end
+      if (fill_trains(request) && set_busy(request.addr)) return 1'b0;
+      if ($urandom % 2) begin
+        send_fill_beat(request, 0);
+        send_fill_beat(request, 1);
+      end else begin
+        send_fill_beat(request, 1);
+        send_fill_beat(request, 0);
+      end
+      return 1'b1;
+    end else begin
+      Forward forward = forward_by_id[id];
+      if (forward.answer == ANSWER_NACK) begin
+        send_in(CH_RSP, rsp_flit(OP_SNP_MISS, SELF, SELF, 10'(forward.entry), forward.addr),
+                cycle, K_SNP_MISS, -1, id);
+        return 1'b1;
+      end
+      if (set_busy(forward.addr)) return 1'b0;
+      send_in(CH_DAT, dat_flit(OP_SNP_DATA, SELF, SELF, 10'(forward.entry), 1'b0,
+                               forward.poison0, 1'b1, forward.data0),
+              cycle, K_SNP_BEAT, -1, id);
+      send_in(CH_DAT, dat_flit(OP_SNP_DATA, SELF, SELF, 10'(forward.entry), 1'b1,
+                               forward.poison1, 1'b1, forward.data1),
+              cycle, K_SNP_BEAT, -1, id);
+      return 1'b1;
+    end
+  endfunction
+
+  function automatic void send_fill_beat(input Request request, input int beat);
+    send_in(CH_DAT, dat_flit(OP_DATA, SELF, request.supplier, request.txn, 1'(beat),
+                             beat == 0 ? request.poison0 : request.poison1, request.from_cache,
+                             beat == 0 ? request.data0 : request.data1),
+            cycle, K_FILL_BEAT, request.id);
+  endfunction
+
+  function automatic void run_answers();
+    int count = answer_kind.size();
+    for (int i = 0; i < count; i++) begin
+      int kind = answer_kind.pop_front();
+      int id = answer_id.pop_front();
+      longint at = answer_time.pop_front();
+      if (at > cycle || !try_answer(kind, id)) begin
+        answer_kind.push_back(kind);
+        answer_id.push_back(id);
+        answer_time.push_back(at);
+      end
+    end
+  endfunction
+
+  // Release of held answers by a test
+  function automatic void release_answer(input Request request);
+    if (request.owner >= 0 && !request.nack_sent && request.pred_answer == ANSWER_HOLD) begin
+      request.pred_answer = ANSWER_DATA;
+      schedule_answer(A_OWNER, request.id, cycle);
+    end else if (request.home_answer == ANSWER_HOLD) begin
+      request.home_answer = ANSWER_DATA;
+      schedule_answer(A_FILL, request.id, cycle);
+    end
+  endfunction
+
+  // Model effects of a flit entering the agent
+  function automatic void on_send(input InFlit item);
+    case (item.kind)
+      K_LOCAL_READ: begin
+        request_by_id[item.request].t_in = cycle;
+        request_by_id[item.request].sent = 1'b1;
+      end
+      K_FORWARD: forward_sent(forward_by_id[item.forward]);
+      K_FILL_BEAT: begin
+        Request request = request_by_id[item.request];
+        request.beats_in++;
+        if (request.beats_in == 1 && fill_trains(request))
+          request.fill_update = model_train(request.addr, TRAIN_FILL, request.supplier);
+        if (request.beats_in == 2) request.t_beats = cycle;
+      end
+      K_OWNER_NACK: begin
+        Request request = request_by_id[item.request];
+        request.nack_sent   = 1'b1;
+        request.t_nack      = cycle;
+        request.reissue_due = 1'b1;
+        expect_nacks++;
+        request.nack_update = model_train(request.addr, TRAIN_NACK, 5'(request.owner));
+      end
+      K_SNP_BEAT: begin
+        Forward forward = forward_by_id[item.forward];
+        forward.beats_in++;
+        if (forward.beats_in == 1)
+          forward.update = model_train(forward.addr, TRAIN_SERVED, forward.requester);
+      end
+      K_SNP_MISS: forward_by_id[item.forward].miss_sent = 1'b1;
+      K_HOME_NACK: request_by_id[item.request].reissue_due = 1'b1;
+      default: ;
+    endcase
+  endfunction
+
+  // Hold expectation of a forward, fixed when it enters the agent
+  function automatic void forward_sent(input Forward forward);
+    Request request;
+    forward.t_in = cycle;
+    forward.sent = 1'b1;
+    if (forward.op != OP_HOME_FWD) return;
+    request = live_request_for(forward.addr);
+    if (request == null || !request.sent) return;
+    forward.hold_request = request.id;
+    if (!request.decided) begin
+      forward.hold = HOLD_EITHER;
+      return;
+    end
+    if (!predicted(request) || request.nack_sent) begin
+      forward.prompt = 1'b1;
+      return;
+    end
+    if (request.beats_in > 0) begin
+      forward.hold = HOLD_EITHER;
+      return;
+    end
+    if (request.held_forwards == 0) begin
+      forward.hold = HOLD_YES;
+      request.held_forwards++;
+    end else begin
+      forward.prompt = 1'b1;
+    end
+  endfunction
+
+  // A lookup still in the pipeline when the forward was compared: decided at its snoop
+  function automatic void resolve_late_hold(input Forward forward, input Request request);
+    longint offset = forward.t_in - request.t_in;
+    if (request.t_out != request.t_in + LOOKUP_LATENCY) return;
+    if (offset < 3) return;
+    if (predicted(request) && request.held_forwards == 0) begin
+      forward.hold = HOLD_YES;
+      request.held_forwards++;
+    end else if (!predicted(request)) begin
+      forward.prompt = 1'b1;
+    end
+  endfunction
+
+  function automatic bit predicted(input Request request);
+    return request.pred_seen || request.notice_seen;
+  endfunction
+
+  function automatic bit request_released(input Request request);
+    return request.nack_sent || request.beats_in == 2 || request.done;
+  endfunction
+
+  // Scoreboard: every flit that leaves the agent
+  function automatic void check_out(input int c, input logic [319:0] flit);
+    logic [3:0] op = f_op(flit);
+    case (c)
+      CH_REQ: begin
+        if (op != OP_HOME_REQ) fail($sformatf("req_out carries opcode %0d", op));
+        else check_home_req(flit);
+        if (flit[127:64] != '0) fail($sformatf("req_out flit has nonzero reserved bits %h", flit[127:64]));
+      end
+      CH_SNP: begin
+        if (flit[127:64] != '0) fail("snp_out flit has nonzero reserved bits");
+        if (op == OP_PRED_REQ) check_pred_req(flit);
+        else if (op == OP_SNOOP) check_snoop(flit);
+        else fail($sformatf("snp_out carries opcode %0d", op));
+      end
+      CH_RSP: begin
+        if (op == OP_NOTICE) check_notice(flit);
+        else if (op == OP_COMP) check_comp(flit);
+        else if (op == OP_NACK) check_nack_out(flit);
+        else fail($sformatf("rsp_out carries opcode %0d", op));
+      end
+      default: begin
+        if (flit[63:27] != '0) fail("dat_out flit has nonzero reserved bits");
+        if (op == OP_FILL) check_fill(flit);
+        else if (op == OP_DATA) check_data_out(flit);
+        else fail($sformatf("dat_out carries opcode %0d", op));
+      end
+    endcase
+  endfunction
+
+  function automatic bit take_txn(input Request request, input logic [9:0] txn,
+                                  input string what);
+    int entry = int'(txn[5:0]);
+    if (request.txn_known) begin
+      if (txn != request.txn)
+        fail($sformatf("%s for 0x%0h uses txn 0x%0h, entry has 0x%0h", what, request.addr,
+                       txn, request.txn));
+      return 1'b1;
+    end
+    if (txn[9:6] != epoch)
+      fail($sformatf("%s for 0x%0h carries epoch %0d, expected %0d", what, request.addr,
+                     txn[9:6], epoch));
+    if (entry >= tracker_depth)
+      fail($sformatf("%s uses entry %0d beyond the tracker", what, entry));
+    else if (entry_owner[entry] >= 0)
+      fail($sformatf("%s for 0x%0h reuses busy entry %0d", what, request.addr, entry));
+    else entry_owner[entry] = request.id;
+    request.txn       = txn;
+    request.txn_known = 1'b1;
+    return 1'b1;
+  endfunction
+
+  function automatic void decide_request(input Request request, input bit predicted,
+                                         input int owner, input string what);
+    bit home_ok;
+    logic [31:0] owners;
+    int parity_count;
+    allowed_outcomes(request, home_ok, owners, parity_count);
+    request.t_out   = cycle;
+    request.decided = 1'b1;
+    if (parity_count > 0) expect_parity += parity_count;
+    if (!predicted && !home_ok)
+      fail($sformatf("lookup of 0x%0h went home, the table predicts owner mask 0x%0h",
+                     request.addr, owners));
+    if (predicted && owner >= 0 && !owners[owner])
+      fail($sformatf("lookup of 0x%0h predicted agent %0d, allowed owner mask 0x%0h home %0d",
+                     request.addr, owner, owners, home_ok));
+    if (predicted && owners == '0)
+      fail($sformatf("%s for 0x%0h, the table predicts nothing", what, request.addr));
+  endfunction
+
+  function automatic void check_home_req(input logic [319:0] flit);
+    Request request = live_request_for(f_addr(flit));
+    if (request == null || !request.sent) begin
+      fail($sformatf("unexpected HOME_REQ for 0x%0h", f_addr(flit)));
+      return;
+    end
+    if (f_dst(flit) != home_of(request.addr) || f_src(flit) != SELF)
+      fail($sformatf("HOME_REQ for 0x%0h has dst %0d src %0d", request.addr, f_dst(flit),
+                     f_src(flit)));
+    if (request.reissue_due) begin
+      request.reissue_due = 1'b0;
+      void'(take_txn(request, f_txn(flit), "reissued HOME_REQ"));
+      settle(request.nack_update);
+      return;
+    end
+    if (request.decided) begin
+      fail($sformatf("second HOME_REQ for 0x%0h", request.addr));
+      return;
+    end
+    decide_request(request, 1'b0, -1, "HOME_REQ");
+    request.home_seen = 1'b1;
+    void'(take_txn(request, f_txn(flit), "HOME_REQ"));
+  endfunction
+
+  function automatic void check_pred_req(input logic [319:0] flit);
+    Request request = live_request_for(f_addr(flit));
+    if (class_of(CH_SNP, flit) != NETWORK || f_dst(flit) == SELF)
+      fail("PRED_REQ addressed to this agent");
+    if (request == null || !request.sent || request.pred_seen || request.home_seen) begin
+      fail($sformatf("unexpected PRED_REQ for 0x%0h to %0d", f_addr(flit), f_dst(flit)));
+      return;
+    end
+    if (f_src(flit) != SELF) fail("PRED_REQ with a foreign src");
+    if (!request.decided) decide_request(request, 1'b1, int'(f_dst(flit)), "PRED_REQ");
+    else begin
+      bit home_ok;
+      logic [31:0] owners;
+      int parity_count;
+      allowed_outcomes(request, home_ok, owners, parity_count);
+      if (!owners[f_dst(flit)])
+        fail($sformatf("PRED_REQ for 0x%0h to agent %0d, allowed 0x%0h", request.addr,
+                       f_dst(flit), owners));
+    end
+    request.owner     = int'(f_dst(flit));
+    request.pred_seen = 1'b1;
+    void'(take_txn(request, f_txn(flit), "PRED_REQ"));
+  endfunction
+
+  function automatic void check_notice(input logic [319:0] flit);
+    Request request = live_request_for(f_addr(flit));
+    if (request == null || !request.sent || request.notice_seen || request.home_seen) begin
+      fail($sformatf("unexpected NOTICE for 0x%0h", f_addr(flit)));
+      return;
+    end
+    if (f_dst(flit) != home_of(request.addr) || f_src(flit) != SELF)
+      fail($sformatf("NOTICE for 0x%0h has dst %0d src %0d", request.addr, f_dst(flit),
+                     f_src(flit)));
+    if (!request.decided) decide_request(request, 1'b1, -1, "NOTICE");
+    request.notice_seen = 1'b1;
+    void'(take_txn(request, f_txn(flit), "NOTICE"));
+  endfunction
+
+  function automatic void check_comp(input logic [319:0] flit);
+    int entry = int'(f_txn(flit)[5:0]);
+    Request request;
+    if (f_txn(flit)[9:6] != epoch || entry >= 64 || entry_owner[entry] < 0) begin
+      fail($sformatf("COMP with txn 0x%0h matches no request", f_txn(flit)));
+      return;
+    end
+    request = request_by_id[entry_owner[entry]];
+    if (request.addr != f_addr(flit) || f_dst(flit) != home_of(request.addr)
+        || f_src(flit) != SELF)
+      fail($sformatf("COMP for entry %0d carries addr 0x%0h dst %0d", entry, f_addr(flit),
+                     f_dst(flit)));
+    if (request.fills_out < 2)
+      fail($sformatf("COMP for 0x%0h before both FILL flits", request.addr));
+    if (request.pred_seen && !request.notice_seen)
+      fail($sformatf("COMP for 0x%0h before its NOTICE", request.addr));
+    if (request.comp_seen) fail("second COMP");
+    request.comp_seen = 1'b1;
+    request.t_comp    = cycle;
+    request.done      = 1'b1;
+    requests.delete(request.id);
+    entry_owner[entry] = -1;
+    settle(request.fill_update);
+  endfunction
+
+  function automatic void check_fill(input logic [319:0] flit);
+    Request request = null;
+    int beat = int'(f_beat(flit));
+    logic [255:0] data;
+    logic poison;
+    if (f_dst(flit) != SELF) fail("FILL to another agent");
+    foreach (requests[i]) begin
+      if (!requests[i].done && requests[i].sent && requests[i].cluster_txn == f_txn(flit))
+        request = requests[i];
+    end
+    if (request == null) begin
+      fail($sformatf("FILL with cluster txn 0x%0h matches no request", f_txn(flit)));
+      return;
+    end
+    if (request.beats_in < 2)
+      fail($sformatf("FILL for 0x%0h before both beats arrived", request.addr));
+    if (beat != request.fills_out)
+      fail($sformatf("FILL beat %0d for 0x%0h out of order", beat, request.addr));
+    request.fills_out++;
+    if (request.fills_out > 2) fail("third FILL flit");
+    if (request.fills_out == 2) begin
+      fill_lines_done++;
+      fill_done_at.push_back(cycle);
+    end
+    if (f_src(flit) != request.supplier || f_from_cache(flit) != request.from_cache)
+      fail($sformatf("FILL for 0x%0h has src %0d from_cache %0d", request.addr, f_src(flit),
+                     f_from_cache(flit)));
+    data   = beat == 0 ? request.data0 : request.data1;
+    poison = beat == 0 ? request.poison0 : request.poison1;
+    if (request.fill_mode == 1) begin
+      check_batch_fill(request, beat, flit);
+      return;
+    end
+    if (f_data(flit) != data || f_poison(flit) != poison)
+      fail($sformatf("FILL beat %0d for 0x%0h has wrong data or poison %0d", beat,
+                     request.addr, f_poison(flit)));
+  endfunction
+
+  function automatic void check_snoop(input logic [319:0] flit);
+    Forward forward = null;
+    int entry = int'(f_txn(flit));
+    if (f_dst(flit) != SELF) fail("SNOOP sent to another agent");
+    // Prefer a forward that is free to go, then the oldest
+    foreach (forwards[i]) begin
+      if (forward == null && forwards[i].sent && !forwards[i].snooped
+          && forwards[i].addr == f_addr(flit) && forward_may_go(forwards[i]))
+        forward = forwards[i];
+    end
+    if (forward == null) begin
+      foreach (forwards[i]) begin
+        if (forward == null && forwards[i].sent && !forwards[i].snooped
+            && forwards[i].addr == f_addr(flit))
+          forward = forwards[i];
+      end
+      if (forward != null)
+        fail($sformatf("SNOOP for 0x%0h while its forward must be held", f_addr(flit)));
+      else fail($sformatf("unexpected SNOOP for 0x%0h", f_addr(flit)));
+      return;
+    end
+    if (entry >= FWD_DEPTH) fail($sformatf("SNOOP uses forward entry %0d", entry));
+    else if (forward_owner[entry] >= 0 && forward_by_id[forward_owner[entry]].beats_in < 2
+             && !forward_by_id[forward_owner[entry]].miss_sent)
+      fail($sformatf("SNOOP reuses busy forward entry %0d", entry));
+    else forward_owner[entry] = forward.id;
+    forward.snooped = 1'b1;
+    forward.t_snoop = cycle;
+    forward.entry   = 5'(entry);
+    if (forward.answer != ANSWER_HOLD) schedule_answer(A_SNOOP, forward.id, cycle + forward.latency);
+  endfunction
+
+  function automatic bit forward_may_go(input Forward forward);
+    Request request;
+    if (forward.hold_request < 0) return 1'b1;
+    request = request_by_id[forward.hold_request];
+    if (forward.hold == HOLD_EITHER && !forward.hold_resolved) begin
+      forward.hold_resolved = 1'b1;
+      if (request.decided) resolve_late_hold(forward, request);
+    end
+    if (forward.hold == HOLD_YES) return request_released(request);
+    return 1'b1;
+  endfunction
+
+  function automatic Forward forward_by_requester(input logic [4:0] requester,
+                                                  input logic [9:0] txn);
+    foreach (forwards[i]) begin
+      if (!forwards[i].done && forwards[i].snooped && forwards[i].requester == requester
+          && forwards[i].requester_txn == txn)
+        return forwards[i];
+    end
+    return null;
+  endfunction
+
+  function automatic void free_forward(input Forward forward);
+    forward.done = 1'b1;
+    forwards.delete(forward.id);
+    if (forward_owner[forward.entry] == forward.id) forward_owner[forward.entry] = -1;
+    if (forward.requester == PEER && peer_mode) peer_request_done();
+  endfunction
+
+  function automatic void check_nack_out(input logic [319:0] flit);
+    Forward forward = forward_by_requester(f_dst(flit), f_txn(flit));
+    if (forward == null || !forward.miss_sent) begin
+      fail($sformatf("unexpected NACK to %0d txn 0x%0h", f_dst(flit), f_txn(flit)));
+      return;
+    end
+    if (forward.addr != f_addr(flit) || f_src(flit) != SELF)
+      fail($sformatf("NACK to %0d has addr 0x%0h src %0d", f_dst(flit), f_addr(flit),
+                     f_src(flit)));
+    free_forward(forward);
+  endfunction
+
+  function automatic void check_data_out(input logic [319:0] flit);
+    Forward forward = forward_by_requester(f_dst(flit), f_txn(flit));
+    int beat = int'(f_beat(flit));
+    if (forward == null || forward.beats_in < 2) begin
+      fail($sformatf("unexpected DATA to %0d txn 0x%0h", f_dst(flit), f_txn(flit)));
+      return;
+    end
+    if (f_src(flit) != SELF || !f_from_cache(flit))
+      fail($sformatf("DATA to %0d has src %0d from_cache %0d", f_dst(flit), f_src(flit),
+                     f_from_cache(flit)));
+    if (beat != forward.data_out)
+      fail($sformatf("DATA beat %0d to %0d out of order", beat, f_dst(flit)));
+    if (forward.ecc_check && beat == forward.ecc_beat) check_ecc_data(forward, flit);
+    else if (f_data(flit) != (beat == 0 ? forward.data0 : forward.data1)
+             || f_poison(flit) != (beat == 0 ? forward.poison0 : forward.poison1))
+      fail($sformatf("DATA beat %0d to %0d has wrong data or poison", beat, f_dst(flit)));
+    forward.data_out++;
+    if (forward.data_out == 2) begin
+      settle(forward.update);
+      free_forward(forward);
+      forward_lines_done++;
+      forward_done_at.push_back(cycle);
+    end
+  endfunction
+
+  // Staging faults
+  bit           ecc_correct = 1'b1;
+
+  function automatic void check_ecc_data(input Forward forward, input logic [319:0] flit);
+    ecc_result_t result;
+    logic [255:0] data = forward.ecc_beat == 0 ? forward.data0 : forward.data1;
+    logic poison = forward.ecc_beat == 0 ? forward.poison0 : forward.poison1;
+    result = ecc_expect(data, poison, forward.ecc_mask, forward.ecc_check_mask, ecc_correct);
+    expect_fwd_corrected     += result.corrected;
+    expect_fwd_uncorrectable += result.uncorrectable;
+    if (f_poison(flit) != result.poison)
+      fail($sformatf("forward word with mask %0h/%0h leaves with poison %0d",
+                     forward.ecc_mask, forward.ecc_check_mask, f_poison(flit)));
+    if (result.data_exact && f_data(flit) != result.data)
+      fail($sformatf("forward word with mask %0h/%0h leaves with data error %0h",
+                     forward.ecc_mask, forward.ecc_check_mask, f_data(flit) ^ data));
+    if (!result.data_exact && f_data(flit) != data && f_data(flit) != (data ^ forward.ecc_mask))
+      fail("uncorrectable forward word leaves with neither stored nor sent data");
+    cfa_sram_fault::where = "";
+  endfunction
+
+  // Fill batches under a staging fault: exactly one word of the batch is hit
+  logic [255:0] batch_mask;
+  logic [20:0]  batch_check_mask;
+  int           batch_hits;
+  int           fill_fault_hits = 0;
+
+  function automatic void check_batch_fill(input Request request, input int beat,
+                                           input logic [319:0] flit);
+    logic [255:0] data = beat == 0 ? request.data0 : request.data1;
+    logic poison = beat == 0 ? request.poison0 : request.poison1;
+    ecc_result_t result = ecc_expect(data, poison, batch_mask, batch_check_mask, ecc_correct);
+    bit clean = f_data(flit) == data && f_poison(flit) == poison;
+    bit hit = f_poison(flit) == result.poison
+              && (result.data_exact ? f_data(flit) == result.data
+                                    : (f_data(flit) == data || f_data(flit) == (data ^ batch_mask)));
+    if (clean && hit) return;
+    if (hit) batch_hits++;
+    else if (!clean)
+      fail($sformatf("FILL beat %0d for 0x%0h under a staging fault has data error %0h poison %0d",
+                     beat, request.addr, f_data(flit) ^ data, f_poison(flit)));
+  endfunction
+
+  // Peer agent: holds our direct requests until its own requests to us are done
+  function automatic void peer_request_done();
+    bit any_left = 1'b0;
+    foreach (forwards[i]) begin
+      if (!forwards[i].done && forwards[i].requester == PEER) any_left = 1'b1;
+    end
+    if (!any_left) begin
+      foreach (requests[i]) begin
+        if (!requests[i].done && requests[i].owner == PEER
+            && requests[i].pred_answer == ANSWER_HOLD) begin
+          requests[i].pred_answer = ANSWER_DATA;
+          schedule_answer(A_OWNER, requests[i].id, cycle + rand_range(2, 8));
+          peer_held--;
+        end
+      end
+    end
+  endfunction
+
+  // What reaches a consumer behind the mesh stop
+  function automatic void deliver(input int c, input logic [319:0] flit);
+    Request request;
+    case (f_op(flit))
+      OP_HOME_REQ: begin
+        request = live_request_for(f_addr(flit));
+        if (request != null && request.home_answer != ANSWER_HOLD)
+          schedule_answer(A_FILL, request.id, cycle + request.latency);
+      end
+      OP_PRED_REQ: begin
+        request = live_request_for(f_addr(flit));
+        if (request == null) return;
+        if (peer_mode && f_dst(flit) == PEER) begin
+          request.pred_answer = ANSWER_HOLD;
+          peer_held++;
+          peer_request_done();
+        end else if (request.pred_answer != ANSWER_HOLD)
+          schedule_answer(A_OWNER, request.id, cycle + request.latency);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit may_drain(input int c, input int k);
+    OutFlit head = outbound[c][k][0];
+    if (!drain_enable[c][k]) return 1'b0;
+    if (drain_budget[c][k] == 0) return 1'b0;
+    if (drain_stall_pct > 0 && rand_range(1, 100) <= drain_stall_pct) return 1'b0;
+    if (peer_mode && c == CH_SNP && k == NETWORK && f_dst(head.flit) == PEER
+        && peer_held >= peer_slots)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Mesh stop, one cycle
+  // Sampled and driven at the falling edge, clear of the agent's own edge
+  always @(negedge mesh_clk) begin : mesh_stop
+    bit dut_in_reset;
+    bit can_send;
+    bit pulse;
+    int k;
+    InFlit in_item;
+    OutFlit out_item;
+    int pick;
+    dut_in_reset = !mesh_rst_n || cycle < dut_release_at + 2;
+
+    // Agent outputs
+    for (int c = 0; c < 4; c++) begin
+      if (!dut_in_reset && cycle > dut_release_at + 4 && $isunknown(out_valid[c]))
+        fail($sformatf("out_valid of channel %0d is unknown", c));
+      if (out_valid[c] === 1'b1) begin
+        k = class_of(c, out_flit[c]);
+        if (dut_in_reset && cycle > dut_reset_low_since + 2)
+          fail($sformatf("channel %0d sends while the agent is in reset", c));
+        else if (agent_credits[c][k] <= 0)
+          fail($sformatf("channel %0d class %0d sends without credit", c, k));
+        agent_credits[c][k]--;
+        check_out(c, out_flit[c]);
+        out_item = new();
+        out_item.flit = out_flit[c];
+        out_item.arrival = cycle;
+        outbound[c][k].push_back(out_item);
+        if (outbound[c][k].size() > MS_SLOTS)
+          fail($sformatf("mesh stop buffer of channel %0d class %0d overflows", c, k));
+      end
+    end
+
+    // Credits from the agent, counted one cycle after they are registered
+    for (int c = 0; c < 4; c++) begin
+      can_send = in_credits[c] > 0;
+      in_credits[c] += in_credit_stage[c];
+      in_credit_stage[c] = 0;
+      if (!dut_in_reset && cycle > dut_release_at + 4 && $isunknown(in_credit[c]))
+        fail($sformatf("in_credit of channel %0d is unknown", c));
+      if (in_credit[c] === 1'b1) begin
+        if (ms_in_reset) fail($sformatf("credit on channel %0d while the mesh stop is in reset", c));
+        else if (dut_in_reset && cycle > dut_reset_low_since + 2)
+          fail($sformatf("credit on channel %0d while the agent is in reset", c));
+        else if (cycle < dut_release_at + CREDIT_WAIT)
+          fail($sformatf("credit on channel %0d %0d cycles after reset", c, cycle - dut_release_at));
+        else in_credit_stage[c] = 1;
+      end
+      if (in_credits[c] > slots_of(c))
+        fail($sformatf("agent returned more than %0d credits on channel %0d", slots_of(c), c));
+
+      // Inbound flit
+      in_valid[c] <= 1'b0;
+      if (!ms_in_reset && !dut_in_reset && can_send) begin
+        // The mesh stop alternates fill data and snoop data when both wait
+        pick = -1;
+        for (int i = 0; i < inbound[c].size(); i++) begin
+          if (inbound[c][i].ready <= cycle) begin
+            if (pick < 0) pick = i;
+            if (c == CH_DAT && inbound[c][i].kind != last_dat_kind) begin
+              pick = i;
+              break;
+            end
+          end
+        end
+        for (int i = pick; i >= 0 && i < inbound[c].size(); i++) begin
+          begin
+            in_item = inbound[c][i];
+            inbound[c].delete(i);
+            in_valid[c] <= 1'b1;
+            in_flit[c]  <= in_item.flit;
+            in_credits[c]--;
+            in_sent[c]++;
+            last_send[c] = cycle;
+            on_send(in_item);
+            if (c == CH_DAT) last_dat_kind = in_item.kind;
+            break;
+          end
+        end
+      end
+    end
+
+    // Drains and credits back to the agent
+    for (int c = 0; c < 4; c++) begin
+      for (k = 0; k < 2; k++) begin
+        pulse = 1'b0;
+        if (!ms_in_reset && outbound[c][k].size() > 0 && may_drain(c, k)) begin
+          out_item = outbound[c][k].pop_front();
+          if (drain_budget[c][k] > 0) drain_budget[c][k]--;
+          deliver(c, out_item.flit);
+          credit_due[c][k].push_back(cycle + 1);
+        end
+        if (!ms_in_reset && cycle >= ms_release_at + CREDIT_WAIT && announce_left[c][k] > 0) begin
+          pulse = 1'b1;
+          announce_left[c][k]--;
+        end else if (!ms_in_reset && credit_due[c][k].size() > 0 && credit_due[c][k][0] <= cycle) begin
+          pulse = 1'b1;
+          void'(credit_due[c][k].pop_front());
+        end
+        if (pulse) agent_credits[c][k]++;
+        out_credit[c][k] <= pulse;
+      end
+    end
+
+    if (!ms_in_reset) run_answers();
+  end
+
+  // Register port driver
+  int reg_timeout = 400;
+
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error);
+    int waited = 0;
+    @(posedge reg_clk);
+    reg_req   <= 1'b1;
+    reg_write <= write;
+    reg_addr  <= addr;
+    reg_wdata <= wdata;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < reg_timeout);
+    if (reg_ack !== 1'b1) fail($sformatf("no reg_ack for address 0x%0h", addr));
+    rdata = reg_rdata;
+    error = reg_error;
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < reg_timeout);
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack stays high for address 0x%0h", addr));
+  endtask
+
+  task automatic reg_write_check(input logic [7:0] addr, input logic [31:0] wdata,
+                                 input logic expect_error = 1'b0);
+    logic [31:0] rdata;
+    logic error;
+    reg_access(1'b1, addr, wdata, rdata, error);
+    if (error !== expect_error)
+      fail($sformatf("write to 0x%0h gives reg_error %0b", addr, error));
+    if (!expect_error && addr == REG_CONTROL) model_control = wdata[3:0];
+    if (!expect_error && addr == REG_THRESHOLD) model_threshold = wdata[1:0];
+    if (!expect_error && addr == REG_CONTROL) ecc_correct = wdata[2];
+  endtask
+
+  task automatic reg_read_check(input logic [7:0] addr, input logic [31:0] expected,
+                                input logic expect_error = 1'b0, input string what = "");
+    logic [31:0] rdata;
+    logic error;
+    reg_access(1'b0, addr, 32'h0, rdata, error);
+    if (error !== expect_error)
+      fail($sformatf("read of 0x%0h gives reg_error %0b", addr, error));
+    if (rdata !== expected)
+      fail($sformatf("read of 0x%0h %s gives 0x%0h, expected 0x%0h", addr, what, rdata,
+                     expected));
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] rdata);
+    logic error;
+    reg_access(1'b0, addr, 32'h0, rdata, error);
+    if (error !== 1'b0) fail($sformatf("read of 0x%0h gives reg_error", addr));
+  endtask
+
+  // reg_ack may not rise without a request, and stays low while the mesh side is in reset
+  logic reg_ack_seen = 1'b0;
+  logic reg_req_seen = 1'b0;
+  int   mesh_reset_reg_cycles = 0;
+
+  always @(negedge reg_clk) begin
+    mesh_reset_reg_cycles <= mesh_rst_n ? 0 : mesh_reset_reg_cycles + 1;
+    if (reg_rst_n && $isunknown(reg_ack)) fail("reg_ack is unknown");
+    if (reg_ack === 1'b1 && !reg_ack_seen && !reg_req_seen)
+      fail("reg_ack rises without a request");
+    reg_req_seen <= reg_req === 1'b1;
+    if (reg_ack === 1'b1 && mesh_reset_reg_cycles > 4)
+      fail("reg_ack high while the mesh side is in reset");
+    reg_ack_seen <= reg_ack === 1'b1;
+  end
+
+  // Counters and status
+  task automatic check_counters(input string where);
+    reg_read_check(REG_PARITY_ERRORS, 32'(expect_parity), 1'b0, {where, " parity errors"});
+    reg_read_check(REG_FILL_CORRECTED, 32'(expect_fill_corrected), 1'b0, {where, " fill corrected"});
+    reg_read_check(REG_FILL_UNCORRECTABLE, 32'(expect_fill_uncorrectable), 1'b0,
+                   {where, " fill uncorrectable"});
+    reg_read_check(REG_FWD_CORRECTED, 32'(expect_fwd_corrected), 1'b0, {where, " forward corrected"});
+    reg_read_check(REG_FWD_UNCORRECTABLE, 32'(expect_fwd_uncorrectable), 1'b0,
+                   {where, " forward uncorrectable"});
+    reg_read_check(REG_DROPPED_UPDATES, 32'(expect_dropped), 1'b0, {where, " dropped updates"});
+    reg_read_check(REG_NACKS, 32'(expect_nacks), 1'b0, {where, " NACKs"});
+  endtask
+
+  task automatic clear_counters();
+    for (logic [7:0] addr = REG_PARITY_ERRORS; addr <= REG_NACKS; addr++)
+      reg_write_check(addr, 32'hffff_ffff);
+    expect_parity = 0;
+    expect_fill_corrected = 0;
+    expect_fill_uncorrectable = 0;
+    expect_fwd_corrected = 0;
+    expect_fwd_uncorrectable = 0;
+    expect_dropped = 0;
+    expect_nacks = 0;
+  endtask
+
+  function automatic logic [31:0] status_word(input bit init_busy, input int used,
+                                              input int forwards_used);
+    logic [31:0] word = '0;
+    word[0]     = init_busy;
+    word[13:8]  = 6'(used);
+    word[21:16] = 6'(forwards_used);
+    word[27:24] = epoch;
+    return word;
+  endfunction
+
+  // Waits
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge mesh_clk);
+  endtask
+
+  task automatic wait_idle(input int limit = 20000, input string where = "");
+    int waited = 0;
+    while (waited < limit && (live_requests() != 0 || live_forwards() != 0
+                              || inbound_pending() != 0 || answer_kind.size() != 0)) begin
+      @(posedge mesh_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: %0d requests and %0d forwards still open", where, live_requests(),
+                     live_forwards()));
+      report_open();
+    end
+    wait_cycles(30);
+    check_quiet(where);
+  endtask
+
+  function automatic int inbound_pending();
+    int count = 0;
+    for (int c = 0; c < 4; c++) count += inbound[c].size();
+    return count;
+  endfunction
+
+  function automatic void report_open();
+    int shown = 0;
+    foreach (requests[i]) begin
+      if (!requests[i].done && shown < 6) begin
+        $display("  open request 0x%0h sent %0d decided %0d owner %0d beats %0d fills %0d comp %0d",
+                 requests[i].addr, requests[i].sent, requests[i].decided, requests[i].owner,
+                 requests[i].beats_in, requests[i].fills_out, requests[i].comp_seen);
+        shown++;
+      end
+    end
+    foreach (forwards[i]) begin
+      if (!forwards[i].done && shown < 12) begin
+        $display("  open forward 0x%0h op %0d from %0d sent %0d snooped %0d beats %0d out %0d",
+                 forwards[i].addr, forwards[i].op, forwards[i].requester, forwards[i].sent,
+                 forwards[i].snooped, forwards[i].beats_in, forwards[i].data_out);
+        shown++;
+      end
+    end
+  endfunction
+
+  // Every credit home, every buffer empty
+  function automatic void check_quiet(input string where);
+    for (int c = 0; c < 4; c++) begin
+      if (in_credits[c] + in_credit_stage[c] != slots_of(c))
+        fail($sformatf("%s: mesh stop holds %0d credits on channel %0d, expected %0d", where,
+                       in_credits[c] + in_credit_stage[c], c, slots_of(c)));
+      for (int k = 0; k < 2; k++) begin
+        if (outbound[c][k].size() != 0 && drain_enable[c][k])
+          fail($sformatf("%s: mesh stop buffer %0d/%0d not empty", where, c, k));
+        if (k == LOCAL && (c == CH_REQ || c == CH_RSP)) continue;
+        if (drain_enable[c][k] && agent_credits[c][k] != MS_SLOTS)
+          fail($sformatf("%s: agent holds %0d credits on channel %0d class %0d", where,
+                         agent_credits[c][k], c, k));
+      end
+    end
+  endfunction
+
+  task automatic check_status_idle(input string where);
+    reg_read_check(REG_STATUS, status_word(1'b0, 0, 0), 1'b0, {where, " status"});
+  endtask
+
+  // Resets
+  task automatic reset_models();
+    foreach (requests[i]) requests[i].done = 1'b1;
+    foreach (forwards[i]) forwards[i].done = 1'b1;
+    requests.delete();
+    forwards.delete();
+    for (int i = 0; i < 64; i++) entry_owner[i] = -1;
+    for (int i = 0; i < 32; i++) forward_owner[i] = -1;
+    answer_kind.delete();
+    answer_id.delete();
+    answer_time.delete();
+    reset_model_table();
+    clear_mesh_stop();
+    peer_held = 0;
+  endtask
+
+  // Mesh reset of the agent and the mesh stop, released skew cycles apart (positive:
+  // the mesh stop leaves reset later)
+  task automatic mesh_reset(input int length, input int skew, input bit cold = 1'b0);
+    @(posedge mesh_clk);
+    mesh_rst_n <= 1'b0;
+    if (cold) mesh_cold_rst_n <= 1'b0;
+    ms_in_reset = 1'b1;
+    dut_reset_low_since = cycle;
+    dut_release_at = 64'h7fff_ffff_ffff;
+    ms_release_at = 64'h7fff_ffff_ffff;
+    reset_models();
+    wait_cycles(length);
+    if (skew < 0) begin
+      ms_in_reset = 1'b0;
+      ms_release_at = cycle;
+      start_announce();
+      wait_cycles(-skew);
+    end
+    // The cold reset leaves no earlier than the mesh reset; the reset run releases both together
+    mesh_rst_n <= 1'b1;
+    if (test_name == "mesh_reset") mesh_cold_rst_n <= 1'b1;
+    @(posedge mesh_clk);
+    mesh_cold_rst_n <= 1'b1;
+    dut_release_at = cycle;
+    agent_release = cycle;
+    init_end = cycle + INIT_CYCLES + 8;
+    epoch = cold ? 4'd0 : epoch + 4'd1;
+    model_control   = CONTROL_RESET[3:0];
+    model_threshold = THRESHOLD_RESET[1:0];
+    ecc_correct     = 1'b1;
+    expect_parity = 0;
+    expect_fill_corrected = 0;
+    expect_fill_uncorrectable = 0;
+    expect_fwd_corrected = 0;
+    expect_fwd_uncorrectable = 0;
+    expect_dropped = 0;
+    expect_nacks = 0;
+    if (skew >= 0) begin
+      wait_cycles(skew);
+      ms_in_reset = 1'b0;
+      ms_release_at = cycle;
+      start_announce();
+    end
+  endtask
+
+  function automatic void start_announce();
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        announce_left[c][k] = (k == LOCAL && (c == CH_REQ || c == CH_RSP)) ? 0 : MS_SLOTS;
+        drain_enable[c][k] = 1'b1;
+        drain_budget[c][k] = -1;
+      end
+    end
+  endfunction
+
+  task automatic power_up();
+    reg_rst_n = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    mesh_reset(8, 0, 1'b1);
+    @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    wait_cycles(CREDIT_WAIT + 12);
+    check_quiet("after reset");
+  endtask
+
+  task automatic wait_init();
+    while (cycle < init_end + 4) @(posedge mesh_clk);
+  endtask
+
+  // Addresses away from this agent's own home
+  int address_counter = 0;
+
+  function automatic logic [39:0] fresh_addr(input int region = 0);
+    logic [39:0] a;
+    do begin
+      address_counter++;
+      a = {8'(region), 32'(address_counter * 40503 + 17)};
+    end while (home_of(a) == SELF);
+    return a;
+  endfunction
+
+  function automatic logic [39:0] addr_in_set(input logic [2:0] bank, input logic [7:0] set,
+                                              input logic [23:0] tag);
+    logic [39:0] a = addr_for(bank, set, tag);
+    while (home_of(a) == SELF) begin
+      tag = tag + 24'h10_0000;
+      a = addr_for(bank, set, tag);
+    end
+    return a;
+  endfunction
+
+  // Trains one line towards owner until the table holds the given confidence
+  task automatic train_line(input logic [39:0] a, input logic [4:0] owner, input int times);
+    for (int i = 0; i < times; i++) begin
+      Request request = new_request(a);
+      request.home_source = owner;
+      issue_request(request, cycle + 1);
+      wait_request(request);
+      wait_settled(a);
+    end
+  endtask
+
+  task automatic wait_request(input Request request, input int limit = 3000);
+    int waited = 0;
+    while (!request.done && waited < limit) begin
+      @(posedge mesh_clk);
+      waited++;
+    end
+    if (!request.done) fail($sformatf("request for 0x%0h never completes", request.addr));
+  endtask
+
+  task automatic wait_forward(input Forward forward, input int limit = 3000);
+    int waited = 0;
+    while (!forward.done && waited < limit) begin
+      @(posedge mesh_clk);
+      waited++;
+    end
+    if (!forward.done) fail($sformatf("forward for 0x%0h never completes", forward.addr));
+  endtask
+
+  task automatic wait_settled(input logic [39:0] a);
+    while (set_busy(a)) @(posedge mesh_clk);
+    wait_cycles(2);
+  endtask
+
+  // A single lookup whose outcome the test states
+  task automatic expect_lookup(input logic [39:0] a, input int owner, input string what);
+    Request request = new_request(a);
+    issue_request(request, cycle + 1);
+    while (!request.decided) @(posedge mesh_clk);
+    if (request.owner != owner)
+      fail($sformatf("%s: lookup of 0x%0h went to %0d, expected %0d", what, a, request.owner,
+                     owner));
+    wait_request(request);
+    wait_settled(a);
+  endtask
+
+  // Throughput: fills and forwards at once
+  task automatic test_workload();
+    int lines = 300;
+    int fills_issued = 0;
+    int forwards_issued = 0;
+    longint last_fill = 0;
+    longint last_forward = 0;
+    real fill_rate;
+    real forward_rate;
+    wait_init();
+    while (fill_lines_done < lines || forward_lines_done < lines) begin
+      // Lookups are spaced so that training re-reads always find a free cycle
+      if (fills_issued < lines && live_requests() < 30 && inbound[CH_REQ].size() < 2
+          && cycle >= last_fill + 3) begin
+        Request request = new_request(fresh_addr(1));
+        last_fill = cycle;
+        request.latency = rand_range(6, 12);
+        issue_request(request, cycle + 1);
+        fills_issued++;
+      end
+      if (forwards_issued < lines && live_forwards() < 30 && inbound[CH_SNP].size() < 2
+          && cycle >= last_forward + 3) begin
+        Forward forward = new_forward(OP_PRED_REQ, 5'(1 + forwards_issued % 4),
+                                      10'(forwards_issued), fresh_addr(2));
+        last_forward = cycle;
+        forward.latency = 2;
+        issue_forward(forward, cycle + 1);
+        forwards_issued++;
+      end
+      @(posedge mesh_clk);
+      if (cycle > 20000) break;
+    end
+    wait_idle(5000, "workload");
+    if (fill_done_at.size() < 288 || forward_done_at.size() < 288) begin
+      fail("workload delivered fewer than 288 lines in a direction");
+      return;
+    end
+    fill_rate    = 256.0 / real'(fill_done_at[287] - fill_done_at[31]);
+    forward_rate = 256.0 / real'(forward_done_at[287] - forward_done_at[31]);
+    $display("FIGURE fill_gbps %0.2f", fill_rate * 64.0 / period_ns);
+    $display("FIGURE forward_gbps %0.2f", forward_rate * 64.0 / period_ns);
+    check_counters("workload");
+    check_status_idle("workload");
+  endtask
+
+  // Back-to-back lookups, and the seven-cycle lookup latency
+  task automatic test_lookup_burst();
+    longint span = 0;
+    int total = 0;
+    wait_init();
+    for (int burst = 0; burst < 3; burst++) begin
+      Request batch [$];
+      for (int i = 0; i < 24; i++) begin
+        Request request = new_request(fresh_addr(1));
+        request.latency = 20;
+        issue_request(request, cycle + 2);
+        batch.push_back(request);
+      end
+      while (!batch[23].decided) @(posedge mesh_clk);
+      span += batch[23].t_in - batch[0].t_in + 1;
+      total += 24;
+      foreach (batch[i]) begin
+        if (batch[i].t_out - batch[i].t_in != LOOKUP_LATENCY)
+          fail($sformatf("lookup %0d of burst %0d took %0d cycles", i, burst,
+                         batch[i].t_out - batch[i].t_in));
+      end
+      wait_idle(3000, "lookup burst");
+    end
+    $display("FIGURE lookups_per_cycle %0.3f", real'(total) / real'(span));
+    check_counters("lookup burst");
+    check_status_idle("lookup burst");
+  endtask
+
+  // Back-to-back forwards
+  task automatic test_forward_burst();
+    longint span = 0;
+    int total = 0;
+    wait_init();
+    for (int burst = 0; burst < 3; burst++) begin
+      Forward batch [$];
+      for (int i = 0; i < 24; i++) begin
+        Forward forward = new_forward(OP_PRED_REQ, 5'(16 + i % 8), 10'(burst * 32 + i),
+                                      fresh_addr(2));
+        forward.answer = i % 5 == 4 ? ANSWER_NACK : ANSWER_DATA;
+        issue_forward(forward, cycle + 2);
+        batch.push_back(forward);
+      end
+      while (!batch[23].sent) @(posedge mesh_clk);
+      span += batch[23].t_in - batch[0].t_in + 1;
+      total += 24;
+      wait_idle(3000, "forward burst");
+    end
+    $display("FIGURE forwards_per_cycle %0.3f", real'(total) / real'(span));
+    check_counters("forward burst");
+    check_status_idle("forward burst");
+  endtask
+
+  // Home-routed forwards around the lookup pipeline and around entry completion,
+  // and updates to one set a cycle or two apart
+  task automatic test_races();
+    wait_init();
+    reg_write_check(REG_THRESHOLD, 32'd1);
+
+    // Forward swept over the lookup's stages: held from L3 on
+    for (int offset = -2; offset <= 9; offset++) begin
+      logic [39:0] line = fresh_addr(3);
+      Request request;
+      Forward forward;
+      longint start;
+      train_line(line, 5'd12, 1);
+      request = new_request(line);
+      request.pred_answer = ANSWER_HOLD;
+      forward = new_forward(OP_HOME_FWD, 5'd20, 10'(100 + offset), line);
+      start = cycle + 4;
+      issue_request(request, start);
+      issue_forward(forward, start + offset);
+      wait_cycles(120);
+      if (!request.decided || request.owner != 12)
+        fail($sformatf("race offset %0d: lookup not predicted", offset));
+      if (offset >= 3 && forward.snooped)
+        fail($sformatf("race offset %0d: forward not held", offset));
+      if (offset < 0 && !forward.snooped)
+        fail($sformatf("race offset %0d: forward ahead of the lookup was held", offset));
+      release_answer(request);
+      wait_request(request);
+      wait_forward(forward);
+      wait_settled(line);
+    end
+
+    // Forward around the completion of its entry
+    for (int delay = 0; delay <= 16; delay++) begin
+      logic [39:0] line = fresh_addr(3);
+      Request request;
+      Forward forward;
+      train_line(line, 5'd12, 1);
+      request = new_request(line);
+      request.pred_answer = ANSWER_HOLD;
+      issue_request(request, cycle + 1);
+      while (!request.pred_seen) @(posedge mesh_clk);
+      wait_cycles(10);
+      forward = new_forward(OP_HOME_FWD, 5'd21, 10'(200 + delay), line);
+      forward.answer = delay % 3 == 0 ? ANSWER_NACK : ANSWER_DATA;
+      release_answer(request);
+      issue_forward(forward, cycle + delay);
+      wait_request(request);
+      wait_forward(forward);
+      wait_settled(line);
+    end
+
+    // Two updates to one set, one and two cycles apart
+    for (int spacing = 1; spacing <= 2; spacing++) begin
+      logic [2:0] bank = 3'(spacing + 2);
+      logic [7:0] set = 8'(40 + spacing);
+      logic [39:0] line_x = addr_in_set(bank, set, 24'(1000 + spacing));
+      logic [39:0] line_y = addr_in_set(bank, set, 24'(2000 + spacing));
+      Request request_x;
+      Request request_y;
+      reg_write_check(REG_THRESHOLD, 32'd2);
+      train_line(line_x, 5'd12, 2);
+      train_line(line_y, 5'd13, 2);
+      request_x = new_request(line_x);
+      request_y = new_request(line_y);
+      request_x.pred_answer = ANSWER_HOLD;
+      request_y.pred_answer = ANSWER_HOLD;
+      issue_request(request_x, cycle + 1);
+      issue_request(request_y, cycle + 2);
+      while (!request_x.pred_seen || !request_y.pred_seen) @(posedge mesh_clk);
+      wait_cycles(4);
+      request_y.pred_answer = ANSWER_NACK;
+      send_in(CH_RSP, rsp_flit(OP_NACK, SELF, 5'd13, request_y.txn, line_y), cycle + 2,
+              K_OWNER_NACK, request_y.id);
+      request_x.pred_answer = ANSWER_DATA;
+      request_x.supplier = 5'd12;
+      request_x.from_cache = 1'b1;
+      for (int beat = 0; beat < 2; beat++)
+        send_in(CH_DAT, dat_flit(OP_DATA, SELF, 5'd12, request_x.txn, 1'(beat), 1'b0, 1'b1,
+                                 beat == 0 ? request_x.data0 : request_x.data1),
+                cycle + 2 + spacing, K_FILL_BEAT, request_x.id);
+      wait_request(request_x);
+      wait_request(request_y);
+      wait_settled(line_x);
+      expect_lookup(line_y, -1, "NACK kept beside a fill");
+      expect_lookup(line_x, 12, "fill kept beside a NACK");
+    end
+    wait_idle(5000, "races");
+    check_counters("races");
+    check_status_idle("races");
+  endtask
+
+  // NACK reissue, held forwards released on NACK, lines that never predict
+  task automatic test_nack();
+    logic [39:0] line;
+    Request request;
+    Forward first;
+    Forward second;
+    Forward third;
+    wait_init();
+
+    // Reissue with the same transaction ID, one confidence less
+    line = fresh_addr(4);
+    train_line(line, 5'd12, 2);
+    request = new_request(line);
+    request.pred_answer = ANSWER_NACK;
+    issue_request(request, cycle + 1);
+    wait_request(request);
+    if (request.owner != 12) fail("trained line was not predicted");
+    wait_settled(line);
+    expect_lookup(line, -1, "after one NACK");
+
+    // First forward held, second straight through, released at the NACK
+    line = fresh_addr(4);
+    train_line(line, 5'd14, 2);
+    request = new_request(line);
+    request.pred_answer = ANSWER_HOLD;
+    request.home_answer = ANSWER_HOLD;
+    issue_request(request, cycle + 1);
+    while (!request.pred_seen) @(posedge mesh_clk);
+    wait_cycles(3);
+    first = new_forward(OP_HOME_FWD, 5'd20, 10'h21, line);
+    first.answer = ANSWER_NACK;
+    second = new_forward(OP_HOME_FWD, 5'd22, 10'h22, line);
+    issue_forward(first, cycle + 1);
+    issue_forward(second, cycle + 4);
+    wait_cycles(80);
+    if (first.snooped) fail("forward not held behind a predicted request");
+    if (!second.snooped) fail("second forward waits behind a full slot");
+    send_in(CH_RSP, rsp_flit(OP_NACK, SELF, 5'd14, request.txn, line), cycle + 1,
+            K_OWNER_NACK, request.id);
+    request.pred_answer = ANSWER_NACK;
+    wait_cycles(40);
+    if (!first.snooped) fail("held forward not released by the NACK");
+    third = new_forward(OP_HOME_FWD, 5'd23, 10'h23, line);
+    issue_forward(third, cycle + 1);
+    wait_cycles(40);
+    if (!third.snooped) fail("forward held behind an entry in HOME");
+    if (request.done) fail("request finished before home answered");
+    request.home_answer = ANSWER_DATA;
+    schedule_answer(A_FILL, request.id, cycle + 1);
+    wait_request(request);
+    wait_forward(first);
+    wait_forward(second);
+    wait_forward(third);
+    wait_settled(line);
+
+    // NACK on an entry in HOME: reissue without training or counting
+    line = fresh_addr(4);
+    request = new_request(line);
+    request.home_answer = ANSWER_HOLD;
+    issue_request(request, cycle + 1);
+    while (!request.home_seen) @(posedge mesh_clk);
+    wait_cycles(5);
+    send_in(CH_RSP, rsp_flit(OP_NACK, SELF, 5'd17, request.txn, line), cycle + 1,
+            K_HOME_NACK, request.id);
+    while (request.reissue_due || !request.txn_known) @(posedge mesh_clk);
+    wait_cycles(5);
+    request.home_answer = ANSWER_DATA;
+    schedule_answer(A_FILL, request.id, cycle + 1);
+    wait_request(request);
+
+    // Memory lines never train
+    line = fresh_addr(4);
+    for (int i = 0; i < 4; i++) expect_lookup(line, -1, "memory-only line");
+
+    // This agent is never predicted, even when the table names it
+    line = fresh_addr(4);
+    for (int i = 0; i < 2; i++) begin
+      Forward own = new_forward(OP_HOME_FWD, SELF, 10'(300 + i), line);
+      issue_forward(own, cycle + 1);
+      wait_forward(own);
+      wait_settled(line);
+    end
+    expect_lookup(line, -1, "owner is this agent");
+
+    wait_idle(5000, "nack");
+    check_counters("nack");
+    check_status_idle("nack");
+  endtask
+
+  // A second agent that predicts us while we predict it
+  task automatic test_two_agents();
+    logic [39:0] ours [$];
+    int blocked_fills = 0;
+    wait_init();
+    reg_write_check(REG_THRESHOLD, 32'd1);
+    for (int i = 0; i < 32; i++) begin
+      Request request = new_request(fresh_addr(5));
+      request.home_source = PEER;
+      ours.push_back(request.addr);
+      issue_request(request, cycle + 1 + 3 * i);
+    end
+    wait_idle(5000, "two agents training");
+    wait_cycles(SETTLE + 10);
+
+    // Both trackers full of requests predicted at each other
+    peer_mode = 1'b1;
+    peer_slots = 4;
+    foreach (ours[i]) begin
+      Request request = new_request(ours[i]);
+      issue_request(request, cycle + 1 + 2 * i);
+    end
+    for (int i = 0; i < 32; i++) begin
+      Forward forward = new_forward(OP_PRED_REQ, PEER, 10'(i), fresh_addr(6));
+      issue_forward(forward, cycle + 1 + 2 * i);
+    end
+    wait_idle(8000, "two agents");
+    foreach (request_by_id[i]) begin
+      if (request_by_id[i].addr[39:32] == 8'd5 && request_by_id[i].owner >= 0
+          && request_by_id[i].owner != PEER)
+        fail("request predicted at a third agent");
+    end
+    peer_mode = 1'b0;
+
+    // Fills keep flowing while forwarded data cannot leave
+    drain_enable[CH_DAT][NETWORK] = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      Forward forward = new_forward(OP_PRED_REQ, 5'd20, 10'(64 + i), fresh_addr(6));
+      issue_forward(forward, cycle + 1);
+    end
+    wait_cycles(60);
+    blocked_fills = fill_lines_done;
+    for (int i = 0; i < 24; i++) begin
+      Request request = new_request(fresh_addr(7));
+      issue_request(request, cycle + 1 + 2 * i);
+    end
+    wait_cycles(600);
+    if (fill_lines_done - blocked_fills != 24)
+      fail($sformatf("%0d of 24 fills delivered while forwarded data was blocked",
+                     fill_lines_done - blocked_fills));
+    drain_enable[CH_DAT][NETWORK] = 1'b1;
+    wait_idle(5000, "two agents data");
+    check_counters("two agents");
+    check_status_idle("two agents");
+  endtask
+
+  // Traffic that the next reset abandons
+  task automatic start_abandoned_traffic(input int region, ref Request held [$]);
+    for (int i = 0; i < 12; i++) begin
+      Request request = new_request(fresh_addr(region));
+      request.home_answer = ANSWER_HOLD;
+      issue_request(request, cycle + 1);
+      held.push_back(request);
+    end
+    for (int i = 0; i < 8; i++) begin
+      Forward forward = new_forward(OP_PRED_REQ, 5'd25, 10'(400 + i), fresh_addr(region));
+      forward.answer = ANSWER_HOLD;
+      issue_forward(forward, cycle + 1);
+    end
+    for (int i = 0; i < 12; i++) begin
+      Request request = new_request(fresh_addr(region));
+      issue_request(request, cycle + 30);
+    end
+    while (!held[held.size() - 1].home_seen) @(posedge mesh_clk);
+    wait_cycles(20);
+  endtask
+
+  function automatic void send_stale(ref Request held [$], input logic [3:0] old_epoch);
+    foreach (held[i]) begin
+      logic [9:0] txn = {old_epoch, held[i].txn[5:0]};
+      if (i % 3 == 2)
+        send_in(CH_RSP, rsp_flit(OP_NACK, SELF, 5'd12, txn, held[i].addr), cycle + 1);
+      else
+        for (int beat = 0; beat < 2; beat++)
+          send_in(CH_DAT, dat_flit(OP_DATA, SELF, 5'd12, txn, 1'(beat), 1'b0, 1'b1,
+                                   held[i].data0), cycle + 1);
+    end
+  endfunction
+
+  // Mesh reset in mid-traffic, late responses, table initialization
+  task automatic test_mesh_reset();
+    Request held [$];
+    Request first;
+    logic [3:0] old_epoch;
+    logic [39:0] line;
+    wait_init();
+    reg_write_check(REG_CONTROL, 32'h3);
+    reg_write_check(REG_THRESHOLD, 32'h3);
+    start_abandoned_traffic(10, held);
+    old_epoch = epoch;
+
+    // The mesh stop leaves reset 16 cycles after the agent
+    mesh_reset(12, 16);
+    first = new_request(fresh_addr(11));
+    issue_request(first, cycle);
+    line = fresh_addr(11);
+    wait_cycles(CREDIT_WAIT + 4);
+    reg_read_check(REG_STATUS, status_word(1'b1, 1, 0), 1'b0, "during initialization");
+    send_stale(held, old_epoch);
+    for (int beat = 0; beat < 2; beat++)
+      send_in(CH_DAT, dat_flit(OP_DATA, SELF, 5'd12, {epoch, 6'd31}, 1'(beat), 1'b0, 1'b1, '0),
+              cycle + 1);
+    wait_request(first);
+    if (first.owner != -1) fail("lookup during initialization predicted");
+    for (int i = 0; i < 2; i++) begin
+      Request request = new_request(line);
+      request.home_source = 12;
+      issue_request(request, cycle + 1);
+      wait_request(request);
+    end
+    if (cycle >= init_end - 20) fail("training during initialization came too late to test");
+    reg_read_check(REG_CONTROL, CONTROL_RESET, 1'b0, "after mesh reset");
+    reg_read_check(REG_THRESHOLD, THRESHOLD_RESET, 1'b0, "after mesh reset");
+    wait_init();
+    wait_idle(3000, "first mesh reset");
+    expect_lookup(line, -1, "training during initialization");
+    check_counters("first mesh reset");
+
+    // Two resets in a row, the mesh stop leaving reset 16 cycles before the agent
+    held.delete();
+    start_abandoned_traffic(12, held);
+    old_epoch = epoch;
+    mesh_reset(10, -16);
+    wait_cycles(40);
+    mesh_reset(10, -16);
+    first = new_request(fresh_addr(13));
+    issue_request(first, cycle);
+    wait_cycles(CREDIT_WAIT + 4);
+    send_stale(held, old_epoch);
+    send_stale(held, old_epoch + 4'd1);
+    wait_request(first);
+    wait_init();
+    wait_idle(3000, "second mesh reset");
+    check_status_idle("after two resets");
+    check_counters("after two resets");
+
+    // Traffic runs normally afterwards
+    line = fresh_addr(13);
+    train_line(line, 5'd18, 2);
+    expect_lookup(line, 18, "after resets");
+    wait_idle(3000, "mesh reset");
+  endtask
+
+  // Register-port reset alone and mesh reset during an access
+  task automatic test_reg_reset();
+    logic [31:0] value;
+    logic error;
+    Request background [$];
+    wait_init();
+    for (int i = 0; i < 20; i++) begin
+      Request request = new_request(fresh_addr(14));
+      request.latency = rand_range(20, 200);
+      issue_request(request, cycle + 1 + i * 8);
+      background.push_back(request);
+    end
+
+    // Port reset while a write waits for its acknowledge
+    @(posedge reg_clk);
+    reg_req   <= 1'b1;
+    reg_write <= 1'b1;
+    reg_addr  <= REG_THRESHOLD;
+    reg_wdata <= 32'd3;
+    @(posedge reg_clk);
+    reg_rst_n <= 1'b0;
+    repeat (3) @(posedge reg_clk);
+    reg_req <= 1'b0;
+    @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    if (reg_ack !== 1'b0) fail("reg_ack high after the port reset");
+    reg_write_check(REG_CONTROL, 32'h5);
+    reg_read(REG_THRESHOLD, value);
+    if (value != 32'd2 && value != 32'd3)
+      fail($sformatf("THRESHOLD reads 0x%0h after a port reset during its write", value));
+    model_threshold = value[1:0];
+    reg_read_check(REG_CONTROL, 32'h5);
+    reg_write_check(REG_CONTROL, CONTROL_RESET);
+
+    // A request left high over the port reset is not replayed
+    @(posedge reg_clk);
+    reg_req   <= 1'b1;
+    reg_write <= 1'b1;
+    reg_addr  <= REG_THRESHOLD;
+    reg_wdata <= 32'd1;
+    @(posedge reg_clk);
+    reg_rst_n <= 1'b0;
+    repeat (3) @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    repeat (3) @(posedge reg_clk);
+    reg_req <= 1'b0;
+    repeat (2) @(posedge reg_clk);
+    if (reg_ack === 1'b1) fail("request left high over the port reset was served again");
+    reg_read(REG_THRESHOLD, value);
+    model_threshold = value[1:0];
+    foreach (background[i]) wait_request(background[i]);
+
+    // Mesh reset while a write is pending: performed after release
+    fork
+      begin
+        reg_write_check(REG_CONTROL, 32'h9);
+      end
+      begin
+        repeat (2) @(posedge reg_clk);
+        mesh_reset(60, 0);
+      end
+    join
+    model_control = 4'h9;
+    reg_read_check(REG_CONTROL, 32'h9, 1'b0, "written across a mesh reset");
+
+    // Accesses in the first cycle after each reset ends
+    fork
+      mesh_reset(20, 0);
+      begin
+        @(negedge mesh_rst_n);
+        @(posedge mesh_rst_n);
+        reg_access(1'b0, REG_THRESHOLD, 32'h0, value, error);
+        if (value !== THRESHOLD_RESET || error !== 1'b0)
+          fail($sformatf("first read after mesh reset gives 0x%0h error %0b", value, error));
+      end
+    join
+    @(posedge reg_clk);
+    reg_rst_n <= 1'b0;
+    repeat (2) @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    reg_write_check(REG_THRESHOLD, 32'd3);
+    reg_read_check(REG_THRESHOLD, 32'd3, 1'b0, "first access after port reset");
+    wait_init();
+    wait_idle(3000, "reg reset");
+    check_counters("reg reset");
+  endtask
+
+  // Staging faults: every stored bit of a word, double errors, correction off
+  task automatic forward_fault(input logic [255:0] data_mask, input logic [20:0] check_mask,
+                               input int number);
+    Forward forward = new_forward(OP_PRED_REQ, 5'(16 + number % 8), 10'(number % 1024),
+                                  fresh_addr(15));
+    forward.answer = ANSWER_HOLD;
+    forward.ecc_check = 1'b1;
+    forward.ecc_beat = number % 2;
+    forward.ecc_mask = data_mask;
+    forward.ecc_check_mask = check_mask;
+    forward.poison0 = number % 7 == 3;
+    forward.poison1 = number % 7 == 3;
+    issue_forward(forward, cycle + 1);
+    while (!forward.snooped) @(posedge mesh_clk);
+    cfa_sram_fault::where   = "u_fwd_stage";
+    cfa_sram_fault::addr    = int'({forward.entry, 1'(forward.ecc_beat)});
+    cfa_sram_fault::mask256 = data_mask;
+    cfa_sram_fault::mask21  = check_mask;
+    forward.answer = ANSWER_DATA;
+    schedule_answer(A_SNOOP, forward.id, cycle + 1);
+    wait_forward(forward);
+    cfa_sram_fault::where = "";
+  endtask
+
+  // A line whose two beats sit in the staging output queue is already free, so one line
+  // may serve two fills of a batch and the faulty word is read up to twice
+  task automatic fill_fault(input logic [255:0] data_mask, input logic [20:0] check_mask,
+                            input int word);
+    Request batch [$];
+    batch_mask = data_mask;
+    batch_check_mask = check_mask;
+    batch_hits = 0;
+    cfa_sram_fault::where   = "u_fill_stage";
+    cfa_sram_fault::addr    = word;
+    cfa_sram_fault::mask256 = data_mask;
+    cfa_sram_fault::mask21  = check_mask;
+    for (int i = 0; i < FILL_LINES; i++) begin
+      Request request = new_request(fresh_addr(16));
+      request.fill_mode = 1;
+      request.latency = 2;
+      request.poison0 = i % 9 == 4;
+      issue_request(request, cycle + 1);
+      batch.push_back(request);
+    end
+    foreach (batch[i]) while (batch[i].beats_in < 2) @(posedge mesh_clk);
+    wait_cycles(20);
+    drain_budget[CH_DAT][LOCAL] = 2 * FILL_LINES;
+    drain_enable[CH_DAT][LOCAL] = 1'b1;
+    foreach (batch[i]) wait_request(batch[i]);
+    while (drain_budget[CH_DAT][LOCAL] != 0) @(posedge mesh_clk);
+    drain_enable[CH_DAT][LOCAL] = 1'b0;
+    cfa_sram_fault::where = "";
+    begin
+      ecc_result_t result = ecc_expect('0, 1'b0, data_mask, check_mask, ecc_correct);
+      expect_fill_corrected     += result.corrected * batch_hits;
+      expect_fill_uncorrectable += result.uncorrectable * batch_hits;
+    end
+    if (batch_hits > 2)
+      fail($sformatf("fill batch with mask %0h/%0h shows %0d faulty flits", data_mask,
+                     check_mask, batch_hits));
+    fill_fault_hits += batch_hits;
+  endtask
+
+  task automatic test_ecc();
+    int stride = 8;
+    int number = 0;
+    void'($value$plusargs("ecc_stride=%d", stride));
+    wait_init();
+
+    // Forward buffer: each stored bit, then double errors
+    for (int bit_index = 0; bit_index < 277; bit_index++) begin
+      logic [255:0] data_mask = '0;
+      logic [20:0] check_mask = '0;
+      if (bit_index < 256) data_mask[bit_index] = 1'b1;
+      else check_mask[bit_index - 256] = 1'b1;
+      forward_fault(data_mask, check_mask, number++);
+    end
+    forward_fault(256'h1 | (256'h1 << 77), '0, number++);
+    forward_fault((256'h1 << 130) | (256'h1 << 255), '0, number++);
+    forward_fault((256'h1 << 5) | (256'h1 << 140), '0, number++);
+    forward_fault(256'h1 << 127, 21'h1 << 18, number++);
+    forward_fault('0, 21'h101, number++);
+    forward_fault('0, (21'h1 << 9) | (21'h1 << 17), number++);
+    forward_fault(256'h1 << 200, 21'h1 << 20, number++);
+    check_counters("forward staging faults");
+
+    // Correction off: single errors pass through, still counted
+    reg_write_check(REG_CONTROL, 32'hb);
+    forward_fault(256'h1 << 9, '0, number++);
+    forward_fault(256'h1 << 250, '0, number++);
+    forward_fault('0, 21'h1 << 18, number++);
+    forward_fault('0, 21'h1 << 3, number++);
+    reg_write_check(REG_CONTROL, 32'hf);
+    check_counters("correction off");
+
+    // Fill buffer: a plug of FILL flits keeps the local class without credit, so that
+    // the 32 fills of a batch hold every fill line at once and the faulty word is read once
+    drain_enable[CH_DAT][LOCAL] = 1'b0;
+    for (int i = 0; i < MS_SLOTS / 2; i++) begin
+      Request request = new_request(fresh_addr(16));
+      issue_request(request, cycle + 1);
+      wait_request(request);
+    end
+    // Single errors are made visible by switching correction off
+    reg_write_check(REG_CONTROL, 32'hb);
+    for (int bit_index = 0; bit_index < 256; bit_index += stride)
+      fill_fault(256'h1 << bit_index, '0, bit_index % 64);
+    fill_fault('0, 21'h1 << 18, 13);
+    reg_write_check(REG_CONTROL, 32'hf);
+    fill_fault(256'h3, '0, 7);
+    fill_fault((256'h1 << 128) | (256'h1 << 129), '0, 40);
+    fill_fault(256'h1 << 64, 21'h1 << 18, 63);
+    if (fill_fault_hits == 0) fail("no fill batch read its faulty word");
+    drain_budget[CH_DAT][LOCAL] = -1;
+    drain_enable[CH_DAT][LOCAL] = 1'b1;
+    wait_idle(3000, "ecc");
+    check_counters("staging faults");
+    clear_counters();
+    check_counters("after clearing");
+  endtask
+
+  // Owner-table fault on one row, seen by lookups that read the macro
+  function automatic void table_fault(input logic [39:0] a, input logic [63:0] mask);
+    fault_on   = mask != '0;
+    fault_bank = bank_of(a);
+    fault_set  = set_of(a);
+    fault_mask = mask;
+    cfa_sram_fault::where  = mask != '0 ? $sformatf("u_bank%0d", bank_of(a)) : "";
+    cfa_sram_fault::addr   = int'(set_of(a));
+    cfa_sram_fault::mask64 = mask;
+  endfunction
+
+  // Every register, bad addresses, counters, the control bits at work
+  task automatic test_regs();
+    logic [31:0] patterns [$] = '{32'h0, 32'hffff_ffff, 32'h1, 32'h2, 32'h4, 32'h8,
+                                  32'hffff_fff0, 32'h5, 32'ha};
+    logic [7:0] bad [$] = '{8'h0a, 8'h0b, 8'h0f, 8'h10, 8'h3c, 8'h55, 8'h80, 8'haa, 8'hfe,
+                            8'hff};
+    logic [39:0] line;
+    logic [39:0] other;
+    logic [39:0] empty;
+    Request held [$];
+    wait_init();
+
+    // Reset values
+    reg_read_check(REG_CONTROL, CONTROL_RESET);
+    reg_read_check(REG_THRESHOLD, THRESHOLD_RESET);
+    check_status_idle("reset");
+    check_counters("reset");
+
+    // Writable bits
+    foreach (patterns[i]) begin
+      reg_write_check(REG_CONTROL, patterns[i]);
+      reg_read_check(REG_CONTROL, patterns[i] & CONTROL_MASK);
+      reg_write_check(REG_THRESHOLD, patterns[i]);
+      reg_read_check(REG_THRESHOLD, patterns[i] & THRESHOLD_MASK);
+    end
+    reg_write_check(REG_CONTROL, CONTROL_RESET);
+    reg_write_check(REG_THRESHOLD, THRESHOLD_RESET);
+
+    // Read-only status and unused addresses
+    reg_write_check(REG_STATUS, 32'hffff_ffff, 1'b1);
+    check_status_idle("status write");
+    foreach (bad[i]) begin
+      reg_write_check(bad[i], 32'hffff_ffff, 1'b1);
+      reg_read_check(bad[i], 32'h0, 1'b1);
+    end
+    reg_read_check(REG_CONTROL, CONTROL_RESET, 1'b0, "after bad writes");
+
+    // Threshold and prediction enable
+    // A predicted fill comes from the owner and raises the confidence by one
+    line = fresh_addr(17);
+    train_line(line, 5'd12, 1);
+    expect_lookup(line, -1, "confidence 1, threshold 2");
+    reg_write_check(REG_THRESHOLD, 32'd1);
+    expect_lookup(line, 12, "confidence 1, threshold 1");
+    reg_write_check(REG_THRESHOLD, 32'd3);
+    expect_lookup(line, -1, "confidence 2, threshold 3");
+    reg_write_check(REG_THRESHOLD, 32'd2);
+    expect_lookup(line, 12, "confidence 2, threshold 2");
+    reg_write_check(REG_THRESHOLD, 32'd3);
+    expect_lookup(line, 12, "confidence 3, threshold 3");
+    reg_write_check(REG_THRESHOLD, 32'd0);
+    expect_lookup(line, 12, "threshold 0");
+    reg_write_check(REG_CONTROL, 32'he);
+    expect_lookup(line, -1, "prediction off");
+    reg_write_check(REG_CONTROL, 32'hf);
+    reg_write_check(REG_THRESHOLD, 32'd1);
+
+    // Training enable
+    other = fresh_addr(17);
+    reg_write_check(REG_CONTROL, 32'hd);
+    train_line(other, 5'd13, 1);
+    reg_write_check(REG_CONTROL, 32'hf);
+    expect_lookup(other, -1, "training off");
+    train_line(other, 5'd13, 1);
+    expect_lookup(other, 13, "training on");
+
+    // Push the trained rows out of the write line buffer
+    for (int i = 0; i < 10; i++) train_line(fresh_addr(18), 5'd3, 1);
+
+    // Parity: an empty row, a trained row, then parity checking off
+    empty = fresh_addr(17);
+    table_fault(empty, 64'h20);
+    expect_lookup(empty, -1, "parity error on an empty row");
+    table_fault(line, 64'h1);
+    expect_lookup(line, -1, "parity error on a trained row");
+    table_fault(line, 64'h1_0000_0000);
+    expect_lookup(line, -1, "parity error in way 1");
+    reg_write_check(REG_CONTROL, 32'h7);
+    table_fault(line, 64'h1);
+    expect_lookup(line, 12, "parity off");
+    table_fault(other, 64'(5'(13 ^ SELF)) << 3);
+    expect_lookup(other, -1, "table names this agent");
+    table_fault(line, '0);
+    reg_write_check(REG_CONTROL, 32'hf);
+    check_counters("parity");
+
+    // Counters clear on any write
+    reg_write_check(REG_PARITY_ERRORS, 32'h0);
+    expect_parity = 0;
+    check_counters("cleared parity");
+
+    // Updates dropped in a long burst of lookups: four wait, two are lost
+    reg_write_check(REG_THRESHOLD, 32'd2);
+    for (int i = 0; i < 6; i++) begin
+      Request request;
+      logic [39:0] a = fresh_addr(19);
+      train_line(a, 5'd12, 2);
+      request = new_request(a);
+      request.pred_answer = ANSWER_HOLD;
+      issue_request(request, cycle + 1);
+      held.push_back(request);
+    end
+    foreach (held[i]) while (!held[i].pred_seen) @(posedge mesh_clk);
+    wait_cycles(10);
+    begin
+      longint start = cycle + 4;
+      for (int i = 0; i < 24; i++) begin
+        Request request = new_request(fresh_addr(20));
+        request.latency = 40;
+        issue_request(request, start);
+      end
+      foreach (held[i]) begin
+        held[i].pred_answer = ANSWER_NACK;
+        send_in(CH_RSP, rsp_flit(OP_NACK, SELF, 5'd12, held[i].txn, held[i].addr),
+                start + 6 + i, K_OWNER_NACK, held[i].id);
+      end
+    end
+    while (!held[5].nack_sent) @(posedge mesh_clk);
+    for (int i = 4; i < 6; i++) begin
+      RowHistory history = history_of(held[i].addr);
+      void'(history.updates.pop_back());
+    end
+    expect_dropped += 2;
+    wait_idle(4000, "dropped updates");
+    foreach (held[i]) expect_lookup(held[i].addr, i < 4 ? -1 : 12, "NACK in a lookup burst");
+    check_counters("dropped updates");
+    clear_counters();
+    check_counters("cleared");
+    check_status_idle("regs");
+  endtask
+
+  // Mixed traffic against the model
+  task automatic test_random();
+    logic [39:0] pool [$];
+    int agents [$] = '{3, 12, 20, 27};
+    int forward_txn = 0;
+    for (int i = 0; i < 40; i++) pool.push_back(fresh_addr(21));
+    wait_init();
+    reg_write_check(REG_THRESHOLD, 32'(rand_range(1, 2)));
+    drain_stall_pct = 15;
+    for (int step = 0; step < 5000; step++) begin
+      int roll = rand_range(1, 100);
+      if (roll <= 30 && live_requests() < 28 && inbound[CH_REQ].size() < 3) begin
+        logic [39:0] a = pool[rand_range(0, pool.size() - 1)];
+        if (!address_busy(a)) begin
+          Request request = new_request(a);
+          int source = rand_range(0, 9);
+          request.home_source = source < 4 ? -1 : source < 9 ? agents[source % 4] : int'(SELF);
+          request.pred_answer = rand_range(1, 10) <= 3 ? ANSWER_NACK : ANSWER_DATA;
+          request.latency = rand_range(2, 40);
+          request.poison0 = rand_range(1, 30) == 1;
+          issue_request(request, cycle + 1);
+        end
+      end else if (roll <= 45 && live_forwards() < 24 && inbound[CH_SNP].size() < 3) begin
+        logic [39:0] a = pool[rand_range(0, pool.size() - 1)];
+        if (!forward_address_busy(a)) begin
+          Forward forward = new_forward(rand_range(0, 2) == 0 ? OP_HOME_FWD : OP_PRED_REQ,
+                                        5'(agents[rand_range(0, 3)] + 1),
+                                        10'(forward_txn++), a);
+          forward.answer = rand_range(1, 4) == 1 ? ANSWER_NACK : ANSWER_DATA;
+          forward.latency = rand_range(1, 20);
+          forward.poison1 = rand_range(1, 30) == 1;
+          issue_forward(forward, cycle + 1);
+        end
+      end
+      @(posedge mesh_clk);
+    end
+    wait_idle(10000, "random");
+    check_counters("random");
+    check_status_idle("random");
+  endtask
+
+  // Misses beyond the fill lines, at a tracker depth of 48
+  task automatic test_depth48();
+    Request batch [$];
+    wait_init();
+    for (int i = 0; i < 48; i++) begin
+      Request request = new_request(fresh_addr(22));
+      request.home_answer = ANSWER_HOLD;
+      issue_request(request, cycle + 1);
+      batch.push_back(request);
+    end
+    foreach (batch[i]) while (!batch[i].home_seen) @(posedge mesh_clk);
+    wait_cycles(20);
+    reg_read_check(REG_STATUS, status_word(1'b0, 48, 0), 1'b0, "48 misses");
+    drain_enable[CH_DAT][NETWORK] = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      Forward forward = new_forward(OP_PRED_REQ, 5'd20, 10'(i), fresh_addr(23));
+      issue_forward(forward, cycle + 1);
+    end
+    foreach (batch[i]) release_answer(batch[i]);
+    foreach (batch[i]) wait_request(batch[i], 6000);
+    drain_enable[CH_DAT][NETWORK] = 1'b1;
+    wait_idle(5000, "depth 48");
+    check_status_idle("depth 48");
+  endtask
+
+  // Run
+  initial begin
+    for (int i = 0; i < 64; i++) entry_owner[i] = -1;
+    for (int i = 0; i < 32; i++) forward_owner[i] = -1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    power_up();
+    case (test_name)
+      "workload":      test_workload();
+      "lookup_burst":  test_lookup_burst();
+      "forward_burst": test_forward_burst();
+      "races":         test_races();
+      "nack":          test_nack();
+      "two_agents":    test_two_agents();
+      "mesh_reset":    test_mesh_reset();
+      "reg_reset":     test_reg_reset();
+      "ecc":           test_ecc();
+      "regs":          test_regs();
+      "random":        test_random();
+      "depth48":       test_depth48();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    longint limit = 400000;
+    void'($value$plusargs("max_cycles=%d", limit));
+    while (cycle < limit) @(posedge mesh_clk);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
+    report_open();
+    finish_run();
+  end
+
+endmodule
