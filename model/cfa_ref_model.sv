@@ -230,16 +230,21 @@ package cfa_ref_model;
     return int'(e_owner(entry));
   endfunction
 
-  // Training: the new row, and whether it is written at all
+  // Training: the new row, and whether it is written at all. With parity_en set, a way of
+  // the row read with bad parity counts as empty and is written back as zero unless it is
+  // the target.
   function automatic logic [63:0] train(input logic [63:0] row, input logic [39:0] a,
                                         input int kind, input logic [4:0] agent,
-                                        output bit written);
+                                        input bit parity_en, output bit written);
     logic [23:0] tag = tag_of(a);
-    int way = hit_way(row, tag);
+    int way;
     logic [31:0] entry;
     logic [31:0] ways [2];
-    ways[0] = row[31:0];
-    ways[1] = row[63:32];
+    for (int w = 0; w < 2; w++) begin
+      ways[w] = way_of(row, w);
+      if (parity_en && ^ways[w]) ways[w] = '0;
+    end
+    way = hit_way({ways[1], ways[0]}, tag);
     written = 1'b1;
     if (kind == TRAIN_NACK) begin
       if (way < 0) begin
@@ -263,14 +268,8 @@ package cfa_ref_model;
     return {ways[1], ways[0]};
   endfunction
 
-  // Staging word errors. Code A covers data[127:0], the poison bit (check bit 18) and
-  // check bits 8:0; code B covers data[255:128] and check bits 17:9. Bits 20:19 are spare.
-  function automatic int ones(input logic [255:0] value);
-    int count = 0;
-    for (int i = 0; i < 256; i++) count += int'(value[i]);
-    return count;
-  endfunction
-
+  // Staging word errors. Code A covers data[127:0] and the poison bit (check bit 18) with
+  // check bits 8:0, code B covers data[255:128] with check bits 17:9. Bits 20:19 are spare.
   typedef struct {
     int  corrected;
     int  uncorrectable;
@@ -279,28 +278,60 @@ package cfa_ref_model;
     logic poison;
   } ecc_result_t;
 
+  // Decode of one code under a flip mask on a clean word. Data bit k sits at the k-th of
+  // the positions 1, 2, 3, ... without the powers of two. Returns 0 clean, 1 corrected,
+  // 2 uncorrectable, and the data bit that the decoder flips (or -1).
+  function automatic int secded_outcome(input logic [128:0] data_flips, input int data_bits,
+                                        input logic [8:0] check_flips, output int fixed_bit);
+    int syndrome = 0;
+    int position = 2;
+    bit parity = ^check_flips;
+    fixed_bit = -1;
+    for (int k = 0; k < data_bits; k++) begin
+      position++;
+      if ((position & (position - 1)) == 0) position++;
+      if (data_flips[k]) begin
+        syndrome ^= position;
+        parity ^= 1'b1;
+      end
+    end
+    for (int i = 0; i < 8; i++) if (check_flips[i]) syndrome ^= 1 << i;
+    if (syndrome == 0 && !parity) return 0;
+    if (!parity || syndrome > data_bits + 8) return 2;
+    position = 2;
+    for (int k = 0; k < data_bits; k++) begin
+      position++;
+      if ((position & (position - 1)) == 0) position++;
+      if (position == syndrome) fixed_bit = k;
+    end
+    return 1;
+  endfunction
+
   function automatic ecc_result_t ecc_expect(input logic [255:0] data, input logic poison,
                                              input logic [255:0] data_mask,
                                              input logic [20:0] check_mask, input bit correct_en);
     ecc_result_t result;
-    int flips_a = ones({128'b0, data_mask[127:0]}) + ones({247'b0, check_mask[8:0]})
-                  + int'(check_mask[18]);
-    int flips_b = ones({128'b0, data_mask[255:128]}) + ones({247'b0, check_mask[17:9]});
+    int fixed_a;
+    int fixed_b;
+    int outcome_a = secded_outcome({check_mask[18], data_mask[127:0]}, 129, check_mask[8:0],
+                                   fixed_a);
+    int outcome_b = secded_outcome({1'b0, data_mask[255:128]}, 128, check_mask[17:9], fixed_b);
+    logic [255:0] stored = data ^ data_mask;
+    logic stored_poison = poison ^ check_mask[18];
     result.corrected     = 0;
     result.uncorrectable = 0;
     result.data_exact    = 1'b1;
-    result.data          = data;
-    result.poison        = poison;
-    if (flips_a > 1 || flips_b > 1) begin
-      result.uncorrectable = 1;
-      result.data_exact    = 1'b0;
-      result.poison        = 1'b1;
-    end else begin
-      if (flips_a + flips_b > 0) result.corrected = 1;
-      if (!correct_en) begin
-        result.data   = data ^ data_mask;
-        result.poison = poison ^ check_mask[18];
-      end
+    result.data          = stored;
+    result.poison        = stored_poison;
+    if (outcome_a == 2 || outcome_b == 2) result.uncorrectable = 1;
+    else if (outcome_a == 1 || outcome_b == 1) result.corrected = 1;
+    if (!correct_en) return result;
+    if (fixed_a >= 128) result.poison = !result.poison;
+    else if (fixed_a >= 0) result.data[fixed_a] = !result.data[fixed_a];
+    if (fixed_b >= 0) result.data[128 + fixed_b] = !result.data[128 + fixed_b];
+    if (result.uncorrectable != 0) begin
+      result.data_exact = 1'b0;
+      result.poison     = 1'b1;
     end
     return result;
   endfunction

@@ -12,7 +12,7 @@ BENCH_RUNS := test=workload test=lookup_burst test=forward_burst test=races test
               test=two_agents test=mesh_reset test=reg_reset test=ecc test=regs \
               test=random,seed=1 test=random,seed=2
 
-.PHONY: bench bench-depth48 xcheck
+.PHONY: bench bench-depth48 xcheck xcheck-selftest
 
 bench:
 	@mkdir -p $(BENCH_DIR)
@@ -32,3 +32,11 @@ xcheck:
 	@mkdir -p $(BENCH_DIR)
 	$(SIM_XCHECK) > $(BENCH_DIR)/xcheck.log 2>&1
 	@grep -qx "XCHECK PASS" $(BENCH_DIR)/xcheck.log
+
+# The four-state check must fail when reset is never asserted.
+xcheck-selftest:
+	@mkdir -p $(BENCH_DIR)
+	@if $(SIM_XCHECK) +no_reset > $(BENCH_DIR)/xcheck_no_reset.log 2>&1 && \
+	    grep -qx "XCHECK PASS" $(BENCH_DIR)/xcheck_no_reset.log; then \
+	  echo "four-state check passed without reset"; exit 1; fi
+	@echo "four-state check failed without reset, as it must"

@@ -30,6 +30,7 @@ package cfa_bench_pkg;
   class RowUpdate;
     longint      start;
     longint      finish;       // -1 while the agent has not shown it done
+    bit          uncertain;    // may have been dropped; a later lookup tells
     logic [63:0] row;
   endclass
 
@@ -52,6 +53,7 @@ package cfa_bench_pkg;
     bit           notice_seen;
     bit           home_seen;
     bit           reissue_due;
+    int           reissues;
     bit           nack_sent;
     longint       t_nack;
     logic [9:0]   txn;
@@ -71,6 +73,7 @@ package cfa_bench_pkg;
     int           fills_out;
     bit           comp_seen;
     longint       t_comp;
+    longint       t_notice;
     bit           done;
     RowUpdate     fill_update;
     RowUpdate     nack_update;

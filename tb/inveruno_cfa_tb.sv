@@ -217,6 +217,7 @@ module inveruno_cfa_tb;
   function automatic bit set_busy(input logic [39:0] a);
     RowHistory history = history_of(a);
     foreach (history.updates[i]) begin
+      if (history.updates[i].uncertain) continue;
       if (history.updates[i].finish < 0 || history.updates[i].finish > cycle) return 1'b1;
     end
     return 1'b0;
@@ -224,6 +225,19 @@ module inveruno_cfa_tb;
 
   function automatic bit training_live();
     return model_control[1] && cycle > init_end;
+  endfunction
+
+  // Rows of the last eight updates stay in the write line buffer, and reads of their sets
+  // never reach the bank
+  int          buffered_keys [$];
+
+  function automatic bit in_line_buffer(input logic [39:0] a);
+    foreach (buffered_keys[i]) if (buffered_keys[i] == row_key(a)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit fault_hits(input logic [39:0] a);
+    return fault_on && bank_of(a) == fault_bank && set_of(a) == fault_set && !in_line_buffer(a);
   endfunction
 
   function automatic RowUpdate model_train(input logic [39:0] a, input int kind,
@@ -234,18 +248,22 @@ module inveruno_cfa_tb;
     logic [63:0] row;
     if (!training_live()) return null;
     history = history_of(a);
-    row = train(current_row(a), a, kind, agent, written);
+    row = current_row(a);
+    if (fault_hits(a)) row ^= fault_mask;
+    row = train(row, a, kind, agent, model_control[3], written);
     if (!written) return null;
     update = new();
     update.start  = cycle;
     update.finish = -1;
     update.row    = row;
     history.updates.push_back(update);
+    buffered_keys.push_back(row_key(a));
+    if (buffered_keys.size() > 8) void'(buffered_keys.pop_front());
     return update;
   endfunction
 
   function automatic void settle(input RowUpdate update);
-    if (update != null && update.finish < 0) update.finish = cycle + SETTLE;
+    if (update != null && update.finish < 0 && !update.uncertain) update.finish = cycle + SETTLE;
   endfunction
 
   // Decisions the agent may take for a lookup between its capture and its first output
@@ -266,22 +284,29 @@ module inveruno_cfa_tb;
     for (int i = first_row; i <= last_row; i++) begin
       logic [63:0] row = i < 0 ? history.base : history.updates[i].row;
       int owner;
-      if (fault_on && bank_of(request.addr) == fault_bank && set_of(request.addr) == fault_set)
-        row ^= fault_mask;
-      owner = decide(row, request.addr, model_control, model_threshold, SELF,
-                     request.t_in + 1 < init_end);
-      if (owner < 0) home_ok = 1'b1;
-      else owners[owner] = 1'b1;
-      if (model_control[3] && request.t_in + 1 >= init_end && row_parity_error(row))
-        parity_rows++;
-      rows++;
+      if (fault_hits(request.addr)) row ^= fault_mask;
+      for (int initializing = 0; initializing < 2; initializing++) begin
+        bit unsure = request.t_in >= init_unsure_from && request.t_in <= init_unsure_to;
+        if (!unsure && bit'(initializing) != (request.t_in + 1 < init_end)) continue;
+        owner = decide(row, request.addr, model_control, model_threshold, SELF,
+                       bit'(initializing));
+        if (owner < 0) home_ok = 1'b1;
+        else owners[owner] = 1'b1;
+        if (model_control[3] && !initializing && row_parity_error(row)) parity_rows++;
+        rows++;
+      end
     end
     parity_count = parity_rows == rows ? 1 : 0;
     if (parity_rows != 0 && parity_rows != rows) parity_count = -1;
   endfunction
 
+  // Lookups in this window may fall on either side of the end of table initialization
+  longint init_unsure_from = -1;
+  longint init_unsure_to = -1;
+
   function automatic void reset_model_table();
     table_rows.delete();
+    buffered_keys.delete();
   endfunction
 
   // Transactions
@@ -353,6 +378,9 @@ module inveruno_cfa_tb;
   longint dut_release_at = 0;
   int     in_sent [4];
   int     last_dat_kind = K_PLAIN;
+  bit     last_dat_beat0 = 1'b0;
+  logic [319:0] last_dat_flit = '0;
+  bit     line_order = 1'b0;
   longint last_send [4];
 
   // Peer agent for the two-agent run
@@ -495,7 +523,7 @@ module inveruno_cfa_tb;
         request.from_cache = 1'b1;
       end
       if (fill_trains(request) && set_busy(request.addr)) return 1'b0;
-      if ($urandom % 2) begin
+      if (line_order || $urandom % 2) begin
         send_fill_beat(request, 0);
         send_fill_beat(request, 1);
       end else begin
@@ -522,10 +550,15 @@ module inveruno_cfa_tb;
   endfunction
 
   function automatic void send_fill_beat(input Request request, input int beat);
+    send_fill_beat_at(request, beat, cycle);
+  endfunction
+
+  function automatic void send_fill_beat_at(input Request request, input int beat,
+                                            input longint ready);
     send_in(CH_DAT, dat_flit(OP_DATA, SELF, request.supplier, request.txn, 1'(beat),
                              beat == 0 ? request.poison0 : request.poison1, request.from_cache,
                              beat == 0 ? request.data0 : request.data1),
-            cycle, K_FILL_BEAT, request.id);
+            ready, K_FILL_BEAT, request.id);
   endfunction
 
   function automatic void run_answers();
@@ -617,11 +650,16 @@ module inveruno_cfa_tb;
     end
   endfunction
 
-  // A lookup still in the pipeline when the forward was compared: decided at its snoop
+  // A lookup still in the pipeline when the forward was compared, settled at its decision.
+  // A forward captured one cycle or more after the lookup is compared with it at L3 or
+  // later, which directed cases rely on. Random traffic can delay the compare, so there a
+  // margin is kept.
+  bit strict_intake = 1'b0;
+
   function automatic void resolve_late_hold(input Forward forward, input Request request);
     longint offset = forward.t_in - request.t_in;
     if (request.t_out != request.t_in + LOOKUP_LATENCY) return;
-    if (offset < 3) return;
+    if (offset < (strict_intake ? 1 : 3)) return;
     if (predicted(request) && request.held_forwards == 0) begin
       forward.hold = HOLD_YES;
       request.held_forwards++;
@@ -632,6 +670,36 @@ module inveruno_cfa_tb;
 
   function automatic bit predicted(input Request request);
     return request.pred_seen || request.notice_seen;
+  endfunction
+
+  function automatic void resolve_forwards(input Request request);
+    foreach (forwards[i]) begin
+      if (forwards[i].hold_request == request.id && forwards[i].hold == HOLD_EITHER
+          && !forwards[i].hold_resolved) begin
+        forwards[i].hold_resolved = 1'b1;
+        resolve_late_hold(forwards[i], request);
+      end
+    end
+  endfunction
+
+  // Oldest request for a line that can still send the given opcode
+  function automatic Request request_expecting(input logic [39:0] a, input logic [3:0] op);
+    foreach (requests[i]) begin
+      Request request = requests[i];
+      if (request.done || !request.sent || request.addr != a) continue;
+      if (op == OP_PRED_REQ && !request.pred_seen && !request.home_seen) return request;
+      if (op == OP_NOTICE && !request.notice_seen && !request.home_seen) return request;
+      if (op == OP_HOME_REQ && (!request.decided || request.reissue_due)) return request;
+    end
+    return live_request_for(a);
+  endfunction
+
+  function automatic Request request_with_txn(input logic [9:0] txn);
+    foreach (requests[i]) begin
+      if (!requests[i].done && requests[i].txn_known && requests[i].txn == txn)
+        return requests[i];
+    end
+    return null;
   endfunction
 
   function automatic bit request_released(input Request request);
@@ -645,7 +713,8 @@ module inveruno_cfa_tb;
       CH_REQ: begin
         if (op != OP_HOME_REQ) fail($sformatf("req_out carries opcode %0d", op));
         else check_home_req(flit);
-        if (flit[127:64] != '0) fail($sformatf("req_out flit has nonzero reserved bits %h", flit[127:64]));
+        if (flit[127:80] != '0 || flit[78:64] != '0)
+          fail($sformatf("req_out flit has nonzero reserved bits %h", flit[127:64]));
       end
       CH_SNP: begin
         if (flit[127:64] != '0) fail("snp_out flit has nonzero reserved bits");
@@ -710,7 +779,7 @@ module inveruno_cfa_tb;
   endfunction
 
   function automatic void check_home_req(input logic [319:0] flit);
-    Request request = live_request_for(f_addr(flit));
+    Request request = request_expecting(f_addr(flit), OP_HOME_REQ);
     if (request == null || !request.sent) begin
       fail($sformatf("unexpected HOME_REQ for 0x%0h", f_addr(flit)));
       return;
@@ -720,10 +789,15 @@ module inveruno_cfa_tb;
                      f_src(flit)));
     if (request.reissue_due) begin
       request.reissue_due = 1'b0;
+      request.reissues++;
+      if (flit[79] !== 1'b1)
+        fail($sformatf("HOME_REQ for 0x%0h after a NACK has the reissue bit clear", request.addr));
       void'(take_txn(request, f_txn(flit), "reissued HOME_REQ"));
       settle(request.nack_update);
       return;
     end
+    if (flit[79] !== 1'b0)
+      fail($sformatf("first HOME_REQ for 0x%0h has the reissue bit set", request.addr));
     if (request.decided) begin
       fail($sformatf("second HOME_REQ for 0x%0h", request.addr));
       return;
@@ -731,10 +805,11 @@ module inveruno_cfa_tb;
     decide_request(request, 1'b0, -1, "HOME_REQ");
     request.home_seen = 1'b1;
     void'(take_txn(request, f_txn(flit), "HOME_REQ"));
+    resolve_forwards(request);
   endfunction
 
   function automatic void check_pred_req(input logic [319:0] flit);
-    Request request = live_request_for(f_addr(flit));
+    Request request = request_expecting(f_addr(flit), OP_PRED_REQ);
     if (class_of(CH_SNP, flit) != NETWORK || f_dst(flit) == SELF)
       fail("PRED_REQ addressed to this agent");
     if (request == null || !request.sent || request.pred_seen || request.home_seen) begin
@@ -755,10 +830,11 @@ module inveruno_cfa_tb;
     request.owner     = int'(f_dst(flit));
     request.pred_seen = 1'b1;
     void'(take_txn(request, f_txn(flit), "PRED_REQ"));
+    resolve_forwards(request);
   endfunction
 
   function automatic void check_notice(input logic [319:0] flit);
-    Request request = live_request_for(f_addr(flit));
+    Request request = request_expecting(f_addr(flit), OP_NOTICE);
     if (request == null || !request.sent || request.notice_seen || request.home_seen) begin
       fail($sformatf("unexpected NOTICE for 0x%0h", f_addr(flit)));
       return;
@@ -768,7 +844,9 @@ module inveruno_cfa_tb;
                      f_src(flit)));
     if (!request.decided) decide_request(request, 1'b1, -1, "NOTICE");
     request.notice_seen = 1'b1;
+    request.t_notice    = cycle;
     void'(take_txn(request, f_txn(flit), "NOTICE"));
+    resolve_forwards(request);
   endfunction
 
   function automatic void check_comp(input logic [319:0] flit);
@@ -948,7 +1026,8 @@ module inveruno_cfa_tb;
     if (result.data_exact && f_data(flit) != result.data)
       fail($sformatf("forward word with mask %0h/%0h leaves with data error %0h",
                      forward.ecc_mask, forward.ecc_check_mask, f_data(flit) ^ data));
-    if (!result.data_exact && f_data(flit) != data && f_data(flit) != (data ^ forward.ecc_mask))
+    if (!result.data_exact && f_data(flit) != data && f_data(flit) != (data ^ forward.ecc_mask)
+        && f_data(flit) != result.data)
       fail("uncorrectable forward word leaves with neither stored nor sent data");
     cfa_sram_fault::where = "";
   endfunction
@@ -967,7 +1046,8 @@ module inveruno_cfa_tb;
     bit clean = f_data(flit) == data && f_poison(flit) == poison;
     bit hit = f_poison(flit) == result.poison
               && (result.data_exact ? f_data(flit) == result.data
-                                    : (f_data(flit) == data || f_data(flit) == (data ^ batch_mask)));
+                                    : (f_data(flit) == data || f_data(flit) == (data ^ batch_mask)
+                                       || f_data(flit) == result.data));
     if (clean && hit) return;
     if (hit) batch_hits++;
     else if (!clean)
@@ -998,12 +1078,12 @@ module inveruno_cfa_tb;
     Request request;
     case (f_op(flit))
       OP_HOME_REQ: begin
-        request = live_request_for(f_addr(flit));
+        request = request_with_txn(f_txn(flit));
         if (request != null && request.home_answer != ANSWER_HOLD)
           schedule_answer(A_FILL, request.id, cycle + request.latency);
       end
       OP_PRED_REQ: begin
-        request = live_request_for(f_addr(flit));
+        request = request_with_txn(f_txn(flit));
         if (request == null) return;
         if (peer_mode && f_dst(flit) == PEER) begin
           request.pred_answer = ANSWER_HOLD;
@@ -1081,11 +1161,20 @@ module inveruno_cfa_tb;
       // Inbound flit
       in_valid[c] <= 1'b0;
       if (!ms_in_reset && !dut_in_reset && can_send) begin
-        // The mesh stop alternates fill data and snoop data when both wait
+        // The mesh stop alternates fill data and snoop data when both wait, by beat or,
+        // where the run keeps the interface's order, by line
         pick = -1;
         for (int i = 0; i < inbound[c].size(); i++) begin
           if (inbound[c][i].ready <= cycle) begin
             if (pick < 0) pick = i;
+            if (c == CH_DAT && line_order && last_dat_beat0) begin
+              if (f_op(inbound[c][i].flit) == f_op(last_dat_flit) && f_beat(inbound[c][i].flit)
+                  && f_txn(inbound[c][i].flit) == f_txn(last_dat_flit)) begin
+                pick = i;
+                break;
+              end
+              continue;
+            end
             if (c == CH_DAT && inbound[c][i].kind != last_dat_kind) begin
               pick = i;
               break;
@@ -1102,7 +1191,11 @@ module inveruno_cfa_tb;
             in_sent[c]++;
             last_send[c] = cycle;
             on_send(in_item);
-            if (c == CH_DAT) last_dat_kind = in_item.kind;
+            if (c == CH_DAT) begin
+              last_dat_kind = in_item.kind;
+              last_dat_beat0 = in_item.kind != K_PLAIN && f_beat(in_item.flit) == 1'b0;
+              last_dat_flit = in_item.flit;
+            end
             break;
           end
         end
@@ -1328,7 +1421,8 @@ module inveruno_cfa_tb;
 
   // Mesh reset of the agent and the mesh stop, released skew cycles apart (positive:
   // the mesh stop leaves reset later)
-  task automatic mesh_reset(input int length, input int skew, input bit cold = 1'b0);
+  task automatic mesh_reset(input int length, input int skew, input bit cold = 1'b0,
+                            input int cold_delay = 1);
     @(posedge mesh_clk);
     mesh_rst_n <= 1'b0;
     if (cold) mesh_cold_rst_n <= 1'b0;
@@ -1344,11 +1438,17 @@ module inveruno_cfa_tb;
       start_announce();
       wait_cycles(-skew);
     end
-    // The cold reset leaves no earlier than the mesh reset; the reset run releases both together
+    // The cold reset leaves together with the mesh reset or later
     mesh_rst_n <= 1'b1;
-    if (test_name == "mesh_reset") mesh_cold_rst_n <= 1'b1;
+    if (cold_delay == 0) mesh_cold_rst_n <= 1'b1;
     @(posedge mesh_clk);
-    mesh_cold_rst_n <= 1'b1;
+    if (cold_delay <= 1) mesh_cold_rst_n <= 1'b1;
+    else fork
+      begin
+        wait_cycles(cold_delay - 1);
+        mesh_cold_rst_n <= 1'b1;
+      end
+    join_none
     dut_release_at = cycle;
     agent_release = cycle;
     init_end = cycle + INIT_CYCLES + 8;
@@ -1381,10 +1481,10 @@ module inveruno_cfa_tb;
     end
   endfunction
 
-  task automatic power_up();
+  task automatic power_up(input int cold_delay);
     reg_rst_n = 1'b0;
     repeat (3) @(posedge reg_clk);
-    mesh_reset(8, 0, 1'b1);
+    mesh_reset(20, 0, 1'b1, cold_delay);
     @(posedge reg_clk);
     reg_rst_n <= 1'b1;
     wait_cycles(CREDIT_WAIT + 12);
@@ -1443,7 +1543,10 @@ module inveruno_cfa_tb;
       @(posedge mesh_clk);
       waited++;
     end
-    if (!forward.done) fail($sformatf("forward for 0x%0h never completes", forward.addr));
+    if (!forward.done)
+      fail($sformatf("forward for 0x%0h from %0d never completes: snooped %0d beats %0d miss %0d out %0d",
+                     forward.addr, forward.requester, forward.snooped, forward.beats_in,
+                     forward.miss_sent, forward.data_out));
   endtask
 
   task automatic wait_settled(input logic [39:0] a);
@@ -1556,6 +1659,29 @@ module inveruno_cfa_tb;
       wait_idle(3000, "forward burst");
     end
     $display("FIGURE forwards_per_cycle %0.3f", real'(total) / real'(span));
+
+    // Forward tracker full: three more wait in the forward queue, the next at the snp_in head
+    begin
+      Forward batch [$];
+      for (int i = 0; i < FWD_DEPTH + 5; i++) begin
+        Forward forward = new_forward(OP_PRED_REQ, 5'(16 + i % 8), 10'(600 + i), fresh_addr(2));
+        forward.answer = i < FWD_DEPTH ? ANSWER_HOLD : ANSWER_DATA;
+        issue_forward(forward, cycle + 1);
+        batch.push_back(forward);
+      end
+      wait_cycles(100);
+      foreach (batch[i]) begin
+        if (batch[i].snooped != (i < FWD_DEPTH))
+          fail($sformatf("forward %0d of a full tracker snooped %0d", i, batch[i].snooped));
+      end
+      reg_read_check(REG_STATUS, status_word(1'b0, 0, FWD_DEPTH), 1'b0, "forward tracker full");
+      for (int i = 0; i < FWD_DEPTH; i++) begin
+        batch[i].answer = ANSWER_DATA;
+        schedule_answer(A_SNOOP, batch[i].id, cycle + 1 + i);
+      end
+      foreach (batch[i]) wait_forward(batch[i]);
+    end
+    wait_idle(3000, "forward tracker full");
     check_counters("forward burst");
     check_status_idle("forward burst");
   endtask
@@ -1566,7 +1692,10 @@ module inveruno_cfa_tb;
     wait_init();
     reg_write_check(REG_THRESHOLD, 32'd1);
 
-    // Forward swept over the lookup's stages: held from L3 on
+    // Forward swept over the lookup's stages (murphi_r3_forward_at_lookup.txt). Captured a
+    // cycle or more after the lookup, it is compared at L3 or later and held. Captured with it
+    // or earlier, the lookup is still in L2 or before and the forward goes on.
+    strict_intake = 1'b1;
     for (int offset = -2; offset <= 9; offset++) begin
       logic [39:0] line = fresh_addr(3);
       Request request;
@@ -1582,18 +1711,47 @@ module inveruno_cfa_tb;
       wait_cycles(120);
       if (!request.decided || request.owner != 12)
         fail($sformatf("race offset %0d: lookup not predicted", offset));
-      if (offset >= 3 && forward.snooped)
+      if (offset >= 1 && forward.snooped)
         fail($sformatf("race offset %0d: forward not held", offset));
-      if (offset < 0 && !forward.snooped)
-        fail($sformatf("race offset %0d: forward ahead of the lookup was held", offset));
+      if (offset <= 0 && !forward.snooped)
+        fail($sformatf("race offset %0d: forward ahead of L3 was held", offset));
       release_answer(request);
       wait_request(request);
       wait_forward(forward);
       wait_settled(line);
     end
 
-    // Forward around the completion of its entry
-    for (int delay = 0; delay <= 16; delay++) begin
+    // Two forwards for one line: the first travels with the lookup from L3 and fills the new
+    // entry's slot, the second is compared while that lookup allocates and goes on
+    begin
+      logic [39:0] line = fresh_addr(3);
+      Request request;
+      Forward first;
+      Forward second;
+      longint start;
+      train_line(line, 5'd12, 1);
+      request = new_request(line);
+      request.pred_answer = ANSWER_HOLD;
+      first = new_forward(OP_HOME_FWD, 5'd20, 10'h140, line);
+      second = new_forward(OP_HOME_FWD, 5'd22, 10'h141, line);
+      start = cycle + 4;
+      issue_request(request, start);
+      issue_forward(first, start + 1);
+      issue_forward(second, start + 2);
+      wait_cycles(120);
+      if (request.owner != 12) fail("forward pair: lookup not predicted");
+      if (first.snooped) fail("forward pair: forward that travelled from L3 was not held");
+      if (!second.snooped) fail("forward pair: second forward waits behind a full slot");
+      release_answer(request);
+      wait_request(request);
+      wait_forward(first);
+      wait_forward(second);
+      wait_settled(line);
+    end
+    strict_intake = 1'b0;
+
+    // Forward around the completion of its entry (murphi_r2_forward_at_completion.txt)
+    for (int delay = 0; delay <= 24; delay++) begin
       logic [39:0] line = fresh_addr(3);
       Request request;
       Forward forward;
@@ -1610,6 +1768,102 @@ module inveruno_cfa_tb;
       wait_request(request);
       wait_forward(forward);
       wait_settled(line);
+    end
+
+    // Two fills to one set with their beats interleaved, the gap before the second fill's
+    // last beat swept (murphi_r10_two_updates.txt)
+    for (int gap = 0; gap <= 4; gap++) begin
+      logic [39:0] line_x = gap == 0 ? 40'h00_0000_0800 : addr_in_set(3'd1, 8'(gap), 24'h1);
+      logic [39:0] line_y = gap == 0 ? 40'h00_0040_0000 : addr_in_set(3'd1, 8'(gap), 24'h800);
+      Request request_x = new_request(line_x);
+      Request request_y = new_request(line_y);
+      Request lookup_x;
+      Request lookup_y;
+      longint start;
+      request_x.home_answer = ANSWER_HOLD;
+      request_y.home_answer = ANSWER_HOLD;
+      issue_request(request_x, cycle + 1);
+      issue_request(request_y, cycle + 1);
+      while (!request_x.home_seen || !request_y.home_seen) @(posedge mesh_clk);
+      request_x.home_answer = ANSWER_DATA;
+      request_y.home_answer = ANSWER_DATA;
+      request_x.supplier = 5'd9;
+      request_y.supplier = 5'd11;
+      request_x.from_cache = 1'b1;
+      request_y.from_cache = 1'b1;
+      start = cycle + 4;
+      send_fill_beat_at(request_x, 0, start);
+      send_fill_beat_at(request_y, 0, start);
+      send_fill_beat_at(request_x, 1, start);
+      send_fill_beat_at(request_y, 1, start + 3 + gap);
+      wait_request(request_x);
+      wait_request(request_y);
+      wait_settled(line_x);
+      wait_settled(line_y);
+      lookup_x = new_request(line_x);
+      lookup_y = new_request(line_y);
+      issue_request(lookup_x, cycle + 1);
+      issue_request(lookup_y, cycle + 1);
+      wait_request(lookup_x);
+      wait_request(lookup_y);
+      if (lookup_x.owner != 9 || lookup_y.owner != 11)
+        fail($sformatf("fills %0d cycles apart in one set predict %0d and %0d", gap,
+                       lookup_x.owner, lookup_y.owner));
+      wait_settled(line_x);
+      wait_settled(line_y);
+    end
+
+    // Lookup a few cycles behind the fill that trains its row (murphi_r10_update_then_lookup.txt).
+    // A lookup that reads behind the update predicts, so the outcome never turns back to home
+    // as the lookup comes later.
+    begin
+      bit seen_predicted = 1'b0;
+      for (int k = 0; k <= 6; k++) begin
+        logic [39:0] line = addr_in_set(3'd1, 8'(8 + k), 24'(300 + k));
+        Request request = new_request(line);
+        Request lookup = new_request(line);
+        longint start;
+        request.home_answer = ANSWER_HOLD;
+        issue_request(request, cycle + 1);
+        while (!request.home_seen) @(posedge mesh_clk);
+        request.home_answer = ANSWER_DATA;
+        request.supplier = 5'd9;
+        request.from_cache = 1'b1;
+        start = cycle + 4;
+        send_fill_beat_at(request, 0, start);
+        send_fill_beat_at(request, 1, start);
+        issue_request(lookup, start + 2 + k);
+        wait_request(request);
+        wait_request(lookup);
+        if (lookup.owner >= 0) seen_predicted = 1'b1;
+        else if (seen_predicted)
+          fail($sformatf("lookup %0d cycles behind a fill goes home after earlier ones predicted",
+                         k + 2));
+        wait_settled(line);
+      end
+      if (!seen_predicted) fail("no lookup behind a fill predicted");
+    end
+
+    // Beat 0 of 32 fills before any beat 1 (murphi_r11_fill_by_line.txt). At this depth every
+    // fill line holds one beat 0 and the beat 1s behind them still get in.
+    begin
+      Request batch [$];
+      for (int i = 0; i < FILL_LINES; i++) begin
+        Request request = new_request(fresh_addr(8));
+        request.home_answer = ANSWER_HOLD;
+        request.latency = 2;
+        issue_request(request, cycle + 1);
+        batch.push_back(request);
+      end
+      foreach (batch[i]) while (!batch[i].home_seen) @(posedge mesh_clk);
+      foreach (batch[i]) begin
+        batch[i].home_answer = ANSWER_DATA;
+        batch[i].supplier = home_of(batch[i].addr);
+        batch[i].from_cache = 1'b0;
+        send_fill_beat_at(batch[i], 0, cycle + 1);
+      end
+      foreach (batch[i]) send_fill_beat_at(batch[i], 1, cycle + 1);
+      foreach (batch[i]) wait_request(batch[i]);
     end
 
     // Two updates to one set, one and two cycles apart
@@ -1672,7 +1926,8 @@ module inveruno_cfa_tb;
     wait_settled(line);
     expect_lookup(line, -1, "after one NACK");
 
-    // First forward held, second straight through, released at the NACK
+    // First forward held, second straight through, released at the NACK, and a third after
+    // the NACK not held (murphi_case2_hold_after_nack.txt)
     line = fresh_addr(4);
     train_line(line, 5'd14, 2);
     request = new_request(line);
@@ -1708,6 +1963,7 @@ module inveruno_cfa_tb;
     wait_settled(line);
 
     // NACK on an entry in HOME: reissue without training or counting
+    // (murphi_nack_in_home_state.txt)
     line = fresh_addr(4);
     request = new_request(line);
     request.home_answer = ANSWER_HOLD;
@@ -1721,6 +1977,12 @@ module inveruno_cfa_tb;
     request.home_answer = ANSWER_DATA;
     schedule_answer(A_FILL, request.id, cycle + 1);
     wait_request(request);
+    if (request.reissues != 1) fail("NACK in HOME state did not reissue once");
+
+    // A NACK for the freed entry and one beyond the tracker are dropped
+    send_in(CH_RSP, rsp_flit(OP_NACK, SELF, 5'd17, request.txn, line), cycle + 1);
+    send_in(CH_RSP, rsp_flit(OP_NACK, SELF, 5'd17, {epoch, 6'd63}, line), cycle + 1);
+    wait_cycles(20);
 
     // Memory lines never train
     line = fresh_addr(4);
@@ -1793,6 +2055,81 @@ module inveruno_cfa_tb;
                      fill_lines_done - blocked_fills));
     drain_enable[CH_DAT][NETWORK] = 1'b1;
     wait_idle(5000, "two agents data");
+
+    // One free entry on each side, each predicting the other for one line
+    // (murphi_r1_direct_on_req.txt). The peer's direct request comes on snp_in and is
+    // served while our req_in head waits for an entry.
+    begin
+      logic [39:0] line = fresh_addr(9);
+      Request fillers [$];
+      Request request_x;
+      Request request_y;
+      Forward direct;
+      train_line(line, PEER, 1);
+      for (int i = 0; i < tracker_depth - 1; i++) begin
+        Request request = new_request(fresh_addr(9));
+        request.home_answer = ANSWER_HOLD;
+        issue_request(request, cycle + 1);
+        fillers.push_back(request);
+      end
+      foreach (fillers[i]) while (!fillers[i].home_seen) @(posedge mesh_clk);
+      request_x = new_request(line);
+      request_x.pred_answer = ANSWER_HOLD;
+      issue_request(request_x, cycle + 1);
+      while (!request_x.pred_seen) @(posedge mesh_clk);
+      request_y = new_request(fresh_addr(9));
+      issue_request(request_y, cycle + 1);
+      direct = new_forward(OP_PRED_REQ, PEER, 10'h3e0, line);
+      direct.answer = ANSWER_NACK;
+      issue_forward(direct, cycle + 2);
+      wait_forward(direct, 300);
+      if (request_y.decided) fail("lookup decided while the tracker was full");
+      release_answer(request_x);
+      foreach (fillers[i]) release_answer(fillers[i]);
+      wait_request(request_x);
+      wait_request(request_y);
+      foreach (fillers[i]) wait_request(fillers[i]);
+      wait_idle(3000, "one free entry each");
+    end
+
+    // The COMP of a request leaves ahead of the NOTICE of the next request for its line,
+    // with rsp_out credit held back meanwhile (murphi_comp_after_fill.txt)
+    begin
+      logic [39:0] line = fresh_addr(9);
+      Request first;
+      Request second;
+      Forward direct;
+      train_line(line, PEER, 1);
+      first = new_request(line);
+      first.pred_answer = ANSWER_HOLD;
+      issue_request(first, cycle + 1);
+      while (!first.notice_seen) @(posedge mesh_clk);
+      wait_cycles(10);
+      drain_enable[CH_RSP][NETWORK] = 1'b0;
+      for (int i = agent_credits[CH_RSP][NETWORK]; i > 0; i--) begin
+        Forward plug = new_forward(OP_PRED_REQ, 5'd20, 10'(896 + i), fresh_addr(9));
+        plug.answer = ANSWER_NACK;
+        issue_forward(plug, cycle + 1);
+        wait_forward(plug);
+      end
+      release_answer(first);
+      while (first.fills_out < 2) @(posedge mesh_clk);
+      settle(first.fill_update);
+      direct = new_forward(OP_PRED_REQ, PEER, 10'h3e1, line);
+      issue_forward(direct, cycle + 1);
+      wait_forward(direct);
+      second = new_request(line);
+      issue_request(second, cycle + 1);
+      while (!second.pred_seen) @(posedge mesh_clk);
+      wait_cycles(20);
+      if (first.comp_seen || second.notice_seen) fail("rsp_out sent without credit");
+      drain_enable[CH_RSP][NETWORK] = 1'b1;
+      wait_request(first);
+      wait_request(second);
+      if (second.t_notice < first.t_comp)
+        fail("NOTICE of a newer request for the line overtook the older COMP");
+    end
+    wait_idle(5000, "two agents");
     check_counters("two agents");
     check_status_idle("two agents");
   endtask
@@ -1836,14 +2173,15 @@ module inveruno_cfa_tb;
     Request first;
     logic [3:0] old_epoch;
     logic [39:0] line;
+    int boundary = -1;
     wait_init();
     reg_write_check(REG_CONTROL, 32'h3);
     reg_write_check(REG_THRESHOLD, 32'h3);
     start_abandoned_traffic(10, held);
     old_epoch = epoch;
 
-    // The mesh stop leaves reset 16 cycles after the agent
-    mesh_reset(12, 16);
+    // The mesh stop leaves reset 16 cycles after the agent, both after the shortest pulse
+    mesh_reset(20, 16);
     first = new_request(fresh_addr(11));
     issue_request(first, cycle);
     line = fresh_addr(11);
@@ -1873,9 +2211,9 @@ module inveruno_cfa_tb;
     held.delete();
     start_abandoned_traffic(12, held);
     old_epoch = epoch;
-    mesh_reset(10, -16);
+    mesh_reset(20, -16);
     wait_cycles(40);
-    mesh_reset(10, -16);
+    mesh_reset(20, -16);
     first = new_request(fresh_addr(13));
     issue_request(first, cycle);
     wait_cycles(CREDIT_WAIT + 4);
@@ -1892,6 +2230,65 @@ module inveruno_cfa_tb;
     train_line(line, 5'd18, 2);
     expect_lookup(line, 18, "after resets");
     wait_idle(3000, "mesh reset");
+
+    // Lookups across the end of table initialization, first on a row that a read fault makes
+    // predict, then after another reset at the same times on a row with bad parity
+    mesh_reset(20, 0);
+    init_edge_sweep(1'b0, boundary);
+    mesh_reset(20, 0);
+    init_edge_sweep(1'b1, boundary);
+
+    // Epoch after power-up, the cold reset released with the mesh reset and five cycles later
+    for (int delay = 0; delay <= 5; delay += 5) begin
+      mesh_reset(20, 0, 1'b1, delay);
+      wait_init();
+      check_status_idle($sformatf("cold reset released %0d cycles after the mesh reset", delay));
+      expect_lookup(fresh_addr(13), -1, "first request after power-up");
+    end
+    wait_idle(3000, "mesh reset");
+  endtask
+
+  // Lookups every other cycle to one row across the end of initialization. A lookup whose
+  // bank read falls in the initialization goes home without a parity check. The first sweep
+  // finds the first lookup that read the bank, and the second expects exactly the lookups
+  // from there on to count a parity error.
+  task automatic init_edge_sweep(input bit bad_parity, inout int boundary);
+    logic [39:0] line = addr_in_set(3'd4, 8'd77, 24'h777);
+    Request sweep [$];
+    longint start = dut_release_at + INIT_CYCLES - 30;
+    int first_read = -1;
+    int reads = 0;
+    wait_cycles(CREDIT_WAIT + 8);
+    reg_write_check(REG_CONTROL, 32'hd);
+    table_fault(line, bad_parity ? 64'h1 : {32'b0, make_entry(tag_of(line), 5'd12, 2'd3)});
+    init_unsure_from = start;
+    init_unsure_to = start + 60;
+    if (cycle >= start) fail("initialization ended before the sweep");
+    for (int i = 0; i < 24; i++) begin
+      Request request = new_request(line);
+      issue_request(request, start + 2 * i);
+      sweep.push_back(request);
+    end
+    foreach (sweep[i]) wait_request(sweep[i]);
+    table_fault(line, '0);
+    foreach (sweep[i]) begin
+      if (sweep[i].owner >= 0 && first_read < 0) first_read = i;
+      if (first_read >= 0 && i >= first_read && sweep[i].owner < 0 && !bad_parity)
+        fail($sformatf("lookup %0d near the end of initialization went home after one predicted", i));
+      if (boundary >= 0 && i >= boundary) reads++;
+    end
+    if (bad_parity) begin
+      if (first_read >= 0) fail("lookup predicted from a row with bad parity");
+      expect_parity += reads;
+    end else begin
+      if (first_read <= 0) fail($sformatf("initialization sweep: first bank read at lookup %0d",
+                                          first_read));
+      boundary = first_read;
+    end
+    init_unsure_from = -1;
+    init_unsure_to = -1;
+    reg_write_check(REG_CONTROL, 32'hf);
+    check_counters(bad_parity ? "parity at the end of initialization" : "end of initialization");
   endtask
 
   // Register-port reset alone and mesh reset during an access
@@ -2065,6 +2462,14 @@ module inveruno_cfa_tb;
     forward_fault('0, 21'h101, number++);
     forward_fault('0, (21'h1 << 9) | (21'h1 << 17), number++);
     forward_fault(256'h1 << 200, 21'h1 << 20, number++);
+
+    // Triple flips: syndromes past the last position in each code, then one that the code
+    // takes for a flipped check bit
+    forward_fault((256'h1 << 127) | 256'h3, '0, number++);
+    forward_fault((256'h1 << 255) | (256'h3 << 128), '0, number++);
+    forward_fault(256'h3, 21'h1 << 18, number++);
+    forward_fault((256'h1 << 120) | 256'h11, '0, number++);
+    forward_fault(256'hb, '0, number++);
     check_counters("forward staging faults");
 
     // Correction off: single errors pass through, still counted
@@ -2073,6 +2478,8 @@ module inveruno_cfa_tb;
     forward_fault(256'h1 << 250, '0, number++);
     forward_fault('0, 21'h1 << 18, number++);
     forward_fault('0, 21'h1 << 3, number++);
+    forward_fault((256'h1 << 127) | 256'h3, '0, number++);
+    forward_fault(256'h3, 21'h1 << 18, number++);
     reg_write_check(REG_CONTROL, 32'hf);
     check_counters("correction off");
 
@@ -2123,6 +2530,12 @@ module inveruno_cfa_tb;
     logic [39:0] other;
     logic [39:0] empty;
     Request held [$];
+    Forward served [$];
+    int dropped_seen = 0;
+    logic [39:0] victim;
+    logic [39:0] replaced;
+    logic [39:0] kept;
+    logic [39:0] cleared;
     wait_init();
 
     // Reset values
@@ -2199,16 +2612,38 @@ module inveruno_cfa_tb;
     reg_write_check(REG_CONTROL, 32'hf);
     check_counters("parity");
 
+    // Updates with parity checking on: a bad way counts as empty, and is cleared
+    victim = addr_in_set(3'd5, 8'd210, 24'h5001);
+    replaced = addr_in_set(3'd5, 8'd210, 24'h5002);
+    kept = addr_in_set(3'd2, 8'd200, 24'h5003);
+    cleared = addr_in_set(3'd2, 8'd200, 24'h5004);
+    train_line(victim, 5'd14, 2);
+    train_line(kept, 5'd14, 1);
+    train_line(cleared, 5'd15, 1);
+    for (int i = 0; i < 10; i++) train_line(fresh_addr(18), 5'd3, 1);
+    table_fault(victim, 64'h1);
+    train_line(replaced, 5'd15, 1);
+    table_fault(kept, 64'h1_0000_0000);
+    train_line(kept, 5'd14, 1);
+    table_fault(kept, '0);
+    expect_lookup(victim, -1, "bad way taken as the victim");
+    expect_lookup(replaced, 15, "update into a bad way");
+    expect_lookup(cleared, -1, "bad way cleared by an update");
+    expect_lookup(kept, 14, "good way beside a bad one");
+    check_counters("parity on updates");
+
     // Counters clear on any write
     reg_write_check(REG_PARITY_ERRORS, 32'h0);
     expect_parity = 0;
     check_counters("cleared parity");
 
-    // Updates dropped in a long burst of lookups: four wait, two are lost
+    // Updates meeting a long burst of lookups. The training FIFO fills, and a forward
+    // tracker update that arrives beside a NACK update with one place left is dropped.
+    // Which ones are lost depends on the cycle, so every served line is probed afterwards.
     reg_write_check(REG_THRESHOLD, 32'd2);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 8; i++) begin
       Request request;
-      logic [39:0] a = fresh_addr(19);
+      logic [39:0] a = addr_in_set(3'(i), 8'(100 + i), 24'(7000 + i));
       train_line(a, 5'd12, 2);
       request = new_request(a);
       request.pred_answer = ANSWER_HOLD;
@@ -2216,6 +2651,14 @@ module inveruno_cfa_tb;
       held.push_back(request);
     end
     foreach (held[i]) while (!held[i].pred_seen) @(posedge mesh_clk);
+    for (int i = 0; i < 8; i++) begin
+      Forward forward = new_forward(OP_PRED_REQ, 5'(16 + i), 10'(500 + i),
+                                    addr_in_set(3'(i), 8'(120 + i), 24'(7100 + i)));
+      forward.answer = ANSWER_HOLD;
+      issue_forward(forward, cycle + 1 + i);
+      served.push_back(forward);
+    end
+    foreach (served[i]) while (!served[i].snooped) @(posedge mesh_clk);
     wait_cycles(10);
     begin
       longint start = cycle + 4;
@@ -2227,17 +2670,49 @@ module inveruno_cfa_tb;
       foreach (held[i]) begin
         held[i].pred_answer = ANSWER_NACK;
         send_in(CH_RSP, rsp_flit(OP_NACK, SELF, 5'd12, held[i].txn, held[i].addr),
-                start + 6 + i, K_OWNER_NACK, held[i].id);
+                start + 8 + i, K_OWNER_NACK, held[i].id);
+      end
+      foreach (served[i]) begin
+        served[i].answer = ANSWER_DATA;
+        schedule_answer(A_SNOOP, served[i].id, start + 6);
       end
     end
-    while (!held[5].nack_sent) @(posedge mesh_clk);
-    for (int i = 4; i < 6; i++) begin
-      RowHistory history = history_of(held[i].addr);
-      void'(history.updates.pop_back());
+    foreach (served[i]) begin
+      while (served[i].update == null && !served[i].done) @(posedge mesh_clk);
+      if (served[i].update != null) served[i].update.uncertain = 1'b1;
     end
-    expect_dropped += 2;
     wait_idle(4000, "dropped updates");
-    foreach (held[i]) expect_lookup(held[i].addr, i < 4 ? -1 : 12, "NACK in a lookup burst");
+
+    // Request tracker updates always enter the FIFO
+    foreach (held[i]) expect_lookup(held[i].addr, -1, "NACK in a lookup burst");
+
+    // Served lines: predicted when their update landed, else counted as dropped
+    reg_write_check(REG_THRESHOLD, 32'd1);
+    foreach (served[i]) begin
+      Request probe = new_request(served[i].addr);
+      RowHistory history = history_of(served[i].addr);
+      probe.pred_answer = ANSWER_HOLD;
+      probe.home_answer = ANSWER_HOLD;
+      issue_request(probe, cycle + 1);
+      while (!probe.decided) @(posedge mesh_clk);
+      if (served[i].update == null) fail("served forward raised no update");
+      else if (probe.owner == int'(served[i].requester)) begin
+        served[i].update.uncertain = 1'b0;
+        served[i].update.finish = cycle;
+      end else if (probe.owner < 0) begin
+        history.updates.delete(history.updates.size() - 1);
+        dropped_seen++;
+      end else fail($sformatf("served line 0x%0h predicted at agent %0d", served[i].addr,
+                              probe.owner));
+      release_answer(probe);
+      wait_request(probe);
+      wait_settled(served[i].addr);
+    end
+    $display("updates dropped in the lookup burst: %0d of %0d served", dropped_seen,
+             served.size());
+    if (dropped_seen == 0) fail("no update was dropped in the lookup burst");
+    expect_dropped += dropped_seen;
+    reg_write_check(REG_THRESHOLD, 32'd2);
     check_counters("dropped updates");
     clear_counters();
     check_counters("cleared");
@@ -2250,6 +2725,7 @@ module inveruno_cfa_tb;
     int agents [$] = '{3, 12, 20, 27};
     int forward_txn = 0;
     for (int i = 0; i < 40; i++) pool.push_back(fresh_addr(21));
+    $display("random traffic, seed %0d, first draw %0d", seed, rand_range(0, 999999));
     wait_init();
     reg_write_check(REG_THRESHOLD, 32'(rand_range(1, 2)));
     drain_stall_pct = 15;
@@ -2285,9 +2761,12 @@ module inveruno_cfa_tb;
     check_status_idle("random");
   endtask
 
-  // Misses beyond the fill lines, at a tracker depth of 48
+  // Misses beyond the fill lines, at a tracker depth of 48. Above 32 entries the two beats
+  // of a line must arrive back to back, beat 0 first, so the interleaved order of
+  // murphi_r11_fill_by_line.txt runs in the races run at depth 32 instead.
   task automatic test_depth48();
     Request batch [$];
+    line_order = 1'b1;
     wait_init();
     for (int i = 0; i < 48; i++) begin
       Request request = new_request(fresh_addr(22));
@@ -2317,7 +2796,7 @@ module inveruno_cfa_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    power_up();
+    power_up(test_name == "mesh_reset" ? 0 : 1);
     case (test_name)
       "workload":      test_workload();
       "lookup_burst":  test_lookup_burst();
