@@ -16,6 +16,7 @@ endef
 
 include tools/tools.mk
 include model/murphi/model.mk
+include tb/bench.mk
 
 # Design inputs
 NETLIST ?= $(SYNTH_NETLIST)
@@ -39,6 +40,7 @@ SIGNOFF_JOBS ?= 4
 
 .DELETE_ON_ERROR:
 .PHONY: all place ci-flow early picture check-floorplan check-floorplan-selftest clean-flow FORCE
+.PHONY: cts grt drt gds routed-picture check-clock-layers check-clock-layers-selftest signoff
 .PHONY: ci ci-signoff ci-netlist ci-equivalence
 
 all: place picture check-floorplan
@@ -68,6 +70,12 @@ $(eval $(call stage_rules,scan_swap,scan_swap,$(call stage_odb,pdn),pdn))
 $(eval $(call stage_rules,global_place,global_place,$(call stage_odb,scan_swap) $(TIMING_INPUTS),scan_swap))
 $(eval $(call stage_rules,scan_stitch,scan_stitch,$(call stage_odb,global_place),global_place))
 $(eval $(call stage_rules,place,detail_place,$(call stage_odb,scan_stitch) $(TIMING_INPUTS),scan_stitch))
+
+# Clock tree, global route and detailed route
+ROUTE_COMMON := flow/route_settings.tcl flow/route_common.tcl $(FLOW_HOOKS)
+$(eval $(call stage_rules,cts,clock_tree,$(call stage_odb,place) $(TIMING_INPUTS) $(ROUTE_COMMON),place))
+$(eval $(call stage_rules,grt,global_route,$(call stage_odb,cts) $(TIMING_INPUTS) $(ROUTE_COMMON),cts))
+$(eval $(call stage_rules,final,detail_route,$(call stage_odb,grt) $(TIMING_INPUTS) $(ROUTE_COMMON),grt))
 
 PLACED := $(call stage_odb,place)
 PLACED_DEF := $(FLOW_BUILD)/place/$(DESIGN).def
@@ -115,28 +123,110 @@ check-floorplan-selftest:
 	grep "MISS" $(FLOW_BUILD)/selftest/check_floorplan.out; exit $$status
 	@echo "check_floorplan failed on the bad case with every expected miss"
 
+# Routed design
+FINAL := $(FLOW_BUILD)/final
+FINAL_ODB := $(call stage_odb,final)
+FINAL_DEF := $(FINAL)/$(DESIGN).def
+FINAL_GDS := $(FINAL)/$(DESIGN).gds
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram7_64x21.lef
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+cts: $(call stage_odb,cts)
+grt: $(call stage_odb,grt)
+drt: $(FINAL_ODB)
+
+# The kit has no layout of the SRAM macros, so they stay empty cells.
+$(FINAL_GDS): $(FINAL_ODB) flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $(FINAL_DEF) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(KIT_LEFS) --gds $(KIT_GDS) --no-layout fakeram --out $@
+
+gds: $(FINAL_GDS)
+
+# Picture of the routed design: macros and the M6 and M7 wires, which hold
+# the clock trunks. At 0.55 um a pixel the cells are not drawn, and the
+# picture stays under 300 KB.
+runs/routed.png: $(FINAL_ODB) flow/picture.tcl flow/settings.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.55 PICTURE_LAYERS="M6 M7" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
+
+routed-picture: runs/routed.png
+
+# Clock trunks of the routed design on M6 and M7
+check-clock-layers: $(FINAL_ODB)
+	CHECK_DESIGN=$(FINAL_ODB) $(PNR) -log $(FLOW_BUILD)/check_clock_layers.log scripts/check_clock_layers.tcl
+
+# The check must fail on a design whose trunks leave M6 and M7.
+CLOCK_CASE := tests/cases/check_clock_layers_bad
+check-clock-layers-selftest:
+	@mkdir -p $(FLOW_BUILD)/selftest
+	@if CHECK_DESIGN=$(CLOCK_CASE)/design.def CHECK_CLOCK_PORTS=mesh_clk \
+	    $(PNR) -log $(FLOW_BUILD)/selftest/check_clock_layers.log scripts/check_clock_layers.tcl \
+	    > $(FLOW_BUILD)/selftest/check_clock_layers.out 2>&1; then \
+	  echo "check_clock_layers passed a design whose trunks leave M6 and M7"; exit 1; \
+	fi
+	@status=0; while read -r expected; do \
+	  grep -q "MISS: .*$$expected" $(FLOW_BUILD)/selftest/check_clock_layers.out || \
+	    { echo "check_clock_layers did not report: $$expected"; status=1; }; \
+	done < $(CLOCK_CASE)/expected.txt; \
+	grep "MISS" $(FLOW_BUILD)/selftest/check_clock_layers.out; exit $$status
+	@echo "check_clock_layers failed on the bad case with every expected miss"
+
+# Whole sign-off, both modes and every corner, then the project's own checks.
+# Each step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_RUN_JOBS ?= 3
+signoff: $(FINAL_GDS)
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_RUN_JOBS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-clock-layers || status=1; \
+	exit $$status
+
 # Continuous integration
-# Every step runs with its output in a log of its own. The first failure
-# stops the run and prints the end of its log. CI runs the flow on to
-# detailed placement, because the keep-out check needs legal cells.
-CI_GROUPS ?= lock,design,bench
+# Every step runs with its output in a log of its own. The sign-off groups
+# on the sources (the bench and its mutants take most of the time) run in
+# the background beside the flow, and CI waits for them at the end. The
+# first failure stops the run and prints the end of its log. CI runs the
+# flow on to detailed placement, because the keep-out check needs legal
+# cells.
+CI_GROUPS ?= lock,design,bench,mutants
 CI_DIR := $(BUILD)/ci
 CI_NETLIST := $(FLOW_BUILD)/place/$(DESIGN).v
-CI_STEPS := grade ci-signoff synth ci-flow ci-netlist ci-equivalence early check-floorplan check-floorplan-selftest
+CI_STEPS := synth ci-flow ci-netlist ci-equivalence early check-floorplan check-floorplan-selftest \
+            xcheck xcheck-selftest bench-depth48
+
+define ci_report
+printf 'ci: %-26s %-4s %3dm%02ds\n' $(1) $(2) $$(($(3) / 60)) $$(($(3) % 60))
+endef
 
 ci:
 	@mkdir -p $(CI_DIR)/logs
-	@total=0; for step in $(CI_STEPS); do \
+	@begin=$$(date +%s); \
+	if ! $(MAKE) --no-print-directory grade > $(CI_DIR)/logs/grade.log 2>&1; then \
+	  tail -n 40 $(CI_DIR)/logs/grade.log; echo "ci: stopped at grade"; exit 1; fi; \
+	secs=$$(( $$(date +%s) - begin )); $(call ci_report,grade,pass,$$secs); \
+	signoff_start=$$(date +%s); \
+	( $(MAKE) --no-print-directory ci-signoff > $(CI_DIR)/logs/ci-signoff.log 2>&1; \
+	  echo $$? > $(CI_DIR)/ci-signoff.status ) & \
+	signoff_pid=$$!; \
+	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/logs/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
-	  seconds=$$(( $$(date +%s) - start )); total=$$(( total + seconds )); \
-	  printf 'ci: %-26s %-4s %3dm%02ds\n' $$step $$result $$((seconds / 60)) $$((seconds % 60)); \
+	  secs=$$(( $$(date +%s) - start )); $(call ci_report,$$step,$$result,$$secs); \
 	  if [ $$result = FAIL ]; then \
 	    tail -n 40 $(CI_DIR)/logs/$$step.log; \
-	    echo "ci: stopped at $$step, log in $(CI_DIR)/logs/$$step.log"; exit 1; \
+	    echo "ci: stopped at $$step, log in $(CI_DIR)/logs/$$step.log"; \
+	    kill $$signoff_pid 2> /dev/null; exit 1; \
 	  fi; \
 	done; \
-	printf 'ci: %-26s %-4s %3dm%02ds\n' total pass $$((total / 60)) $$((total % 60))
+	wait $$signoff_pid; \
+	if [ "$$(cat $(CI_DIR)/ci-signoff.status)" = 0 ]; then result=pass; else result=FAIL; fi; \
+	secs=$$(( $$(date +%s) - signoff_start )); $(call ci_report,ci-signoff,$$result,$$secs); \
+	if [ $$result = FAIL ]; then \
+	  tail -n 40 $(CI_DIR)/logs/ci-signoff.log; echo "ci: ci-signoff failed, log in $(CI_DIR)/logs/ci-signoff.log"; exit 1; fi; \
+	secs=$$(( $$(date +%s) - begin )); $(call ci_report,total,pass,$$secs)
 
 ci-signoff: $(GRADE_LIB)/SS
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_GROUPS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
@@ -153,6 +243,7 @@ ci-equivalence: $(CI_NETLIST) $(SYNTH_NETLIST)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/macros $(FLOW_BUILD)/pins $(FLOW_BUILD)/pdn \
-	  $(FLOW_BUILD)/scan_swap $(FLOW_BUILD)/global_place $(FLOW_BUILD)/scan_stitch $(FLOW_BUILD)/place
+	  $(FLOW_BUILD)/scan_swap $(FLOW_BUILD)/global_place $(FLOW_BUILD)/scan_stitch $(FLOW_BUILD)/place \
+	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/grt $(FLOW_BUILD)/final
 
 FORCE:

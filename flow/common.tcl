@@ -159,13 +159,14 @@ proc compare_names {a b} {
 }
 
 # Each macro must be placed and fixed, R0 or MY, inside the core, on the
-# site grid in x and the row grid in y, and clear of the others.
+# site grid in x with its M4 pins on the M4 tracks, and clear of the others.
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
   set site [expr {round($::site_width * $dbu)}]
-  set row [expr {round($::row_height * $dbu)}]
+  set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$tracks getGridPatternY 0] track_origin track_count track_pitch
   set errors {}
   set boxes {}
   foreach inst [block_instances] {
@@ -180,8 +181,18 @@ proc check_macros {} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       lappend errors "$name lies outside the core"
     }
-    if {([$box xMin] - [$core xMin]) % $site != 0 || ([$box yMin] - [$core yMin]) % $row != 0} {
-      lappend errors "$name is off the site and row grid"
+    if {([$box xMin] - [$core xMin]) % $site != 0} {
+      lappend errors "$name is off the site grid"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_pitch != 0} {
+        lappend errors "$name has [[$iterm getMTerm] getName] off the M4 tracks"
+      }
+      break
     }
     foreach other $boxes {
       lassign $other other_name other_box

@@ -13,6 +13,10 @@ set block [ord::get_db_block]
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
+
+# Sign-off wants a buffer between every switching port and the logic, and
+# repair alone left six ports without one (run 013).
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 $test_ports
 global_connect

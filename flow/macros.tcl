@@ -19,9 +19,11 @@ proc snap_y {y} {
   set row [expr {round($::row_height * $::dbu)}]
   return [expr {$::core_y + $row * int(floor($y * $::dbu / $row))}]
 }
+# place_macro then moves the macro by less than a track, so that its M4 pins
+# lie on the M4 tracks. The router reaches no pin off its track.
 proc put {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation [snap_x $x] [snap_y $y]
+  place_macro -macro_name [$inst getName] -orientation $orient \
+    -location [list [expr {[snap_x $x] / double($::dbu)}] [expr {[snap_y $y] / double($::dbu)}]]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "  %-40s %-3s %8.3f %8.3f" [$inst getName] $orient \

@@ -13,8 +13,27 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+# The first M8 strap goes midway between two rails, with its centre line on
+# an M8 track. The offset places the centre line. A strap 40 nm off the
+# midline left spacing errors on M8 and V8 at every rail stack beside it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m8_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M8]]
+lassign [$m8_tracks getGridPatternY 0] track_origin track_count track_pitch
+set core_bottom [[$block getCoreArea] yMin]
+set gap $m8_first_gap
+while {1} {
+  set centre [expr {$core_bottom + round(($gap + 0.5) * $row_height * $dbu)}]
+  set off [expr {($centre - $track_origin) % $track_pitch}]
+  if {min($off, $track_pitch - $off) <= 2} {
+    break
+  }
+  if {[incr gap] > $m8_first_gap + 16} {
+    fail "no row gap of the M8 straps lies on an M8 track"
+  }
+}
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
-  -offset [expr {($m8_first_gap + 0.5) * $row_height - $m8_width / 2}]
+  -offset [expr {($gap + 0.5) * $row_height}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 # Narrow stacks leave the vertical signal tracks of M3, M5 and M7 free

@@ -21,12 +21,15 @@ set setup_corner SS_aged
 set hold_corner FF
 
 # Floorplan
-# Sized for 52% on the routed design: (macros + routed cells) / 0.52 at 2:1.
-# See the run records for the derivation from the first placement.
-set core_sites 5420
-set core_rows 542
+# Sized for 52% on the routed design: (macros + routed cells) / 0.52 at 2:1,
+# with the cells of the scan placement grown by 17% for the tree, the hold
+# buffers and repair. The placed design must then lie inside the window
+# below, 5 points under the routed target.
+set core_sites 5760
+set core_rows 576
 set core_margin 1.08
 set target_utilization 0.52
+set placed_utilization_window {0.46 0.48}
 
 # Signal and supply layers
 set signal_layer_min M1
@@ -66,10 +69,12 @@ set m9_pitch 5.4
 set m9_offset 1.35
 # M8 runs parallel to the rails, so a strap over a rail would cut that rail
 # off from M9. Each strap therefore lies midway between two rails, narrow
-# enough to clear the rail stacks on either side.
+# enough to clear the rail stacks on either side. The first lies at least
+# m8_first_gap rows up, at the first gap that meets an M8 track, and the
+# pitch of 40 rows keeps every later one on a track too.
 set m8_width 0.08
 set m8_pitch 10.8
-set m8_first_gap 10
+set m8_first_gap 6
 set stack_columns 2
 set via_cut_pitch_m8_m9 0.114
 set m8_resistance 0.0084

@@ -3,3 +3,17 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 002,1e4fbf4,place,-31.4,-31.4,-7.0,0.0988,,11640.5
 003,1e4fbf4,place,-42.4,-129.5,-6.6,0.0985,,11565.0
 004,1e4fbf4,place,12.9,0.0,-7.6,0.0996,,11550.9
+005,16f6f38+,place,-100.1,-337.8,-6.4,,,13865.2
+006,16f6f38+,place,-96.8,-310.1,-6.3,,,13873.7
+007,27b4f20+,grt,54.6,0.0,7.1,25,,15994.8
+008,16f632b+,drt,48.2,0.0,8.0,39,2645,16280.3
+009,16f632b+,drt,167.6,0.0,-8.2,37,2649,16322.5
+010,16f632b+,drt,165.7,0.0,0.4,36,0,17339.5
+011,e7556d1+,drt,108.3,0.0,-20.7,19,0,15952.0
+012,e7556d1+,drt,55.5,0.0,9.9,26,0,16063.9
+013,e7556d1+,signoff,112.0,0.0,3.9,26,,16063.9
+014,e7556d1+,drt,52.6,0.0,7.8,24,0,16101.5
+016,be45164+,drt,53.7,0.0,10.2,,0,16248.3
+018,be45164+,drt,52.1,0.0,10.4,21,0,16359.5
+019,be45164+,drt,37.9,0.0,9.7,24,0,16178.6
+020,678b3f3+,drt,96.2,0.0,10.7,18,0,16298.7

@@ -60,11 +60,14 @@ foreach inst [$block getInsts] {
   }
   set used [expr {$used + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
+# The placed design is held to a window that leads to the routed target,
+# because the tree, the hold buffers and repair add about 5 points.
 set utilization [expr {100.0 * $used / $core_area}]
-if {$utilization > 100.0 * $target_utilization} {
-  miss [format "utilization %.1f%% above the target of %.0f%%" $utilization [expr {100.0 * $target_utilization}]]
+lassign $placed_utilization_window low high
+if {$utilization < 100.0 * $low || $utilization > 100.0 * $high} {
+  miss [format "utilization %.1f%% outside the placement window of %.0f%% to %.0f%%" $utilization [expr {100.0 * $low}] [expr {100.0 * $high}]]
 } else {
-  pass [format "utilization %.1f%%, target %.0f%% on the routed design" $utilization [expr {100.0 * $target_utilization}]]
+  pass [format "utilization %.1f%%, window %.0f%% to %.0f%% for %.0f%% routed" $utilization [expr {100.0 * $low}] [expr {100.0 * $high}] [expr {100.0 * $target_utilization}]]
 }
 
 # Macros: orientation, banks on the south edge, staging buffers in the north-east
@@ -87,7 +90,8 @@ foreach inst $macros {
   }
   switch [[$inst getMaster] getName] \
     $bank_master {
-      if {[$box yMin] != [$core yMin]} {
+      # Placed on the pin tracks, a bank may stand up to one row above the edge.
+      if {[$box yMin] - [$core yMin] >= round($row_height * $dbu)} {
         miss "bank $name is not flush with the south edge"
       }
     } \

@@ -1,0 +1,78 @@
+# Layout settings from the clock tree to the GDS, by stage
+
+# Corners
+# Hold is repaired at the aged fast corner. The derates of a session apply to
+# every corner in it, and the aged ones equal the slow corner's, so SS_aged
+# and FF_aged are timed together exactly. FF differs from FF_aged only by its
+# smaller late derate, so hold at FF_aged covers it, and FF is reported on its
+# own after repair.
+set hold_repair_corner FF_aged
+set hold_report_corner FF
+
+# Clock tree
+# LVT buffers keep the tree out of the SLVT share. The tree builder aims at
+# 4/5 of the slew given, so 40 ps leaves 32 ps at SS_aged, the slowest
+# corner, against the limit of 50 ps. Given 45 ps, a few nodes read 50.7 ps
+# on extracted wires. The roots of the gated trees hang on ICGx1 outputs, so
+# the root buffer is a BUFx12f, whose input an ICGx1 drives within the limit.
+# Behind a BUFx24, the clock gates' outputs read up to 54.7 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_slew 40
+set clock_max_skew 40
+set clock_sink_cluster_size 24
+set clock_sink_cluster_diameter 20
+set clock_wire_layer M5
+
+# Trunks
+# Every clock net that reaches no register or macro clock pin stays on M6 and
+# M7. A double width was tapered by the router, because the M6 and M7 width
+# tables have none, and a spacing of 1.5 or 2 times left 9 trunks with via
+# stacks down to M5 beside the clusters of clock buffers, so the trunks keep
+# the default rule.
+set trunk_layers {M6 M7}
+set trunk_rule clock_trunk
+set trunk_spacing_factor 1
+
+# SRAM clock
+# The macros hold their inputs 50 ps, where a flop needs about 10 ps, so each
+# SRAM is clocked ahead of the flops that feed it. The lead is measured at
+# the hold corner, where it counts. Its ceiling is the macros' own early
+# clock to data (196 ps), which must still cover the hold of the flops that
+# they feed.
+# A macro's clock pin takes 25 fF, which a BUFx8 drove at 59 to 65 ps.
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_lead 50
+# Hung on level 1 of the tree 100 um away, the bank buffers' inputs saw up
+# to 218 ps of slew, and the net's own buffers 104 ps.
+set macro_clock_reach 30
+
+# Repair after the tree
+# With plain wire estimates, hold read up to 19 ps worse on extracted wires
+# than on global routes, and a margin of 20 ps cost 2 points of
+# utilization. The estimates now follow the extraction rules, so a small
+# margin is kept at the last repair only.
+set cts_setup_margin 20
+set cts_hold_margin 5
+set hold_buffer_percent 30
+
+# Global route
+# Layer capacity kept back for the detailed router, lowest layers most
+set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
+set route_congestion_iterations 60
+set grt_setup_margin 10
+set grt_hold_margin 8
+
+# Repair after detailed routing
+set drt_hold_margin 5
+
+# Detailed route and fill
+# Plain fillers only, because decap cells placed after routing can break
+# spacing to the wires over them.
+set drt_end_iteration 64
+# Each threshold voltage has its own implant, so every flavour's fillers are
+# offered.
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
