@@ -46,18 +46,11 @@ if {$cfa_flow} {
 
 # Reset pins
 set reset_pins [get_ports {mesh_rst_n mesh_cold_rst_n reg_rst_n}]
-if {$cfa_mode eq "func"} {
-    # The resets are asserted asynchronously and released through their own
-    # two-flop synchronizers, so only the assertion needs a bound. One
-    # mesh_clk period keeps it well inside the shortest reset pulse.
-    set_max_delay -ignore_clock_latency -from $reset_pins 1111
-    # Release is retimed by the synchronizers, so removal at the pins is not checked.
-    set_false_path -hold -from $reset_pins
-} else {
-    # In test mode the synchronizers pass the pins straight through and the
-    # tester drives the resets in step with the shift clock, like scan data.
-    set_input_delay {*}$mesh_side -max 4500 [get_ports {mesh_rst_n mesh_cold_rst_n}]
-    set_input_delay {*}$mesh_side -min 0 [get_ports {mesh_rst_n mesh_cold_rst_n}]
-    set_input_delay {*}$reg_side -max 4500 [get_ports reg_rst_n]
-    set_input_delay {*}$reg_side -min 0 [get_ports reg_rst_n]
-}
+# The resets are asserted asynchronously and released through their own
+# two-flop synchronizers, so only the assertion needs a bound. One
+# mesh_clk period keeps it well inside the shortest reset pulse. In shift
+# mode the synchronizers hold their resets released and the pins reach
+# only the synchronizer flops.
+set_max_delay -ignore_clock_latency -from $reset_pins 1111
+# Release is retimed by the synchronizers, so removal at the pins is not checked.
+set_false_path -hold -from $reset_pins

@@ -57,7 +57,7 @@ Port                     Dir  Width  Edge   Clock           Meaning
 ``reg_error``            out  1      south  ``reg_clk``     bad address or write to a read-only register, valid with ``reg_ack``
 ``reg_rdata``            out  32     south  ``reg_clk``     read data, valid with ``reg_ack``
 ``scan_en``              in   1      south  static in func  scan shift enable, 0 in functional use
-``test_mode``            in   1      south  static          reset synchronizer bypass for test, 0 in functional use
+``test_mode``            in   1      south  static          holds the synchronized resets released for scan, 0 in functional use
 ``scan_in``              in   16     south  chain clock     scan chain inputs, chain 15 on ``reg_clk``, the others on ``mesh_clk``
 ``scan_out``             out  16     south  chain clock     scan chain outputs, 0 in RTL
 =======================  ===  =====  =====  ==============  ==============================

@@ -22,7 +22,7 @@ Parameters
 =======================  =====================  ==============================
 Name                     Value                  Note
 =======================  =====================  ==============================
-``TRACKER_DEPTH``        32                     request tracker entries, 24 to 48 accepted
+``TRACKER_DEPTH``        24                     request tracker entries, 24 to 48 accepted
 forward tracker entries  32                     entry *i* owns forward staging line *i*
 fill lines               32                     fill staging lines, taken at the first beat of a fill
 agents                   32                     5-bit agent ID, this stop's ID on ``mesh_agent_id``
@@ -34,7 +34,9 @@ receive buffers          5 flits, 6 on ``dat``  see Budgets
 
 Cell counts are estimates. ``TRACKER_DEPTH`` moves them most, and the number of
 outstanding misses scales with it, because a fill line is taken only when data
-arrives.
+arrives. The plan started at 32. With the throughput queues and the ordered
+response queue in, synthesis gives 55,124 cells at 32 and 51,206 at 24, so the
+default is 24, the accepted depth nearest the planned 50,000 cells.
 
 
 Units
@@ -72,7 +74,7 @@ estimates in flops, before scan and before synthesis merges anything.
    * - ``cfa_req_tracker``
      - outstanding local requests, forward intake and CAM, NACK reissue, held
        forwards
-     - ``TRACKER_DEPTH`` entries of about 90 bits, 2,900 flops at depth 32, and
+     - ``TRACKER_DEPTH`` entries of about 90 bits, 2,200 flops at depth 24, and
        a 3-entry forward queue
    * - ``cfa_fwd_tracker``
      - direct and home-routed forwards, local snoop, data return, NACK
@@ -587,8 +589,8 @@ has been written, and the table is initialized.
 Mode     ``scan_en``  ``test_mode``  Behaviour
 =======  ===========  =============  ==============================
 func     0            0              normal operation, ``mesh_clk`` 1.111 ns and ``reg_clk`` 10 ns
-shift    1            1              both clocks at 10 ns, every chain shifts, clock gates are enabled through their test enable, reset synchronizers pass the reset pins through
-capture  0            1              functional logic with the reset pins driving the resets directly, so that the tester controls them (not a separate timing mode)
+shift    1            1              both clocks at 10 ns, every chain shifts, clock gates are enabled through their test enable, reset synchronizers hold their resets released
+capture  0            1              functional logic with the resets held released, so that a captured state is never cleared (not a separate timing mode)
 =======  ===========  =============  ==============================
 
 
@@ -723,10 +725,27 @@ Outline
    * - core at 52% utilization, (8,854 + 9,000) / 0.52
      - 34,300
 
-At 2:1 this gives about 262 x 131 um. The outline is re-derived from the first
-placement with scan flops inserted and fixed at RTL freeze. An outline sized
-from the synthesis netlist alone (about 243 x 122 um) ends at 56 to 61% once the
+At 2:1 this gave a first outline of about 262 x 131 um. An outline sized from
+the synthesis netlist alone (about 243 x 122 um) would end at 56 to 61% once the
 tree, repair and hold buffers are in.
+
+The outline was then derived again from a placement of the full netlist with
+scan flops (53,601 cells at ``TRACKER_DEPTH`` 32), because the first estimate
+was already at 53.0% after placement. Placement buffers the design for slew,
+load and fanout, so its standard cells (13,710 um2 without taps) are well above
+the synthesis figure, and a trial clock tree with hold repair added 14.1%, most
+of it about 11,800 hold buffers on the mesh inputs and the SRAM pins. Allowing
+17% for the growth to the routed design:
+
+.. code-block:: text
+
+   routed cells = 13,710 x 1.17 + taps = 16,041 + 0.0036 x core
+   core         = (8,854 + 16,041) / (0.52 - 0.0036) = 48,211 um2
+
+At 2:1 and on the kit's grid this is 576 rows by 5,760 sites, a core of 311.04 x
+155.52 um. The placed design is held to 46 to 48%, which leads to 51 to 53% on
+the routed design, and the first routed design came to 52.0%. The north edge
+then has 0.239 um per pin.
 
 Throughput
 ----------
@@ -783,8 +802,8 @@ channels facing the macro pins must leave room for them.
 North pin pitch
 ---------------
 
-1,303 pins on about 262 um is one pin every 200 nm, or one every 400 nm on each
-of M5 and M7. That is about eight M5 tracks and six M7 tracks per pin, enough
+1,303 pins on 311 um is one pin every 239 nm, or one every 478 nm on each
+of M5 and M7. That is about ten M5 tracks and seven M7 tracks per pin, enough
 for the channel registers to sit within 30 um of their pins.
 
 

@@ -19,7 +19,8 @@ module cfa_reset_sync (
     end
   end
 
-  // In test mode the pin drives the reset directly, so that scan controls it.
-  assign rst_out = test_mode ? ~rst_n_in : sync_q2;
+  // In test mode the reset is held released, so that scan shifts and captures without it
+  // and the pin reaches no logic past these two flops.
+  assign rst_out = sync_q2 & ~test_mode;
 
 endmodule

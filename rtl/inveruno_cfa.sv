@@ -2,7 +2,7 @@
 module inveruno_cfa
   import cfa_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 24
 ) (
   // Mesh request channel
   input  logic               mesh_req_in_valid,

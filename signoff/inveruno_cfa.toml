@@ -189,14 +189,7 @@ reason = "no register has a writable bit above bit 3"
 [[crossing]]
 scheme = "reset"
 from = ["mesh_rst_n", "mesh_cold_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each released through its own two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["mesh_rst_n", "mesh_cold_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers pass their pins straight through, so that the tester controls the resets"
+reason = "asynchronous reset pins, each released through its own two-flop reset synchronizer, which holds its reset released in test mode"
 
 [[crossing]]
 scheme = "synchroniser"
