@@ -75,3 +75,4 @@ SIM_OPTIONS := --timescale 1ns/1ps --threads 4 --seed 1 -nospecify
 SIM_BENCH = $(POPPY) sim $(SIM_OPTIONS) --top $(BENCH_TOP) $(BENCH_FILES) $(KIT_CELL_MODELS)
 SIM_BENCH_DEPTH48 = $(POPPY) sim $(SIM_OPTIONS) -D CFA_DEPTH48 --top $(BENCH_TOP) $(BENCH_FILES) $(KIT_CELL_MODELS)
 SIM_XCHECK = $(POPPY) sim $(SIM_OPTIONS) --top xcheck_tb $(XCHECK_FILES) $(KIT_CELL_MODELS)
+SIM_SCAN = $(POPPY) sim $(SIM_OPTIONS) --top scan_shift_tb $(SCAN_FILES) $(addprefix -v ,$(SCAN_CELL_MODELS))
