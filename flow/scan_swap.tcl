@@ -60,6 +60,32 @@ foreach swap $swaps {
   incr swapped
 }
 puts "scan: $swapped flops swapped, [llength $kept] asynchronous flops left out"
+
+# Clock gates that synthesis inferred come with their test enable tied low.
+# In shift mode every gate must pass the clock, so SE goes to scan_en, and a
+# tie cell left without loads goes away.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+    set tie [[lindex [$old_net getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+puts "scan: $gates clock gates moved to scan_en"
 foreach name $kept {
   puts "  left out: $name"
 }
