@@ -2,7 +2,17 @@
 package cfa_ref_model;
 
   // Sizes
+  // The bench follows the design's default depth unless a depth define is given, because
+  // it may not read the design's parameters.
+`ifdef CFA_DEPTH48
+  localparam int TRACKER_DEPTH = 48;
+`elsif CFA_DEPTH32
   localparam int TRACKER_DEPTH = 32;
+`elsif CFA_DEPTH
+  localparam int TRACKER_DEPTH = `CFA_DEPTH;
+`else
+  localparam int TRACKER_DEPTH = 24;
+`endif
   localparam int FWD_DEPTH     = 32;
   localparam int FILL_LINES    = 32;
   localparam int AGENTS        = 32;

@@ -81,7 +81,11 @@ module inveruno_cfa_tb;
   assign out_flit[CH_DAT] = dat_out_flit;
 
 `ifdef CFA_DEPTH48
-  inveruno_cfa #(.TRACKER_DEPTH(48)) dut (
+  inveruno_cfa #(.TRACKER_DEPTH(TRACKER_DEPTH)) dut (
+`elsif CFA_DEPTH32
+  inveruno_cfa #(.TRACKER_DEPTH(TRACKER_DEPTH)) dut (
+`elsif CFA_DEPTH
+  inveruno_cfa #(.TRACKER_DEPTH(TRACKER_DEPTH)) dut (
 `else
   inveruno_cfa dut (
 `endif
@@ -128,11 +132,8 @@ module inveruno_cfa_tb;
     .scan_out            (scan_out)
   );
 
-`ifdef CFA_DEPTH48
-  localparam int tracker_depth = 48;
-`else
-  localparam int tracker_depth = TRACKER_DEPTH;
-`endif
+  // Fill lines that one batch of misses can hold at once
+  localparam int BATCH_LINES = TRACKER_DEPTH < FILL_LINES ? TRACKER_DEPTH : FILL_LINES;
 
   // Run state
   string  test_name = "random";
@@ -318,7 +319,7 @@ module inveruno_cfa_tb;
   int     next_request = 0;
   int     next_forward = 0;
   int     entry_owner [64];
-  int     forward_owner [32];
+  int     forward_owner [FWD_DEPTH];
   int     next_cluster_txn = 0;
   int     fill_lines_done = 0;
   int     forward_lines_done = 0;
@@ -749,7 +750,7 @@ module inveruno_cfa_tb;
     if (txn[9:6] != epoch)
       fail($sformatf("%s for 0x%0h carries epoch %0d, expected %0d", what, request.addr,
                      txn[9:6], epoch));
-    if (entry >= tracker_depth)
+    if (entry >= TRACKER_DEPTH)
       fail($sformatf("%s uses entry %0d beyond the tracker", what, entry));
     else if (entry_owner[entry] >= 0)
       fail($sformatf("%s for 0x%0h reuses busy entry %0d", what, request.addr, entry));
@@ -1410,7 +1411,7 @@ module inveruno_cfa_tb;
     requests.delete();
     forwards.delete();
     for (int i = 0; i < 64; i++) entry_owner[i] = -1;
-    for (int i = 0; i < 32; i++) forward_owner[i] = -1;
+    for (int i = 0; i < FWD_DEPTH; i++) forward_owner[i] = -1;
     answer_kind.delete();
     answer_id.delete();
     answer_time.delete();
@@ -1844,11 +1845,12 @@ module inveruno_cfa_tb;
       if (!seen_predicted) fail("no lookup behind a fill predicted");
     end
 
-    // Beat 0 of 32 fills before any beat 1 (murphi_r11_fill_by_line.txt). At this depth every
-    // fill line holds one beat 0 and the beat 1s behind them still get in.
+    // Beat 0 of as many fills as the fill lines can take before any beat 1
+    // (murphi_r11_fill_by_line.txt). Up to a depth of 32 every line taken holds one beat 0 and
+    // the beat 1s behind them still get in.
     begin
       Request batch [$];
-      for (int i = 0; i < FILL_LINES; i++) begin
+      for (int i = 0; i < BATCH_LINES; i++) begin
         Request request = new_request(fresh_addr(8));
         request.home_answer = ANSWER_HOLD;
         request.latency = 2;
@@ -2009,7 +2011,7 @@ module inveruno_cfa_tb;
     int blocked_fills = 0;
     wait_init();
     reg_write_check(REG_THRESHOLD, 32'd1);
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
       Request request = new_request(fresh_addr(5));
       request.home_source = PEER;
       ours.push_back(request.addr);
@@ -2025,7 +2027,7 @@ module inveruno_cfa_tb;
       Request request = new_request(ours[i]);
       issue_request(request, cycle + 1 + 2 * i);
     end
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < FWD_DEPTH; i++) begin
       Forward forward = new_forward(OP_PRED_REQ, PEER, 10'(i), fresh_addr(6));
       issue_forward(forward, cycle + 1 + 2 * i);
     end
@@ -2066,7 +2068,7 @@ module inveruno_cfa_tb;
       Request request_y;
       Forward direct;
       train_line(line, PEER, 1);
-      for (int i = 0; i < tracker_depth - 1; i++) begin
+      for (int i = 0; i < TRACKER_DEPTH - 1; i++) begin
         Request request = new_request(fresh_addr(9));
         request.home_answer = ANSWER_HOLD;
         issue_request(request, cycle + 1);
@@ -2414,7 +2416,7 @@ module inveruno_cfa_tb;
     cfa_sram_fault::addr    = word;
     cfa_sram_fault::mask256 = data_mask;
     cfa_sram_fault::mask21  = check_mask;
-    for (int i = 0; i < FILL_LINES; i++) begin
+    for (int i = 0; i < BATCH_LINES; i++) begin
       Request request = new_request(fresh_addr(16));
       request.fill_mode = 1;
       request.latency = 2;
@@ -2424,7 +2426,7 @@ module inveruno_cfa_tb;
     end
     foreach (batch[i]) while (batch[i].beats_in < 2) @(posedge mesh_clk);
     wait_cycles(20);
-    drain_budget[CH_DAT][LOCAL] = 2 * FILL_LINES;
+    drain_budget[CH_DAT][LOCAL] = 2 * BATCH_LINES;
     drain_enable[CH_DAT][LOCAL] = 1'b1;
     foreach (batch[i]) wait_request(batch[i]);
     while (drain_budget[CH_DAT][LOCAL] != 0) @(posedge mesh_clk);
@@ -2483,8 +2485,10 @@ module inveruno_cfa_tb;
     reg_write_check(REG_CONTROL, 32'hf);
     check_counters("correction off");
 
-    // Fill buffer: a plug of FILL flits keeps the local class without credit, so that
-    // the 32 fills of a batch hold every fill line at once and the faulty word is read once
+    // Fill buffer: a plug of FILL flits keeps the local class without credit, so that the
+    // fills of a batch hold as many fill lines as the tracker allows and the faulty word is
+    // read once. Words beyond those lines are never written, so the faulty word is kept
+    // among them.
     drain_enable[CH_DAT][LOCAL] = 1'b0;
     for (int i = 0; i < MS_SLOTS / 2; i++) begin
       Request request = new_request(fresh_addr(16));
@@ -2494,12 +2498,12 @@ module inveruno_cfa_tb;
     // Single errors are made visible by switching correction off
     reg_write_check(REG_CONTROL, 32'hb);
     for (int bit_index = 0; bit_index < 256; bit_index += stride)
-      fill_fault(256'h1 << bit_index, '0, bit_index % 64);
+      fill_fault(256'h1 << bit_index, '0, bit_index % (2 * BATCH_LINES));
     fill_fault('0, 21'h1 << 18, 13);
     reg_write_check(REG_CONTROL, 32'hf);
     fill_fault(256'h3, '0, 7);
     fill_fault((256'h1 << 128) | (256'h1 << 129), '0, 40);
-    fill_fault(256'h1 << 64, 21'h1 << 18, 63);
+    fill_fault(256'h1 << 64, 21'h1 << 18, 2 * BATCH_LINES - 1);
     if (fill_fault_hits == 0) fail("no fill batch read its faulty word");
     drain_budget[CH_DAT][LOCAL] = -1;
     drain_enable[CH_DAT][LOCAL] = 1'b1;
@@ -2763,12 +2767,12 @@ module inveruno_cfa_tb;
 
   // Misses beyond the fill lines, at a tracker depth of 48. Above 32 entries the two beats
   // of a line must arrive back to back, beat 0 first, so the interleaved order of
-  // murphi_r11_fill_by_line.txt runs in the races run at depth 32 instead.
+  // murphi_r11_fill_by_line.txt runs in the races run, at depths up to 32, instead.
   task automatic test_depth48();
     Request batch [$];
     line_order = 1'b1;
     wait_init();
-    for (int i = 0; i < 48; i++) begin
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
       Request request = new_request(fresh_addr(22));
       request.home_answer = ANSWER_HOLD;
       issue_request(request, cycle + 1);
@@ -2776,7 +2780,8 @@ module inveruno_cfa_tb;
     end
     foreach (batch[i]) while (!batch[i].home_seen) @(posedge mesh_clk);
     wait_cycles(20);
-    reg_read_check(REG_STATUS, status_word(1'b0, 48, 0), 1'b0, "48 misses");
+    reg_read_check(REG_STATUS, status_word(1'b0, TRACKER_DEPTH, 0), 1'b0,
+                   "tracker full of misses");
     drain_enable[CH_DAT][NETWORK] = 1'b0;
     for (int i = 0; i < 16; i++) begin
       Forward forward = new_forward(OP_PRED_REQ, 5'd20, 10'(i), fresh_addr(23));
@@ -2792,7 +2797,7 @@ module inveruno_cfa_tb;
   // Run
   initial begin
     for (int i = 0; i < 64; i++) entry_owner[i] = -1;
-    for (int i = 0; i < 32; i++) forward_owner[i] = -1;
+    for (int i = 0; i < FWD_DEPTH; i++) forward_owner[i] = -1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
