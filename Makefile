@@ -176,12 +176,17 @@ check-clock-layers-selftest:
 
 # Whole sign-off, both modes and every corner, then the project's own checks.
 # Each step runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_RUN_JOBS ?= 3
+# The command empties its output folder first, so the run gets one of its own.
+SIGNOFF_RUN_JOBS ?= 8
+SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
 signoff: $(FINAL_GDS)
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_RUN_JOBS) --out $(BUILD)/signoff || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-clock-layers || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final/$(DESIGN).v || status=1; \
+	$(MAKE) --no-print-directory check-vt-share || status=1; \
 	exit $$status
 
 # Continuous integration
@@ -191,11 +196,12 @@ signoff: $(FINAL_GDS)
 # first failure stops the run and prints the end of its log. CI runs the
 # flow on to detailed placement, because the keep-out check needs legal
 # cells.
-CI_GROUPS ?= lock,design,bench,mutants
+CI_GROUPS ?= lock,design,bench,mutants,coverage
 CI_DIR := $(BUILD)/ci
 CI_NETLIST := $(FLOW_BUILD)/place/$(DESIGN).v
 CI_STEPS := synth ci-flow ci-netlist ci-equivalence early check-floorplan check-floorplan-selftest \
-            xcheck xcheck-selftest bench-depth48
+            check-clock-layers-selftest xcheck xcheck-selftest bench-depth48 scan-shift scan-shift-selftest \
+            ci-vt-share
 
 define ci_report
 printf 'ci: %-26s %-4s %3dm%02ds\n' $(1) $(2) $$(($(3) / 60)) $$(($(3) % 60))
@@ -247,3 +253,10 @@ clean-flow:
 	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/grt $(FLOW_BUILD)/final
 
 FORCE:
+
+# Own sign-off scripts: scan shift and threshold-voltage share
+include scripts/checks.mk
+
+# SLVT share of the placed design, as CI has no routed one
+ci-vt-share: $(PLACED)
+	$(MAKE) --no-print-directory check-vt-share VT_SHARE_DESIGN=$(PLACED)

@@ -94,7 +94,8 @@ proc driver_distance {net inst} {
   return [expr {(abs($x0 - $x1) + abs($y0 - $y1)) / double($::dbu)}]
 }
 
-# Nets of the ungated tree below a net, through buffers only
+# Nets of the ungated tree below a net, through buffers only. The SRAM leaf
+# buffers are no part of it.
 proc buffered_nets {net} {
   set found [list $net]
   set queue [list $net]
@@ -106,7 +107,7 @@ proc buffered_nets {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match macro_clock_* [$inst getName]]} {
         continue
       }
       foreach output [$inst getITerms] {
@@ -124,8 +125,11 @@ proc buffered_nets {net} {
 # Each macro gets a buffer of its own, first fed from the nearest net of its
 # ungated tree. While the macro's lead on the mean flop arrival falls short
 # of the setting, the buffer moves one level up the tree, but never to a net
-# whose driver lies farther away than the reach in the settings.
+# whose driver lies farther away than the reach in the settings. A net takes
+# one leaf buffer at most, because each adds 2.3 fF, and three on one tree
+# net drove its pins to 74 ps of slew at SS_aged.
 set leaves {}
+set leaf_nets {}
 foreach item $macro_clocks {
   lassign $item inst net_name
   set box [$inst getBBox]
@@ -135,7 +139,7 @@ foreach item $macro_clocks {
   set nearest_distance 1e9
   foreach net [buffered_nets [$block findNet $net_name]] {
     set driver [driver_of $net]
-    if {$driver eq ""} {
+    if {$driver eq "" || [$net getName] in $leaf_nets} {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
@@ -148,6 +152,7 @@ foreach item $macro_clocks {
   if {$nearest eq ""} {
     set nearest [$block findNet $net_name]
   }
+  lappend leaf_nets [$nearest getName]
   set pin [$inst findITerm clk]
   $pin connect $nearest
   set leaf_name "macro_clock_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]"
@@ -171,10 +176,13 @@ for {set round 0} {$round < 10} {incr round} {
     set lead [expr {$flop_mean - [arrival_at "[$inst getName]/clk"]}]
     dict lappend tried [$inst getName] [list [$input getNet] $lead]
     set parent [parent_net [$input getNet]]
-    if {$parent ne "" && [driver_distance $parent $buffer] > $macro_clock_reach} {
+    if {$parent ne "" && ([driver_distance $parent $buffer] > $macro_clock_reach
+        || [$parent getName] in $leaf_nets)} {
       set parent ""
     }
     if {$lead < $macro_clock_lead && $parent ne ""} {
+      set leaf_nets [lsearch -all -inline -not -exact $leaf_nets [[$input getNet] getName]]
+      lappend leaf_nets [$parent getName]
       $input disconnect
       $input connect $parent
       incr moved
@@ -184,9 +192,19 @@ for {set round 0} {$round < 10} {incr round} {
     break
   }
 }
+set leaf_nets {}
 foreach item $leaves {
   lassign $item inst buffer
   set ranked [lsort -real -index 1 [dict get $tried [$inst getName]]]
+  set free {}
+  foreach entry $ranked {
+    if {[[lindex $entry 0] getName] ni $leaf_nets} {
+      lappend free $entry
+    }
+  }
+  if {[llength $free] > 0} {
+    set ranked $free
+  }
   set best [lindex $ranked end]
   foreach entry $ranked {
     if {[lindex $entry 1] >= $macro_clock_lead} {
@@ -194,9 +212,43 @@ foreach item $leaves {
       break
     }
   }
+  lappend leaf_nets [[lindex $best 0] getName]
   set input [$buffer findITerm A]
   $input disconnect
   $input connect [lindex $best 0]
+}
+
+# Tree buffers that feed a leaf buffer
+# Even one leaf buffer on a net sized by the tree builder left its pins at
+# up to 58 ps, so each driver of such a net takes the strongest clock buffer.
+set strongest [lindex $clock_buffers end]
+foreach net_name $leaf_nets {
+  set driver [driver_of [$block findNet $net_name]]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {$master in $clock_buffers && $master ne $strongest} {
+    replace_cell [get_cells [$inst getName]] $strongest
+  }
+}
+
+# Leaf buffers midway
+# Beside its macro, a buffer hung 25 um from its driver still read 51 ps at
+# its input on extracted wires. Midway, the strong buffer drives the longer
+# part of the wire. Detailed placement legalizes the new places.
+foreach item $leaves {
+  lassign $item inst buffer
+  set driver [driver_of [[$buffer findITerm A] getNet]]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set pin_box [[$inst findITerm clk] getBBox]
+  set x [expr {($driver_x + [$pin_box xMin]) / 2}]
+  set y [expr {($driver_y + [$pin_box yMin]) / 2}]
+  $buffer setLocation $x $y
 }
 estimate_parasitics -placement
 foreach item $leaves {

@@ -37,15 +37,19 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 # Narrow stacks leave the vertical signal tracks of M3, M5 and M7 free
-# between the straps.
-add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns
+# between the straps. The default cut pitch puts the two V6 cuts of a stack
+# 34 nm apart, where the deck wants 45, so the stacks take the pitch of the
+# kit's via rule (78 nm) instead.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns \
+  -cut_pitch [list $via_cut_pitch_stack $via_cut_pitch_stack]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via_cut_pitch_m8_m9
 
 # Macro grid
 # Only stacks from the M9 straps down to the macros' M4 supply pins.
 define_pdn_grid -name macros -macro -cells [list $bank_master $stage_master $check_master] \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns $stack_columns
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns $stack_columns \
+  -cut_pitch [list $via_cut_pitch_stack $via_cut_pitch_stack]
 
 pdngen
 

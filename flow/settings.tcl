@@ -76,6 +76,7 @@ set m8_width 0.08
 set m8_pitch 10.8
 set m8_first_gap 6
 set stack_columns 2
+set via_cut_pitch_stack 0.078
 set via_cut_pitch_m8_m9 0.114
 set m8_resistance 0.0084
 set m9_resistance 0.0089

@@ -17,3 +17,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 018,be45164+,drt,52.1,0.0,10.4,21,0,16359.5
 019,be45164+,drt,37.9,0.0,9.7,24,0,16178.6
 020,678b3f3+,drt,96.2,0.0,10.7,18,0,16298.7
+021,3b68e89+,drt,66.0,0.0,10.7,,0,15384.3
+022,3b68e89+,drt,29.4,0.0,10.4,4,0,15258.4
+023,4690742+,drt,40.3,0.0,11.0,9,0,15148.9
+024,4690742+,drt,51.3,0.0,10.7,5,0,15104.3
