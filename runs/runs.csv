@@ -21,3 +21,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 022,3b68e89+,drt,29.4,0.0,10.4,4,0,15258.4
 023,4690742+,drt,40.3,0.0,11.0,9,0,15148.9
 024,4690742+,drt,51.3,0.0,10.7,5,0,15104.3
+025,4690742+,signoff,62.8,0.0,9.6,5,,15104.3
