@@ -46,18 +46,18 @@ midway between that driver and the macro's clock pin, since one buffer
 Runs 021 and 022 used the scan step from before the clock gates' test
 enable was moved to ``scan_en``. Runs 023 and 024 include that change.
 
-=========================  ========  ========  ========  ========
-figure (routed, extracted) run 021   run 022   run 023   run 024
-=========================  ========  ========  ========  ========
-setup WNS (SS_aged)        66.0 ps   29.4 ps   40.3 ps   51.3 ps
-hold WNS (FF_aged)         10.7 ps   10.4 ps   11.0 ps   10.7 ps
-slew, load, fanout misses  17        21        1         0
-router violations          0         0         0         0
-global route overflow      n/a       4         9         5
-cells (um2)                15,384    15,258    15,149    15,104
-utilization, routed        50.1%     49.8%     49.6%     49.5%
-utilization, placed        46.3%     46.3%     46.2%     46.2%
-=========================  ========  ========  ========  ========
+==========================  ========  ========  ========  ========
+figure (routed, extracted)  run 021   run 022   run 023   run 024
+==========================  ========  ========  ========  ========
+setup WNS (SS_aged)         66.0 ps   29.4 ps   40.3 ps   51.3 ps
+hold WNS (FF_aged)          10.7 ps   10.4 ps   11.0 ps   10.7 ps
+slew, load, fanout misses   17        21        1         0
+router violations           0         0         0         0
+global route overflow       n/a       4         9         5
+cells (um2)                 15,384    15,258    15,149    15,104
+utilization, routed         50.1%     49.8%     49.6%     49.5%
+utilization, placed         46.3%     46.3%     46.2%     46.2%
+==========================  ========  ========  ========  ========
 
 Run 024 reports no miss after the tree, after global routing or on the
 extracted wires. The SRAM lead is still short for four banks (22 to 31 ps
