@@ -187,6 +187,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final/$(DESIGN).v || status=1; \
 	$(MAKE) --no-print-directory check-vt-share || status=1; \
+	$(MAKE) --no-print-directory timing-table || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -1,7 +1,7 @@
 # Scan shift and threshold-voltage checks
 # Included at the end of the Makefile, after the flow's targets are defined.
 
-.PHONY: scan-shift scan-shift-selftest check-vt-share check-vt-share-selftest
+.PHONY: scan-shift scan-shift-selftest check-vt-share check-vt-share-selftest timing-table timing-table-selftest
 
 SCAN_DIR := $(BUILD)/scan
 SCAN_NETLIST ?= $(CI_NETLIST)
@@ -75,3 +75,16 @@ check-vt-share-selftest: $(VT_SHARE_DESIGN)
 	@grep "MISS: SLVT share" $(CHECK_LOG_DIR)/selftest/check_vt_share.out || \
 	  { echo "check_vt_share failed without reporting the share"; exit 1; }
 	@echo "check_vt_share failed with the limit at 1%, as it must"
+
+# Fresh and aged timing per corner
+# The table is read from the whole sign-off's report; a missing figure fails.
+TIMING_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
+
+timing-table:
+	tclsh scripts/timing_table.tcl $(TIMING_REPORT) $(BUILD)/signoff/timing_table.rst
+
+# A report without the shift and aged figures must fail.
+timing-table-selftest:
+	@if tclsh scripts/timing_table.tcl tests/cases/timing_table_bad/report.json > /dev/null; then \
+	  echo "timing table passed a report with missing figures"; exit 1; fi
+	@echo "timing table failed on a report with missing figures, as it must"
