@@ -22,3 +22,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 023,4690742+,drt,40.3,0.0,11.0,9,0,15148.9
 024,4690742+,drt,51.3,0.0,10.7,5,0,15104.3
 025,4690742+,signoff,62.8,0.0,9.6,5,,15104.3
+026,4690742+,signoff,62.9,0.0,9.6,5,1,14936.0
