@@ -62,3 +62,10 @@ of hold at the fast one. The worst paths::
 The M8.S.5 marker stays in ``signoff/pending``. Its fix belongs to the grid
 script (keep the M8 straps clear of the narrowed stacks at the staging
 macros' edges), which would need another layout and sign-off run.
+
+Run 027 then ran the size, placement, slack and power checks again on the
+same database with ``--record``. They passed with the same figures, and
+``runs/signoff.csv`` now holds the eight main figures (51,362 synthesized
+cells, core 48,373 um2, die 49,385 um2, cell area 14,936 um2, 78.05 mW,
+period 1.111 ns, setup +62.85 ps, hold +9.6 ps) for the record check of
+later runs.

@@ -23,3 +23,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 024,4690742+,drt,51.3,0.0,10.7,5,0,15104.3
 025,4690742+,signoff,62.8,0.0,9.6,5,,15104.3
 026,4690742+,signoff,62.9,0.0,9.6,5,1,14936.0
+027,4a06208,signoff,62.9,0.0,9.6,,,14936.0
