@@ -91,3 +91,16 @@ min = 1.0
 [[goal]]
 figure = "bench_forwards_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 52% of the core is the frozen design's routed cells
+# and macros (about 23,950 um2 at TRACKER_DEPTH 24), so a core of about
+# 46,050 um2 at 2:1 (303.5 x 151.7 um) and a die of about 47,050 um2
+[[goal]]
+figure = "die_area_um2"
+max = 47100
+
+# Lookup bounded at seven cycles port to port without contention, SRAM read
+# included (FIGURE lookup_cycles from the bench)
+[[goal]]
+figure = "bench_lookup_cycles"
+max = 7
