@@ -44,22 +44,25 @@ proc arrival_at {pin_name} {
 }
 
 # Mean flop arrival of mesh_clk
-set flop_arrivals {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set inst [$block findInst [get_full_name [get_property $pin instance]]]
-  if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
-    continue
+proc mean_flop_arrival {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [$::block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set arrival [arrival_at [get_full_name $pin]]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
   }
-  set arrival [arrival_at [get_full_name $pin]]
-  if {$arrival ne ""} {
-    lappend flop_arrivals $arrival
+  if {[llength $arrivals] == 0} {
+    fail "no flop clock arrival found on mesh_clk"
   }
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
 }
-if {[llength $flop_arrivals] == 0} {
-  fail "no flop clock arrival found on mesh_clk"
-}
-set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
-puts [format "clock: mean flop arrival %.1f ps over %d flops at %s" $flop_mean [llength $flop_arrivals] $hold_corner]
+lassign [mean_flop_arrival] flop_mean flop_count
+puts [format "clock: mean flop arrival %.1f ps over %d flops at %s" $flop_mean $flop_count $hold_corner]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -70,33 +73,13 @@ proc driver_of {net} {
   return ""
 }
 
-# The net one buffer nearer the root, or "" at the root
-proc parent_net {net} {
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    return ""
-  }
-  set input [[$driver getInst] findITerm A]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-    return ""
-  }
-  return [$input getNet]
-}
-
-# Distance from a net's driver to an instance, in microns; 0 for a port
-proc driver_distance {net inst} {
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    return 0.0
-  }
-  lassign [[$driver getInst] getLocation] x0 y0
-  lassign [$inst getLocation] x1 y1
-  return [expr {(abs($x0 - $x1) + abs($y0 - $y1)) / double($::dbu)}]
-}
-
-# Nets of the ungated tree below a net, through buffers only. The SRAM leaf
-# buffers are no part of it.
-proc buffered_nets {net} {
+# SRAM clock tree
+# The twelve macro clock pins get a small balanced tree of their own. Its
+# root buffer is fed from the net of the flop tree whose arrival, plus the
+# macro tree's own insertion, puts the macros the lead in the settings
+# ahead of the mean flop arrival. A first build from the tree's root
+# measures that insertion.
+proc tree_nets {net} {
   set found [list $net]
   set queue [list $net]
   while {[llength $queue] > 0} {
@@ -107,156 +90,301 @@ proc buffered_nets {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]] || [string match macro_clock_* [$inst getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match macro_clock* [$inst getName]]} {
         continue
       }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found [$output getNet]
-          lappend queue [$output getNet]
-        }
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend found [$output getNet]
+        lappend queue [$output getNet]
       }
     }
   }
   return $found
 }
 
-# SRAM leaves
-# Each macro gets a buffer of its own, first fed from the nearest net of its
-# ungated tree. While the macro's lead on the mean flop arrival falls short
-# of the setting, the buffer moves one level up the tree, but never to a net
-# whose driver lies farther away than the reach in the settings. A net takes
-# one leaf buffer at most, because each adds 2.3 fF, and three on one tree
-# net drove its pins to 74 ps of slew at SS_aged.
-set leaves {}
-set leaf_nets {}
-foreach item $macro_clocks {
-  lassign $item inst net_name
-  set box [$inst getBBox]
-  set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
-  set pin_y [expr {[$box yMin] + [$box dy] / 2}]
-  set nearest ""
-  set nearest_distance 1e9
-  foreach net [buffered_nets [$block findNet $net_name]] {
-    set driver [driver_of $net]
-    if {$driver eq "" || [$net getName] in $leaf_nets} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    if {$distance < $nearest_distance} {
-      set nearest_distance $distance
-      set nearest $net
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return [arrival_at "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
-  if {$nearest eq ""} {
-    set nearest [$block findNet $net_name]
-  }
-  lappend leaf_nets [$nearest getName]
-  set pin [$inst findITerm clk]
-  $pin connect $nearest
-  set leaf_name "macro_clock_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]"
-  set side [expr {[$inst getOrient] eq "MY" ? 3.0 : -3.0}]
-  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/clk] \
-    -buffer_name $leaf_name -net_name $leaf_name \
-    -location [list [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]]]
-  lappend leaves [list $inst [$block findInst [get_full_name $buffer]]]
+  return ""
 }
 
-# Each round moves the buffers that are still short of the lead one level up.
-# A level up can also be farther away, so every net tried is kept with its
-# lead, and each buffer settles on the one nearest above the setting.
-set tried [dict create]
-for {set round 0} {$round < 10} {incr round} {
-  estimate_parasitics -placement
-  set moved 0
-  foreach item $leaves {
-    lassign $item inst buffer
-    set input [$buffer findITerm A]
-    set lead [expr {$flop_mean - [arrival_at "[$inst getName]/clk"]}]
-    dict lappend tried [$inst getName] [list [$input getNet] $lead]
-    set parent [parent_net [$input getNet]]
-    if {$parent ne "" && ([driver_distance $parent $buffer] > $macro_clock_reach
-        || [$parent getName] in $leaf_nets)} {
-      set parent ""
-    }
-    if {$lead < $macro_clock_lead && $parent ne ""} {
-      set leaf_nets [lsearch -all -inline -not -exact $leaf_nets [[$input getNet] getName]]
-      lappend leaf_nets [$parent getName]
-      $input disconnect
-      $input connect $parent
-      incr moved
-    }
+set clock_root_net [[$block findBTerm mesh_clk] getNet]
+set first_level [[driver_of [lindex [tree_nets $clock_root_net] 1]] getInst]
+lassign [$first_level getLocation] root_x root_y
+set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_root]
+set macro_net [odb::dbNet_create $block macro_clock]
+$macro_net setSigType CLOCK
+[$macro_root findITerm A] connect [[$first_level findITerm Y] getNet]
+[$macro_root findITerm Y] connect $macro_net
+$macro_root setLocation $root_x $root_y
+$macro_root setPlacementStatus PLACED
+foreach item $macro_clocks {
+  [[lindex $item 0] findITerm clk] connect $macro_net
+}
+clock_tree_synthesis -clk_nets [$macro_net getName] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_slew $clock_max_slew -max_skew $macro_clock_skew -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc macro_arrivals {} {
+  set arrivals {}
+  foreach item $::macro_clocks {
+    lappend arrivals [arrival_at "[[lindex $item 0] getName]/clk"]
   }
-  if {$moved == 0} {
-    break
+  return $arrivals
+}
+set arrivals [macro_arrivals]
+set macro_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set feed_net [[$macro_root findITerm A] getNet]
+set insertion [expr {$macro_mean - [net_arrival $feed_net]}]
+set wanted [expr {$flop_mean - $macro_clock_lead - $insertion}]
+puts [format "clock: macro tree insertion %.1f ps, feed wanted at %.1f ps" $insertion $wanted]
+
+# Nets of the flop tree near the root buffer, the clock port's own net
+# among them: the latest that still arrives before the wanted time, else
+# the earliest
+set best $clock_root_net
+set best_arrival [net_arrival $clock_root_net]
+foreach net [tree_nets $clock_root_net] {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  if {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu) > $macro_clock_reach} {
+    continue
+  }
+  set arrival [net_arrival $net]
+  if {$arrival ne "" && $arrival <= $wanted && $arrival > $best_arrival} {
+    set best $net
+    set best_arrival $arrival
   }
 }
-set leaf_nets {}
-foreach item $leaves {
-  lassign $item inst buffer
-  set ranked [lsort -real -index 1 [dict get $tried [$inst getName]]]
-  set free {}
-  foreach entry $ranked {
-    if {[[lindex $entry 0] getName] ni $leaf_nets} {
-      lappend free $entry
+if {$best ne $feed_net} {
+  [$macro_root findITerm A] disconnect
+  [$macro_root findITerm A] connect $best
+  estimate_parasitics -placement
+}
+
+# The macro root adds its load to the flop tree, so the mean is taken again.
+lassign [mean_flop_arrival] flop_mean
+puts [format "clock: mean flop arrival %.1f ps with the macro tree, fed from %s" $flop_mean [$best getName]]
+foreach item $macro_clocks arrival [macro_arrivals] {
+  puts [format "clock: %-34s arrives %6.1f ps, %5.1f ps ahead of the flops" [[lindex $item 0] getName] \
+    $arrival [expr {$flop_mean - $arrival}]]
+}
+
+# Scan chains by clock leaf
+# Stitched by location alone, neighbours in a chain sat on different
+# branches of the tree, up to 40 ps apart, and 11,800 hold buffers went
+# onto scan inputs. The mesh chains are stitched again here, leaf net by
+# leaf net, so that most links join two flops under one clock buffer.
+proc scan_input_driver {inst} {
+  set net [[$inst findITerm SI] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return [driver_of $net]
+}
+
+proc trace_chain {chain} {
+  set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend flops $inst
+        lappend queue [[$inst findITerm QN] getNet]
+      } elseif {[regexp $::buffer_master_pattern [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
     }
   }
-  if {[llength $free] > 0} {
-    set ranked $free
+  return $flops
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nearest neighbour from a point through a list of instances
+proc nearest_order {instances from} {
+  set order {}
+  lassign $from x0 y0
+  while {[llength $instances] > 0} {
+    set best 0
+    set best_distance -1
+    for {set i 0} {$i < [llength $instances]} {incr i} {
+      lassign [centre_of [lindex $instances $i]] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    set inst [lindex $instances $best]
+    lappend order $inst
+    lassign [centre_of $inst] x0 y0
+    set instances [lreplace $instances $best $best]
   }
-  set best [lindex $ranked end]
-  foreach entry $ranked {
-    if {[lindex $entry 1] >= $macro_clock_lead} {
-      set best $entry
+  return $order
+}
+
+set mesh_chains [expr {$scan_chains - 1}]
+set chain_flops [dict create]
+set old_buffers {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  dict set chain_flops $chain [trace_chain $chain]
+}
+
+# Leaf groups of the mesh flops, west to east by their centre
+set groups [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain == $scan_reg_chain} {
+    continue
+  }
+  foreach inst [dict get $chain_flops $chain] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
+set group_list {}
+dict for {leaf members} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lassign [centre_of $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lappend group_list [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $members]
+}
+set group_list [lsort -real -index 1 $group_list]
+set sequence {}
+foreach group $group_list {
+  foreach inst [lindex $group 3] {
+    lappend sequence [list $inst [lindex $group 0]]
+  }
+}
+puts "scan: [llength $sequence] mesh flops on [llength $group_list] clock leaves"
+
+# Each chain takes an equal share of the sequence, runs north through the
+# groups of its west half and back south through the rest.
+set total [llength $sequence]
+set chains {}
+for {set chain 0} {$chain < $mesh_chains} {incr chain} {
+  set first [expr {$chain * $total / $mesh_chains}]
+  set last [expr {($chain + 1) * $total / $mesh_chains - 1}]
+  set parts [dict create]
+  foreach item [lrange $sequence $first $last] {
+    dict lappend parts [lindex $item 1] [lindex $item 0]
+  }
+  set part_list {}
+  dict for {leaf members} $parts {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [centre_of $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lappend part_list [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $members]
+  }
+  set part_list [lsort -real -index 0 $part_list]
+  set half [expr {[llength $part_list] / 2}]
+  set up [lsort -real -index 1 [lrange $part_list 0 [expr {$half - 1}]]]
+  set down [lsort -real -decreasing -index 1 [lrange $part_list $half end]]
+  set order {}
+  set here [list [lindex $part_list 0 0] 0]
+  foreach part [concat $up $down] {
+    set members [nearest_order [lindex $part 2] $here]
+    lappend order {*}$members
+    set here [centre_of [lindex $members end]]
+  }
+  lappend chains $order
+}
+set chains [linsert $chains $scan_reg_chain [dict get $chain_flops $scan_reg_chain]]
+
+# Old links and the buffers that placement put on them
+foreach chain [dict keys $chain_flops] {
+  foreach inst [dict get $chain_flops $chain] {
+    set driver [scan_input_driver $inst]
+    while {$driver ne "" && [regexp $buffer_master_pattern [[[$driver getInst] getMaster] getName]]} {
+      lappend old_buffers [$driver getInst]
+      set input [[$driver getInst] findITerm A]
+      set driver [driver_of [$input getNet]]
+    }
+    [$inst findITerm SI] disconnect
+  }
+}
+foreach chain [dict keys $chain_flops] {
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  $output disconnect
+}
+foreach inst [lsort -unique $old_buffers] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+puts "scan: [llength [lsort -unique $old_buffers]] buffers of the old links removed"
+
+# New links
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan_out"]
+    $iterm connect $net
+  }
+  return $net
+}
+set report [open $stage_out/scan_chains.txt w]
+puts $report "# chain clock length scan_in scan_out, then the flops from scan_in to scan_out"
+set chain 0
+foreach flops $chains {
+  set last [expr {[llength $flops] - 1}]
+  for {set i $last} {$i > 0} {incr i -1} {
+    if {![string match $sync_first_stage_pattern [[lindex $flops $i] getName]]} {
       break
     }
   }
-  lappend leaf_nets [[lindex $best 0] getName]
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [lindex $best 0]
-}
-
-# Tree buffers that feed a leaf buffer
-# Even one leaf buffer on a net sized by the tree builder left its pins at
-# up to 58 ps, so each driver of such a net takes the strongest clock buffer.
-set strongest [lindex $clock_buffers end]
-foreach net_name $leaf_nets {
-  set driver [driver_of [$block findNet $net_name]]
-  if {$driver eq ""} {
-    continue
+  if {$i != $last} {
+    set flops [concat [lrange $flops 0 [expr {$i - 1}]] [lrange $flops [expr {$i + 1}] end] [list [lindex $flops $i]]]
   }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {$master in $clock_buffers && $master ne $strongest} {
-    replace_cell [get_cells [$inst getName]] $strongest
+  set clock [expr {$chain == $scan_reg_chain ? $scan_clock_port : "mesh_clk"}]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst]
   }
-}
-
-# Leaf buffers midway
-# Beside its macro, a buffer hung 25 um from its driver still read 51 ps at
-# its input on extracted wires. Midway, the strong buffer drives the longer
-# part of the wire. Detailed placement legalizes the new places.
-foreach item $leaves {
-  lassign $item inst buffer
-  set driver [driver_of [[$buffer findITerm A] getNet]]
-  if {$driver eq ""} {
-    continue
+  [$block findBTerm "scan_out\[$chain\]"] connect $net
+  puts $report "chain $chain $clock [llength $flops] scan_in\[$chain\] scan_out\[$chain\]"
+  foreach inst $flops {
+    puts $report "  [$inst getName]"
   }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set pin_box [[$inst findITerm clk] getBBox]
-  set x [expr {($driver_x + [$pin_box xMin]) / 2}]
-  set y [expr {($driver_y + [$pin_box yMin]) / 2}]
-  $buffer setLocation $x $y
+  incr chain
 }
-estimate_parasitics -placement
-foreach item $leaves {
-  lassign $item inst buffer
-  set arrival [arrival_at "[$inst getName]/clk"]
-  puts [format "clock: %-28s from %-28s arrives %6.1f ps, %5.1f ps ahead of the flops" [$inst getName] \
-    [[[$buffer findITerm A] getNet] getName] $arrival [expr {$flop_mean - $arrival}]]
-}
+close $report
 
 # Trunk rule
 # A wider spacing on the trunks is given only where the settings ask for it.

@@ -35,17 +35,16 @@ set trunk_rule clock_trunk
 set trunk_spacing_factor 1
 
 # SRAM clock
-# The macros hold their inputs 50 ps, where a flop needs about 10 ps, so each
-# SRAM is clocked ahead of the flops that feed it. The lead is measured at
-# the hold corner, where it counts. Its ceiling is the macros' own early
+# The macros hold their inputs 50 ps, where a flop needs about 10 ps, so the
+# SRAMs are clocked ahead of the flops that feed them. The lead is measured
+# at the hold corner, where it counts. Its ceiling is the macros' own early
 # clock to data (196 ps), which must still cover the hold of the flops that
-# they feed.
-# A macro's clock pin takes 25 fF, which a BUFx8 drove at 59 to 65 ps.
+# they feed. The macro tree's root buffer is fed from a net of the flop tree
+# within the reach below of the tree's first buffer.
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_lead 50
-# Hung on level 1 of the tree 100 um away, the bank buffers' inputs saw up
-# to 218 ps of slew, and the net's own buffers 104 ps.
-set macro_clock_reach 30
+set macro_clock_skew 10
+set macro_clock_reach 40
 
 # Repair after the tree
 # With plain wire estimates, hold read up to 19 ps worse on extracted wires
