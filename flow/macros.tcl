@@ -38,15 +38,23 @@ proc height_of {master_name} {
 
 # Owner-table banks
 # Flush with the south edge in mirrored pairs, bank 2k MY and 2k+1 R0, so
-# both banks of a pair face their pins into the channel between them.
+# both banks of a pair face their pins into the channel between them. Two
+# pairs take each half, the outer ones flush with the west and east edges,
+# and the gap in the middle holds the south pins and the register port.
 set banks [instances_of $bank_master]
 if {[llength $banks] != 8} {
   fail "[llength $banks] instances of $bank_master, 8 expected"
 }
 set bank_width [width_of $bank_master]
-set pair_width [expr {2 * $bank_width + $bank_channel + $bank_pair_gap}]
+set pair_width [expr {2 * $bank_width + $bank_channel}]
+set pair_gap [expr {($core_width - 4 * $pair_width - $south_gap) / 2}]
+if {$pair_gap < 2 * $macro_halo} {
+  fail [format "the bank pairs leave %.2f um between them" $pair_gap]
+}
+set pair_x [list 0 [expr {$pair_width + $pair_gap}] \
+  [expr {($core_width + $south_gap) / 2}] [expr {$core_width - $pair_width}]]
 for {set pair 0} {$pair < 4} {incr pair} {
-  set x [expr {$pair * $pair_width}]
+  set x [lindex $pair_x $pair]
   put [lindex $banks [expr {2 * $pair}]] $x 0 MY
   put [lindex $banks [expr {2 * $pair + 1}]] [expr {$x + $bank_width + $bank_channel}] 0 R0
 }
@@ -77,13 +85,15 @@ put [lindex $stages 0] [expr {$east_centre - $stage_channel / 2 - $stage_width}]
 put [lindex $stages 1] [expr {$east_centre + $stage_channel / 2}] $stage_y R0
 
 # Check-bit macros back to back in the middle of the staging channel, each
-# facing its own data macro. Both sit on the M9 strap grid, so that one VDD
-# and one VSS strap cross the supply pins of each.
+# facing its own data macro. The first sits on the M9 strap grid, so that one
+# VDD and one VSS strap cross its supply pins, and the second stands one
+# keep-out away. A wider gap left rows between them too short for a strap of
+# each net, and their rails were cut off from the grid.
 set check_width [width_of $check_master]
 set check_y [expr {$stage_y + ($stage_height - [height_of $check_master]) / 2}]
 set strap_step [expr {$m9_pitch / 2}]
 set first_strap [expr {$m9_offset + $m9_width / 2}]
-set check_step [expr {$strap_step * ceil($check_width / $strap_step)}]
+set check_step [expr {$site_width * floor(($check_width + 2 * $macro_halo) / $site_width)}]
 set steps [expr {round(($east_centre - $check_step / 2 + $check_strap_inset - $first_strap) / $strap_step)}]
 set check_x [expr {$first_strap + $steps * $strap_step - $check_strap_inset}]
 put [lindex $checks 0] $check_x $check_y R0

@@ -53,6 +53,72 @@ add_pdn_connect -grid macros -layers {M4 M9} -max_columns $stack_columns \
 
 pdngen
 
+# Narrowed stacks beside the keep-outs
+# Where a macro's keep-out cuts an M9 strap, the stack under that strap is
+# narrowed. Beside the end of an M8 strap that stops at the same keep-out,
+# its M8 pad came 75 nm from the strap end, where the deck wants 80 nm next
+# to so short an edge (M8.S.5). Such stacks are taken out. Their rails keep
+# the full stacks under the other straps, while a narrowed stack away from
+# a strap end stays, since it can be the only feed of a short row.
+set full_width [expr {round($m9_width * $dbu)}]
+set strap_width [expr {round($m8_width * $dbu)}]
+set row_step [expr {round($row_height * $dbu)}]
+set reach [expr {round($m9_width * $dbu)}]
+set core_bottom [[$block getCoreArea] yMin]
+set strap_ends {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box getDY] == $strap_width} {
+        lappend strap_ends [list [$box xMin] [$box yCenter]] [list [$box xMax] [$box yCenter]]
+      }
+    }
+  }
+}
+proc beside_strap_end {x y} {
+  foreach end $::strap_ends {
+    lassign $end end_x end_y
+    if {abs($end_x - $x) <= $::reach && abs($end_y - $y) <= $::row_step} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set narrowed {}
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8"} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      if {[$box getDX] < $full_width && ($y - $core_bottom) % $row_step == 0 && [beside_strap_end $x $y]} {
+        lappend narrowed "$x $y"
+      }
+    }
+    # A stack is its vias and the short pads between them.
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set point [$box getViaXY]
+      } elseif {[$box getDX] < $full_width && [$box getDY] < $full_width} {
+        set point [list [$box xCenter] [$box yCenter]]
+      } else {
+        continue
+      }
+      if {"$point" in $narrowed} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "grid: $removed shapes of narrowed stacks beside M8 strap ends removed"
+
 check_supplies
 
 save_stage

@@ -72,14 +72,11 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 # North: the mesh channels over the whole width, so the data channels take the east half
 place_row [dict get $edges north] $core_left $core_right $die_top
 
-# South: east of the bank row, where the register port sits
-set bank_east $core_left
-foreach inst [instances_of $bank_master] {
-  set bank_east [expr {max($bank_east, [[$inst getBBox] xMax] / double($dbu))}]
-}
+# South: in the gap between the two halves of the bank row, where the
+# register port sits and the clock tree has its root
 set south [dict get $edges south]
-set span [expr {[llength $south] * 2 * $pin_pitch}]
-set south_start [expr {($bank_east + $macro_halo + $core_right - $span) / 2}]
+set span [expr {[llength $south] * $south_pin_spacing}]
+set south_start [expr {($core_left + $core_right - $span) / 2}]
 place_row $south $south_start [expr {$south_start + $span}] $die_bottom
 
 # Every port placed on its edge

@@ -25,11 +25,11 @@ set hold_corner FF
 # with the cells of the scan placement grown by 17% for the tree, the hold
 # buffers and repair. The placed design must then lie inside the window
 # below, 5 points under the routed target.
-set core_sites 5760
-set core_rows 576
+set core_sites 5510
+set core_rows 551
 set core_margin 1.08
 set target_utilization 0.52
-set placed_utilization_window {0.46 0.48}
+set placed_utilization_window {0.49 0.51}
 
 # Signal and supply layers
 set signal_layer_min M1
@@ -40,14 +40,14 @@ set route_layer_min M2
 # Macros
 # The channel between the two banks of a pair takes L1 to L3 of that pair and
 # about five hold buffers on each of the 2 x 74 SRAM inputs, about 400 um2 in
-# all. At 42 um of height and 70% fill that is 13.6 um, so 14 um.
+# all. At 42 um of height and 70% fill that is 13.6 um, so 14 um. The gap in
+# the middle of the bank row holds the 115 south pins at 0.3 um and the
+# register port.
 set bank_master fakeram_256x64
 set stage_master fakeram7_64x256
 set check_master fakeram7_64x21
 set bank_channel 14.0
-set bank_pair_gap 2.16
-# The north band holds the data channels' input registers and receive
-# buffers (about 2,600 flops on the east half), about 1,300 um2 over 131 um.
+set south_gap 40.0
 set north_band 20.0
 # Between the staging macros lie the check-bit macros, encoders and correctors.
 set stage_channel 40.0
@@ -59,6 +59,7 @@ set tap_distance 24
 # Pins
 set pin_layers {M5 M7}
 set pin_pitch 0.2
+set south_pin_spacing 0.3
 
 # Power grid
 # M9 straps run north to south every 2.7 um, alternating VDD and VSS, so that
@@ -98,8 +99,11 @@ set buffer_master_pattern {^(BUF|INV|HB)[^_]*_ASAP7}
 
 # Placement
 # Cells that repair may not choose: the smallest drives crowd the pins, and
-# scan flops and clock gates are set by the netlist.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# scan flops and clock gates are set by the netlist. The small drives are
+# named by family, so that the hold delay cells HB1xp67 to HB4xp67 stay
+# free for hold repair.
+set dont_use_cells {*x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* HAxp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7*
+  NAND*xp*_ASAP7* NOR*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set place_density 0.62
 set place_seed 1
 set setup_target_ps -55.0
