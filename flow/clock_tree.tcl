@@ -333,20 +333,49 @@ foreach chain [dict keys $chain_flops] {
     [$inst findITerm SI] disconnect
   }
 }
+# The old chain ends too, whose nets still carry the ports' names
 foreach chain [dict keys $chain_flops] {
   set output [$block findBTerm "scan_out\[$chain\]"]
+  set net [$output getNet]
   $output disconnect
-}
-foreach inst [lsort -unique $old_buffers] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
-    }
+  if {$net eq "NULL" || [llength [$net getITerms]] > 1} {
+    continue
   }
-  odb::dbInst_destroy $inst
+  set driver [driver_of $net]
+  if {$driver ne "" && ![regexp $buffer_master_pattern [[[$driver getInst] getMaster] getName]]} {
+    $driver disconnect
+    odb::dbNet_destroy $net
+    continue
+  }
+  while {$driver ne "" && [regexp $buffer_master_pattern [[[$driver getInst] getMaster] getName]]} {
+    lappend old_buffers [$driver getInst]
+    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+  }
 }
-puts "scan: [llength [lsort -unique $old_buffers]] buffers of the old links removed"
+# A buffer that repair put on a flop's output can drive functional loads
+# too. Only buffers left driving nothing are removed, last of a string first.
+set removed 0
+set left [lsort -unique $old_buffers]
+while {1} {
+  set kept {}
+  foreach inst $left {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+      lappend kept $inst
+      continue
+    }
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  if {[llength $kept] == [llength $left]} {
+    break
+  }
+  set left $kept
+}
+puts "scan: $removed buffers of the old links removed, [llength $left] kept for their functional loads"
 
 # New links
 proc output_net {inst} {
