@@ -40,7 +40,7 @@ SIGNOFF_JOBS ?= 4
 
 .DELETE_ON_ERROR:
 .PHONY: all place ci-flow early picture check-floorplan check-floorplan-selftest clean-flow FORCE
-.PHONY: cts grt drt gds routed-picture check-clock-layers check-clock-layers-selftest signoff
+.PHONY: cts grt drt eco gds routed-picture check-clock-layers check-clock-layers-selftest signoff
 .PHONY: ci ci-signoff ci-netlist ci-equivalence
 
 all: place picture check-floorplan
@@ -71,15 +71,20 @@ $(eval $(call stage_rules,global_place,global_place,$(call stage_odb,scan_swap) 
 $(eval $(call stage_rules,scan_stitch,scan_stitch,$(call stage_odb,global_place),global_place))
 $(eval $(call stage_rules,place,detail_place,$(call stage_odb,scan_stitch) $(TIMING_INPUTS),scan_stitch))
 
-# Clock tree, global route and detailed route
+# Clock tree, global route, detailed route and the ECO
 ROUTE_COMMON := flow/route_settings.tcl flow/route_common.tcl $(FLOW_HOOKS)
 $(eval $(call stage_rules,cts,clock_tree,$(call stage_odb,place) $(TIMING_INPUTS) $(ROUTE_COMMON),place))
 $(eval $(call stage_rules,grt,global_route,$(call stage_odb,cts) $(TIMING_INPUTS) $(ROUTE_COMMON),cts))
-$(eval $(call stage_rules,final,detail_route,$(call stage_odb,grt) $(TIMING_INPUTS) $(ROUTE_COMMON),grt))
+$(eval $(call stage_rules,route,detail_route,$(call stage_odb,grt) $(TIMING_INPUTS) $(ROUTE_COMMON),grt))
+
+# ECO on the routed database, which the sign-off reads
+$(eval $(call stage_rules,final,eco,$(call stage_odb,route) $(TIMING_INPUTS) $(ROUTE_COMMON),route))
 
 PLACED := $(call stage_odb,place)
 PLACED_DEF := $(FLOW_BUILD)/place/$(DESIGN).def
 SCAN_CHAINS := $(FLOW_BUILD)/scan_stitch/scan_chains.txt
+# The clock tree stage stitches the chains again by clock leaf.
+ROUTED_CHAINS := $(FLOW_BUILD)/cts/scan_chains.txt
 
 place: $(PLACED)
 
@@ -136,7 +141,8 @@ KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 cts: $(call stage_odb,cts)
 grt: $(call stage_odb,grt)
-drt: $(FINAL_ODB)
+drt: $(call stage_odb,route)
+eco: $(FINAL_ODB)
 
 # The kit has no layout of the SRAM macros, so they stay empty cells.
 $(FINAL_GDS): $(FINAL_ODB) flow/merge_gds.py
@@ -185,8 +191,11 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-clock-layers || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final/$(DESIGN).v || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN).v SCAN_CHAIN_LIST=$(ROUTED_CHAINS) || status=1; \
 	$(MAKE) --no-print-directory check-vt-share || status=1; \
+	$(MAKE) --no-print-directory check-utilization || status=1; \
+	$(MAKE) --no-print-directory check-clock-gating || status=1; \
+	$(MAKE) --no-print-directory cell-classes || status=1; \
 	$(MAKE) --no-print-directory timing-table || status=1; \
 	exit $$status
 
@@ -202,7 +211,7 @@ CI_DIR := $(BUILD)/ci
 CI_NETLIST := $(FLOW_BUILD)/place/$(DESIGN).v
 CI_STEPS := synth ci-flow ci-netlist ci-equivalence early check-floorplan check-floorplan-selftest \
             check-clock-layers-selftest xcheck xcheck-selftest bench-depth48 scan-shift scan-shift-selftest \
-            ci-vt-share
+            ci-vt-share cell-classes-selftest check-clock-gating-selftest check-utilization-selftest
 
 define ci_report
 printf 'ci: %-26s %-4s %3dm%02ds\n' $(1) $(2) $$(($(3) / 60)) $$(($(3) % 60))
@@ -251,12 +260,14 @@ ci-equivalence: $(CI_NETLIST) $(SYNTH_NETLIST)
 clean-flow:
 	rm -rf $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/macros $(FLOW_BUILD)/pins $(FLOW_BUILD)/pdn \
 	  $(FLOW_BUILD)/scan_swap $(FLOW_BUILD)/global_place $(FLOW_BUILD)/scan_stitch $(FLOW_BUILD)/place \
-	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/grt $(FLOW_BUILD)/final
+	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/grt $(FLOW_BUILD)/route $(FLOW_BUILD)/final
 
 FORCE:
 
-# Own sign-off scripts: scan shift and threshold-voltage share
+# Own sign-off scripts: scan shift, threshold-voltage share, cell classes,
+# clock gating and utilization
 include scripts/checks.mk
+include scripts/layout_checks.mk
 
 # SLVT share of the placed design, as CI has no routed one
 ci-vt-share: $(PLACED)
