@@ -633,11 +633,87 @@ The unsynchronized buses are held for at least two cycles of the receiving clock
 before the level that qualifies them arrives, so their paths get a maximum delay
 of one ``mesh_clk`` period instead of being timed as synchronous paths.
 
-Scan is full scan in 16 chains, stitched by location after global placement.
-Chains never mix clocks. Chain 15 holds the ``reg_clk`` flops, about 80, and
-chains 0 to 14 share the ``mesh_clk`` flops evenly, about 800 each (estimate).
-The reset synchronizers' flops are the only ones left out. In RTL ``scan_out``
-is tied to 0.
+Scan is full scan in 16 chains. Chains never mix clocks. Chain 15 holds the
+``reg_clk`` flops (53) and chains 0 to 14 share the ``mesh_clk`` flops evenly
+(1,375 or 1,376 each). The reset synchronizers' flops are the only ones left
+out. In RTL ``scan_out`` is tied to 0. The chains are first stitched by
+location after global placement, and then again after the clock tree, clock
+leaf by clock leaf, so that most links join two flops under one clock buffer
+(see Hold repair below).
+
+SRAM clock
+----------
+
+The SRAMs hold their inputs 50 ps, where a flop needs about 10 ps, so the
+macros are clocked ahead of the flops that feed them. The lead is at least
+50 ps at ``FF_aged``, where hold counts, and its ceiling is the macros' early
+clock to data (196 ps), which must still cover the hold of the flops that they
+feed. The twelve macro clock pins are taken off the net before the tree is
+built and get a small balanced tree of their own (10 ps skew limit). Its root
+buffer hangs on the flop tree's root net, because the macro tree's own
+insertion (98 ps) already gives the lead from there. In run 033 the macros are
+clocked 124.9 to 129.3 ps after the clock pin, 53.6 to 58.0 ps ahead of the
+mean flop arrival of 182.9 ps, and their inputs need one hold buffer in all.
+
+Earlier layouts hung each macro on the nearest net of the flop tree and moved
+it up the tree until the lead was met, within 30 um of reach. Banks far from
+an early net never got there: banks 4 to 7 were clocked 22 to 31 ps late in
+run 024.
+
+Hold repair
+-----------
+
+Hold is repaired at ``FF_aged`` with scan_en free, so that shift paths are
+repaired too. The frozen design first needed 13,824 hold buffers (1,016
+um2). By group, with the cause and the fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Group
+     - Run 024
+     - Run 033
+     - Cause and fix
+   * - scan links (QN to SI)
+     - 11,815
+     - 2,449
+     - Chains stitched by location joined flops under different clock
+       leaves, mostly different clock gates, up to 40 ps apart, with the 5%
+       and aging derates on the clock paths that the two do not share. Within
+       one leaf, clock to QN (35 to 40 ps at ``FF_aged``) covers the SI hold
+       and the 8 ps uncertainty. The chains are now stitched leaf by leaf, and
+       the buffers left are on the links between the 2,808 leaves.
+   * - mesh inputs to their first register
+     - 1,382
+     - 822
+     - The port budgets count from the mean flop arrival, and the channel
+       input registers sit behind clock gates at the end of the tree, up to
+       45 ps later, with the late derate (1.113) on their clock. The delay
+       cells HB1xp67 to HB4xp67, which the dont-use list had barred with the
+       small drives, are now free, so one delay cell does the work of several
+       buffers. The registers stay near the mean arrival, as the sign-off's
+       port register window asks.
+   * - SRAM inputs
+     - 87
+     - 1
+     - The macros' own tree gives them their lead (see above).
+   * - outputs
+     - 1
+     - 183
+     - Output registers clocked before the mean arrival, against the output
+       delay of 0 ps at the mean.
+   * - other register inputs
+     - 539
+     - 1,332
+     - Short paths between registers under different clock gates.
+   * - total
+     - 13,824 (1,016 um2)
+     - 4,787 (300 um2)
+     -
+
+Run 033 counts the buffers named ``hold*`` after every repair, by the first
+cell past them.
 
 
 Floorplan
@@ -648,15 +724,15 @@ over the core area, without fill. The outline is a rectangle of about 2:1.
 
 .. code-block:: text
 
-    north: req snp rsp in and out, agent ID (west half)   dat in, dat out (east half)
-   +---------------------------------------------------------------------------------+
-   | channel registers and credits              | dat registers and credits          |
-   | request tracker (CAM), L0, L4 to L6        | [fwd stage MY] ECC [fill stage R0] |
-   | forward tracker, output arbiters           |  data path, output queues          |
-   | training FIFO, update queue, write line buffer                                  |
-   | [B0 MY|ch|B1 R0] [B2 MY|ch|B3 R0]  |  [B4 MY|ch|B5 R0] [B6 MY|ch|B7 R0]  reg   |
-   +---------------------------------------------------------------------------------+
-    south: clocks and resets in the middle gap, register port and scan to the east
+    north: req snp rsp in and out, agent ID (west half)    dat in, dat out (east half)
+   +-----------------------------------------------------------------------------------+
+   | channel registers and credits               | dat registers and credits           |
+   | request tracker (CAM), L0, L4 to L6         | [fwd stage MY] ECC [fill stage R0]  |
+   | forward tracker, output arbiters            |  data path, output queues           |
+   | training FIFO, update queue, write line buffer, L1 to L3 above their banks        |
+   | [B0 MY|ch|B1 R0]  [B2 MY|ch|B3 R0]   reg   [B4 MY|ch|B5 R0]  [B6 MY|ch|B7 R0]  |
+   +-----------------------------------------------------------------------------------+
+    south: clocks, resets, register port and scan in the middle gap
 
 Macros
 ------
@@ -670,32 +746,105 @@ staging check bits  ``fakeram7_64x21``   2      5.51 x 11.2   0.5 mW each
 ==================  ===================  =====  ============  ============
 
 Every signal pin is on the macro's west side on M4 (the 11.2 um side of the
-64x21), so macros are placed R0 or MY only. The eight banks sit on the south edge
-in four pairs, MY on the west and R0 on the east of each pair, their pins facing
-a shared channel that holds L1 to L3 for the pair. The staging buffers sit under
-the ``dat`` pins as a mirrored pair, forward MY and fill R0, with the encoders,
-decoders and both check macros between them. The request tracker sits just below
-the ``req`` and ``snp`` pins, so that the forward intake registers and the compare stay close
-to the ``snp_in`` input register.
+64x21), so macros are placed R0 or MY only. The eight banks sit on the south
+edge in four pairs, MY on the west and R0 on the east of each pair, their pins
+facing a 14 um channel between them. Two pairs take each half of the edge, the
+outer ones flush with the west and east edges of the core, and the middle gap
+of 40 um holds the south pins, the register port and the root of the clock
+tree. The staging buffers sit under the ``dat`` pins as a mirrored pair,
+forward MY and fill R0, 40 um apart with the encoders, decoders and both check
+macros between them. The check macros stand back to back, one keep-out apart,
+so that no row is left between them. The request tracker sits just below the
+``req`` and ``snp`` pins, so that the forward intake registers and the compare
+stay close to the ``snp_in`` input register.
+
+Lower-left corners in run 033, in the die's coordinates (the core runs from
+1.08, 1.08 to 298.62, 149.85 um):
+
+==================================  ======  =========  =========
+Macro                               Orient  x (um)     y (um)
+==================================  ======  =========  =========
+``u_lookup.u_table.u_bank0``        MY      1.080      1.104
+``u_lookup.u_table.u_bank1``        R0      31.806     1.104
+``u_lookup.u_table.u_bank2``        MY      82.404     1.104
+``u_lookup.u_table.u_bank3``        R0      113.130    1.104
+``u_lookup.u_table.u_bank4``        MY      169.830    1.104
+``u_lookup.u_table.u_bank5``        R0      200.556    1.104
+``u_lookup.u_table.u_bank6``        MY      251.154    1.104
+``u_lookup.u_table.u_bank7``        R0      281.880    1.104
+``u_fwd_stage.u_data``              MY      170.964    82.896
+``u_fill_stage.u_data``             R0      244.242    82.896
+``u_fwd_stage.u_check``             R0      219.996    100.752
+``u_fill_stage.u_check``            MY      227.664    100.752
+==================================  ======  =========  =========
+
+Why the bank row spans the edge
+-------------------------------
+
+Until run 024 the four bank pairs stood side by side in the west two thirds of
+the south edge, with the register port east of them. The placed picture of
+that layout showed the south-east quarter, below the staging pair and east of
+the banks, nearly empty, while the north-west was dense. Nothing in the data
+flow pulls logic there: the lookup pipeline and the trackers hang on the
+``req`` and ``snp`` pins in the north-west, and the data path on the ``dat``
+pins and the staging macros in the north-east. The banks, on the other hand,
+are reached by the lookup's L1 to L3 stages of their own pair only, through a
+bank select that has about 790 ps at ``SS_aged`` (see Ports below). So the
+pairs can spread over the whole edge at little cost, and banks 4 to 7 now fill
+the south-east under the staging pair, with the data path logic between them
+and the staging macros. The placed picture of run 033 has no empty quarter.
+The channels inside the pairs stay nearly free of cells: the pair's registers
+settle above the banks, and the channels carry the pin wiring and the hold
+buffers of the SRAM inputs.
+
+The middle gap puts the clock pin in the middle of the south edge, so the tree
+reaches both halves alike. From there the flop tree's mean arrival is 182.9 ps
+at ``FF_aged`` (185.3 ps from the south-east in run 024).
+
+Sizes:
+
+* bank channel: L1 to L3 of a pair and about five hold buffers on each of the
+  2 x 74 SRAM inputs, about 400 um2, at 42 um of height and 70% fill, is
+  13.6 um, so 14 um. With the SRAMs' own clock tree the hold buffers have
+  gone, and the channels now hold mostly wiring.
+* middle gap: 115 pins at 0.3 um are 34.5 um, plus the keep-outs, so 40 um.
+* gap between the pairs of a half: what is left, (297.54 - 4 x 47.44 - 40) / 2
+  = 33.89 um.
+* north band: the ``dat`` channels' input registers and receive buffers, about
+  2,600 flops and 1,300 um2 over the 149 um of the east half, are 8.7 um at
+  full density and 17.4 um at the placed design's 50%, so 20 um.
+* staging channel: the check macros, encoders and correctors of both staging
+  buffers, 40 um.
 
 Pins
 ----
 
 The north edge carries every mesh channel, 1,303 pins, in the mesh stop's order.
 ``req``, ``snp``, ``rsp`` and the agent ID take the west half (658 pins) and
-``dat`` the east half (645). The south edge carries 115 pins, clocks and resets in
-the gap between the second and third bank pairs, then the register port and scan
-east of the bank row. The exact order is in the interface specification and the
-pin order file in flow/. Pins are spread on M5 and M7.
+``dat`` the east half (645). That is one pin every 0.228 um, alternating between
+M5 and M7, above the 0.2 um pin pitch. The south edge carries 115 pins, 0.3 um
+apart, in the middle gap of the bank row: clocks and resets first, then the
+register port and scan. The exact order is in the interface specification and
+the pin order file in flow/.
 
 Power grid
 ----------
 
 Signals use M1 to M7 and power uses M8 and M9. The grid has M1 and M2 rails under
-the standard cells, M8 and M9 straps over the whole core, and via stacks from M8
+the standard cells, M8 and M9 straps over the whole core, and via stacks from M9
 down to the rails and to each macro's M4 power pins. The macros draw 29 mW at the
 stated figures (8 x 2.5 + 2 x 4 + 2 x 0.5). The limit is a static drop of 2.5%
 per rail for this block alone, since the chip's own drop adds to it.
+
+The M9 straps run north to south every 2.7 um, alternating VDD and VSS, and
+become the block's supply pins. The M8 straps run east to west every 10.8 um,
+midway between two rails, and stop at the macros' keep-outs. Where a keep-out
+cuts through an M9 strap, the stack under that strap is narrowed, and beside
+the end of an M8 strap its M8 pad came 75 nm from the strap end, where the deck
+wants 80 nm next to so short an edge (the ``M8.S.5`` marker of run 026). The
+grid script takes such stacks out, and only those that lie beside an M8 strap
+end: a narrowed stack elsewhere can be the only feed of a short row. Run 033
+has one.
 
 
 Budgets
@@ -731,21 +880,74 @@ tree, repair and hold buffers are in.
 
 The outline was then derived again from a placement of the full netlist with
 scan flops (53,601 cells at ``TRACKER_DEPTH`` 32), because the first estimate
-was already at 53.0% after placement. Placement buffers the design for slew,
-load and fanout, so its standard cells (13,710 um2 without taps) are well above
-the synthesis figure, and a trial clock tree with hold repair added 14.1%, most
-of it about 11,800 hold buffers on the mesh inputs and the SRAM pins. Allowing
-17% for the growth to the routed design:
+was already at 53.0% after placement, and came to 311.04 x 155.52 um. At
+``TRACKER_DEPTH`` 24 that outline left the routed design at 49.5% (run 024).
+
+At RTL freeze the outline is derived once more from the frozen design. Its
+routed cells came to 14,936 um2 in run 024, taps included, of which 1,016
+um2 were hold buffers. With the chains stitched by clock leaf and the SRAMs on
+their own tree, hold repair needs about 300 um2 (see Hold repair), so:
 
 .. code-block:: text
 
-   routed cells = 13,710 x 1.17 + taps = 16,041 + 0.0036 x core
-   core         = (8,854 + 16,041) / (0.52 - 0.0036) = 48,211 um2
+   routed cells = 14,936 - 1,016 + 300 = 14,220 um2
+   core         = (8,854 + 14,220) / 0.52 = 44,373 um2
+   at 2:1       = 297.9 x 148.9 um
 
-At 2:1 and on the kit's grid this is 576 rows by 5,760 sites, a core of 311.04 x
-155.52 um. The placed design is held to 46 to 48%, which leads to 51 to 53% on
-the routed design, and the first routed design came to 52.0%. The north edge
-then has 0.239 um per pin.
+On the kit's grid this is 551 rows by 5,510 sites, a core of 297.54 x 148.77
+um (44,264 um2), and with the 1.08 um margin a die of 299.70 x 150.93 um
+(45,234 um2), inside the 47,100 um2 of the specification's goal. Run 033
+placed the design at 50.4% and routed it at 52.5%, with 14,377 um2 of cells
+and taps. The placed design is therefore held to 49 to 51%, two points under
+the routed target, since the tree, hold repair and repair after routing now
+add about two points.
+
+Routed cells
+------------
+
+The routed design of run 033 by class, from ``make cell-classes``
+(scripts/cell_classes.tcl), with the share of the core:
+
+=====================  ========  ==========  ======
+Class                  Cells     Area (um2)  Core
+=====================  ========  ==========  ======
+synthesized logic      24,113    3,176.8     7.2%
+resized logic          4,192     422.4       1.0%
+scan flops             20,687    7,542.0     17.0%
+scan-only buffers      6,568     497.6       1.1%
+tie cells              190       8.3         0.0%
+clock tree             3,526     695.0       1.6%
+hold buffers           2,337     154.3       0.3%
+port buffers           1,094     78.1        0.2%
+repair buffers         20,313    1,558.2     3.5%
+rebuilt logic          541       67.2        0.2%
+taps and end caps      6,072     177.1       0.4%
+fill                   689,840   19,760.2    44.6%
+macros                 12        8,853.5     20.0%
+=====================  ========  ==========  ======
+
+Scan adds 2,006 um2: 1,508 um2 in the scan flops over the plain flops they
+replace and 498 um2 in buffers that feed only scan inputs, scan_en or the scan
+outputs. About 2,450 of those are hold buffers on the links between clock
+leaves, and with the 2,337 hold buffers on functional paths they make the 4,787
+of the table under Hold repair. The rest buffer scan_en and long links.
+
+Clock gating
+------------
+
+The RTL gates every register group with an enable, through ``cfa_clock_gate``
+where it gates explicitly and through gates that synthesis infers elsewhere.
+In run 033, 18,468 of the 20,693 flops (89.2%) sit behind 1,661 clock gates
+(``make check-clock-gating``). The other 2,225 flops fall into 247 groups, each
+listed with its reason in scripts/ungated_registers.txt: synchronizers,
+registers that load in every cycle (valid bits, credit counters, pipeline
+registers without a hold), and registers whose enable also carries the
+synchronous reset. The last kind is left ungated by synthesis because every
+reset synchronizer ends in ``sync_q2 & ~test_mode`` and ``test_mode`` has no
+input delay, so an enable that carries the reset counts as untimed. A trial
+synthesis with ``test_mode`` timed on ``mesh_clk`` gated 854 more flops (93.4%)
+but cost 35 ps of estimated setup slack, and the frozen design keeps its
+constraints.
 
 Throughput
 ----------
@@ -795,9 +997,18 @@ The kit ships no model for ``fakeram7_64x256`` and its other models OR their
 writes, so the project has its own behavioural models of all three macros. Their
 Liberty is typical only (clock to data 218 ps, setup and hold 50 ps), so the
 macros carry a 10% derate and every figure that rests on them is an estimate.
-The 50 ps hold takes about five buffers on each of the 1,178 macro inputs, about
-5,900 buffers, unless the macros' clock arrival is set to need fewer. The
-channels facing the macro pins must leave room for them.
+The 50 ps hold would take about five buffers on each of the 1,178 macro inputs,
+about 5,900 buffers, so the macros are clocked ahead of the flops (see SRAM
+clock).
+
+The views being typical only, the real slow-corner macros are slower than the
+10% derate says. The kit's cells are 1.45 to 1.6 times slower at SS than at
+TT. If the macros scale alike, a read (218 ps typical) takes about 0.4 x 218 x
+1.113 = 97 ps longer at ``SS_aged`` than its view gives, and the 50 ps setup
+about 0.4 x 50 = 20 ps longer. Paths that start at a macro therefore keep 100
+ps of setup slack at ``SS_aged`` and paths that end at one 25 ps, beside the
+0 ps that sign-off asks of every path. In run 033 they keep 184.6 ps and 55.6
+ps on the flow's extracted wires, and the worst path between flops 56.4 ps.
 
 North pin pitch
 ---------------

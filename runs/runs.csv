@@ -24,3 +24,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 025,4690742+,signoff,62.8,0.0,9.6,5,,15104.3
 026,4690742+,signoff,62.9,0.0,9.6,5,1,14936.0
 027,4a06208,signoff,62.9,0.0,9.6,,,14936.0
+031,8cfe77c,drt,31.0,0.0,11.2,12,0,14407.6
+032,8cfe77c,signoff,,,,,,
+033,21a5e0f,eco,55.6,0.0,9.9,7,0,14377.1

@@ -67,6 +67,7 @@ set classes {
   hold      "hold buffers"       "inserted by repair, named hold*, not scan-only"
   port      "port buffers"       "inserted at the ports, named input* or output*"
   repair    "repair buffers"     "any other inserted buffer or inverter (rebuffer*, load_slew*, split*)"
+  remap     "rebuilt logic"      "gates with which setup repair rebuilt logic, named remap*"
   tap       "taps"               "well taps and end caps"
   fill      "fill"               "filler cells"
   macro     "macros"             "SRAM blocks"
@@ -158,7 +159,7 @@ foreach inst [$block getInsts] {
     set class clock
   } elseif {$source eq "TIMING"} {
     if {!$buffer} {
-      set class ""
+      set class [expr {[string match remap* $name] ? "remap" : ""}]
     } elseif {[scan_only [output_net $inst]]} {
       set class scanbuf
     } elseif {[string match hold* $name]} {
