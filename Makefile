@@ -185,7 +185,7 @@ check-clock-layers-selftest:
 # The command empties its output folder first, so the run gets one of its own.
 SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -197,6 +197,8 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory check-clock-gating || status=1; \
 	$(MAKE) --no-print-directory cell-classes || status=1; \
 	$(MAKE) --no-print-directory timing-table || status=1; \
+	$(MAKE) --no-print-directory check-pin-order || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 # Continuous integration
@@ -211,7 +213,8 @@ CI_DIR := $(BUILD)/ci
 CI_NETLIST := $(FLOW_BUILD)/place/$(DESIGN).v
 CI_STEPS := synth ci-flow ci-netlist ci-equivalence early check-floorplan check-floorplan-selftest \
             check-clock-layers-selftest xcheck xcheck-selftest bench-depth48 scan-shift scan-shift-selftest \
-            ci-vt-share cell-classes-selftest check-clock-gating-selftest check-utilization-selftest
+            ci-vt-share cell-classes-selftest check-clock-gating-selftest check-utilization-selftest \
+            check-pin-order-selftest
 
 define ci_report
 printf 'ci: %-26s %-4s %3dm%02ds\n' $(1) $(2) $$(($(3) / 60)) $$(($(3) % 60))
@@ -268,6 +271,9 @@ FORCE:
 # clock gating and utilization
 include scripts/checks.mk
 include scripts/layout_checks.mk
+
+# Hand-off views, pin-order table and clock picture
+include flow/handoff.mk
 
 # SLVT share of the placed design, as CI has no routed one
 ci-vt-share: $(PLACED)

@@ -69,8 +69,21 @@ set die_bottom [expr {[$die yMin] / double($dbu)}]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 
-# North: the mesh channels over the whole width, so the data channels take the east half
-place_row [dict get $edges north] $core_left $core_right $die_top
+# North: req, snp, rsp and the agent ID over the west half, dat over the east
+# half. Spread evenly over the whole width, the 658 west pins ran 1.4 um past
+# the middle.
+set west_pins {}
+set east_pins {}
+foreach pin [dict get $edges north] {
+  if {[string match mesh_dat_* $pin]} {
+    lappend east_pins $pin
+  } else {
+    lappend west_pins $pin
+  }
+}
+set core_middle [expr {($core_left + $core_right) / 2}]
+place_row $west_pins $core_left $core_middle $die_top
+place_row $east_pins $core_middle $core_right $die_top
 
 # South: in the gap between the two halves of the bank row, where the
 # register port sits and the clock tree has its root

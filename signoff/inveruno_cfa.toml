@@ -6,6 +6,19 @@ synth = "build/synth/inveruno_cfa.v"
 def = "build/flow/final/inveruno_cfa.def"
 gds = "build/flow/final/inveruno_cfa.gds"
 
+# Hand-off views, committed and built again by make handoff
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/handoff/*.sdc"
+
 # Modes
 [[mode]]
 name = "func"

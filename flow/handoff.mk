@@ -1,0 +1,105 @@
+# Hand-off views, pin-order table and clock picture of the routed block
+# Included by the top Makefile after the flow's targets.
+
+.PHONY: handoff handoff-views handoff-check pin-table check-pin-order check-pin-order-selftest clock-picture
+
+HANDOFF_DB ?= $(FLOW_BUILD)/final
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_ODB = $(HANDOFF_DB)/$(DESIGN).odb
+HANDOFF_CORNERS := SS SS_aged FF FF_aged TT
+HANDOFF_MODES := func shift
+STA ?= sta
+
+HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef .v _physical.v .spef)
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_CONSTRAINTS)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_DB)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_ODB) flow/handoff_views.tcl flow/settings.tcl flow/route_settings.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_DIR) $(PNR) -log $(HANDOFF_DIR)/views.log flow/handoff_views.tcl
+
+# The aged corners read the fresh corner's libraries and differ in their derates.
+HANDOFF_TIMING_INPUTS := $(HANDOFF_ODB) $(HANDOFF_DIR)/$(DESIGN).spef flow/handoff_timing.tcl $(FLOW_COMMON) \
+  $(SDC) $(SDC_DIR) $(BUILD)/grade/done
+handoff_libs = $(GRADE_LIB)/$(firstword $(subst _, ,$(1)))
+
+define handoff_timing
+HANDOFF_KIND=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_LIBS=$(call handoff_libs,$(3)) \
+  HANDOFF_DB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN).spef FLOW_OUT=$(HANDOFF_DIR) \
+  $(PNR) -log $(HANDOFF_DIR)/$(1)_$(2)_$(3).log flow/handoff_timing.tcl
+endef
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_TIMING_INPUTS)
+	$(call handoff_timing,model,func,$*)
+
+# The constraints carry the derates of the corner where setup is signed off.
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_TIMING_INPUTS)
+	$(call handoff_timing,constraints,$*,SS_aged)
+
+# Committed copies of the small views, which the sign-off compares with
+# fresh builds
+HANDOFF_COMMITTED := $(addprefix views/,$(notdir $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_MODELS) $(HANDOFF_CONSTRAINTS)))
+
+handoff-views: $(HANDOFF_COMMITTED)
+
+views/%: $(HANDOFF_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each view read back by the open tools
+handoff-check: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)/check
+	@status=0; \
+	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -no_splash -exit flow/handoff_check_views.tcl \
+	  > $(HANDOFF_DIR)/check/views.log 2>&1 || status=1; \
+	grep -E "^(ok|MISS|handoff)" $(HANDOFF_DIR)/check/views.log || status=1; \
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBS=$(GRADE_LIB)/SS HANDOFF_MODE=$$mode \
+	    $(STA) -no_splash -exit flow/handoff_check_netlist.tcl > $(HANDOFF_DIR)/check/netlist_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(ok|MISS|handoff)" $(HANDOFF_DIR)/check/netlist_$$mode.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "handoff-check failed, logs in $(HANDOFF_DIR)/check"; fi; \
+	exit $$status
+
+# Pin-order table of the routed pins, committed with the runs
+runs/pin_order.csv: $(HANDOFF_ODB) scripts/pin_table.tcl flow/pin_order.txt
+	@mkdir -p $(HANDOFF_DIR)
+	PIN_DESIGN=$(HANDOFF_ODB) PIN_TABLE=$@ $(PNR) -log $(HANDOFF_DIR)/pin_table.log scripts/pin_table.tcl
+
+pin-table: runs/pin_order.csv
+
+check-pin-order: $(HANDOFF_ODB)
+	@mkdir -p $(HANDOFF_DIR)
+	CHECK_DESIGN=$(HANDOFF_ODB) $(PNR) -log $(HANDOFF_DIR)/check_pin_order.log scripts/check_pin_order.tcl
+
+# The check must fail on a case whose pins break the order and edge rules.
+PIN_ORDER_CASE := tests/cases/pin_order_bad
+check-pin-order-selftest:
+	@mkdir -p $(HANDOFF_DIR)/selftest
+	@if CHECK_DESIGN=$(PIN_ORDER_CASE)/design.def CHECK_PIN_ORDER=$(PIN_ORDER_CASE)/pin_order.txt \
+	    $(PNR) -log $(HANDOFF_DIR)/selftest/check_pin_order.log scripts/check_pin_order.tcl \
+	    > $(HANDOFF_DIR)/selftest/check_pin_order.out 2>&1; then \
+	  echo "check_pin_order passed pins that break the order and edge rules"; exit 1; \
+	fi
+	@status=0; while read -r expected; do \
+	  grep "^MISS: " $(HANDOFF_DIR)/selftest/check_pin_order.out | grep -qF "$$expected" || \
+	    { echo "check_pin_order did not report: $$expected"; status=1; }; \
+	done < $(PIN_ORDER_CASE)/expected.txt; \
+	grep "MISS" $(HANDOFF_DIR)/selftest/check_pin_order.out; exit $$status
+	@echo "check_pin_order failed on the bad case with every expected miss"
+
+# Clock nets by layer
+# Layer colours are set only while the GUI runs, so the picture is drawn
+# under -gui, off screen. At 0.4 um a pixel it stays near 200 KB.
+runs/clock_layers.png: $(HANDOFF_ODB) flow/clock_picture.tcl flow/settings.tcl flow/route_settings.tcl
+	PICTURE_DEF=$(HANDOFF_DB)/$(DESIGN).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit flow/clock_picture.tcl
+
+clock-picture: runs/clock_layers.png
