@@ -45,7 +45,7 @@ set changed 0
 if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
   set cells_before [dict create]
   foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
   remove_fillers
   global_route -start_incremental
@@ -54,21 +54,55 @@ if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $drt_hold_margin -max_buffer_percent $hold_buffer_percent
   set_case_analysis 0 $test_ports
-  foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]]} {
+
+  # Clock slew misses
+  # Repair leaves clock nets alone. A clock pin over its slew limit gets a
+  # stronger driver, the next buffer up the tree's list.
+  report_check_types -max_slew -violators > $stage_out/slew_misses.rpt
+  set handle [open $stage_out/slew_misses.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       continue
     }
-    $inst setPlacementStatus LOCKED
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set index [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
+      if {$index >= 0 && $index < [llength $clock_buffers] - 1} {
+        replace_cell [get_cells [$driver getName]] [lindex $clock_buffers [expr {$index + 1}]]
+        puts "eco: [$driver getName] takes [lindex $clock_buffers [expr {$index + 1}]] for the slew at $pin_name"
+      }
+    }
+  }
+  close $handle
+
+  # Cells that kept their master stay where they are.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
   detailed_placement
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before $name]} {
+      $inst setPlacementStatus [lindex [dict get $cells_before $name] 2]
     }
     if {[dict exists $cells_before $name] &&
-        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        [lrange [dict get $cells_before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       continue
     }
     incr changed
