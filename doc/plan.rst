@@ -650,10 +650,10 @@ macros are clocked ahead of the flops that feed them. The lead is at least
 clock to data (196 ps), which must still cover the hold of the flops that they
 feed. The twelve macro clock pins are taken off the net before the tree is
 built and get a small balanced tree of their own (10 ps skew limit). Its root
-buffer hangs on the flop tree's root net, because the macro tree's own
-insertion (98 ps) already gives the lead from there. In run 033 the macros are
-clocked 124.9 to 129.3 ps after the clock pin, 53.6 to 58.0 ps ahead of the
-mean flop arrival of 182.9 ps, and their inputs need one hold buffer in all.
+buffer hangs on the clock pin's own net, because the macro tree's own
+insertion (99 ps) already gives the lead from there. In run 035 the macros are
+clocked 118.6 to 121.2 ps after the clock pin, 51.8 to 54.4 ps ahead of the
+mean flop arrival of 173.0 ps, and their inputs need no hold buffer.
 
 Earlier layouts hung each macro on the nearest net of the flop tree and moved
 it up the tree until the lead was met, within 30 um of reach. Banks far from
@@ -673,20 +673,20 @@ um2). By group, with the cause and the fix:
 
    * - Group
      - Run 024
-     - Run 033
+     - Run 035
      - Cause and fix
    * - scan links (QN to SI)
      - 11,815
-     - 2,449
+     - 2,431
      - Chains stitched by location joined flops under different clock
        leaves, mostly different clock gates, up to 40 ps apart, with the 5%
        and aging derates on the clock paths that the two do not share. Within
        one leaf, clock to QN (35 to 40 ps at ``FF_aged``) covers the SI hold
        and the 8 ps uncertainty. The chains are now stitched leaf by leaf, and
-       the buffers left are on the links between the 2,808 leaves.
+       the buffers left are on the links between the 2,873 leaves.
    * - mesh inputs to their first register
      - 1,382
-     - 822
+     - 934
      - The port budgets count from the mean flop arrival, and the channel
        input registers sit behind clock gates at the end of the tree, up to
        45 ps later, with the late derate (1.113) on their clock. The delay
@@ -696,23 +696,23 @@ um2). By group, with the cause and the fix:
        port register window asks.
    * - SRAM inputs
      - 87
-     - 1
+     - 0
      - The macros' own tree gives them their lead (see above).
    * - outputs
      - 1
-     - 183
+     - 161
      - Output registers clocked before the mean arrival, against the output
        delay of 0 ps at the mean.
    * - other register inputs
      - 539
-     - 1,332
+     - 1,290
      - Short paths between registers under different clock gates.
    * - total
      - 13,824 (1,016 um2)
-     - 4,787 (300 um2)
+     - 4,816 (303 um2)
      -
 
-Run 033 counts the buffers named ``hold*`` after every repair, by the first
+Each run counts the buffers named ``hold*`` after every repair, by the first
 cell past them.
 
 
@@ -758,7 +758,7 @@ so that no row is left between them. The request tracker sits just below the
 ``req`` and ``snp`` pins, so that the forward intake registers and the compare
 stay close to the ``snp_in`` input register.
 
-Lower-left corners in run 033, in the die's coordinates (the core runs from
+Lower-left corners in runs 033 and 035, in the die's coordinates (the core runs from
 1.08, 1.08 to 298.62, 149.85 um):
 
 ==================================  ======  =========  =========
@@ -792,14 +792,16 @@ are reached by the lookup's L1 to L3 stages of their own pair only, through a
 bank select that has about 790 ps at ``SS_aged`` (see Ports below). So the
 pairs can spread over the whole edge at little cost, and banks 4 to 7 now fill
 the south-east under the staging pair, with the data path logic between them
-and the staging macros. The placed picture of run 033 has no empty quarter.
+and the staging macros. The placed picture of run 035 (runs/placed.png) has
+no empty quarter.
 The channels inside the pairs stay nearly free of cells: the pair's registers
 settle above the banks, and the channels carry the pin wiring and the hold
 buffers of the SRAM inputs.
 
 The middle gap puts the clock pin in the middle of the south edge, so the tree
-reaches both halves alike. From there the flop tree's mean arrival is 182.9 ps
-at ``FF_aged`` (185.3 ps from the south-east in run 024).
+reaches both halves alike. From there the flop tree's mean arrival is 173.0 ps
+at ``FF_aged`` in run 035, with the macro tree (185.3 ps from the south-east in
+run 024).
 
 Sizes:
 
@@ -843,8 +845,8 @@ cuts through an M9 strap, the stack under that strap is narrowed, and beside
 the end of an M8 strap its M8 pad came 75 nm from the strap end, where the deck
 wants 80 nm next to so short an edge (the ``M8.S.5`` marker of run 026). The
 grid script takes such stacks out, and only those that lie beside an M8 strap
-end: a narrowed stack elsewhere can be the only feed of a short row. Run 033
-has one.
+end: a narrowed stack elsewhere can be the only feed of a short row. Runs 033
+and 035 have one.
 
 
 Budgets
@@ -896,8 +898,8 @@ their own tree, hold repair needs about 300 um2 (see Hold repair), so:
 
 On the kit's grid this is 551 rows by 5,510 sites, a core of 297.54 x 148.77
 um (44,264 um2), and with the 1.08 um margin a die of 299.70 x 150.93 um
-(45,234 um2), inside the 47,100 um2 of the specification's goal. Run 033
-placed the design at 50.4% and routed it at 52.5%, with 14,377 um2 of cells
+(45,234 um2), inside the 47,100 um2 of the specification's goal. Run 035
+placed the design at 50.5% and routed it at 52.7%, with 14,456 um2 of cells
 and taps. The placed design is therefore held to 49 to 51%, two points under
 the routed target, since the tree, hold repair and repair after routing now
 add about two points.
@@ -905,39 +907,40 @@ add about two points.
 Routed cells
 ------------
 
-The routed design of run 033 by class, from ``make cell-classes``
+The routed design of run 035 by class, from ``make cell-classes``
 (scripts/cell_classes.tcl), with the share of the core:
 
 =====================  ========  ==========  ======
 Class                  Cells     Area (um2)  Core
 =====================  ========  ==========  ======
-synthesized logic      24,113    3,176.8     7.2%
-resized logic          4,192     422.4       1.0%
+synthesized logic      24,605    3,228.4     7.3%
+resized logic          4,460     448.7       1.0%
 scan flops             20,687    7,542.0     17.0%
-scan-only buffers      6,568     497.6       1.1%
+scan-only buffers      6,753     513.5       1.2%
 tie cells              190       8.3         0.0%
-clock tree             3,526     695.0       1.6%
-hold buffers           2,337     154.3       0.3%
-port buffers           1,094     78.1        0.2%
-repair buffers         20,313    1,558.2     3.5%
-rebuilt logic          541       67.2        0.2%
+clock tree             3,411     715.0       1.6%
+hold buffers           2,384     158.2       0.4%
+port buffers           1,099     78.6        0.2%
+repair buffers         21,083    1,586.3     3.6%
+rebuilt logic          0         0.0         0.0%
 taps and end caps      6,072     177.1       0.4%
-fill                   689,840   19,760.2    44.6%
+fill                   686,896   19,681.1    44.5%
 macros                 12        8,853.5     20.0%
 =====================  ========  ==========  ======
 
-Scan adds 2,006 um2: 1,508 um2 in the scan flops over the plain flops they
-replace and 498 um2 in buffers that feed only scan inputs, scan_en or the scan
-outputs. About 2,450 of those are hold buffers on the links between clock
-leaves, and with the 2,337 hold buffers on functional paths they make the 4,787
-of the table under Hold repair. The rest buffer scan_en and long links.
+Scan adds 2,022 um2: 1,508 um2 in the scan flops over the plain flops they
+replace and 514 um2 in buffers that feed only scan inputs, scan_en or the scan
+outputs. About 2,430 of those are hold buffers on the links between clock
+leaves, and with the 2,384 hold buffers on functional paths they make the 4,816
+of the table under Hold repair. Rebuilt logic is a class of its own because
+setup repair may rebuild gates: run 033 had 541 of them and run 035 none. The rest buffer scan_en and long links.
 
 Clock gating
 ------------
 
 The RTL gates every register group with an enable, through ``cfa_clock_gate``
 where it gates explicitly and through gates that synthesis infers elsewhere.
-In run 033, 18,468 of the 20,693 flops (89.2%) sit behind 1,661 clock gates
+In run 035, 18,468 of the 20,693 flops (89.2%) sit behind 1,661 clock gates
 (``make check-clock-gating``). The other 2,225 flops fall into 247 groups, each
 listed with its reason in scripts/ungated_registers.txt: synchronizers,
 registers that load in every cycle (valid bits, credit counters, pipeline
@@ -1007,8 +1010,8 @@ TT. If the macros scale alike, a read (218 ps typical) takes about 0.4 x 218 x
 1.113 = 97 ps longer at ``SS_aged`` than its view gives, and the 50 ps setup
 about 0.4 x 50 = 20 ps longer. Paths that start at a macro therefore keep 100
 ps of setup slack at ``SS_aged`` and paths that end at one 25 ps, beside the
-0 ps that sign-off asks of every path. In run 033 they keep 184.6 ps and 55.6
-ps on the flow's extracted wires, and the worst path between flops 56.4 ps.
+0 ps that sign-off asks of every path. In run 035 they keep 191.0 ps and 43.9
+ps on the flow's extracted wires.
 
 North pin pitch
 ---------------

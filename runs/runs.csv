@@ -27,3 +27,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 031,8cfe77c,drt,31.0,0.0,11.2,12,0,14407.6
 032,8cfe77c,signoff,,,,,,
 033,21a5e0f,eco,55.6,0.0,9.9,7,0,14377.1
+034,21a5e0f,signoff,64.0,0.0,9.8,,0,14200.0
+035,b5c22b6,eco,43.9,0.0,10.9,5,0,14456.2

@@ -1,9 +1,20 @@
 name,figure,value
-inveruno_cfa,cell_area_um2,14936
-inveruno_cfa,core_area_um2,48372.9
-inveruno_cfa,die_area_um2,49385.4
-inveruno_cfa,hold_slack_ns,0.009595
+inveruno_cfa,bench_cycles,2073
+inveruno_cfa,bench_fill_gbps,14.4
+inveruno_cfa,bench_forward_gbps,14.4
+inveruno_cfa,bench_forwards_per_cycle,1
+inveruno_cfa,bench_lookup_cycles,7
+inveruno_cfa,bench_lookups_per_cycle,1
+inveruno_cfa,cell_area_um2,14200
+inveruno_cfa,core_area_um2,44265
+inveruno_cfa,die_area_um2,45233.7
+inveruno_cfa,excepted_endpoints,746
+inveruno_cfa,exceptions,10
+inveruno_cfa,hold_slack_ns,0.009811
+inveruno_cfa,max_delays_ns,1.111
 inveruno_cfa,period_ns,1.111
-inveruno_cfa,power_mw,78.0521
-inveruno_cfa,setup_slack_ns,0.06285
+inveruno_cfa,power_mw,77.7102
+inveruno_cfa,setup_slack_ns,0.063978
 inveruno_cfa,synth_cells,51362
+inveruno_cfa,timed_endpoints,89469
+inveruno_cfa,wire_length_um,585825

@@ -88,3 +88,24 @@ timing-table-selftest:
 	@if tclsh scripts/timing_table.tcl tests/cases/timing_table_bad/report.json > /dev/null; then \
 	  echo "timing table passed a report with missing figures"; exit 1; fi
 	@echo "timing table failed on a report with missing figures, as it must"
+
+# Grade check
+# The check must fail on the output of a set-up script whose clock limit was
+# loosened from 50 ps to 60 ps.
+GRADE_SELFTEST := $(BUILD)/grade-selftest
+
+.PHONY: grade-check-selftest
+grade-check-selftest:
+	@rm -rf $(GRADE_SELFTEST) && mkdir -p $(GRADE_SELFTEST)/scripts
+	cp scripts/grade_liberty.tcl $(GRADE_SELFTEST)/scripts/
+	sed 's/variable clock_limit_ps 50.0/variable clock_limit_ps 60.0/' scripts/grade_common.tcl \
+	  > $(GRADE_SELFTEST)/scripts/grade_common.tcl
+	@grep -q "variable clock_limit_ps 60.0" $(GRADE_SELFTEST)/scripts/grade_common.tcl || \
+	  { echo "the clock limit of the set-up script was not loosened"; exit 1; }
+	tclsh $(GRADE_SELFTEST)/scripts/grade_liberty.tcl $(GRADE_SELFTEST)/out > $(GRADE_SELFTEST)/setup.log 2>&1
+	@if tclsh scripts/grade_check.tcl $(GRADE_SELFTEST)/out > $(GRADE_SELFTEST)/check.log 2>&1; then \
+	  echo "grade check passed the output of a loosened set-up script"; exit 1; fi
+	@grep -m 3 "^FAIL .*above 50.0" $(GRADE_SELFTEST)/check.log || \
+	  { tail -n 5 $(GRADE_SELFTEST)/check.log; echo "grade check did not name the loosened clock limit"; exit 1; }
+	@tail -n 2 $(GRADE_SELFTEST)/check.log
+	@echo "grade check failed on the loosened set-up script, as it must"
