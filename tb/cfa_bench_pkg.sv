@@ -46,6 +46,7 @@ package cfa_bench_pkg;
     logic [39:0]  addr;
     longint       t_in;
     longint       t_out;
+    longint       t_request;      // first HOME_REQ or PRED_REQ on the pins
     bit           sent;
     bit           decided;
     int           owner;          // -1 home
@@ -103,6 +104,7 @@ package cfa_bench_pkg;
     logic         poison0;
     logic         poison1;
     int           beats_in;
+    bit           beat1_first;    // the cluster answers with beat 1 ahead of beat 0
     bit           miss_sent;
     bit           hold_resolved;
     RowUpdate     update;

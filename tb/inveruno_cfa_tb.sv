@@ -439,6 +439,7 @@ module inveruno_cfa_tb;
     request.poison0       = 1'b0;
     request.poison1       = 1'b0;
     request.t_out         = -1;
+    request.t_request     = -1;
     request.t_comp        = -1;
     request.t_nack        = -1;
     request.fill_mode     = 0;
@@ -540,12 +541,13 @@ module inveruno_cfa_tb;
         return 1'b1;
       end
       if (set_busy(forward.addr)) return 1'b0;
-      send_in(CH_DAT, dat_flit(OP_SNP_DATA, SELF, SELF, 10'(forward.entry), 1'b0,
-                               forward.poison0, 1'b1, forward.data0),
-              cycle, K_SNP_BEAT, -1, id);
-      send_in(CH_DAT, dat_flit(OP_SNP_DATA, SELF, SELF, 10'(forward.entry), 1'b1,
-                               forward.poison1, 1'b1, forward.data1),
-              cycle, K_SNP_BEAT, -1, id);
+      for (int i = 0; i < 2; i++) begin
+        int beat = forward.beat1_first ? 1 - i : i;
+        send_in(CH_DAT, dat_flit(OP_SNP_DATA, SELF, SELF, 10'(forward.entry), 1'(beat),
+                                 beat == 0 ? forward.poison0 : forward.poison1, 1'b1,
+                                 beat == 0 ? forward.data0 : forward.data1),
+                cycle, K_SNP_BEAT, -1, id);
+      end
       return 1'b1;
     end
   endfunction
@@ -707,6 +709,10 @@ module inveruno_cfa_tb;
     return request.nack_sent || request.beats_in == 2 || request.done;
   endfunction
 
+  // dat_out opcodes in the order they leave, while a test watches them
+  bit         dat_watch = 1'b0;
+  logic [3:0] dat_ops [$];
+
   // Scoreboard: every flit that leaves the agent
   function automatic void check_out(input int c, input logic [319:0] flit);
     logic [3:0] op = f_op(flit);
@@ -730,6 +736,7 @@ module inveruno_cfa_tb;
         else fail($sformatf("rsp_out carries opcode %0d", op));
       end
       default: begin
+        if (dat_watch) dat_ops.push_back(op);
         if (flit[63:27] != '0) fail("dat_out flit has nonzero reserved bits");
         if (op == OP_FILL) check_fill(flit);
         else if (op == OP_DATA) check_data_out(flit);
@@ -805,6 +812,7 @@ module inveruno_cfa_tb;
     end
     decide_request(request, 1'b0, -1, "HOME_REQ");
     request.home_seen = 1'b1;
+    request.t_request = cycle;
     void'(take_txn(request, f_txn(flit), "HOME_REQ"));
     resolve_forwards(request);
   endfunction
@@ -830,6 +838,7 @@ module inveruno_cfa_tb;
     end
     request.owner     = int'(f_dst(flit));
     request.pred_seen = 1'b1;
+    request.t_request = cycle;
     void'(take_txn(request, f_txn(flit), "PRED_REQ"));
     resolve_forwards(request);
   endfunction
@@ -1616,6 +1625,8 @@ module inveruno_cfa_tb;
   task automatic test_lookup_burst();
     longint span = 0;
     int total = 0;
+    int worst = -1;
+    int notice_worst = -1;
     wait_init();
     for (int burst = 0; burst < 3; burst++) begin
       Request batch [$];
@@ -1636,6 +1647,34 @@ module inveruno_cfa_tb;
       wait_idle(3000, "lookup burst");
     end
     $display("FIGURE lookups_per_cycle %0.3f", real'(total) / real'(span));
+
+    // One lookup at a time in an idle agent with every credit home: a miss read from the bank,
+    // then a predicted hit on the row just trained, in each bank. The latency runs
+    // from the cycle in which the LOCAL_READ is on the req_in pins to the cycle in which its
+    // HOME_REQ or PRED_REQ is on the output pins.
+    reg_write_check(REG_THRESHOLD, 32'd1);
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [39:0] line = addr_in_set(3'(bank), 8'(16 * bank + 5), 24'(3000 + bank));
+      for (int trained = 0; trained < 2; trained++) begin
+        Request request = new_request(line);
+        int latency;
+        request.home_source = 12 + bank;
+        issue_request(request, cycle + 1);
+        wait_request(request);
+        latency = int'(request.t_request - request.t_in);
+        if (request.owner != (trained ? 12 + bank : -1))
+          fail($sformatf("lone lookup in bank %0d went to %0d", bank, request.owner));
+        if (latency != LOOKUP_LATENCY)
+          fail($sformatf("lone lookup in bank %0d took %0d cycles", bank, latency));
+        if (latency > worst) worst = latency;
+        if (trained && int'(request.t_notice - request.t_in) > notice_worst)
+          notice_worst = int'(request.t_notice - request.t_in);
+        wait_settled(line);
+      end
+    end
+    $display("lone lookups: request after %0d cycles, NOTICE after %0d", worst, notice_worst);
+    $display("FIGURE lookup_cycles %0d", worst);
+    reg_write_check(REG_THRESHOLD, THRESHOLD_RESET);
     check_counters("lookup burst");
     check_status_idle("lookup burst");
   endtask
@@ -1651,6 +1690,7 @@ module inveruno_cfa_tb;
         Forward forward = new_forward(OP_PRED_REQ, 5'(16 + i % 8), 10'(burst * 32 + i),
                                       fresh_addr(2));
         forward.answer = i % 5 == 4 ? ANSWER_NACK : ANSWER_DATA;
+        forward.beat1_first = burst == 1;
         issue_forward(forward, cycle + 2);
         batch.push_back(forward);
       end
@@ -1661,16 +1701,21 @@ module inveruno_cfa_tb;
     end
     $display("FIGURE forwards_per_cycle %0.3f", real'(total) / real'(span));
 
-    // Forward tracker full: three more wait in the forward queue, the next at the snp_in head
+    // Forward tracker full: the next forwards wait in the forward queue and the intake
+    // stages, and the rest fill the snp_in buffer up to its input register and stay in the
+    // mesh stop. The cluster answers every held one with beat 1 first.
     begin
       Forward batch [$];
-      for (int i = 0; i < FWD_DEPTH + 5; i++) begin
+      for (int i = 0; i < FWD_DEPTH + 12; i++) begin
         Forward forward = new_forward(OP_PRED_REQ, 5'(16 + i % 8), 10'(600 + i), fresh_addr(2));
         forward.answer = i < FWD_DEPTH ? ANSWER_HOLD : ANSWER_DATA;
+        forward.beat1_first = i < FWD_DEPTH;
         issue_forward(forward, cycle + 1);
         batch.push_back(forward);
       end
       wait_cycles(100);
+      if (in_credits[CH_SNP] + in_credit_stage[CH_SNP] != 0 || inbound[CH_SNP].size() == 0)
+        fail("snp_in buffer not full behind a full forward tracker");
       foreach (batch[i]) begin
         if (batch[i].snooped != (i < FWD_DEPTH))
           fail($sformatf("forward %0d of a full tracker snooped %0d", i, batch[i].snooped));
@@ -2000,9 +2045,118 @@ module inveruno_cfa_tb;
     end
     expect_lookup(line, -1, "owner is this agent");
 
+    late_nacks();
+    nack_run_beside_fills();
+
     wait_idle(5000, "nack");
     check_counters("nack");
     check_status_idle("nack");
+  endtask
+
+  // Lines trained towards one owner, one row each, with training off afterwards
+  task automatic train_rows(input int count, input int first_set, input logic [4:0] owner,
+                            ref logic [39:0] lines [$]);
+    lines.delete();
+    reg_write_check(REG_THRESHOLD, 32'd1);
+    for (int i = 0; i < count; i++) begin
+      Request request = new_request(addr_in_set(3'(i), 8'(first_set + i),
+                                                24'(5200 + first_set + i)));
+      request.home_source = owner;
+      lines.push_back(request.addr);
+      issue_request(request, cycle + 1 + 3 * i);
+    end
+    wait_idle(3000, "training rows");
+    wait_cycles(SETTLE + 10);
+    reg_write_check(REG_CONTROL, 32'hd);
+  endtask
+
+  // Every entry predicted and holding a forward. Each gets its beat 1, then a NACK, which is
+  // dropped because the entry already has a beat, then its beat 0. The held forwards are
+  // released as the entries complete. Above 32 entries only the first 32 take part, because
+  // each beat 1 holds a fill line until its beat 0 arrives.
+  task automatic late_nacks();
+    logic [39:0] lines [$];
+    Request batch [$];
+    Forward held [$];
+    longint start;
+    train_rows(BATCH_LINES, 140, 5'd12, lines);
+    foreach (lines[i]) begin
+      Request request = new_request(lines[i]);
+      request.pred_answer = ANSWER_HOLD;
+      issue_request(request, cycle + 1 + i);
+      batch.push_back(request);
+    end
+    foreach (batch[i]) while (!batch[i].decided) @(posedge mesh_clk);
+    foreach (batch[i]) begin
+      Forward forward;
+      if (batch[i].owner != 12) fail($sformatf("late NACK case: line %0d not predicted", i));
+      forward = new_forward(OP_HOME_FWD, 5'(16 + i % 8), 10'(384 + i), batch[i].addr);
+      issue_forward(forward, cycle + 1 + i);
+      held.push_back(forward);
+    end
+    wait_cycles(80);
+    foreach (held[i])
+      if (held[i].snooped) fail($sformatf("late NACK case: forward %0d not held", i));
+
+    // Every beat 1 is in before the first NACK, and every NACK before the first beat 0
+    start = cycle + 2;
+    foreach (batch[i]) begin
+      batch[i].pred_answer = ANSWER_DATA;
+      batch[i].supplier    = 5'd12;
+      batch[i].from_cache  = 1'b1;
+      send_fill_beat_at(batch[i], 1, start);
+      send_in(CH_RSP, rsp_flit(OP_NACK, SELF, 5'd12, batch[i].txn, batch[i].addr), start + 60);
+      send_fill_beat_at(batch[i], 0, start + 90);
+    end
+    foreach (batch[i]) wait_request(batch[i]);
+    foreach (held[i]) wait_forward(held[i]);
+    foreach (batch[i]) if (batch[i].reissues != 0) fail("NACK after a beat made a reissue");
+    reg_write_check(REG_CONTROL, 32'hf);
+    reg_write_check(REG_THRESHOLD, THRESHOLD_RESET);
+  endtask
+
+  // A run of NACKs for direct requests while cache fills arrive. A fill update that meets a
+  // NACK update waits, and DATA waits with it while NACKs keep coming, so the dat_in buffer
+  // fills up to its input register.
+  task automatic nack_run_beside_fills();
+    logic [39:0] lines [$];
+    Request direct [$];
+    Request fills [$];
+    longint start;
+    train_rows(14, 180, 5'd12, lines);
+    foreach (lines[i]) begin
+      Request request = new_request(lines[i]);
+      request.pred_answer = ANSWER_HOLD;
+      issue_request(request, cycle + 1 + i);
+      direct.push_back(request);
+    end
+    for (int i = 0; i < 8; i++) begin
+      Request request = new_request(fresh_addr(26));
+      request.home_answer = ANSWER_HOLD;
+      issue_request(request, cycle + 1 + i);
+      fills.push_back(request);
+    end
+    foreach (direct[i]) while (!direct[i].pred_seen) @(posedge mesh_clk);
+    foreach (fills[i]) while (!fills[i].home_seen) @(posedge mesh_clk);
+    wait_cycles(20);
+    start = cycle + 2;
+    foreach (fills[i]) begin
+      fills[i].home_answer = ANSWER_DATA;
+      fills[i].supplier    = 5'd3;
+      fills[i].from_cache  = 1'b1;
+      send_fill_beat_at(fills[i], 0, start);
+      send_fill_beat_at(fills[i], 1, start);
+    end
+    foreach (direct[i]) begin
+      direct[i].pred_answer = ANSWER_NACK;
+      send_in(CH_RSP, rsp_flit(OP_NACK, SELF, 5'd12, direct[i].txn, direct[i].addr), start + 3,
+              K_OWNER_NACK, direct[i].id);
+    end
+    foreach (fills[i]) wait_request(fills[i]);
+    foreach (direct[i]) wait_request(direct[i]);
+    if (last_send[CH_RSP] - start > 20) fail("NACK run was not back to back");
+    reg_write_check(REG_CONTROL, 32'hf);
+    reg_write_check(REG_THRESHOLD, THRESHOLD_RESET);
   endtask
 
   // A second agent that predicts us while we predict it
@@ -2057,6 +2211,12 @@ module inveruno_cfa_tb;
                      fill_lines_done - blocked_fills));
     drain_enable[CH_DAT][NETWORK] = 1'b1;
     wait_idle(5000, "two agents data");
+
+    // dat_out round robin, and a fill staging buffer with a read waiting behind a full output
+    // queue ahead of it
+    dat_out_order(1'b0, 1, OP_FILL, "DATA sent last");
+    dat_out_order(1'b1, 1, OP_DATA, "FILL sent last");
+    dat_out_order(1'b1, 5, OP_FILL, "FILL sent last, fill reads waiting");
 
     // One free entry on each side, each predicting the other for one line
     // (murphi_r1_direct_on_req.txt). The peer's direct request comes on snp_in and is
@@ -2134,6 +2294,58 @@ module inveruno_cfa_tb;
     wait_idle(5000, "two agents");
     check_counters("two agents");
     check_status_idle("two agents");
+  endtask
+
+  // Both dat_out classes held without credit, each with a line waiting, then one credit back to
+  // each in the same cycle. The class that did not send last goes first, unless the fill
+  // staging buffer has every output entry taken while a read waits. Four lines of a class use
+  // up its credits, and the class that sends last is held last.
+  task automatic dat_out_order(input bit fill_last, input int fill_lines,
+                               input logic [3:0] first, input string what);
+    Request fills [$];
+    Forward lines [$];
+    dat_watch = 1'b1;
+    dat_ops.delete();
+    drain_enable[CH_DAT][NETWORK] = 1'b0;
+    drain_enable[CH_DAT][LOCAL] = 1'b0;
+    for (int turn = 0; turn < 2; turn++) begin
+      if ((turn == 0) == fill_last) begin
+        // Forwarded data, one line left waiting
+        for (int i = 0; i < MS_SLOTS / 2 + 1; i++) begin
+          Forward forward = new_forward(OP_PRED_REQ, 5'd21, 10'(700 + i), fresh_addr(6));
+          forward.latency = 1;
+          issue_forward(forward, cycle + 1);
+          lines.push_back(forward);
+        end
+      end else begin
+        // Fills, fill_lines left waiting
+        for (int i = 0; i < MS_SLOTS / 2 + fill_lines; i++) begin
+          Request request = new_request(fresh_addr(7));
+          request.latency = 2;
+          issue_request(request, cycle + 1 + i);
+          fills.push_back(request);
+        end
+      end
+      wait_cycles(150);
+    end
+    if (agent_credits[CH_DAT][NETWORK] != 0 || agent_credits[CH_DAT][LOCAL] != 0
+        || dat_ops.size() != 2 * MS_SLOTS
+        || dat_ops[dat_ops.size() - 1] != (fill_last ? OP_FILL : OP_DATA))
+      fail($sformatf("dat_out order, %s: %0d flits before the release", what, dat_ops.size()));
+    dat_ops.delete();
+    for (int k = 0; k < 2; k++) begin
+      drain_budget[CH_DAT][k] = 1;
+      drain_enable[CH_DAT][k] = 1'b1;
+    end
+    wait_cycles(20);
+    if (dat_ops.size() != 2 || dat_ops[0] != first)
+      fail($sformatf("dat_out order, %s: opcode %0d leaves first, %0d expected", what,
+                     dat_ops.size() > 0 ? dat_ops[0] : 4'd0, first));
+    for (int k = 0; k < 2; k++) drain_budget[CH_DAT][k] = -1;
+    foreach (fills[i]) wait_request(fills[i]);
+    foreach (lines[i]) wait_forward(lines[i]);
+    dat_watch = 1'b0;
+    wait_idle(3000, what);
   endtask
 
   // Traffic that the next reset abandons
@@ -2404,6 +2616,42 @@ module inveruno_cfa_tb;
     cfa_sram_fault::where = "";
   endtask
 
+  // Forwards whose beat 0 is read with a double error, one line at a time. The fault moves to
+  // the next line only after the faulty word has left the agent, so exactly one read meets it.
+  // Training is off, so that the owner table never delays an answer.
+  task automatic uncorrectable_stream(input int count);
+    Forward waiting [$];
+    int issued = 0;
+    int armed = 0;
+    reg_write_check(REG_CONTROL, 32'hd);
+    while (armed < count || live_forwards() != 0) begin
+      if (issued < count && live_forwards() < 24 && inbound[CH_SNP].size() < 2) begin
+        Forward forward = new_forward(OP_PRED_REQ, 5'(16 + issued % 8), 10'(issued % 1024),
+                                      fresh_addr(27));
+        forward.answer = ANSWER_HOLD;
+        forward.ecc_check = 1'b1;
+        forward.ecc_beat = 0;
+        forward.ecc_mask = 256'h1 | (256'h1 << 77);
+        forward.ecc_check_mask = '0;
+        issue_forward(forward, cycle + 1);
+        waiting.push_back(forward);
+        issued++;
+      end
+      if (cfa_sram_fault::where == "" && waiting.size() > 0 && waiting[0].snooped) begin
+        Forward forward = waiting.pop_front();
+        cfa_sram_fault::where   = "u_fwd_stage";
+        cfa_sram_fault::addr    = int'({forward.entry, 1'b0});
+        cfa_sram_fault::mask256 = forward.ecc_mask;
+        cfa_sram_fault::mask21  = '0;
+        forward.answer = ANSWER_DATA;
+        schedule_answer(A_SNOOP, forward.id, cycle);
+        armed++;
+      end
+      @(posedge mesh_clk);
+    end
+    reg_write_check(REG_CONTROL, 32'hf);
+  endtask
+
   // A line whose two beats sit in the staging output queue is already free, so one line
   // may serve two fills of a batch and the faulty word is read up to twice
   task automatic fill_fault(input logic [255:0] data_mask, input logic [20:0] check_mask,
@@ -2484,6 +2732,10 @@ module inveruno_cfa_tb;
     forward_fault(256'h3, 21'h1 << 18, number++);
     reg_write_check(REG_CONTROL, 32'hf);
     check_counters("correction off");
+
+    // Enough uncorrectable words to carry the forward counter into bit 12
+    uncorrectable_stream(4100);
+    check_counters("uncorrectable stream");
 
     // Fill buffer: a plug of FILL flits keeps the local class without credit, so that the
     // fills of a batch hold as many fill lines as the tracker allows and the faulty word is

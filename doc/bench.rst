@@ -1,0 +1,269 @@
+======================
+Inveruno-CFA testbench
+======================
+
+The top-level testbench ``inveruno_cfa_tb`` drives the agent through its pins
+only. Around it we model the mesh stop, the remote owners, the homes, the local
+cluster and a register-port host, and a reference model (``cfa_ref_model``)
+gives the owner-table decisions, the training and the SEC-DED code. Every flit
+that leaves the agent is checked by the scoreboard when the mesh stop samples
+it, and the error counters are read back and compared at the end of each case.
+A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` after its tenth error. A
+watchdog stops a run after 400,000 ``mesh_clk`` cycles (``+max_cycles=N``
+changes that).
+
+The mesh stop samples the agent's outputs and drives its inputs on the falling
+edge of ``mesh_clk``, so the agent sees stable pins at its own edge. It keeps
+eight slots for each credit class of the agent's output channels and returns a
+credit for each flit it passes on, and it sends a flit to the agent only on a
+credit that the agent has returned. Owners, homes
+and the cluster answer after a latency that each case sets, and a case can hold
+an answer back or make it a ``NACK`` or ``SNP_MISS``. Where the interface
+specification leaves the order free, the cluster and the owners vary it. For
+example, they send the two beats of a line in either order, which the
+specification allows although full rate is only specified for beat 0 first.
+
+Runs
+====
+
+Each run is one entry of the bench's plusargs in ``design.json``. Cycles and
+wall times are from the sign-off's own Verilator build, on a shared machine.
+The whole set takes about 4 s, against the 40 s that the sign-off allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 12 12
+
+   * - Run
+     - What it checks
+     - Cycles
+     - Wall time
+   * - ``+test=workload``
+     - 300 fills and 300 forwards at once, at full rate (R4). It also gives the
+       activity for power.
+     - 2,073
+     - 0.12 s
+   * - ``+test=lookup_burst``
+     - Three bursts of 24 back-to-back lookups, each one exactly seven cycles.
+       Then one lookup at a time in every bank, a miss and a predicted hit.
+     - 2,522
+     - 0.07 s
+   * - ``+test=forward_burst``
+     - Three bursts of 24 back-to-back forwards, the second answered beat 1
+       first. Then a full forward tracker answered beat 1 first, with twelve
+       more forwards, which fill the forward queue, the intake stages and the
+       ``snp_in`` buffer up to its input register.
+     - 1,569
+     - 0.06 s
+   * - ``+test=races``
+     - A home-routed forward swept over the lookup's stages (R3) and around the
+       completion of its entry (R2), two forwards for one line, updates and
+       lookups to one set one and two cycles apart (R10), beat 0 of every fill
+       ahead of any beat 1, and the Murphi counterexamples.
+     - 11,821
+     - 0.24 s
+   * - ``+test=nack``
+     - Reissue after a ``NACK`` with one confidence less, a held forward
+       released by the ``NACK`` (second review case 2), a ``NACK`` in HOME,
+       memory-only lines (R12), this agent never predicted. Then every entry
+       predicted and holding a forward, each getting beat 1, a ``NACK`` and
+       beat 0. Last, a run of 14 ``NACK`` beside eight cache fills.
+     - 3,044
+     - 0.11 s
+   * - ``+test=two_agents``
+     - A second agent predicting us while we predict it, with full trackers
+       (R1), the snoop and fill credit classes (second review cases 1 and 6),
+       one free entry on each side, ``COMP`` ahead of a later ``NOTICE``, and
+       the order of ``DATA`` and ``FILL`` on ``dat_out``.
+     - 3,790
+     - 0.09 s
+   * - ``+test=mesh_reset``
+     - Mesh reset in mid-traffic with both release orders 16 cycles apart (R5,
+       second review case 3), late responses with an old epoch (R6), two resets
+       in a row, lookups across the end of table initialization (R9) and the
+       epoch after a cold reset.
+     - 4,973
+     - 0.15 s
+   * - ``+test=reg_reset``
+     - Register-port reset during a write and with a request left high, mesh
+       reset during a write, and an access in the first cycle after each reset
+       (R7).
+     - 1,713
+     - 0.06 s
+   * - ``+test=ecc``
+     - A single error on each of the 277 stored bits of a forward staging word,
+       double and triple errors, correction off, 4,100 uncorrectable forward
+       words, and faults in the fill staging buffer (R8).
+     - 63,611
+     - 2.00 s
+   * - ``+test=regs``
+     - Reset values, writable bits, bad addresses, the threshold and enables at
+       work, parity errors injected into the banks, and dropped updates.
+     - 13,152
+     - 0.32 s
+   * - ``+test=random +seed=1``
+     - Mixed requests and forwards to 40 lines against the model, with random
+       answers, ``NACK``, poison and mesh-stop stalls.
+     - 5,958
+     - 0.35 s
+   * - ``+test=random +seed=2``
+     - The same with another seed.
+     - 5,985
+     - 0.35 s
+
+``make bench`` runs the same set in the simulator and writes one log per run
+into ``build/tb``. ``make bench-depth48`` runs the bench at a tracker depth of 48
+with 48 back-to-back misses (R11), outside the sign-off.
+
+Figures
+=======
+
+Each run prints ``FIGURE cycles N``, and the sign-off takes the others from the
+run that prints them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 46 14
+
+   * - Figure
+     - Run
+     - Measured as
+     - Result
+   * - ``fill_gbps``
+     - ``workload``
+     - 256 lines delivered to the cluster after the first 32, per cycle, times
+       64 bytes over 1.111 ns
+     - 14.40
+   * - ``forward_gbps``
+     - ``workload``
+     - the same for lines returned to requesters
+     - 14.40
+   * - ``lookups_per_cycle``
+     - ``lookup_burst``
+     - 72 lookups in three bursts of 24, over the cycles they took to enter
+     - 1.000
+   * - ``forwards_per_cycle``
+     - ``forward_burst``
+     - 72 forwards in three bursts of 24, over the cycles they took to enter
+     - 1.000
+   * - ``lookup_cycles``
+     - ``lookup_burst``
+     - the largest latency of a lone lookup (see below)
+     - 7
+
+The lookup latency counts ``mesh_clk`` cycles from the cycle in which the
+``LOCAL_READ`` is on the ``req_in`` pins to the cycle in which its ``HOME_REQ``
+or ``PRED_REQ`` is on the output pins. A ``LOCAL_READ`` sampled at edge 0 drives
+its request from edge 6, which makes seven cycles. The figure comes only from
+lookups that are alone in an idle agent, with every credit home. There are 16 of
+them, one miss read from its bank and one predicted hit on the row just trained
+in each of the eight banks, and each must take exactly seven cycles. The lookups
+of the bursts must also take seven, but they do not count towards the figure.
+The ``NOTICE`` of a predicted lookup leaves one cycle after its ``PRED_REQ``,
+eight cycles after the ``LOCAL_READ``. The interface specification bounds only
+the request, so the run prints the ``NOTICE`` latency on a line of its own and
+leaves it out of the figure.
+
+Mutants
+=======
+
+The sign-off draws 30 mutants over the whole RTL and 20 more in the control
+logic (``signoff run signoff/inveruno_cfa.toml --only mutants``, default seed).
+Before the cases below were added, eight of them survived. Each now fails the
+run named in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 20 36
+
+   * - Mutant
+     - Change
+     - Run
+     - Case that catches it
+   * - 13
+     - ``u_dat_tx``: the urgent source never goes ahead
+     - ``two_agents``
+     - both ``dat_out`` classes held, ``FILL`` sent last, the fill staging
+       output queue full with a read waiting. One credit back to each class in
+       one cycle, and ``FILL`` must leave first.
+   * - 95
+     - ``u_dat_tx``: the round-robin pointer moves only when nothing is granted
+     - ``two_agents``
+     - the same with ``DATA`` sent last and no fill backlog, so ``FILL`` must
+       leave first. A third case, ``FILL`` sent last, expects ``DATA``.
+   * - 29
+     - request tracker: entry 21 never marked done
+     - ``nack``
+     - every entry holds a forward, so entry 21 never releases its own
+   * - 102
+     - request tracker: entry 4 takes a ``NACK`` after beat 1
+     - ``nack``
+     - a ``NACK`` between beat 1 and beat 0 in every entry must be dropped, and
+       the mutant reissues ``HOME_REQ``
+   * - 110
+     - forward tracker: beat 1 also sets entry 3's beat 0 flag
+     - ``forward_burst``
+     - lines answered beat 1 first in every entry. Entry 3 then drops its
+       beat 0 and never completes.
+   * - 101
+     - ``u_snp_rx``: a flit is pushed into a full buffer
+     - ``forward_burst``
+     - the ``snp_in`` buffer filled behind a full forward tracker. The mutant
+       returns a sixth credit.
+   * - 99
+     - ``u_dat_rx``: the input register does not hold its flit while the buffer
+       is full
+     - ``nack``
+     - 14 ``NACK`` in a row while cache fills arrive. A fill update that meets a
+       ``NACK`` update waits, and ``DATA`` waits with it while the ``NACK`` keep
+       coming, so the ``dat_in`` buffer fills up. The mutant loses a beat.
+   * - 98
+     - ``FWD_UNCORRECTABLE`` bit 12 stuck at 0
+     - ``ecc``
+     - 4,100 forward words read with a double error. The counter reads 0x100F
+       with the earlier faults, and the mutant gives 0xF.
+
+The counter has no preload, so bit 12 needs 4,096 real events. Each of these
+forwards has a double error on beat 0, and we move the injected fault to the
+next line only after the faulty word has left the agent. Exactly one read then
+meets each fault, at about twelve cycles a line. This makes ``ecc`` the longest
+run, about 50,000 of its cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Before
+     - After
+   * - all modules (30 drawn)
+     - 28 caught, 93.3%
+     - 30 caught, 100%
+   * - control logic (20 drawn)
+     - 14 caught, 70%
+     - 20 caught, 100%
+
+No mutant of the draw survives. The sign-off replaced four of its first picks.
+Three in the control group change no output, as it proved, and we agree from the
+RTL:
+
+* 103, ``'!full'`` stuck at 0 in the slot write of ``u_rsp_rx``. Every response is
+  taken from the head at once, so a flit is pushed only when the buffer already
+  holds one. The buffer therefore stays empty and its slots are never written or
+  read.
+* 104 and 108, ``~candidates`` stuck in ``u_req_tx``. That sender has one source,
+  so the one-bit grant ``candidates & (~candidates + 1)`` equals ``candidates``
+  whatever the second operand is.
+
+Mutant 17 (all modules) was set aside by the sign-off's rule for clock gates. It
+inverts the test enable of a write-data clock gate in the fill staging buffer,
+which only keeps that register clocked. The register then reloads the head of
+the write queue every cycle, but the macro writes it only in the cycle after a
+write is taken, and in that cycle it holds the same word as with the gate.
+
+Coverage
+========
+
+The runs reach 917 of 917 RTL lines and 435 of 436 branches. The branch left is
+the saturation of an error counter at 0xFFFF (``cfa_regs``, ``count_up``), which
+would take 65,536 events of one kind.
