@@ -41,7 +41,7 @@ SIGNOFF_JOBS ?= 4
 .DELETE_ON_ERROR:
 .PHONY: all place ci-flow early picture check-floorplan check-floorplan-selftest clean-flow FORCE
 .PHONY: cts grt drt eco gds routed-picture check-clock-layers check-clock-layers-selftest signoff
-.PHONY: ci ci-signoff ci-netlist ci-equivalence
+.PHONY: ci ci-signoff ci-early ci-netlist ci-equivalence
 
 all: place picture check-floorplan
 
@@ -204,14 +204,15 @@ signoff: $(FINAL_GDS) handoff
 # Continuous integration
 # Every step runs with its output in a log of its own. The sign-off groups
 # on the sources (the bench and its mutants take most of the time) run in
-# the background beside the flow, and CI waits for them at the end. The
-# first failure stops the run and prints the end of its log. CI runs the
-# flow on to detailed placement, because the keep-out check needs legal
-# cells.
+# the background beside the flow, and so does the early sign-off once the
+# design is placed. CI waits for both at the end. The first failure stops
+# the run and prints the end of its log. CI runs the flow on to detailed
+# placement, because the keep-out check needs legal cells.
 CI_GROUPS ?= lock,design,bench,mutants,coverage
+CI_SIGNOFF_JOBS ?= 6
 CI_DIR := $(BUILD)/ci
 CI_NETLIST := $(FLOW_BUILD)/place/$(DESIGN).v
-CI_STEPS := synth ci-flow ci-netlist ci-equivalence early check-floorplan check-floorplan-selftest \
+CI_STEPS := synth ci-flow ci-netlist ci-equivalence check-floorplan check-floorplan-selftest \
             check-clock-layers-selftest xcheck xcheck-selftest bench-depth48 scan-shift scan-shift-selftest \
             ci-vt-share cell-classes-selftest check-clock-gating-selftest check-utilization-selftest \
             check-pin-order-selftest
@@ -220,16 +221,32 @@ define ci_report
 printf 'ci: %-26s %-4s %3dm%02ds\n' $(1) $(2) $$(($(3) / 60)) $$(($(3) % 60))
 endef
 
+# A background step: its status file is written when it ends.
+define ci_background
+( $(MAKE) --no-print-directory $(1) > $(CI_DIR)/logs/$(1).log 2>&1; echo $$? > $(CI_DIR)/$(1).status ) &
+endef
+
+# Waits for a background step and reports it; a failure stops CI.
+define ci_wait
+wait $$$(2); \
+if [ "$$(cat $(CI_DIR)/$(1).status)" = 0 ]; then result=pass; else result=FAIL; fi; \
+secs=$$(( $$(date +%s) - $(3) )); $(call ci_report,$(1),$$result,$$secs); \
+if [ $$result = FAIL ]; then \
+  tail -n 40 $(CI_DIR)/logs/$(1).log; echo "ci: $(1) failed, log in $(CI_DIR)/logs/$(1).log"; \
+  kill $$signoff_pid $$early_pid 2> /dev/null; exit 1; fi
+endef
+
 ci:
 	@mkdir -p $(CI_DIR)/logs
+	@rm -f $(CI_DIR)/*.status
 	@begin=$$(date +%s); \
 	if ! $(MAKE) --no-print-directory grade > $(CI_DIR)/logs/grade.log 2>&1; then \
 	  tail -n 40 $(CI_DIR)/logs/grade.log; echo "ci: stopped at grade"; exit 1; fi; \
 	secs=$$(( $$(date +%s) - begin )); $(call ci_report,grade,pass,$$secs); \
 	signoff_start=$$(date +%s); \
-	( $(MAKE) --no-print-directory ci-signoff > $(CI_DIR)/logs/ci-signoff.log 2>&1; \
-	  echo $$? > $(CI_DIR)/ci-signoff.status ) & \
+	$(call ci_background,ci-signoff) \
 	signoff_pid=$$!; \
+	early_pid=""; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/logs/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
@@ -237,18 +254,27 @@ ci:
 	  if [ $$result = FAIL ]; then \
 	    tail -n 40 $(CI_DIR)/logs/$$step.log; \
 	    echo "ci: stopped at $$step, log in $(CI_DIR)/logs/$$step.log"; \
-	    kill $$signoff_pid 2> /dev/null; exit 1; \
+	    kill $$signoff_pid $$early_pid 2> /dev/null; exit 1; \
+	  fi; \
+	  if [ $$step = ci-flow ]; then \
+	    early_start=$$(date +%s); \
+	    $(call ci_background,ci-early) \
+	    early_pid=$$!; \
 	  fi; \
 	done; \
-	wait $$signoff_pid; \
-	if [ "$$(cat $(CI_DIR)/ci-signoff.status)" = 0 ]; then result=pass; else result=FAIL; fi; \
-	secs=$$(( $$(date +%s) - signoff_start )); $(call ci_report,ci-signoff,$$result,$$secs); \
-	if [ $$result = FAIL ]; then \
-	  tail -n 40 $(CI_DIR)/logs/ci-signoff.log; echo "ci: ci-signoff failed, log in $(CI_DIR)/logs/ci-signoff.log"; exit 1; fi; \
+	$(call ci_wait,ci-early,early_pid,early_start); \
+	$(call ci_wait,ci-signoff,signoff_pid,signoff_start); \
 	secs=$$(( $$(date +%s) - begin )); $(call ci_report,total,pass,$$secs)
 
 ci-signoff: $(GRADE_LIB)/SS
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_GROUPS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_GROUPS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
+
+# The early sign-off of the placed design that ci-flow left, with no
+# prerequisites, so that it runs beside the other steps without making any
+# stage again
+ci-early:
+	@test -f $(PLACED_DEF) || { echo "no placed design at $(PLACED_DEF)"; exit 1; }
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early
 
 # Netlist of the placed design, scan flops and chains included, without the
 # tap cells
