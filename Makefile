@@ -209,7 +209,7 @@ signoff: $(FINAL_GDS) handoff
 # the run and prints the end of its log. CI runs the flow on to detailed
 # placement, because the keep-out check needs legal cells.
 CI_GROUPS ?= lock,design,bench,mutants,coverage
-CI_SIGNOFF_JOBS ?= 6
+CI_SIGNOFF_JOBS ?= 8
 CI_DIR := $(BUILD)/ci
 CI_NETLIST := $(FLOW_BUILD)/place/$(DESIGN).v
 CI_STEPS := synth ci-flow ci-netlist ci-equivalence check-floorplan check-floorplan-selftest \
