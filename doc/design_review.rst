@@ -274,3 +274,107 @@ and the integration notes, and in the design where the fix needed it.
      - 218 x 1.1 x 1.113 = 267 ps, which leaves about 790 ps for the bank select
        and the row register.
      - sign-off timing at ``SS_aged``
+
+
+Review of the floorplan and clocking at RTL freeze
+==================================================
+
+The outline, the floorplan, the SRAM clock tree, hold repair and the margins
+for the typical-only SRAM views were changed at RTL freeze and reviewed in the
+same way, against the requirements and the plan only. The reviewer found the
+pin counts, the widths of the bank row, the macro coordinates, the north band,
+the chain lengths and the power grid sound. The shortest rail segment between
+keep-outs is 8.9 um, more than one M9 strap of each net, so the stacks taken
+out beside M8 strap ends leave no rail without a feed. The findings below were
+settled in the specification and the settings' comments. The layout was not
+changed for them, since run 035 was already under sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 4.1
+     - The outline was derived for 14,220 um2 of routed cells, but run 035
+       routed 14,456 um2, so the design lands at 52.7% and not at 52%. With
+       2.2 points from placement to routing, the placement window of 49 to 51%
+       allows up to 53.2% routed.
+     - medium
+     - No change to the outline. 52.7% lies within the one point that the
+       utilization check allows, and the die stays inside the 47,100 um2 goal.
+       A further derivation (555 rows by 5,540 sites) would rebuild every
+       stage for 0.7 points. The window stays at 49 to 51%, where the check
+       still holds the routed figure within a point.
+     - ``make check-utilization``
+   * - 4.2
+     - The plan says that every register group with an enable is gated, while
+       its own count leaves 854 flops with an enable ungated, because their
+       enable carries the synchronous reset and ``test_mode`` has no input
+       delay.
+     - medium
+     - The rule now states the exception and its reason. The constraints stay
+       as they are in the frozen design.
+     - ``make check-clock-gating``
+   * - 4.3
+     - The SRAM lead's bounds leave out the derates and where the flops sit. An
+       ungated register 10 ps ahead of the mean misses the macro's input hold
+       by 4.8 ps at a 51.8 ps lead, and a capture register behind a gate 45 ps
+       after the mean lowers the ceiling from 196 ps to about 105 ps.
+     - medium
+     - The SRAM inputs stay in hold repair, which found none to buffer in run
+       035, and the ceiling is stated with the derates and a gated capture
+       register (about 105 ps). The lead of 51.8 to 54.4 ps is inside it.
+     - sign-off hold at every corner
+   * - 4.4
+     - The margins for the typical-only views took the kit's SS/TT ratio as
+       1.5, but the stated range reaches 1.6, which gives 121 ps on reads and
+       28 ps on setup. Nothing bounds a real macro that is faster at ``FF``.
+     - medium
+     - The margins are now 125 ps out of a macro and 30 ps into one (run 035
+       keeps 191.0 and 43.9 ps). The fast side is listed as an estimate in
+       the integration notes: hold into flops fed by a macro rests on the
+       typical view's clock to data.
+     - sign-off setup at ``SS_aged``
+   * - 4.5
+     - The port budgets leave out the derates on the port register's own
+       clock, which cost outputs about 19.5 ps and inputs about 8.7 ps, and the
+       input registers are said both to sit up to 45 ps after the mean and to
+       stay near it.
+     - medium
+     - The Ports table says that the sign-off applies the derates to the
+       register clocks, and the hold text says that the input registers lie
+       inside the sign-off's port register window.
+     - sign-off slack and clocks checks
+   * - 4.6
+     - Comments in the layout settings still describe the old outline
+       derivation, a bank channel sized for 740 hold buffers, and the earlier
+       way of hanging the SRAMs on the flop tree.
+     - low
+     - Comments rewritten. The settings' values are unchanged.
+     - doc only
+   * - 4.7
+     - Figures left from before the freeze: the north pin pitch on 311 um, and
+       the source of the 47,100 um2 goal.
+     - low
+     - Pitch worked on 297.54 um per half, and the goal named as the
+       specification's outline goal.
+     - doc only
+   * - 4.8
+     - ``mesh_clk`` is the first south pin, about 17 um west of the core's
+       middle, and may be on M5, below the trunk layers.
+     - low
+     - No change to the layout. The clock-layer check found every trunk net
+       on M6 and M7. The pin's own access is listed as a weakness in the
+       README.
+     - ``make check-clock-layers``
+   * - 4.9
+     - The check macros' keep-outs overlap by 2 nm, and bank 7 ends 20 nm
+       short of the core's east edge, so "one keep-out apart" and "flush" are
+       not exact.
+     - low
+     - Wording corrected. Neither leaves a row between the macros.
+     - doc only

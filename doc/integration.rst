@@ -306,10 +306,12 @@ corners). The figures that rest on it are estimates:
 * the IR drop and power figures, which rest on the stated macro powers.
 
 The real slow-corner macros are likely slower than the derate says, so paths out
-of a macro keep 100 ps and paths into a macro 25 ps of setup slack at
+of a macro keep 125 ps and paths into a macro 30 ps of setup slack at
 ``SS_aged``, beside the 0 ps that sign-off asks of other paths. The
-specification derives these margins (section SRAM models). Those
-paths keep 191.0 ps and 43.9 ps in run 035 on the flow's extracted wires. The block must be timed again once real macro
+specification derives these margins (section SRAM models). Those paths keep
+191.0 ps and 43.9 ps in run 035 on the flow's extracted wires. On the fast
+side there is no margin: hold into the flops that a macro feeds rests on the
+view's clock to data at ``FF``. The block must be timed again once real macro
 views exist.
 
 

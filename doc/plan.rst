@@ -598,11 +598,14 @@ Clocking
 ========
 
 ``mesh_clk`` (1.111 ns) clocks everything except ``cfa_reg_port``, which runs on
-``reg_clk`` (10 ns). The two clocks are asynchronous. Every register group with
-an enable is clock gated, through ``cfa_clock_gate`` (``ICGx1_ASAP7_75t_R``,
+``reg_clk`` (10 ns). The two clocks are asynchronous. Register groups with an
+enable are clock gated, through ``cfa_clock_gate`` (``ICGx1_ASAP7_75t_R``,
 test enable on ``scan_en``) where the RTL gates explicitly and through clock
-gates inferred in synthesis elsewhere. Clock nets above the last buffer level
-route only on M6 and M7.
+gates inferred in synthesis elsewhere. Synthesis leaves a multiplexer where
+the enable also carries a synchronous reset, because ``test_mode`` reaches
+those enables through the reset synchronizers with no input delay (see Clock
+gating under Budgets). Clock nets above the last buffer level route only on M6
+and M7.
 
 The register port crosses in both directions with levels:
 
@@ -646,9 +649,12 @@ SRAM clock
 
 The SRAMs hold their inputs 50 ps, where a flop needs about 10 ps, so the
 macros are clocked ahead of the flops that feed them. The lead is at least
-50 ps at ``FF_aged``, where hold counts, and its ceiling is the macros' early
-clock to data (196 ps), which must still cover the hold of the flops that they
-feed. The twelve macro clock pins are taken off the net before the tree is
+50 ps at ``FF_aged``, where hold counts. Its ceiling is set by the flops that
+the macros feed: the macros' early clock to data (196 ps, 0.95 early) must
+still cover their hold, and with the derates and a capture register behind a
+clock gate 45 ps after the mean, the lead may reach about 105 ps. The lead is
+no guarantee for every path, because a register ahead of the mean arrival
+launches earlier, so the SRAM inputs stay in hold repair. The twelve macro clock pins are taken off the net before the tree is
 built and get a small balanced tree of their own (10 ps skew limit). Its root
 buffer hangs on the clock pin's own net, because the macro tree's own
 insertion (99 ps) already gives the lead from there. In run 035 the macros are
@@ -692,8 +698,8 @@ um2). By group, with the cause and the fix:
        45 ps later, with the late derate (1.113) on their clock. The delay
        cells HB1xp67 to HB4xp67, which the dont-use list had barred with the
        small drives, are now free, so one delay cell does the work of several
-       buffers. The registers stay near the mean arrival, as the sign-off's
-       port register window asks.
+       buffers. The registers stay within the sign-off's port register
+       window around the mean arrival.
    * - SRAM inputs
      - 87
      - 0
@@ -748,15 +754,16 @@ staging check bits  ``fakeram7_64x21``   2      5.51 x 11.2   0.5 mW each
 Every signal pin is on the macro's west side on M4 (the 11.2 um side of the
 64x21), so macros are placed R0 or MY only. The eight banks sit on the south
 edge in four pairs, MY on the west and R0 on the east of each pair, their pins
-facing a 14 um channel between them. Two pairs take each half of the edge, the
-outer ones flush with the west and east edges of the core, and the middle gap
-of 40 um holds the south pins, the register port and the root of the clock
-tree. The staging buffers sit under the ``dat`` pins as a mirrored pair,
-forward MY and fill R0, 40 um apart with the encoders, decoders and both check
-macros between them. The check macros stand back to back, one keep-out apart,
-so that no row is left between them. The request tracker sits just below the
-``req`` and ``snp`` pins, so that the forward intake registers and the compare
-stay close to the ``snp_in`` input register.
+facing a 14 um channel between them. Two pairs take each half of the edge,
+the outer ones on the west and east edges of the core (bank 7 ends 20 nm short
+of the east edge, on its M4 track), and the middle gap of 40 um holds the
+south pins, the register port and the root of the clock tree. The staging
+buffers sit under the ``dat`` pins as a mirrored pair, forward MY and fill R0,
+40 um apart with the encoders, decoders and both check macros between them.
+The check macros stand back to back, their keep-outs touching (they overlap
+by 2 nm), so that no row is left between them. The request tracker sits just
+below the ``req`` and ``snp`` pins, so that the forward intake registers and
+the compare stay close to the ``snp_in`` input register.
 
 Lower-left corners in runs 033 and 035, in the die's coordinates (the core runs from
 1.08, 1.08 to 298.62, 149.85 um):
@@ -898,7 +905,7 @@ their own tree, hold repair needs about 300 um2 (see Hold repair), so:
 
 On the kit's grid this is 551 rows by 5,510 sites, a core of 297.54 x 148.77
 um (44,264 um2), and with the 1.08 um margin a die of 299.70 x 150.93 um
-(45,234 um2), inside the 47,100 um2 of the specification's goal. Run 035
+(45,234 um2), inside the specification's outline goal of 47,100 um2. Run 035
 placed the design at 50.5% and routed it at 52.7%, with 14,456 um2 of cells
 and taps. The placed design is therefore held to 49 to 51%, two points under
 the routed target, since the tree, hold repair and repair after routing now
@@ -981,7 +988,10 @@ Ports
 -----
 
 All figures are at ``SS_aged``, with 30 ps setup uncertainty, 5% OCV and the 6%
-aging derate on top (1.113 late).
+aging derate on top (1.113 late). The budgets count from the mean clock
+arrival at the registers, and the sign-off derates the port register's own
+clock as well: an output register launches about 19 ps later than the mean
+(1.113 x 173 ps), and an input register captures about 9 ps earlier.
 
 ============================  ==============================
 Path                          Budget
@@ -1006,19 +1016,23 @@ clock).
 
 The views being typical only, the real slow-corner macros are slower than the
 10% derate says. The kit's cells are 1.45 to 1.6 times slower at SS than at
-TT. If the macros scale alike, a read (218 ps typical) takes about 0.4 x 218 x
-1.113 = 97 ps longer at ``SS_aged`` than its view gives, and the 50 ps setup
-about 0.4 x 50 = 20 ps longer. Paths that start at a macro therefore keep 100
-ps of setup slack at ``SS_aged`` and paths that end at one 25 ps, beside the
-0 ps that sign-off asks of every path. In run 035 they keep 191.0 ps and 43.9
-ps on the flow's extracted wires.
+TT. If the macros scale alike, at the top of that range a read (218 ps
+typical) takes about 0.5 x 218 x 1.113 = 121 ps longer at ``SS_aged`` than its
+view gives, and the 50 ps setup about 0.5 x 50 x 1.113 = 28 ps longer. Paths
+that start at a macro therefore keep 125 ps of setup slack at ``SS_aged`` and
+paths that end at one 30 ps, beside the 0 ps that sign-off asks of every path.
+In run 035 they keep 191.0 ps and 43.9 ps on the flow's extracted wires. The
+fast side has no such margin: hold into the flops that a macro feeds rests on
+the view's clock to data at ``FF``, and a real macro much faster than its view
+would need hold buffers there.
 
 North pin pitch
 ---------------
 
-1,303 pins on 311 um is one pin every 239 nm, or one every 478 nm on each
-of M5 and M7. That is about ten M5 tracks and seven M7 tracks per pin, enough
-for the channel registers to sit within 30 um of their pins.
+The 658 west pins on half of 297.54 um are one pin every 226 nm, and the 645
+``dat`` pins one every 231 nm, or one every 452 and 461 nm on each of M5 and
+M7. That is about nine M5 tracks and seven M7 tracks per pin, enough for the
+channel registers to sit within 30 um of their pins.
 
 
 Verification

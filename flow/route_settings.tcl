@@ -37,10 +37,10 @@ set trunk_spacing_factor 1
 # SRAM clock
 # The macros hold their inputs 50 ps, where a flop needs about 10 ps, so the
 # SRAMs are clocked ahead of the flops that feed them. The lead is measured
-# at the hold corner, where it counts. Its ceiling is the macros' own early
-# clock to data (196 ps), which must still cover the hold of the flops that
-# they feed. The macro tree's root buffer is fed from a net of the flop tree
-# within the reach below of the tree's first buffer.
+# at FF_aged, where hold counts. With the derates and capture registers behind
+# clock gates, the flops that the macros feed allow about 105 ps. The macro
+# tree's root buffer is fed from the clock pin's own net or from a net of the
+# flop tree within the reach below of the tree's first buffer.
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_lead 50
 set macro_clock_skew 10

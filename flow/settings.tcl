@@ -22,9 +22,10 @@ set hold_corner FF
 
 # Floorplan
 # Sized for 52% on the routed design: (macros + routed cells) / 0.52 at 2:1,
-# with the cells of the scan placement grown by 17% for the tree, the hold
-# buffers and repair. The placed design must then lie inside the window
-# below, 5 points under the routed target.
+# from the frozen design's routed cells with the hold buffers that the
+# leaf-ordered chains and the SRAM tree leave. The tree, hold repair and
+# repair after routing add about two points, so the placed design must lie
+# inside the window below.
 set core_sites 5510
 set core_rows 551
 set core_margin 1.08
@@ -38,11 +39,10 @@ set supply_layers {M8 M9}
 set route_layer_min M2
 
 # Macros
-# The channel between the two banks of a pair takes L1 to L3 of that pair and
-# about five hold buffers on each of the 2 x 74 SRAM inputs, about 400 um2 in
-# all. At 42 um of height and 70% fill that is 13.6 um, so 14 um. The gap in
-# the middle of the bank row holds the 115 south pins at 0.3 um and the
-# register port.
+# The channel between the two banks of a pair was sized for L1 to L3 of that
+# pair and five hold buffers on each SRAM input. With the SRAMs on their own
+# tree it carries mostly the pin wiring. The gap in the middle of the bank
+# row holds the 115 south pins at 0.3 um and the register port.
 set bank_master fakeram_256x64
 set stage_master fakeram7_64x256
 set check_master fakeram7_64x21
