@@ -183,11 +183,13 @@ check-clock-layers-selftest:
 # Whole sign-off, both modes and every corner, then the project's own checks.
 # Each step runs even when an earlier one fails, and the target fails if any did.
 # The command empties its output folder first, so the run gets one of its own.
+# A release passes SIGNOFF_RUN_FLAGS=--release, the release bars.
 SIGNOFF_RUN_JOBS ?= 8
+SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
 signoff: $(FINAL_GDS) handoff
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-clock-layers || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
