@@ -8,8 +8,8 @@ leave on the long north edge in the mesh stop's pin order, and the clocks,
 resets, register port and scan leave through the middle of the south edge.
 Ports, flits, credits and the register map are in the interface
 specification. These notes say what the chip must provide around the block
-and what it receives. The block is not signed off yet, and the README lists
-the open items.
+and what it receives. The block is signed off (run 036), and the README lists
+what stays open.
 
 
 Clocks
@@ -289,9 +289,9 @@ VDD    1.66% (11.6 mV)   ``u_fwd_stage.u_check.u_macro``
 VSS    1.46% (10.2 mV)   ``u_fill_stage.u_check.u_macro``
 =====  ================  ==============================
 
-These figures come from sign-off run 034, with 55 M9 pin shapes on each net.
+These figures come from sign-off run 036, with 55 M9 pin shapes on each net.
 They are estimates, since they rest on the stated macro powers. The same run
-gave a workload power of 77.7 mW for the whole block at ``TT``.
+gave a workload power of 77.9 mW for the whole block at ``TT``.
 
 
 Estimates
@@ -448,8 +448,11 @@ naming the clock pins above 50 ps.
 Netlist
 =======
 
-The hand-off netlist is written from the routed database of run 033, made at
-commit 21a5e0f from the RTL frozen at commit 3b68e89 (``TRACKER_DEPTH`` 24). It
-contains the stitched scan chains of that run's chain list. The table of fresh
-and aged timing per corner comes from the whole sign-off of the same database
-(``make timing-table``).
+The hand-off netlist is written by ``make handoff`` from the routed database of
+run 036, the closing sign-off, which ``make signoff`` built from a clean
+checkout of commit 479e36d, with the RTL frozen at commit 3b68e89
+(``TRACKER_DEPTH`` 24). The same flow gives the same database at any later
+commit that leaves the flow's inputs alone, as the rebuilt check shows for the
+committed views. The netlist contains the stitched scan chains of that run's
+chain list. The table of fresh and aged timing per corner comes from the whole
+sign-off of the same database (``make timing-table``, record of run 036).
