@@ -8,6 +8,7 @@
 module cfa_lookup (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [4:0]   agent_id,
   input  logic         predict_en,
   input  logic         train_en,
@@ -256,6 +257,7 @@ module cfa_lookup (
   cfa_owner_table u_table (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .read_valid(l1_lookup | l1_update),
     .read_bank(l1_key[10:8]),
     .read_set(l1_key[7:0]),

@@ -6,6 +6,7 @@
 module cfa_owner_table (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // L1 read
   input  logic        read_valid,
@@ -34,6 +35,7 @@ module cfa_owner_table (
   logic [7:0]       port_set;
   logic [63:0]      port_row;
   logic [7:0]       bank_ce;
+  logic [7:0]       bank_clk;
   logic [7:0]       bank_we;
   logic [7:0][7:0]  bank_addr;
   logic [7:0][63:0] bank_rdata;
@@ -62,17 +64,26 @@ module cfa_owner_table (
     assign bank_ce[b] = read_select[b] | write_select[b];
     assign bank_we[b] = write_select[b];
     assign bank_addr[b] = read_select[b] ? read_set : port_set;
+
+    // A bank takes a clock edge only when it is accessed, because the macro
+    // draws its clock energy on every edge whatever its enable says.
+    cfa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_ce[b]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk[b])
+    );
   end
 
   // Banks
-  cfa_sram_256x64 u_bank0 (.clk(clk), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_addr[0]), .wdata(port_row), .rdata(bank_rdata[0]));
-  cfa_sram_256x64 u_bank1 (.clk(clk), .ce(bank_ce[1]), .we(bank_we[1]), .addr(bank_addr[1]), .wdata(port_row), .rdata(bank_rdata[1]));
-  cfa_sram_256x64 u_bank2 (.clk(clk), .ce(bank_ce[2]), .we(bank_we[2]), .addr(bank_addr[2]), .wdata(port_row), .rdata(bank_rdata[2]));
-  cfa_sram_256x64 u_bank3 (.clk(clk), .ce(bank_ce[3]), .we(bank_we[3]), .addr(bank_addr[3]), .wdata(port_row), .rdata(bank_rdata[3]));
-  cfa_sram_256x64 u_bank4 (.clk(clk), .ce(bank_ce[4]), .we(bank_we[4]), .addr(bank_addr[4]), .wdata(port_row), .rdata(bank_rdata[4]));
-  cfa_sram_256x64 u_bank5 (.clk(clk), .ce(bank_ce[5]), .we(bank_we[5]), .addr(bank_addr[5]), .wdata(port_row), .rdata(bank_rdata[5]));
-  cfa_sram_256x64 u_bank6 (.clk(clk), .ce(bank_ce[6]), .we(bank_we[6]), .addr(bank_addr[6]), .wdata(port_row), .rdata(bank_rdata[6]));
-  cfa_sram_256x64 u_bank7 (.clk(clk), .ce(bank_ce[7]), .we(bank_we[7]), .addr(bank_addr[7]), .wdata(port_row), .rdata(bank_rdata[7]));
+  cfa_sram_256x64 u_bank0 (.clk(bank_clk[0]), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_addr[0]), .wdata(port_row), .rdata(bank_rdata[0]));
+  cfa_sram_256x64 u_bank1 (.clk(bank_clk[1]), .ce(bank_ce[1]), .we(bank_we[1]), .addr(bank_addr[1]), .wdata(port_row), .rdata(bank_rdata[1]));
+  cfa_sram_256x64 u_bank2 (.clk(bank_clk[2]), .ce(bank_ce[2]), .we(bank_we[2]), .addr(bank_addr[2]), .wdata(port_row), .rdata(bank_rdata[2]));
+  cfa_sram_256x64 u_bank3 (.clk(bank_clk[3]), .ce(bank_ce[3]), .we(bank_we[3]), .addr(bank_addr[3]), .wdata(port_row), .rdata(bank_rdata[3]));
+  cfa_sram_256x64 u_bank4 (.clk(bank_clk[4]), .ce(bank_ce[4]), .we(bank_we[4]), .addr(bank_addr[4]), .wdata(port_row), .rdata(bank_rdata[4]));
+  cfa_sram_256x64 u_bank5 (.clk(bank_clk[5]), .ce(bank_ce[5]), .we(bank_we[5]), .addr(bank_addr[5]), .wdata(port_row), .rdata(bank_rdata[5]));
+  cfa_sram_256x64 u_bank6 (.clk(bank_clk[6]), .ce(bank_ce[6]), .we(bank_we[6]), .addr(bank_addr[6]), .wdata(port_row), .rdata(bank_rdata[6]));
+  cfa_sram_256x64 u_bank7 (.clk(bank_clk[7]), .ce(bank_ce[7]), .we(bank_we[7]), .addr(bank_addr[7]), .wdata(port_row), .rdata(bank_rdata[7]));
 
   // L2: read data select and register
   // The macros drive unknown data in cycles without a read, so only the bank read in L1 is selected.

@@ -256,6 +256,7 @@ module inveruno_cfa
   cfa_lookup u_lookup (
     .clk                (mesh_clk),
     .rst                (mesh_rst),
+    .scan_en            (scan_en),
     .agent_id           (agent_id),
     .predict_en         (predict_en),
     .train_en           (train_en),
