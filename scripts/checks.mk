@@ -76,18 +76,36 @@ check-vt-share-selftest: $(VT_SHARE_DESIGN)
 	  { echo "check_vt_share failed without reporting the share"; exit 1; }
 	@echo "check_vt_share failed with the limit at 1%, as it must"
 
-# Fresh and aged timing per corner
-# The table is read from the whole sign-off's report; a missing figure fails.
+# Fresh and aged timing per corner, with the worst paths
+# The table is read from the whole sign-off's report and its timing reports
+# beside it. A missing figure or report, an unread path or a worst slack that
+# differs from the report's figure fails.
 TIMING_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
+TIMING_TABLE ?= $(BUILD)/signoff/timing_table.rst
 
 timing-table:
-	tclsh scripts/timing_table.tcl $(TIMING_REPORT) $(BUILD)/signoff/timing_table.rst
+	tclsh scripts/timing_table.tcl $(TIMING_REPORT) $(TIMING_TABLE)
 
-# A report without the shift and aged figures must fail.
+# The table must fail on a report without the shift and aged figures, and on
+# one whose timing reports hold a missing, a cut-off and a disagreeing
+# report, naming exactly those three.
+TIMING_TABLE_CASE := tests/cases/timing_table_paths_bad
+TIMING_TABLE_SELFTEST ?= $(BUILD)/checks/timing_table
+
 timing-table-selftest:
-	@if tclsh scripts/timing_table.tcl tests/cases/timing_table_bad/report.json > /dev/null; then \
+	@mkdir -p $(TIMING_TABLE_SELFTEST)
+	@if tclsh scripts/timing_table.tcl tests/cases/timing_table_bad/report.json > $(TIMING_TABLE_SELFTEST)/figures.out; then \
 	  echo "timing table passed a report with missing figures"; exit 1; fi
-	@echo "timing table failed on a report with missing figures, as it must"
+	@if tclsh scripts/timing_table.tcl $(TIMING_TABLE_CASE)/report.json > $(TIMING_TABLE_SELFTEST)/paths.out; then \
+	  echo "timing table passed a report with a missing, a cut-off and a disagreeing timing report"; exit 1; fi
+	@status=0; while read -r expected; do \
+	  grep "^MISS: " $(TIMING_TABLE_SELFTEST)/paths.out | grep -qF "$$expected" || \
+	    { echo "timing table did not report: $$expected"; status=1; }; \
+	done < $(TIMING_TABLE_CASE)/expected.txt; \
+	if [ "$$(grep -c '^MISS: ' $(TIMING_TABLE_SELFTEST)/paths.out)" -ne "$$(wc -l < $(TIMING_TABLE_CASE)/expected.txt)" ]; then \
+	  echo "timing table reported misses beyond the expected ones"; status=1; fi; \
+	grep "^MISS: " $(TIMING_TABLE_SELFTEST)/paths.out; exit $$status
+	@echo "timing table failed on both bad reports with every expected miss, as it must"
 
 # Grade check
 # The check must fail on the output of a set-up script whose clock limit was
