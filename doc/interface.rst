@@ -410,17 +410,27 @@ South edge, west to east:
    * - Pins
      - Group
      - Count
-   * - 0 to 4
-     - ``mesh_clk``, ``mesh_rst_n``, ``mesh_cold_rst_n``, ``reg_clk``,
-       ``reg_rst_n``
-     - 5
-   * - 5 to 80
+   * - 0 to 3
+     - ``mesh_rst_n``, ``mesh_cold_rst_n``, ``reg_clk``, ``reg_rst_n``
+     - 4
+   * - 4 to 47
      - ``reg_req``, ``reg_write``, ``reg_addr[0..7]``, ``reg_wdata[0..31]``,
-       ``reg_ack``, ``reg_error``, ``reg_rdata[0..31]``
-     - 76
+       ``reg_ack``, ``reg_error``
+     - 44
+   * - 48
+     - ``mesh_clk``
+     - 1
+   * - 49 to 80
+     - ``reg_rdata[0..31]``
+     - 32
    * - 81 to 114
      - ``scan_en``, ``test_mode``, ``scan_in[0..15]``, ``scan_out[0..15]``
      - 34
+
+``mesh_clk`` lies in the middle of the gap in the bank row, at the x of the
+clock tree's root, on M7. It is at least 0.16 um wide and at least 0.136 um
+clear of its neighbours. Both clock pins are clock pins (``USE CLOCK``) in the
+abstract.
 
 
 Collisions and ordering

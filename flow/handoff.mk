@@ -79,21 +79,25 @@ check-pin-order: $(HANDOFF_ODB)
 	@mkdir -p $(HANDOFF_DIR)
 	CHECK_DESIGN=$(HANDOFF_ODB) $(PNR) -log $(HANDOFF_DIR)/check_pin_order.log scripts/check_pin_order.tcl
 
-# The check must fail on a case whose pins break the order and edge rules.
-PIN_ORDER_CASE := tests/cases/pin_order_bad
+# The check must fail on each case: one whose pins break the order and edge
+# rules, and one whose clock pins break the clock pin rules.
+PIN_ORDER_CASES := tests/cases/pin_order_bad tests/cases/pin_order_clock_bad
 check-pin-order-selftest:
 	@mkdir -p $(HANDOFF_DIR)/selftest
-	@if CHECK_DESIGN=$(PIN_ORDER_CASE)/design.def CHECK_PIN_ORDER=$(PIN_ORDER_CASE)/pin_order.txt \
-	    $(PNR) -log $(HANDOFF_DIR)/selftest/check_pin_order.log scripts/check_pin_order.tcl \
-	    > $(HANDOFF_DIR)/selftest/check_pin_order.out 2>&1; then \
-	  echo "check_pin_order passed pins that break the order and edge rules"; exit 1; \
-	fi
-	@status=0; while read -r expected; do \
-	  grep "^MISS: " $(HANDOFF_DIR)/selftest/check_pin_order.out | grep -qF "$$expected" || \
-	    { echo "check_pin_order did not report: $$expected"; status=1; }; \
-	done < $(PIN_ORDER_CASE)/expected.txt; \
-	grep "MISS" $(HANDOFF_DIR)/selftest/check_pin_order.out; exit $$status
-	@echo "check_pin_order failed on the bad case with every expected miss"
+	@status=0; for case in $(PIN_ORDER_CASES); do \
+	  out=$(HANDOFF_DIR)/selftest/$$(basename $$case).out; \
+	  if CHECK_DESIGN=$$case/design.def CHECK_PIN_ORDER=$$case/pin_order.txt \
+	      $(PNR) -log $(HANDOFF_DIR)/selftest/$$(basename $$case).log scripts/check_pin_order.tcl \
+	      > $$out 2>&1; then \
+	    echo "check_pin_order passed $$case"; status=1; continue; \
+	  fi; \
+	  while read -r expected; do \
+	    grep "^MISS: " $$out | grep -qF "$$expected" || \
+	      { echo "check_pin_order did not report on $$case: $$expected"; status=1; }; \
+	  done < $$case/expected.txt; \
+	  grep "MISS" $$out; \
+	done; exit $$status
+	@echo "check_pin_order failed on every bad case with every expected miss"
 
 # Clock nets by layer
 # Layer colours are set only while the GUI runs, so the picture is drawn

@@ -85,12 +85,85 @@ set core_middle [expr {($core_left + $core_right) / 2}]
 place_row $west_pins $core_left $core_middle $die_top
 place_row $east_pins $core_middle $core_right $die_top
 
-# South: in the gap between the two halves of the bank row, where the
-# register port sits and the clock tree has its root
+# South: a row in the middle of the gap between the two halves of the bank
+# row, with the clock pin in its place in the order and the tree's root
+# straight above it. The pins listed before it run west from it and the
+# rest east, with M5 next to it on both sides. A row from the clock pin at
+# the gap's middle reached bank 4 and crowded its corner in global routing.
+set clock_port mesh_clk
+set banks [instances_of $bank_master]
+set gap_west $core_left
+set gap_east $core_right
+foreach bank $banks {
+  set box [$bank getBBox]
+  set west [expr {[$box xMin] / double($dbu)}]
+  set east [expr {[$box xMax] / double($dbu)}]
+  if {$east <= $core_middle && $east > $gap_west} {
+    set gap_west $east
+  }
+  if {$west >= $core_middle && $west < $gap_east} {
+    set gap_east $west
+  }
+}
+if {[llength $banks] == 0 || $gap_west == $core_left || $gap_east == $core_right} {
+  fail "no gap found in the middle of the bank row"
+}
 set south [dict get $edges south]
-set span [expr {[llength $south] * $south_pin_spacing}]
-set south_start [expr {($core_left + $core_right - $span) / 2}]
-place_row $south $south_start [expr {$south_start + $span}] $die_bottom
+set clock_index [lsearch -exact $south $clock_port]
+if {$clock_index < 0} {
+  fail "$clock_port is not in the south order"
+}
+set row_start [expr {($gap_west + $gap_east - ([llength $south] - 1) * $south_pin_spacing) / 2}]
+set root_x [track_x M7 [expr {$row_start + $clock_index * $south_pin_spacing}]]
+set south_west [lreverse [lrange $south 0 [expr {$clock_index - 1}]]]
+set south_east [lrange $south [expr {$clock_index + 1}] end]
+foreach pins [list $south_west $south_east] direction {-1 1} {
+  set index 0
+  foreach pin $pins {
+    set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
+    set x [track_x $layer [expr {$root_x + $direction * ($index + 1) * $south_pin_spacing}]]
+    place_pin -pin_name $pin -layer $layer -location [list $x $die_bottom] -force_to_die_boundary
+    incr index
+  }
+}
+set south_start [expr {$root_x - [llength $south_west] * $south_pin_spacing}]
+set south_end [expr {$root_x + [llength $south_east] * $south_pin_spacing}]
+if {$south_start < $gap_west || $south_end > $gap_east} {
+  fail [format "south pins run from %.2f to %.2f um, past the gap from %.2f to %.2f um" \
+    $south_start $south_end $gap_west $gap_east]
+}
+puts [format "pins: %d south from %.2f to %.2f um, %s at %.3f um" [llength $south] $south_start $south_end \
+  $clock_port $root_x]
+
+# Clock pin
+# 0.16 um is the first M7 width above the minimum that the layer's width
+# table allows, so that the chip can land a trunk of a fifth of the minimum
+# width's resistance. Its neighbours keep the M7 spacing to a wide shape
+# (0.072 um) and one M7 track for access.
+set clock_pin_width 0.16
+set clock_pin_clearance 0.136
+place_pin -pin_name $clock_port -layer M7 -location [list $root_x $die_bottom] \
+  -pin_size [list $clock_pin_width $clock_pin_width] -force_to_die_boundary
+
+set clock_box [[$block findBTerm $clock_port] getBBox]
+set clearance Inf
+foreach pin $south {
+  if {$pin ne $clock_port} {
+    set box [[$block findBTerm $pin] getBBox]
+    set distance [expr {max([$box xMin] - [$clock_box xMax], [$clock_box xMin] - [$box xMax]) / double($dbu)}]
+    set clearance [expr {min($clearance, $distance)}]
+  }
+}
+if {[$clock_box dx] < round($clock_pin_width * $dbu) || $clearance < $clock_pin_clearance} {
+  fail [format "%s is %.3f um wide and %.3f um from its nearest neighbour" $clock_port \
+    [expr {[$clock_box dx] / double($dbu)}] $clearance]
+}
+puts [format "check: %s on M7, %.3f um wide, %.3f um clear" $clock_port [expr {[$clock_box dx] / double($dbu)}] $clearance]
+
+# Clock ports, so that the abstract says USE CLOCK
+foreach port {mesh_clk reg_clk} {
+  [$block findBTerm $port] setSigType CLOCK
+}
 
 # Every port placed on its edge
 foreach bterm [$block getBTerms] {

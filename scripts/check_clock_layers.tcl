@@ -100,15 +100,18 @@ proc terminal_boxes {net} {
   return $boxes
 }
 
-# A shape is pin access when all its corners lie near one pin of the net.
-proc near_terminal {boxes points} {
+# A shape is pin access when all its corners lie within reach of one pin
+# of the net.
+proc near_terminal {boxes points {reach ""}} {
+  if {$reach eq ""} {
+    set reach $::access_reach
+  }
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     set inside 1
     foreach point $points {
       lassign $point x y
-      if {$x < $x0 - $::access_reach || $x > $x1 + $::access_reach ||
-          $y < $y0 - $::access_reach || $y > $y1 + $::access_reach} {
+      if {$x < $x0 - $reach || $x > $x1 + $reach || $y < $y0 - $reach || $y > $y1 + $reach} {
         set inside 0
         break
       }
@@ -135,10 +138,63 @@ proc off_trunk {level points boxes} {
   return ""
 }
 
+# Shapes of a routed wire: wire segments and patches with their layer and
+# corners, vias with their layers and place
 set decoder [odb::dbWireDecoder]
+proc wire_shapes {wire} {
+  set decoder $::decoder
+  set shapes {}
+  set layer ""
+  set previous ""
+  $decoder begin $wire
+  for {set op [$decoder next]} {$op != $::odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set previous ""
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne ""} {
+        lappend shapes [list wire $layer [list $previous $point]]
+      }
+      set previous $point
+    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set bottom [$via getBottomLayer]
+      set top [$via getTopLayer]
+      if {$previous ne ""} {
+        lappend shapes [list via [list $bottom $top] [list $previous]]
+      }
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    } elseif {$op == $::odb::dbWireDecoder_RECT && $previous ne ""} {
+      # Patch corners count from the last point of the path.
+      lassign [$decoder getRect] x0 y0 x1 y1
+      lassign $previous x y
+      lappend shapes [list patch $layer [list [list [expr {$x0 + $x}] [expr {$y0 + $y}]] [list [expr {$x1 + $x}] [expr {$y1 + $y}]]]]
+    }
+  }
+  return $shapes
+}
+
+proc at {point} {
+  return [format "(%.3f %.3f)" [expr {[lindex $point 0] / $::dbu}] [expr {[lindex $point 1] / $::dbu}]]
+}
+
+# The port net of mesh_clk has a stricter rule of its own, below.
+set stack_ports [lsearch -all -inline -exact $clock_ports mesh_clk]
+set stack_nets {}
+foreach port $stack_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    lappend stack_nets [[$bterm getNet] getName]
+  }
+}
+
 set checked 0
 foreach net $trunks {
   set name [$net getName]
+  if {$name in $stack_nets} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     miss "trunk $name is not routed"
@@ -147,53 +203,23 @@ foreach net $trunks {
   incr checked
   set boxes [terminal_boxes $net]
   set found {}
-  set layer ""
-  set previous ""
-  $decoder begin $wire
-  for {set op [$decoder next]} {$op != $::odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-      set layer [$decoder getLayer]
-      set previous ""
-      if {$op == $::odb::dbWireDecoder_JUNCTION} {
-        set previous "junction"
+  foreach shape [wire_shapes $wire] {
+    lassign $shape kind layer points
+    if {$kind eq "via"} {
+      lassign $layer bottom top
+      set reason [off_trunk [$bottom getRoutingLevel] $points $boxes]
+      if {$reason eq ""} {
+        set reason [off_trunk [$top getRoutingLevel] $points $boxes]
       }
-    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {$previous ne "" && $previous ne "junction"} {
-        set reason [off_trunk [$layer getRoutingLevel] [list $previous $point] $boxes]
-        if {$reason ne ""} {
-          lappend found [format "%s wire %s at (%.3f %.3f)" [$layer getName] $reason \
-            [expr {[lindex $point 0] / $dbu}] [expr {[lindex $point 1] / $dbu}]]
-        }
-      }
-      set previous $point
-    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
-      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-      set bottom [$via getBottomLayer]
-      set top [$via getTopLayer]
-      if {$previous ne "" && $previous ne "junction"} {
-        set reason [off_trunk [$bottom getRoutingLevel] [list $previous] $boxes]
-        if {$reason eq ""} {
-          set reason [off_trunk [$top getRoutingLevel] [list $previous] $boxes]
-        }
-        if {$reason ne ""} {
-          lappend found [format "via %s-%s %s at (%.3f %.3f)" [$bottom getName] [$top getName] $reason \
-            [expr {[lindex $previous 0] / $dbu}] [expr {[lindex $previous 1] / $dbu}]]
-        }
-      }
-      set layer [expr {$layer eq $bottom ? $top : $bottom}]
-    } elseif {$op == $::odb::dbWireDecoder_RECT && $previous ne "" && $previous ne "junction"} {
-      # Patch corners count from the last point of the path.
-      lassign [$decoder getRect] x0 y0 x1 y1
-      lassign $previous x y
-      set x0 [expr {$x0 + $x}]
-      set x1 [expr {$x1 + $x}]
-      set y0 [expr {$y0 + $y}]
-      set y1 [expr {$y1 + $y}]
-      set reason [off_trunk [$layer getRoutingLevel] [list [list $x0 $y0] [list $x1 $y1]] $boxes]
       if {$reason ne ""} {
-        lappend found [format "%s patch %s at (%.3f %.3f)" [$layer getName] $reason [expr {$x0 / $dbu}] [expr {$y0 / $dbu}]]
+        lappend found "via [$bottom getName]-[$top getName] $reason at [at [lindex $points 0]]"
       }
+      continue
+    }
+    set reason [off_trunk [$layer getRoutingLevel] $points $boxes]
+    if {$reason ne ""} {
+      set where [expr {$kind eq "wire" ? [lindex $points end] : [lindex $points 0]}]
+      lappend found "[$layer getName] $kind $reason at [at $where]"
     }
   }
   if {[llength $found] > 0} {
@@ -201,5 +227,89 @@ foreach net $trunks {
   }
 }
 
-puts "check_clock_layers: $checked trunks checked, $misses misses"
+# Port net of mesh_clk
+# Below the trunk layers only the via stacks straight down to the net's
+# loads are allowed: vias and their landing pads over a load pin. A landing
+# pad is as long as the longest pad of the kit's vias on its layer, or as
+# the layer's minimum area needs at its width (84 nm on M4 and M5). Every
+# via and every wire or patch end there must lie within the longest such
+# pad of a load pin's box.
+set pad_length [dict create]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $low_level} {
+    dict set pad_length [$layer getName] [expr {int(ceil([$layer getArea] / double([$layer getWidth])))}]
+  }
+}
+foreach via [$tech getVias] {
+  foreach box [$via getBoxes] {
+    set name [[$box getTechLayer] getName]
+    if {[dict exists $pad_length $name]} {
+      dict set pad_length $name [expr {max([dict get $pad_length $name], [$box getDX], [$box getDY])}]
+    }
+  }
+}
+set pad_reach [tcl::mathfunc::max {*}[dict values $pad_length]]
+puts "landing pads: [join [lmap {name length} $pad_length {format {%s %.3f} $name [expr {$length / $dbu}]}] {, }] um"
+
+foreach port $stack_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [[$bterm getNet] getWire] eq "NULL"} {
+    miss "port net of $port not found or not routed"
+    continue
+  }
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $loads] == 0} {
+    miss "port net of $port has no load"
+    continue
+  }
+  set found {}
+  foreach shape [wire_shapes [$net getWire]] {
+    lassign $shape kind layer points
+    if {$kind eq "via"} {
+      lassign $layer bottom top
+      if {[$top getRoutingLevel] > $high_level} {
+        lappend found "via [$bottom getName]-[$top getName] above [lindex $trunk_layers end] at [at [lindex $points 0]]"
+      } elseif {[$bottom getRoutingLevel] < $low_level && ![near_terminal $loads $points $pad_reach]} {
+        lappend found "via [$bottom getName]-[$top getName] away from its loads at [at [lindex $points 0]]"
+      }
+      continue
+    }
+    set level [$layer getRoutingLevel]
+    set where [at [lindex $points 0]]
+    if {$level > $high_level} {
+      lappend found "[$layer getName] $kind above [lindex $trunk_layers end] at $where"
+      continue
+    }
+    if {$level >= $low_level} {
+      continue
+    }
+    lassign $points first last
+    set length [expr {max(abs([lindex $last 0] - [lindex $first 0]), abs([lindex $last 1] - [lindex $first 1]))}]
+    set limit [dict get $pad_length [$layer getName]]
+    if {$length > $limit} {
+      lappend found [format "%s %s of %.3f um at %s, longer than a landing pad (%.3f um)" \
+        [$layer getName] $kind [expr {$length / $dbu}] $where [expr {$limit / $dbu}]]
+    } elseif {![near_terminal $loads $points $pad_reach]} {
+      lappend found "[$layer getName] $kind away from its loads at $where"
+    }
+  }
+  incr checked
+  foreach item [lrange $found 0 9] {
+    miss "port $port: $item"
+  }
+  if {[llength $found] > 0} {
+    miss "port $port: [llength $found] shapes off the via stacks to its [llength $loads] loads"
+  } else {
+    puts "ok: port $port below [lindex $trunk_layers 0] only in via stacks to its [llength $loads] loads"
+  }
+}
+
+puts "check_clock_layers: $checked nets checked, $misses misses"
 exit [expr {$misses > 0}]

@@ -38,6 +38,11 @@ set north_count 1303
 set south_count 115
 set south_patterns {mesh_clk mesh_rst_n mesh_cold_rst_n reg_* scan_* test_mode}
 set east_patterns {mesh_dat_*}
+set clock_ports {mesh_clk reg_clk}
+set clock_pin mesh_clk
+set clock_pin_layer M7
+set clock_pin_width 0.16
+set clock_pin_clearance 0.136
 set tech [ord::get_db_tech]
 set low [[$tech findLayer $signal_layer_min] getRoutingLevel]
 set high [[$tech findLayer $signal_layer_max] getRoutingLevel]
@@ -80,6 +85,7 @@ close $handle
 
 # Routed pins
 set pins [dict create north {} south {}]
+set boxes [dict create]
 set seen [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -134,11 +140,55 @@ foreach bterm [$block getBTerms] {
     }
   }
   dict lappend pins $edge [list $x [dict get $file_rank $base] $index $name]
+  dict set boxes $name [list $edge [$box xMin] [$box xMax]]
 }
 dict for {base edge} $file_edge {
   if {![dict exists $seen $base]} {
     miss "$base of the order file is no port"
   }
+}
+
+# Clock pins
+set before $misses
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    miss "clock port $port not found"
+  } elseif {[$bterm getSigType] ne "CLOCK"} {
+    miss "$port is USE [$bterm getSigType], CLOCK expected"
+  }
+}
+if {[dict exists $boxes $clock_pin]} {
+  lassign [dict get $boxes $clock_pin] edge x0 x1
+  set layer [[[lindex [[lindex [[$block findBTerm $clock_pin] getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  if {$layer ne $clock_pin_layer} {
+    miss "$clock_pin is on $layer, $clock_pin_layer expected"
+  }
+  set width [expr {($x1 - $x0) / $dbu}]
+  if {$width < $clock_pin_width} {
+    miss [format "%s is %.3f um wide, at least %.3f um expected" $clock_pin $width $clock_pin_width]
+  }
+  set nearest [list "no pin" Inf]
+  dict for {name box} $boxes {
+    lassign $box other_edge other_x0 other_x1
+    if {$name eq $clock_pin || $other_edge ne $edge} {
+      continue
+    }
+    set distance [expr {max($other_x0 - $x1, $x0 - $other_x1) / $dbu}]
+    if {$distance < [lindex $nearest 1]} {
+      set nearest [list $name $distance]
+    }
+  }
+  if {[lindex $nearest 1] < $clock_pin_clearance} {
+    miss [format "%s is %.3f um from %s, at least %.3f um expected" $clock_pin [lindex $nearest 1] \
+      [lindex $nearest 0] $clock_pin_clearance]
+  }
+  if {$misses == $before} {
+    pass [format "%s on %s, %.3f um wide, %.3f um clear of %s, clock pins USE CLOCK" $clock_pin $layer $width \
+      [lindex $nearest 1] [lindex $nearest 0]]
+  }
+} else {
+  miss "clock pin $clock_pin not found on an edge"
 }
 
 # Order along each edge: bus by bus as in the file, bits from 0 up

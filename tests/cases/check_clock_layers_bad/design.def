@@ -4,8 +4,9 @@ BUSBITCHARS "[]" ;
 DESIGN clock_layers_bad ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 30000 10800 ) ;
-COMPONENTS 6 ;
+COMPONENTS 7 ;
 - root_buffer BUFx4_ASAP7_75t_L + PLACED ( 2000 2160 ) N ;
+- macro_root BUFx4_ASAP7_75t_L + PLACED ( 6000 2160 ) N ;
 - west_buffer BUFx4_ASAP7_75t_L + PLACED ( 12000 2160 ) N ;
 - east_buffer BUFx4_ASAP7_75t_L + PLACED ( 20000 2160 ) N ;
 - far_buffer BUFx4_ASAP7_75t_L + PLACED ( 26000 8100 ) N ;
@@ -17,13 +18,20 @@ PINS 1 ;
   + LAYER M7 ( -16 0 ) ( 16 100 ) + PLACED ( 2104 0 ) N ;
 END PINS
 NETS 5 ;
-- mesh_clk ( PIN mesh_clk ) ( root_buffer A ) + USE CLOCK
+- mesh_clk ( PIN mesh_clk ) ( root_buffer A ) ( macro_root A ) + USE CLOCK
   + ROUTED M7 ( 2104 50 ) ( * 2280 ) VIA67
   NEW M6 ( 2104 2280 ) VIA56
   NEW M5 ( 2104 2280 ) VIA45
   NEW M4 ( 2104 2280 ) VIA34
   NEW M3 ( 2104 2280 ) VIA23
-  NEW M2 ( 2104 2280 ) VIA12 ;
+  NEW M2 ( 2104 2280 ) VIA12
+  NEW M7 ( 2104 2280 ) VIA78
+  NEW M7 ( 2104 1000 ) VIA67
+  NEW M6 ( 2104 1000 ) ( 6200 * ) VIA56
+  NEW M5 ( 6200 1000 ) ( * 2280 ) VIA45
+  NEW M4 ( 6200 2280 ) ( 6040 * ) VIA34
+  NEW M3 ( 6040 2280 ) VIA23
+  NEW M2 ( 6040 2280 ) VIA12 ;
 - trunk_west ( root_buffer Y ) ( west_buffer A ) ( east_buffer A ) + USE CLOCK
   + ROUTED M2 ( 2300 2280 ) VIA23
   NEW M3 ( 2300 2280 ) ( * 2900 )
