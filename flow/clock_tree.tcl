@@ -12,19 +12,140 @@ use_extraction_rules
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # SRAM clock pins off the tree
 # The tree builder would balance the macros with the flops. They are taken
-# off their net here and hung on the finished tree where it runs early.
+# off their net here and hung on a tree of their own. A bank is clocked
+# through its own clock gate, so the gate's clock pin comes off instead, and
+# the gate is placed at the bank's clock pin. The macro's clock pin takes
+# 25 fF, too much for the small gate that synthesis put there.
 set macro_clocks {}
+set macro_sinks {}
 foreach inst [block_instances] {
   set pin [$inst findITerm clk]
   set net [$pin getNet]
   if {$net eq "NULL"} {
     fail "[$inst getName]/clk is not connected"
   }
-  lappend macro_clocks [list $inst [$net getName]]
-  $pin disconnect
+  set driver [driver_of $net]
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+    if {[llength [$net getITerms]] != 2} {
+      fail "[$gate getName] drives more than [$inst getName]"
+    }
+    set pin_box [$pin getBBox]
+    set macro_box [$inst getBBox]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+      set gate_x [expr {[$macro_box xMin] - [[$gate getMaster] getWidth]}]
+    } else {
+      set gate_x [$macro_box xMax]
+    }
+    set gate_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $gate swapMaster [[ord::get_db] findMaster $bank_gate_cell]
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
+    set sink [$gate findITerm CLK]
+    set group gated
+  } else {
+    set sink $pin
+    set group direct
+  }
+  lappend macro_clocks [list $inst [$net getName] $group]
+  dict lappend macro_sinks $group $sink
+  $sink disconnect
 }
+# Clock gates copied by location
+# A gate with more flops than one leaf takes gets a tree of its own below it,
+# and the tree builder clocks its pin early by that tree's depth. The time
+# comes off its enable, and the worst setup paths of release 1.0 ended at
+# such gates. Each gate is copied once for each cluster of its flops, so
+# that the levels of the tree stay above the gates.
+proc split_by_location {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [centre_of [$iterm getInst]] x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set parts [expr {([llength $iterms] + $size - 1) / $size}]
+  set half [expr {($parts / 2) * [llength $iterms] / $parts}]
+  set first [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $sorted $half end] {lindex $point 0}]
+  return [concat [split_by_location $first $size] [split_by_location $second $size]]
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_at_centre {inst iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [centre_of [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+
+set gate_copies 0
+set gates_split 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $gate_cluster_size} {
+    continue
+  }
+  set clusters [split_by_location $loads $gate_cluster_size]
+  place_at_centre $gate [lindex $clusters 0]
+  foreach cluster [lrange $clusters 1 end] {
+    set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$gate_copies]
+    set copy_net [odb::dbNet_create $block clock_gate_copy_$gate_copies]
+    $copy_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at_centre $copy $cluster
+    incr gate_copies
+  }
+  incr gates_split
+}
+puts "clock: $gates_split clock gates split by location, $gate_copies copies added"
+detailed_placement
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew \
@@ -63,15 +184,6 @@ proc mean_flop_arrival {} {
 }
 lassign [mean_flop_arrival] flop_mean flop_count
 puts [format "clock: mean flop arrival %.1f ps over %d flops at %s" $flop_mean $flop_count $hold_corner]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 # SRAM clock tree
 # The twelve macro clock pins get a small balanced tree of their own. Its
@@ -114,65 +226,112 @@ proc net_arrival {net} {
 
 set clock_root_net [[$block findBTerm mesh_clk] getNet]
 set first_level [[driver_of [lindex [tree_nets $clock_root_net] 1]] getInst]
-lassign [$first_level getLocation] root_x root_y
-set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_root]
-set macro_net [odb::dbNet_create $block macro_clock]
-$macro_net setSigType CLOCK
-[$macro_root findITerm A] connect [[$first_level findITerm Y] getNet]
-[$macro_root findITerm Y] connect $macro_net
-$macro_root setLocation $root_x $root_y
-$macro_root setPlacementStatus PLACED
-foreach item $macro_clocks {
-  [[lindex $item 0] findITerm clk] connect $macro_net
-}
-clock_tree_synthesis -clk_nets [$macro_net getName] -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_slew $clock_max_slew -max_skew $macro_clock_skew -apply_ndr none
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
-proc macro_arrivals {} {
+# Root buffers in line with the clock pin
+# The tree builder places its root near the pin. It moves across to the
+# pin's x, keeping its distance from the edge, so that the pin's net runs
+# straight in on M7 and drops to the buffers in via stacks.
+set pin_box [[$block findBTerm mesh_clk] getBBox]
+lassign [$first_level getLocation] root_x root_y
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$first_level getMaster] getWidth]) / 2}]
+$first_level setLocation $root_x $root_y
+
+proc macro_arrivals {{group *}} {
   set arrivals {}
   foreach item $::macro_clocks {
-    lappend arrivals [arrival_at "[[lindex $item 0] getName]/clk"]
+    if {[string match $group [lindex $item 2]]} {
+      lappend arrivals [arrival_at "[[lindex $item 0] getName]/clk"]
+    }
   }
   return $arrivals
 }
-set arrivals [macro_arrivals]
-set macro_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set feed_net [[$macro_root findITerm A] getNet]
-set insertion [expr {$macro_mean - [net_arrival $feed_net]}]
-set wanted [expr {$flop_mean - $macro_clock_lead - $insertion}]
-puts [format "clock: macro tree insertion %.1f ps, feed wanted at %.1f ps" $insertion $wanted]
 
-# Nets of the flop tree near the root buffer, the clock port's own net
-# among them: the latest that still arrives before the wanted time, else
-# the earliest
-set best $clock_root_net
-set best_arrival [net_arrival $clock_root_net]
-foreach net [tree_nets $clock_root_net] {
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    continue
+# One tree for the banks' clock gates and one for the staging macros
+# Built as one, the tree builder looked through the gates and padded the
+# staging branch by 35 ps to match the banks behind them.
+set feeds {}
+dict for {group sinks} $macro_sinks {
+  set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_root_$group]
+  set macro_net [odb::dbNet_create $block macro_clock_$group]
+  $macro_net setSigType CLOCK
+  [$macro_root findITerm A] connect [[$first_level findITerm Y] getNet]
+  [$macro_root findITerm Y] connect $macro_net
+  $macro_root setLocation $root_x $root_y
+  $macro_root setPlacementStatus PLACED
+  foreach sink $sinks {
+    $sink connect $macro_net
   }
-  lassign [[$driver getInst] getLocation] x y
-  if {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu) > $macro_clock_reach} {
-    continue
-  }
-  set arrival [net_arrival $net]
-  if {$arrival ne "" && $arrival <= $wanted && $arrival > $best_arrival} {
-    set best $net
-    set best_arrival $arrival
-  }
-}
-if {$best ne $feed_net} {
-  [$macro_root findITerm A] disconnect
-  [$macro_root findITerm A] connect $best
+  clock_tree_synthesis -clk_nets [$macro_net getName] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_slew $clock_max_slew -max_skew $macro_clock_skew -apply_ndr none
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+
+  set arrivals [macro_arrivals $group]
+  set feed_net [[$macro_root findITerm A] getNet]
+  set insertion [expr {[tcl::mathfunc::max {*}$arrivals] - [net_arrival $feed_net]}]
+  set wanted [expr {$flop_mean - $macro_clock_lead - $insertion}]
+  puts [format "clock: %s macro tree insertion %.1f ps, feed wanted at %.1f ps" $group $insertion $wanted]
+
+  # Nets of the flop tree near the root buffer, the clock port's own net
+  # among them: the latest that still arrives before the wanted time, else
+  # the earliest
+  set best $clock_root_net
+  set best_arrival [net_arrival $clock_root_net]
+  foreach net [tree_nets $clock_root_net] {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    if {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu) > $macro_clock_reach} {
+      continue
+    }
+    set arrival [net_arrival $net]
+    if {$arrival ne "" && $arrival <= $wanted && $arrival > $best_arrival} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best ne $feed_net} {
+    [$macro_root findITerm A] disconnect
+    [$macro_root findITerm A] connect $best
+    estimate_parasitics -placement
+  }
+  dict set feeds $group [$best getName]
 }
 
 # The macro root adds its load to the flop tree, so the mean is taken again.
 lassign [mean_flop_arrival] flop_mean
-puts [format "clock: mean flop arrival %.1f ps with the macro tree, fed from %s" $flop_mean [$best getName]]
+puts [format "clock: mean flop arrival %.1f ps with the macro trees, fed from %s" $flop_mean [dict values $feeds]]
+# Flop tree held back where the macros' lead falls short
+# A bank's clock gate adds its own delay below the macro tree, and that tree
+# starts no earlier than the clock pin's net. Buffers go between the clock
+# pin and the flop tree's root until every macro leads the flops by the set
+# amount.
+set delays 0
+while {$delays < $root_delay_limit} {
+  set lead [expr {$flop_mean - [tcl::mathfunc::max {*}[macro_arrivals]]}]
+  if {$lead >= $macro_clock_lead} {
+    break
+  }
+  set root_input [$first_level findITerm A]
+  set feed [$root_input getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $root_delay_buffer] clock_root_delay$delays]
+  set delay_net [odb::dbNet_create $block clock_root_delay$delays]
+  $delay_net setSigType CLOCK
+  $root_input disconnect
+  [$delay findITerm A] connect $feed
+  [$delay findITerm Y] connect $delay_net
+  $root_input connect $delay_net
+  $delay setLocation $root_x $root_y
+  $delay setPlacementStatus PLACED
+  estimate_parasitics -placement
+  lassign [mean_flop_arrival] flop_mean
+  puts [format "clock: lead %.1f ps under %d ps, root delay %d added, mean flop arrival %.1f ps" \
+    $lead $macro_clock_lead $delays $flop_mean]
+  incr delays
+}
+
 foreach item $macro_clocks arrival [macro_arrivals] {
   puts [format "clock: %-34s arrives %6.1f ps, %5.1f ps ahead of the flops" [[lindex $item 0] getName] \
     $arrival [expr {$flop_mean - $arrival}]]
@@ -217,11 +376,6 @@ proc trace_chain {chain} {
     }
   }
   return $flops
-}
-
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Nearest neighbour from a point through a list of instances
@@ -438,7 +592,8 @@ repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $hold_setup_margin \
+  -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 $test_ports
 detailed_placement
 check_placement -verbose

@@ -57,8 +57,10 @@ if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
 
   # Clock slew misses
   # Repair leaves clock nets alone. A clock pin over its slew limit gets a
-  # stronger driver, the next buffer up the tree's list.
+  # stronger driver, the next buffer up the tree's list or the next clock
+  # gate of its flavour.
   report_check_types -max_slew -violators > $stage_out/slew_misses.rpt
+  set resized {}
   set handle [open $stage_out/slew_misses.rpt]
   foreach line [split [read $handle] "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
@@ -77,10 +79,16 @@ if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
         continue
       }
       set driver [$iterm getInst]
-      set index [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
-      if {$index >= 0 && $index < [llength $clock_buffers] - 1} {
-        replace_cell [get_cells [$driver getName]] [lindex $clock_buffers [expr {$index + 1}]]
-        puts "eco: [$driver getName] takes [lindex $clock_buffers [expr {$index + 1}]] for the slew at $pin_name"
+      if {[$driver getName] in $resized} {
+        continue
+      }
+      lappend resized [$driver getName]
+      foreach sizes [list $clock_buffers $clock_gate_sizes] {
+        set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+        if {$index >= 0 && $index < [llength $sizes] - 1} {
+          replace_cell [get_cells [$driver getName]] [lindex $sizes [expr {$index + 1}]]
+          puts "eco: [$driver getName] takes [lindex $sizes [expr {$index + 1}]] for the slew at $pin_name"
+        }
       }
     }
   }

@@ -38,7 +38,8 @@ repair_design
 repair_timing -setup -setup_margin $grt_setup_margin
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $hold_setup_margin \
+  -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 $test_ports
 
 detailed_placement

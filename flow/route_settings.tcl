@@ -22,6 +22,7 @@ set clock_max_slew 40
 set clock_max_skew 40
 set clock_sink_cluster_size 24
 set clock_sink_cluster_diameter 20
+set gate_cluster_size 24
 set clock_wire_layer M5
 
 # Trunks
@@ -42,9 +43,12 @@ set trunk_spacing_factor 1
 # tree's root buffer is fed from the clock pin's own net or from a net of the
 # flop tree within the reach below of the tree's first buffer.
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set bank_gate_cell ICGx8DC_ASAP7_75t_L
 set macro_clock_lead 50
 set macro_clock_skew 10
 set macro_clock_reach 40
+set root_delay_buffer BUFx4_ASAP7_75t_L
+set root_delay_limit 4
 
 # Repair after the tree
 # With plain wire estimates, hold read up to 19 ps worse on extracted wires
@@ -55,6 +59,11 @@ set cts_setup_margin 20
 set cts_hold_margin 5
 set hold_buffer_percent 30
 
+# Hold repair keeps this much setup slack on the paths it pads. In release
+# 1.0 a 68 ps hold buffer sat on the launching flop of the worst setup path,
+# in front of a clock gate's enable.
+set hold_setup_margin 40
+
 # Global route
 # Layer capacity kept back for the detailed router, lowest layers most
 set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
@@ -64,6 +73,7 @@ set grt_hold_margin 8
 
 # Repair after detailed routing
 set drt_hold_margin 5
+set clock_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
 
 # Detailed route and fill
 # Plain fillers only, because decap cells placed after routing can break
