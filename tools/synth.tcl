@@ -39,7 +39,8 @@ set_reset_inputs {mesh_rst_n mesh_cold_rst_n reg_rst_n}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# A gate on fewer than three bits saves neither area nor clock power.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 3
 
 # Constraints, functional mode at the aged slow corner
 set ::env(SIGNOFF_MODE) func
