@@ -44,6 +44,17 @@ if {$cfa_flow} {
     set_input_delay {*}$mesh_side -min 0 [get_ports scan_en]
 }
 
+# Test mode pin
+# test_mode is static in each mode and held by case analysis, so this delay
+# times no path while the case analysis stands. It is given because
+# synthesis takes an input without a delay as untimed, and every reset
+# synchronizer ends in test_mode, so each enable that carries a reset would
+# keep its multiplexer instead of a clock gate. It names mesh_clk alone, as
+# a delay on reg_clk too would put the mesh_clk resets under the crossing
+# bound between the clocks.
+set_input_delay {*}$mesh_side -max [expr {0.4 * $mesh_period}] [get_ports test_mode]
+set_input_delay {*}$mesh_side -min 0 [get_ports test_mode]
+
 # Reset pins
 set reset_pins [get_ports {mesh_rst_n mesh_cold_rst_n reg_rst_n}]
 # The resets are asserted asynchronously and released through their own

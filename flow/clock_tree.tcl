@@ -590,7 +590,7 @@ read_constraints
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-set test_ports [get_ports {scan_en test_mode}]
+set test_ports [get_ports scan_en]
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $hold_setup_margin \
   -max_buffer_percent $hold_buffer_percent

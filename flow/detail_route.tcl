@@ -18,7 +18,7 @@ detailed_route -output_drc $stage_out/route_drc.rpt \
 # Repair on extracted wires, where the tool's hooks offer it. Shift paths
 # need hold repair too, so scan_en is released while it runs.
 if {[info commands repair_after_route] ne ""} {
-  set test_ports [get_ports {scan_en test_mode}]
+  set test_ports [get_ports scan_en]
   unset_case_analysis $test_ports
   repair_after_route $drt_hold_margin $platform_dir/rcx_patterns.rules
   set_case_analysis 0 $test_ports

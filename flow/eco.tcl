@@ -18,7 +18,7 @@ set rules $platform_dir/rcx_patterns.rules
 # fresh corners too: their late derate is smaller, and with it the capture
 # clock. Scan paths count, so scan_en is released while misses are counted
 # and repaired.
-set test_ports [get_ports {scan_en test_mode}]
+set test_ports [get_ports scan_en]
 proc count_misses {label} {
   extract_parasitics -ext_model_file $::rules
   write_spef $::stage_out/$label.spef

@@ -36,7 +36,7 @@ puts [format "global route: before repair setup WNS %.1f ps, hold WNS %.1f ps" $
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin
-set test_ports [get_ports {scan_en test_mode}]
+set test_ports [get_ports scan_en]
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $hold_setup_margin \
   -max_buffer_percent $hold_buffer_percent

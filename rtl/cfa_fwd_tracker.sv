@@ -148,7 +148,9 @@ module cfa_fwd_tracker
     end else begin
       miss_q_valid <= miss_valid;
     end
-    miss_q_entry <= miss_flit[TXN_LSB +: W];
+    if (miss_valid) begin
+      miss_q_entry <= miss_flit[TXN_LSB +: W];
+    end
   end
 
   always_comb begin
@@ -310,9 +312,18 @@ module cfa_fwd_tracker
       served_valid <= snoop_data_write & ~got0[snoop_data_entry] & ~got1[snoop_data_entry];
       upd_valid <= served_valid;
     end
-    served_entry <= snoop_data_entry;
-    upd_addr <= entry_addr[served_entry];
-    upd_agent <= entry_agent[served_entry];
+  end
+
+  // The entry is taken with every SNP_DATA beat at hand, whether or not the staging buffer
+  // accepts it, which keeps the staging ready off the enable.
+  always_ff @(posedge clk) begin
+    if (snoop_data_valid) begin
+      served_entry <= snoop_data_entry;
+    end
+    if (served_valid) begin
+      upd_addr <= entry_addr[served_entry];
+      upd_agent <= entry_agent[served_entry];
+    end
   end
 
   // DATA flits to the requester; the entry frees once the sender has taken the last one

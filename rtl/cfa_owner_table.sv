@@ -20,7 +20,7 @@ module cfa_owner_table (
   input  logic [63:0] write_row,
   output logic        write_taken,
 
-  // L3: row read two cycles earlier (zero when none was read) and odd parity per way
+  // L3: row read two cycles earlier (held when none was read) and odd parity per way
   output logic [63:0] row,
   output logic [1:0]  row_bad,
 
@@ -101,8 +101,13 @@ module cfa_owner_table (
     .out(read_row)
   );
 
+  // A read that the initialization blocked leaves the row as it was. Its
+  // lookup is marked as initializing in L3, which neither predicts from
+  // the row nor counts its parity.
   always_ff @(posedge clk) begin
-    row <= read_row;
+    if (|read_done) begin
+      row <= read_row;
+    end
   end
 
   // L3: even parity per way

@@ -7,6 +7,7 @@
 module cfa_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        port_req,
   input  logic        port_write,
   input  logic [7:0]  port_addr,
@@ -139,7 +140,22 @@ module cfa_regs (
   assign clear[5] = do_write && port_addr == ADDR_DROPPED_UPDATES;
   assign clear[6] = do_write && port_addr == ADDR_NACKS;
 
-  always_ff @(posedge clk) begin
+  // The counters change only on an event, a clear or the reset. Their gate opens on any port
+  // access rather than on the clear, whose address decode comes from the reg_clk side.
+  logic count_load;
+  logic count_clk;
+
+  assign count_load = rst | access | parity_event | fill_corrected_event | fill_uncorrectable_event
+                      | fwd_corrected_event | fwd_uncorrectable_event | (|dropped_event) | nack_event;
+
+  cfa_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst) begin
       parity_errors <= 16'd0;
       fill_corrected <= 16'd0;

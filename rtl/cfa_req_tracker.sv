@@ -442,16 +442,20 @@ module cfa_req_tracker
     end
   end
 
+  // The selection is loaded whenever a NACK, a waiting update or DATA is at hand, a superset of
+  // the next train_valid that stays clear of the DATA match and the staging ready.
   always_ff @(posedge clk) begin
-    train_is_nack <= nack_event;
-    if (nack_event) begin
-      train_select <= nack_hit & predicted;
-    end else if (wait_valid) begin
-      train_select <= wait_select;
-      train_fill_agent <= wait_agent;
-    end else begin
-      train_select <= data_match;
-      train_fill_agent <= data_src;
+    if (nack_valid || wait_valid || data_valid) begin
+      train_is_nack <= nack_event;
+      if (nack_event) begin
+        train_select <= nack_hit & predicted;
+      end else if (wait_valid) begin
+        train_select <= wait_select;
+        train_fill_agent <= wait_agent;
+      end else begin
+        train_select <= data_match;
+        train_fill_agent <= data_src;
+      end
     end
     if (!wait_valid) begin
       wait_select <= data_match;
@@ -474,9 +478,14 @@ module cfa_req_tracker
     end else begin
       upd_valid <= train_valid;
     end
-    upd_kind <= train_is_nack ? UPD_NACK : UPD_FILL;
-    upd_addr <= train_addr;
-    upd_agent <= train_is_nack ? train_owner : train_fill_agent;
+  end
+
+  always_ff @(posedge clk) begin
+    if (train_valid) begin
+      upd_kind <= train_is_nack ? UPD_NACK : UPD_FILL;
+      upd_addr <= train_addr;
+      upd_agent <= train_is_nack ? train_owner : train_fill_agent;
+    end
   end
 
   // Fill reader, two beats per line in order
@@ -743,12 +752,16 @@ module cfa_req_tracker
   assign cam_alloc = res_valid && res_addr == f1_addr;
   assign cam_l3 = l3_valid && l3_addr == f1_addr;
 
+  // F2 is loaded with every valid F1, also one that the stall keeps out of F2, so that the enable
+  // is a register and not the stall. Its match is only read with f2_valid.
   always_ff @(posedge clk) begin
-    f2_match <= (f1_valid && f1_home) ? (cam_match | (cam_alloc ? alloc_onehot : '0)) : '0;
-    f2_ride <= f1_valid & f1_home & cam_l3;
-    f2_addr <= f1_addr;
-    f2_agent <= f1_agent;
-    f2_txn <= f1_txn;
+    if (f1_valid) begin
+      f2_match <= f1_home ? (cam_match | (cam_alloc ? alloc_onehot : '0)) : '0;
+      f2_ride <= f1_home & cam_l3;
+      f2_addr <= f1_addr;
+      f2_agent <= f1_agent;
+      f2_txn <= f1_txn;
+    end
   end
 
   // Forward decision
@@ -978,7 +991,7 @@ module cfa_req_tracker
 
   // Checks
   alloc_has_entry: assert property (@(posedge clk) disable iff (rst) !(res_valid) || (alloc_ok && (alloc_onehot & valid) == '0));
-  hold_in_one_entry: assert property (@(posedge clk) disable iff (rst) !(hold_any) || (hold_pick == (N'(1) << hold_index) && (hold_pick & ~hold_candidates) == '0));
+  hold_in_one_entry: assert property (@(posedge clk) disable iff (rst) !(f2_valid && hold_any) || (hold_pick == (N'(1) << hold_index) && (hold_pick & ~hold_candidates) == '0));
   release_from_holder: assert property (@(posedge clk) disable iff (rst) !(release_pick_any) || ((release_pick & ~hold_valid) == '0 && release_pick == (N'(1) << release_index)));
   fill_line_taken_once: assert property (@(posedge clk) disable iff (rst) !(line_take) || (line_ptr_valid));
   order_queue_room: assert property (@(posedge clk) disable iff (rst) order_count <= (ORDER_PTR_W + 1)'(ORDER_DEPTH));

@@ -204,6 +204,7 @@ module inveruno_cfa
   cfa_regs u_regs (
     .clk                   (mesh_clk),
     .rst                   (mesh_rst),
+    .scan_en               (scan_en),
     .port_req              (port_req),
     .port_write            (port_write),
     .port_addr             (port_addr),
