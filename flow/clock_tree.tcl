@@ -129,7 +129,7 @@ foreach gate [$block getInsts] {
   place_at_centre $gate [lindex $clusters 0]
   foreach cluster [lrange $clusters 1 end] {
     set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$gate_copies]
-    set copy_net [odb::dbNet_create $block clock_gate_copy_$gate_copies]
+    set copy_net [odb::dbNet_create $block clock_gate_copy_${gate_copies}_clk]
     $copy_net setSigType CLOCK
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -317,7 +317,7 @@ while {$delays < $root_delay_limit} {
   set root_input [$first_level findITerm A]
   set feed [$root_input getNet]
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster $root_delay_buffer] clock_root_delay$delays]
-  set delay_net [odb::dbNet_create $block clock_root_delay$delays]
+  set delay_net [odb::dbNet_create $block clock_root_delay${delays}_clk]
   $delay_net setSigType CLOCK
   $root_input disconnect
   [$delay findITerm A] connect $feed

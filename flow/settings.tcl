@@ -22,12 +22,12 @@ set hold_corner FF
 
 # Floorplan
 # Sized for 52% on the routed design: (macros + routed cells) / 0.52 at 2:1,
-# from the frozen design's routed cells with the hold buffers that the
-# leaf-ordered chains and the SRAM tree leave. The tree, hold repair and
-# repair after routing add about two points, so the placed design must lie
-# inside the window below.
-set core_sites 5510
-set core_rows 551
+# from the routed cells of release 1.1 (23,650 um2 with taps and macros in
+# run 039, whose gate copies, bank gates and repair added 420 um2 to release
+# 1.0). The tree, hold repair and repair after routing add about two points,
+# so the placed design must lie inside the window below.
+set core_sites 5570
+set core_rows 557
 set core_margin 1.08
 set target_utilization 0.52
 set placed_utilization_window {0.49 0.51}

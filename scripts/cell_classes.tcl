@@ -63,7 +63,7 @@ set classes {
   scan      "scan flops"         "sequential cell with a scan input (SI)"
   scanbuf   "scan-only buffers"  "inserted buffer or inverter that feeds only scan inputs, scan enables or scan_out"
   tie       "tie cells"          "tie-high or tie-low, one per load after repair"
-  clock     "clock tree"         "buffer or inverter driven from a clock net"
+  clock     "clock tree"         "buffer or inverter driven from a clock net, or a copy of a clock gate"
   hold      "hold buffers"       "inserted by repair, named hold*, not scan-only"
   port      "port buffers"       "inserted at the ports, named input* or output*"
   repair    "repair buffers"     "any other inserted buffer or inverter (rebuffer*, load_slew*, split*)"
@@ -156,6 +156,8 @@ foreach inst [$block getInsts] {
   } elseif {$type ne "CORE"} {
     set class ""
   } elseif {$buffer && [on_clock_net $inst]} {
+    set class clock
+  } elseif {[string match clock_gate_copy* $name]} {
     set class clock
   } elseif {$source eq "TIMING"} {
     if {!$buffer} {
