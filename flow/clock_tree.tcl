@@ -588,7 +588,7 @@ read_constraints
 # Scan paths need hold repair for the shift mode, so scan_en is released from
 # its case analysis while hold is repaired.
 estimate_parasitics -placement
-repair_design
+with_test_mode_released {repair_design}
 repair_timing -setup -setup_margin $cts_setup_margin
 set test_ports [get_ports scan_en]
 unset_case_analysis $test_ports

@@ -7,6 +7,7 @@ set hold_corner $hold_repair_corner
 set ::clock_tree_built 1
 open_stage
 set_propagated_clock [all_clocks]
+set_max_transition -clock_path $eco_clock_slew [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layer_min-$signal_layer_max -clock [join $trunk_layers -]
 hold_trunk_layers
@@ -28,7 +29,9 @@ proc count_misses {label} {
   lassign [corner_slack $::setup_corner min] slow_hold_worst
   lassign [corner_slack $::hold_corner min] hold_worst
   set_case_analysis 0 $::test_ports
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::stage_out/electrical_$label.rpt
+  with_test_mode_released {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::stage_out/electrical_$label.rpt
+  }
   set handle [open $::stage_out/electrical_$label.rpt]
   set limit_misses [llength [regexp -all -inline {VIOLATED} [read $handle]]]
   close $handle
@@ -50,7 +53,7 @@ if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
   remove_fillers
   global_route -start_incremental
   unset_case_analysis $test_ports
-  repair_design
+  with_test_mode_released {repair_design}
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $drt_hold_margin -max_buffer_percent $hold_buffer_percent
   set_case_analysis 0 $test_ports
@@ -159,7 +162,9 @@ foreach report [list $stage_out/route_drc.rpt [file join [file dirname $::env(FL
   }
 }
 
-# Timing on extracted wires
+# Timing on extracted wires, against the constraints' own limits
+read_constraints
+set_propagated_clock [all_clocks]
 lassign [count_misses after] setup_worst hold_worst limit_misses
 lassign [corner_slack $setup_corner max] setup_worst setup_total
 lassign [corner_slack $hold_corner min] hold_worst hold_total

@@ -34,7 +34,7 @@ lassign [corner_slack $setup_corner max] setup_before total_before
 lassign [corner_slack $hold_corner min] hold_before hold_total_before
 puts [format "global route: before repair setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 global_route -start_incremental
-repair_design
+with_test_mode_released {repair_design}
 repair_timing -setup -setup_margin $grt_setup_margin
 set test_ports [get_ports scan_en]
 unset_case_analysis $test_ports

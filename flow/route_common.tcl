@@ -14,6 +14,18 @@ proc use_extraction_rules {} {
   }
 }
 
+# Design repair with test_mode released
+# test_mode is held by its case analysis, and repair leaves a constant net
+# alone, so its port buffer went unrepaired (203 ps at sign-off in run 039).
+# It is released while slew, capacitance and fanout are repaired or counted,
+# and held again for timing, since no path from it is ever timed.
+proc with_test_mode_released {script} {
+  set port [get_ports test_mode]
+  unset_case_analysis $port
+  uplevel 1 $script
+  set_case_analysis 0 $port
+}
+
 # Clock trunks: clock nets whose loads are all buffers, inverters or clock
 # gates, so that they reach no register or macro clock pin
 proc trunk_nets {} {

@@ -74,6 +74,9 @@ set grt_hold_margin 8
 # Repair after detailed routing
 set drt_hold_margin 5
 set clock_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+# Clock pins are held 4 ps under their 50 ps limit here, because sign-off
+# read up to 0.8 ps more than the flow on the same clock gate pins (run 039).
+set eco_clock_slew 46
 
 # Detailed route and fill
 # Plain fillers only, because decap cells placed after routing can break
