@@ -217,7 +217,7 @@ CI_NETLIST := $(FLOW_BUILD)/place/$(DESIGN).v
 CI_STEPS := synth ci-flow ci-netlist ci-equivalence check-floorplan check-floorplan-selftest \
             check-clock-layers-selftest xcheck xcheck-selftest bench-depth48 scan-shift scan-shift-selftest \
             ci-vt-share cell-classes-selftest check-clock-gating-selftest check-utilization-selftest \
-            check-pin-order-selftest
+            check-pin-order-selftest timing-table-selftest
 
 define ci_report
 printf 'ci: %-26s %-4s %3dm%02ds\n' $(1) $(2) $$(($(3) / 60)) $$(($(3) % 60))
