@@ -19,6 +19,13 @@ built = "build/handoff/*.lib"
 committed = "views/*.sdc"
 built = "build/handoff/*.sdc"
 
+# Workload power at TT, 10% below release 1.0's 77.9 mW on the same
+# workload. The figure holds the macros' Liberty power and the stated macro
+# powers that the sign-off adds to each instance.
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
 # Modes
 [[mode]]
 name = "func"
