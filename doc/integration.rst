@@ -367,14 +367,19 @@ open tools.
    * - timing table
      - ``build/signoff/timing_table.rst``
      - ``scripts/timing_table.tcl`` (``make timing-table``), fresh and aged
-       worst slack per corner and mode from the whole sign-off's report.
+       worst slack per corner and mode from the whole sign-off's report, with
+       the worst setup and hold path of each (startpoint, endpoint, slack)
+       from the sign-off's own timing reports.
 
 The Liberty models are written without port drivers, because a driving cell
 on a clock port would be counted into each arc of that clock, and the chip
-brings its drivers. The delay arcs carry no derate and the setup and hold
-checks carry the corner's derates. The chip must therefore apply the grade's
-derates to the block as it does to any cell, and an aged model differs from
-its fresh one only in its checks. The models are written in functional mode
+brings its drivers. Every arc of a model carries its corner's derates, the 5%
+on-chip variation at every corner and the aging on top at ``SS_aged`` and
+``FF_aged``, so that the model times the block as the sign-off does at that
+corner. The chip must therefore leave the block's instance without a derate of
+its own. An aged model is slower than its fresh one in every late arc and
+check, and equal in the early arcs, because aging slows late delays only. The
+models are written in functional mode
 with ``scan_en`` and ``test_mode`` at 0, so shift timing is covered only by
 the shift SDC, on the netlist and SPEF.
 
@@ -389,8 +394,8 @@ The LEF, the five Liberty models and both SDC files are committed in
 ``make handoff-views`` copies a fresh build into ``views/``. The read-back
 checks that the abstract is a block with its supply pins on M8 and M9 and its
 obstructions on M1 to M7 only, that each model has the abstract's pins and
-arcs from both clocks, that each aged model has its fresh model's delays and
-larger checks, that the netlist links to the kit and the macros with all
+arcs from both clocks, that each aged model is slower than its fresh model in
+every late arc and check, arc by arc, that the netlist links to the kit and the macros with all
 loaded nets annotated, and that each SDC reads on it without unconstrained
 endpoints.
 

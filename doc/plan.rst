@@ -601,11 +601,21 @@ Clocking
 ``reg_clk`` (10 ns). The two clocks are asynchronous. Register groups with an
 enable are clock gated, through ``cfa_clock_gate`` (``ICGx1_ASAP7_75t_R``,
 test enable on ``scan_en``) where the RTL gates explicitly and through clock
-gates inferred in synthesis elsewhere. Synthesis leaves a multiplexer where
-the enable also carries a synchronous reset, because ``test_mode`` reaches
-those enables through the reset synchronizers with no input delay (see Clock
-gating under Budgets). Clock nets above the last buffer level route only on M6
-and M7.
+gates inferred in synthesis elsewhere. Each owner-table bank has a gate of
+its own, opened by the bank's access, because the macro draws its clock
+energy on every edge whatever its enable says (see Macro clocks under
+Budgets). Clock nets above the last buffer level route only on M6 and M7.
+
+The tree's levels stay above the clock gates. A gate with more flops than one
+leaf of the tree takes (24) would get a tree of its own below it, and the tree
+builder would then clock the gate's pin early by that tree's depth, which
+comes off the gate's enable. In release 1.0 the 37 gates of 256 flops or
+more (staging entries, write data and the ``dat_in`` dispatch register) had
+three buffer levels below them, and their pins were clocked about 190 ps
+before their flops. The clock-tree stage therefore copies each such gate
+once for every cluster of up to 24 of its flops, found by location, and
+places each copy at its cluster's centre. The copies share the enable, so
+the enable net grows while its setup check moves late.
 
 The register port crosses in both directions with levels:
 
@@ -654,12 +664,28 @@ the macros feed: the macros' early clock to data (196 ps, 0.95 early) must
 still cover their hold, and with the derates and a capture register behind a
 clock gate 45 ps after the mean, the lead may reach about 105 ps. The lead is
 no guarantee for every path, because a register ahead of the mean arrival
-launches earlier, so the SRAM inputs stay in hold repair. The twelve macro clock pins are taken off the net before the tree is
-built and get a small balanced tree of their own (10 ps skew limit). Its root
-buffer hangs on the clock pin's own net, because the macro tree's own
-insertion (99 ps) already gives the lead from there. In run 035 the macros are
-clocked 118.6 to 121.2 ps after the clock pin, 51.8 to 54.4 ps ahead of the
-mean flop arrival of 173.0 ps, and their inputs need no hold buffer.
+launches earlier, so the SRAM inputs stay in hold repair.
+
+The twelve macros come off the flop tree before it is built. A bank is
+clocked through its own gate, so its gate's clock pin comes off in place of
+the macro's, and the gate is placed at the bank's clock pin and sized up to
+``ICGx8DC`` (the macro's clock pin takes 25 fF, on which ``ICGx1`` gave a 380
+ps edge and ``ICGx5`` 70 ps). The eight gates and the four staging macros
+then get a small balanced tree each (10 ps skew limit). Built as one tree,
+the tree builder looked through the gates and padded the staging branch 35
+ps behind the banks. Each tree's root buffer hangs on the latest net of the
+flop tree within 40 um of its root that still gives the lead. Where even the
+clock pin's own net gives too little, buffers go between the pin and the flop
+tree's root until it does. In run 039 both trees hang on the net after the
+root buffer, the banks are clocked 114.6 to 114.8 ps after the clock pin and
+the staging macros 105.5 to 106.3 ps, 59.6 to 59.8 ps and 68.1 to 69.0 ps
+ahead of the mean flop arrival of 174.4 ps. The gate's own delay is the
+difference.
+
+The gate's enable is the bank's ``ce``, a few gates from the L1 registers,
+the update queue's head and the initialization flag. It must arrive ahead of
+the gate's clock pin, which is clocked about 25 ps before the macro, against
+the gate's setup instead of the macro's.
 
 Earlier layouts hung each macro on the nearest net of the flop tree and moved
 it up the tree until the lead was met, within 30 um of reach. Banks far from
@@ -832,9 +858,18 @@ The north edge carries every mesh channel, 1,303 pins, in the mesh stop's order.
 ``req``, ``snp``, ``rsp`` and the agent ID take the west half (658 pins) and
 ``dat`` the east half (645). That is one pin every 0.228 um, alternating between
 M5 and M7, above the 0.2 um pin pitch. The south edge carries 115 pins, 0.3 um
-apart, in the middle gap of the bank row: clocks and resets first, then the
+apart, in the middle gap of the bank row: resets and ``reg_clk`` first, then the
 register port and scan. The exact order is in the interface specification and
 the pin order file in flow/.
+
+``mesh_clk`` sits in that row at the x of its tree root, on M7, the layer on
+which the chip brings its trunks in. It is 0.16 um square, the first M7 width
+above the minimum, so that a trunk can land on it with a fifth of the minimum
+width's resistance, and at least 0.136 um clear of its neighbours (the M7
+spacing to a wide shape and one track). The clock-tree stage moves its root
+buffer across to the pin's x, so that the pin's net runs in on M7 and drops to
+its loads in via stacks. ``reg_clk`` stays an M7 pin of signal width, because
+its 100 MHz tree is small. Both are clock pins in the abstract.
 
 Power grid
 ----------
@@ -947,17 +982,246 @@ Clock gating
 
 The RTL gates every register group with an enable, through ``cfa_clock_gate``
 where it gates explicitly and through gates that synthesis infers elsewhere.
-In run 035, 18,468 of the 20,693 flops (89.2%) sit behind 1,661 clock gates
-(``make check-clock-gating``). The other 2,225 flops fall into 247 groups, each
-listed with its reason in scripts/ungated_registers.txt: synchronizers,
-registers that load in every cycle (valid bits, credit counters, pipeline
-registers without a hold), and registers whose enable also carries the
-synchronous reset. The last kind is left ungated by synthesis because every
-reset synchronizer ends in ``sync_q2 & ~test_mode`` and ``test_mode`` has no
-input delay, so an enable that carries the reset counts as untimed. A trial
-synthesis with ``test_mode`` timed on ``mesh_clk`` gated 854 more flops (93.4%)
-but cost 35 ps of estimated setup slack, and the frozen design keeps its
-constraints.
+Synthesis gates a set of at least three bits that share an enable. Below that
+a gate (0.262 um2) is larger than the enable multiplexers it replaces, and its
+own clock pin switches in every cycle.
+
+Release 1.0 stopped at 18,468 of 20,693 flops (89.2%) behind 1,661 gates
+(run 038). Two kinds of register made up most of the rest:
+
+* Registers whose enable also carries the synchronous reset (854 flops).
+  Every reset synchronizer ends in ``sync_q2 & ~test_mode``, and synthesis
+  took ``test_mode``, which had no input delay, as untimed, so such an enable
+  kept its multiplexer. ``test_mode`` is static in each mode and held by case
+  analysis at sign-off, so it now has an input delay on ``mesh_clk`` for
+  synthesis alone (constraints/ports.tcl), and these enables are gated like
+  any other. The layout's repair steps keep ``test_mode`` under its case
+  analysis, so no path from it is timed there.
+* Pipeline data registers without a hold, loaded in every cycle although
+  their value is read only under a valid bit. They now load only under that
+  qualifier: the owner table's row register, the request tracker's training
+  selection, update and F2 registers, and the forward tracker's miss, served
+  and update registers. The event counters of ``cfa_regs`` change only on an
+  event, a clear or the reset, and sit behind an explicit gate opened by any
+  of these or by a port access. The clear itself decodes an address from the
+  ``reg_clk`` side, so synthesis would not gate on it.
+
+A trial of release 1.0 that timed ``test_mode`` was said to cost 35 ps of
+estimated setup. That figure came from synthesis's ideal-clock report, which
+swings by 30 ps between builds that gate the same registers, and the path
+that moved ended at ``train_select``, not at a gate enable. Synthesis's own
+estimate with the layout's tree and wires stayed at +2 to +7 ps in every
+build, and the 224 new gate enables have at least 213 ps of ideal slack.
+
+After the change synthesis puts 19,705 of the 20,693 flops (95.2%) behind
+1,885 gates, eight of them the bank gates. The 988 ungated flops fall into
+188 groups, each listed with its reason in scripts/ungated_registers.txt:
+synchronizers, valid bits, credit and fill counters that change in every
+cycle, sets below the three-bit floor, and a few whose enable is late or
+self-stopping (the fill line pointer, whose enable arrives about 800 ps into
+the cycle from the dispatch register, and three counts that stop at their
+own end value).
+
+Workload power
+--------------
+
+Power is signed off at ``TT`` on the testbench's workload run. Its activity
+covers the whole run, 2,145 cycles of ``mesh_clk`` at 1.112 ns (2,385 ns),
+with the reset and the owner table's initialization in it. Release 1.0 draws
+77.9 mW there (run 037).
+
+The macro share has two parts. One is the macros' own Liberty power. The
+other is the power stated for the IR drop (2.5 mW per bank, 4 mW per staging
+data macro and 0.5 mW per check-bit macro), which the sign-off adds to every
+macro instance whatever its activity. Releases are compared on this same
+composition. The macro figures rest on the typical-only macro views, so they
+are estimates.
+
+=============================  =========  ========
+Part                           Cells      mW
+=============================  =========  ========
+clock tree buffers             3,411      6.70
+clock gates                    1,661      0.86
+flops                          20,693     6.25
+other standard cells                      4.33
+banks, Liberty                 8          20.39
+staging data, Liberty          2          5.23
+check bits, Liberty            2          5.12
+macros, stated                 12         29.00
+total                                     77.88
+=============================  =========  ========
+
+The sign-off reports the first two rows as clock (7.56 mW), the flops as
+sequential, the other standard cells as combinational and the last four rows
+as macros (59.74 mW). Of the 4.33 mW in other standard cells, 2.57 mW is
+drawn by the 21,083 repair buffers (see Repair buffers), most of it by the
+fanout trees (1.00 mW).
+
+Macro clocks
+------------
+
+The three macro views charge 1.345 pJ on every clock edge, rising and falling
+alike, whatever ``ce_in`` says. At the workload's clock that is 2 x 1.345 pJ
+x 899 MHz = 2.42 mW per macro, 95% of a bank's Liberty power (2.549 mW, of
+which 0.129 mW is leakage and 0.002 mW goes to the signal pins). Every macro
+is clocked in every cycle, so a macro that is idle costs almost as much as
+one that is busy.
+
+The activity of the workload shows how often each macro is enabled:
+
+==============  ===============  ======  =====  =========
+Macro           Enabled cycles   Share   Reads  Writes
+==============  ===============  ======  =====  =========
+bank 0          403              18.8%   70     333
+bank 1          417              19.4%   79     338
+bank 2          413              19.3%   77     336
+bank 3          412              19.2%   75     337
+bank 4          420              19.6%   78     342
+bank 5          407              19.0%   71     336
+bank 6          408              19.0%   73     335
+bank 7          412              19.2%   77     335
+staging, each   1,200            55.9%   600    600
+==============  ===============  ======  =====  =========
+
+The initialization writes all eight banks at once for 256 cycles, and those
+are 256 of each bank's writes. Outside it a bank is enabled in about 8% of
+the cycles, for the lookups and table updates that hash to it. The staging
+macros are enabled in 1,200 cycles (the forward pair in one stretch, the fill
+pair in two), and take one access in each, writes and reads in turn. In the
+other 945 cycles, outside the transfers, they are idle.
+
+A clock gate in front of each bank, enabled by the bank's access, lets
+through only the enabled cycles. By the release 1.0 activity that saves 2.42 mW x (1 - 0.192) = 1.95 mW
+per bank and 15.6 mW for the eight, which would take the workload to about
+62.2 mW on the same composition. Release 1.1 has these gates (see Clocking
+and SRAM clock). The gate's enable is the bank's ``ce``, which
+reaches ``ce_in`` today with 148 to 254 ps of setup slack at ``SS_aged`` (bank
+6 is the worst). The gate needs its enable about 66 ps ahead of its own clock
+pin, which lies ahead of the macro's by the gate's delay, about 47 ps. The
+worst bank then keeps roughly 148 - (66 - 50) - 47 = 85 ps, above the 30 ps
+margin into a macro. The gate delays the bank's clock as well, so the macro
+tree must still give the SRAM clock lead.
+
+The staging macros run at one access per cycle at the target rate, so a gate
+there saves nothing in steady traffic. On this workload it would save 1.07 mW
+per macro (4.3 mW for the four) in the idle stretches alone.
+
+A compiled SRAM that gates its own clock on its enable would charge clock
+energy only in enabled cycles. With the same activity it saves the same 15.6
+mW on the banks without a gate cell or an enable path to time, and the 4.3 mW
+of the idle staging cycles as well, 19.9 mW in all (58.0 mW on the same
+composition). Its clock pin still loads the tree (25 fF, about 11 uW per macro
+at ``TT``). A compiled SRAM would also come with its own power view and
+stated power, so this figure only reweights the present view.
+
+==========================================  =========  =========  ======  ========
+Case                                        Banks      Staging    Saved   Workload
+==========================================  =========  =========  ======  ========
+release 1.0                                 -          -          -       77.9 mW
+bank clocks gated by their access           15.6 mW    -          15.6    62.2 mW
+staging clocks gated as well                15.6 mW    4.3 mW     19.9    58.0 mW
+compiled SRAMs gating their own clocks      15.6 mW    4.3 mW     19.9    58.0 mW
+==========================================  =========  =========  ======  ========
+
+The 29 mW of stated power and the macros' leakage (1.55 mW) stay in every
+case.
+
+Repair buffers
+--------------
+
+Release 1.0 carries 21,083 repair buffers (1,586 um2). That is a quarter of
+the 84,672 placed cells other than fill, taps and macros, and 11% of their
+area. They are the buffers
+and inverters that repair inserted for slew, capacitance, fanout, wire length
+and setup. Clock tree, hold, port and scan-only buffers are classes of their
+own (see Routed cells). The repair steps name their buffers, and the stage
+layouts show which step made each one:
+
+==============  ==================================================  =======
+Name            Step                                                Buffers
+==============  ==================================================  =======
+``rebuffer``    repair inside the timing-driven global placement    16,705
+``load_slew``   design repair in the placement stage                652
+``rebuffer``    setup repair after the clock tree                   3,599
+``load_slew``   design repair after the tree and global route       123
+other           buffers behind tie cells at check-macro pins        4
+==============  ==================================================  =======
+
+Hold repair names its buffers ``hold``, and port buffering ``input`` and
+``output``. The global placement's repair added 1,827 um2 (16% of the area
+placed) before the scan chains or the tree existed, and its log gives no
+split by limit. The placement stage's design repair found 1,452 slew and 4
+capacitance violations. No log says which limit a given buffer answers, so we
+group the buffers by the net they sit on. Each buffer is traced up through
+inserted buffers to the cell or port that drives its tree, and down to the
+tree's end loads. The tree then takes the first group that fits, in the order
+of the table (scripts/repair_buffers.tcl):
+
+==================  ======  =======  ==========  ====  ============  ==========
+Group               Trees   Buffers  Area (um2)  mW    Setup repair  Slack 400+
+==================  ======  =======  ==========  ====  ============  ==========
+north inputs        42      68       5.3         0.03  0             0
+south inputs        2       3        0.3         0.00  0             3
+outputs             435     1,096    77.3        0.29  125           9
+SRAM inputs         583     2,543    185.0       0.39  250           331
+fanout              1,017   5,335    511.8       1.00  480           1,670
+long nets           899     2,497    193.2       0.35  386           812
+scan flop outputs   5,206   5,984    394.2       0.23  1,821         4,524
+full-adder outputs  919     1,145    63.4        0.08  130           102
+other local         2,125   2,412    155.8       0.20  407           1,048
+total               11,228  21,083   1,586.3     2.57  3,599         8,499
+==================  ======  =======  ==========  ====  ============  ==========
+
+The power is at ``TT`` on the workload. Setup repair counts the buffers that
+the setup repair after the tree inserted. The last column counts the buffers
+on paths with at least 400 ps of setup slack at ``SS_aged``.
+
+* North inputs are input nets whose loads lie far from the pin. Most are 30
+  ``dat_in`` flit bits with a single load 26 to 92 um from the pin, and the
+  valid and credit pins with wide fanout (``mesh_dat_in_valid`` reaches 48
+  loads up to 105 um away).
+* South inputs are ``mesh_rst_n`` and ``test_mode``. ``scan_en`` has none. Its
+  tree of 3,206 buffers feeds only scan enables, so all of it is scan-only.
+* Outputs are nets that end at an output pin. Of the 320 ``dat`` output
+  registers, 246 were placed more than 50 um from the north edge, 216 of them
+  south of the staging macros, and each of their outputs is repeated up to
+  its pin with three to five buffers. The rest are one or two buffers between
+  the last gate and the pin.
+* SRAM inputs carry address, write data and enables to the macros. The bank
+  write row, shared by all eight banks along the south edge, takes about
+  1,000 buffers, and each staging buffer's write data and check bits take
+  about 600.
+* Fanout trees drive 16 loads or more, 38 on average and up to 394. They are
+  the decode of the ``dat_in`` dispatch register (974 buffers), the request
+  tracker's compare addresses and entry selects (about 1,300), the line and
+  queue selects of the staging reads (about 600), the lookup's result
+  address, key and selects (about 550), the forward tracker's selects (about
+  430), the ``dat_in`` receive buffer's read select and the synchronous mesh
+  reset.
+* Long nets have fewer than 16 loads, the farthest 40 um or more from the
+  driver (58 um median). They run between units, for example the staging
+  macros' registered read data to the correctors and the output side (about
+  500), the ``req_in`` registers to the lookup and the request tracker (about
+  300) and the forward tracker's allocation one-hot.
+* Scan flop outputs are mostly single buffers behind a scan flop that drives
+  a few loads nearby (4.5 on average). Repair may not resize a scan flop,
+  since the dont-use list holds every ``SDF`` cell to keep the netlist's
+  flops, and it buffers the weak ``SDFHx1`` instead.
+* Full-adder outputs are buffers after the sum or carry of a ``FAx1`` in the
+  SEC-DED encoders, decoders and counters. ``FAx1`` comes in one size only.
+  Each of these adds 35 to 55 ps on the check-bit paths.
+* Other local trees split the loads of other gates within 40 um, most often
+  with an ``INVx1``.
+
+Every repair buffer's output slew is at most 64 ps at ``SS_aged``, against the
+80 ps limit, and 8,499 of them (600 um2) sit on paths with 400 ps of slack or
+more. Timing no longer needs those, so they serve the slew or load of their
+own net, and a stronger driver can often stand in for them. For the scan flops this is cheap: an
+``SDFHx2`` is one site (0.015 um2) larger than an ``SDFHx1``, where an
+``HB1xp67`` takes 0.058 um2 and a ``BUFx2`` 0.073 um2, so sizing scan flops
+within their family would remove most of that group. The output group shrinks
+with the ``dat`` output registers placed at their pins, and the fanout group
+with registered, duplicated selects.
 
 Throughput
 ----------
