@@ -337,6 +337,15 @@ foreach item $macro_clocks arrival [macro_arrivals] {
     $arrival [expr {$flop_mean - $arrival}]]
 }
 
+# Lead window
+set leads [lmap arrival [macro_arrivals] {expr {$flop_mean - $arrival}}]
+set lead_low [tcl::mathfunc::min {*}$leads]
+set lead_high [tcl::mathfunc::max {*}$leads]
+if {$lead_low < $macro_clock_lead || $lead_high > $macro_clock_ceiling} {
+  fail [format "macro lead %.1f to %.1f ps leaves the window of %d to %d ps" \
+    $lead_low $lead_high $macro_clock_lead $macro_clock_ceiling]
+}
+
 # Scan chains by clock leaf
 # Stitched by location alone, neighbours in a chain sat on different
 # branches of the tree, up to 40 ps apart, and 11,800 hold buffers went

@@ -38,13 +38,18 @@ set trunk_spacing_factor 1
 # SRAM clock
 # The macros hold their inputs 50 ps, where a flop needs about 10 ps, so the
 # SRAMs are clocked ahead of the flops that feed them. The lead is measured
-# at FF_aged, where hold counts. With the derates and capture registers behind
-# clock gates, the flops that the macros feed allow about 105 ps. The macro
-# tree's root buffer is fed from the clock pin's own net or from a net of the
-# flop tree within the reach below of the tree's first buffer.
+# at FF_aged, where the macros' input hold counts. The macro trees' root
+# buffers are fed from the clock pin's own net or from a net of the flop tree
+# within the reach below of the tree's first buffer.
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set bank_gate_cell ICGx8DC_ASAP7_75t_L
 set macro_clock_lead 50
+# The ceiling binds at SS_aged, where the typical-only views keep their clock
+# to data while the tree is about 1.8 times slower than at FF_aged. On the
+# first layout of run 039 a staging macro leading by 69 ps at FF_aged kept 25
+# ps of hold into its flops at SS_aged, so the lead may reach about
+# 69 + 25 / 1.8 = 83 ps.
+set macro_clock_ceiling 80
 set macro_clock_skew 10
 set macro_clock_reach 40
 set root_delay_buffer BUFx4_ASAP7_75t_L
