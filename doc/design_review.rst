@@ -378,3 +378,79 @@ changed for them, since run 035 was already under sign-off.
      - low
      - Wording corrected. Neither leaves a row between the macros.
      - doc only
+
+
+Review of the release 1.1 change
+================================
+
+The clock gates of the banks and of the reset-carrying and qualified
+registers, the gate copies and macro trees of the clock-tree stage, the move of
+``mesh_clk`` to an M7 clock pin and the derated timing models were reviewed in
+the same way, by a reviewer who had no part in them, against the requirements,
+the plan and the change. The reviewer ran the twelve testbench runs and the
+four-state check on the new RTL, proved the synthesized netlist equal to it,
+and timed the first layout of run 039 and release 1.0's views. The cases that
+held include a bank access in the first cycle after reset and after the
+initialization, a read blocked by the initialization, every reader of a held
+data register, the counter gate's enable from the register port, scan shift
+and capture through the new gates, the bank gates' enable timing (at least
++92.1 ps setup at ``SS_aged`` and +185 ps hold at ``FF_aged``) and the clock
+pin's clearances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 5.1
+     - The plan says that the tree's levels stay above the clock gates, but
+       each of the 375 gate copies keeps a root buffer and about three leaf
+       buffers below it, because a copy's flops spread over a median 36 um
+       against a leaf's 20 um. Its pin still leads its flops by 34 to 57 ps at
+       ``FF_aged``. Copies and buffers take 330 um2, the design routed at
+       53.4%, and the outline grew from 299.70 x 150.93 um to 302.94 x 152.55
+       um, which moves every pin.
+     - medium
+     - The plan states the levels and leads as they are. The larger outline
+       is stated as an interface change in the integration notes and the
+       release notes. Clusters of one leaf, which would save most of the
+       buffers and a level, are left open for the next release.
+     - ``make check-utilization`` (52.04%), run 039
+   * - 5.2
+     - Hold out of the staging macros binds at ``SS_aged``, not at ``FF_aged``
+       where the plan set the lead's ceiling of about 105 ps. The typical-only
+       views keep their clock to data at every corner while the tree is 1.8
+       times slower, and a staging macro leading by 69 ps at ``FF_aged`` kept
+       25.1 ps of hold at ``SS_aged``. The clock-tree stage checked neither
+       bound, and its root-delay loop could end with the lead still short.
+     - medium
+     - The plan derives the ceiling at ``SS_aged``, about 83 ps at
+       ``FF_aged``. The clock-tree stage fails when a macro's lead leaves 50 to
+       80 ps, and was seen to fail with the window cut to 60 ps. The leads of
+       64.6 to 74.8 ps stay as they are.
+     - clock-tree stage; sign-off hold at ``SS`` and ``SS_aged``
+   * - 5.3
+     - The timing models' ``max_clock_tree_path`` arcs now carry the corner's
+       late derate (195.3 ps at ``FF_aged`` on release 1.0's layout, against a
+       mean register arrival of 177.0 ps). A chip tree balanced to that arc
+       would clock the mesh stop's registers up to 30 ps late, which comes out
+       of hold at the mesh outputs.
+     - medium
+     - The arcs keep the derates, as every arc of a model must. The
+       integration notes tell the chip to balance to the plain insertion, the
+       arc divided by the corner's late derate, and not to the arc. A
+       read-back that holds the arcs to the flow's mean register arrival is
+       left open.
+     - doc; open item
+   * - 5.4
+     - The plan's SRAM clock section and the integration notes' clock latency
+       still described one macro tree on the clock pin's net, with release
+       1.0's arrivals, and the notes did not say where the chip lands
+       ``mesh_clk``.
+     - low
+     - Both rewritten from run 039, with the pin's layer, size and place.
+     - doc only

@@ -2,8 +2,8 @@
 Inveruno-CFA integration notes
 ==============================
 
-The agent is one hard block, ``inveruno_cfa``, with a die of 299.70 x 150.93 um
-(run 035). It is placed once at each of the 32 mesh stops. The mesh channels
+The agent is one hard block, ``inveruno_cfa``, with a die of 302.94 x 152.55 um
+(run 039). It is placed once at each of the 32 mesh stops. The mesh channels
 leave on the long north edge in the mesh stop's pin order, and the clocks,
 resets, register port and scan leave through the middle of the south edge.
 Ports, flits, credits and the register map are in the interface
@@ -32,23 +32,40 @@ setup and 8 ps for hold, on both clocks and in both modes.
 Clock latency
 -------------
 
+Both clock pins lie on the south edge, in the gap in the middle of the bank
+row. ``mesh_clk`` is an M7 pin, 0.16 um square, at x = 148.67 to 148.83 um
+(die origin at the lower left), and ``reg_clk`` an M7 pin of signal width at
+x = 136.0 um. Both are clock pins (``USE CLOCK``) in the abstract, and
+``runs/pin_order.csv`` gives every pin's place. The chip brings ``mesh_clk``
+in on its trunk layers to the pin, and the block's tree starts straight above
+it.
+
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pin. In run 035 the flow reports a mean flop arrival of
-173.0 ps behind the ``mesh_clk`` pin at ``FF_aged``. The 12 SRAM macros hang on
-a small balanced tree of their own and are clocked 118.6 to 121.2 ps after the
-pin, 51.8 to 54.4 ps ahead of the flops, so that their 50 ps input hold is met
-without hold buffers. That lead is internal and asks nothing of the chip.
+not from the clock pin. In run 039 the flow reports a mean flop arrival of
+179.9 ps behind the ``mesh_clk`` pin at ``FF_aged``. The 12 SRAM macros hang on
+two small balanced trees of their own, the banks behind their clock gates.
+The banks are clocked 114.8 to 115.3 ps and the staging macros 105.1 to 106.2
+ps after the pin, 64.6 to 74.8 ps ahead of the flops, so that their 50 ps
+input hold is met without hold buffers. That lead is internal and asks
+nothing of the chip.
 
 The chip must clock the mesh stop's channel registers together with the
 block's registers, not with its clock pin. In clock tree synthesis the
 ``mesh_clk`` pin is therefore a sink with an insertion delay of its own, and the
 chip's tree reaches it earlier than the mesh stop's registers by that delay
-(about 173 ps at ``FF_aged``). Any difference comes straight out of the port
+(about 180 ps at ``FF_aged``). Any difference comes straight out of the port
 budgets, out of setup on one side of the boundary and out of hold on the
 other. Each timing model carries the tree's insertion at its corner as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``mesh_clk`` and
 ``reg_clk``, and its other arcs start at the clock pins, so chip timing sees
-the latency without further work. The same rule holds for ``reg_clk``, where
+the latency without further work. Like every arc, the two clock tree arcs
+carry the corner's derates: the late one 1.05 at ``SS``, ``FF`` and ``TT`` and
+about 1.11 at ``SS_aged`` and ``FF_aged``, the early one 0.95. The chip's tree
+must therefore balance to the plain insertion, the ``max_clock_tree_path`` arc
+divided by its corner's late derate, and not to the arc itself, which would
+clock the mesh stop's registers up to 30 ps late and take that from hold at
+the mesh outputs. ``min_clock_tree_path`` is the early branch of the SRAM
+trees, not a register. The same rule holds for ``reg_clk``, where
 the 10 ns period leaves far more room.
 
 
@@ -236,7 +253,7 @@ Scan is full scan in 16 chains, and no chain mixes clocks. The reset
 synchronizers' flops are the only ones left out.
 
 =============  ============  ================================
-Chains         Clock         Flops each, run 035
+Chains         Clock         Flops each, run 039
 =============  ============  ================================
 0 to 14        ``mesh_clk``  1,375 or 1,376 (20,634 in all)
 15             ``reg_clk``   53
@@ -309,7 +326,7 @@ The real slow-corner macros are likely slower than the derate says, so paths out
 of a macro keep 125 ps and paths into a macro 30 ps of setup slack at
 ``SS_aged``, beside the 0 ps that sign-off asks of other paths. The
 specification derives these margins (section SRAM models). Those paths keep
-191.0 ps and 43.9 ps in run 035 on the flow's extracted wires. On the fast
+223.6 ps and 96.9 ps in run 039 on the flow's extracted wires. On the fast
 side there is no margin: hold into the flops that a macro feeds rests on the
 view's clock to data at ``FF``. The block must be timed again once real macro
 views exist.
@@ -338,8 +355,9 @@ open tools.
    * - LEF
      - ``inveruno_cfa.lef``
      - the abstract writer in ``flow/handoff_views.tcl``. Class ``BLOCK``,
-       299.70 x 150.93 um, signal pins on M5 and M7, obstructions over the
-       whole block on M1 to M7, supply pins on M8 and M9.
+       302.94 x 152.55 um, signal pins on M5 and M7 (``mesh_clk`` on M7),
+       both clock pins ``USE CLOCK``, obstructions over the whole block on M1
+       to M7, supply pins on M8 and M9.
    * - Liberty
      - ``inveruno_cfa_SS.lib``, ``_SS_aged``, ``_FF``, ``_FF_aged``, ``_TT``
      - ``flow/handoff_timing.tcl``, one corner a session, from the routed

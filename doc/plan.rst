@@ -606,16 +606,22 @@ its own, opened by the bank's access, because the macro draws its clock
 energy on every edge whatever its enable says (see Macro clocks under
 Budgets). Clock nets above the last buffer level route only on M6 and M7.
 
-The tree's levels stay above the clock gates. A gate with more flops than one
-leaf of the tree takes (24) would get a tree of its own below it, and the tree
-builder would then clock the gate's pin early by that tree's depth, which
-comes off the gate's enable. In release 1.0 the 37 gates of 256 flops or
-more (staging entries, write data and the ``dat_in`` dispatch register) had
-three buffer levels below them, and their pins were clocked about 190 ps
-before their flops. The clock-tree stage therefore copies each such gate
-once for every cluster of up to 24 of its flops, found by location, and
-places each copy at its cluster's centre. The copies share the enable, so
-the enable net grows while its setup check moves late.
+The tree's levels are kept above the clock gates where the groups allow. A
+gate with more flops than one leaf of the tree takes (24) gets a tree of its
+own below it, and the tree builder then clocks the gate's pin early by that
+tree's depth, which comes off the gate's enable. In release 1.0 the 37 gates
+of 256 flops or more (staging entries, write data and the ``dat_in`` dispatch
+register) had three or four buffer levels below them, and their pins were
+clocked about 190 ps before their flops at ``SS_aged``. The clock-tree stage
+therefore copies each such gate once for every cluster of up to 24 of its
+flops, found by location, and places each copy at its cluster's centre. The
+copies share the enable, so the enable net grows while its setup check moves
+late. A copy's flops still spread over a median 36 um, more than one leaf's
+20 um, so each copy keeps a root buffer and about three leaf buffers below it,
+two levels, and its pin leads its flops by 34 to 57 ps at ``FF_aged`` (64 to
+106 ps at ``SS_aged``). The 375 copies and those buffers take 330 um2, which
+is why the outline grew in release 1.1 (see Outline). Clusters of one leaf
+would save most of the buffers and a level.
 
 The register port crosses in both directions with levels:
 
@@ -661,8 +667,13 @@ The SRAMs hold their inputs 50 ps, where a flop needs about 10 ps, so the
 macros are clocked ahead of the flops that feed them. The lead is at least
 50 ps at ``FF_aged``, where hold counts. Its ceiling is set by the flops that
 the macros feed: the macros' early clock to data (196 ps, 0.95 early) must
-still cover their hold, and with the derates and a capture register behind a
-clock gate 45 ps after the mean, the lead may reach about 105 ps. The lead is
+still cover their hold. That binds at ``SS_aged``, not at ``FF_aged``, because
+the typical-only views keep their clock to data at every corner while the
+tree is about 1.8 times slower at ``SS_aged``. On the first layout of run 039
+a staging macro leading by 69 ps at ``FF_aged`` kept 25 ps of hold at
+``SS_aged`` into a flop behind a gate copy, so the lead may reach about 69 +
+25 / 1.8 = 83 ps at ``FF_aged``. The clock-tree stage fails when a macro's
+lead leaves the window of 50 to 80 ps. The lead is
 no guarantee for every path, because a register ahead of the mean arrival
 launches earlier, so the SRAM inputs stay in hold repair.
 
@@ -677,9 +688,9 @@ ps behind the banks. Each tree's root buffer hangs on the latest net of the
 flop tree within 40 um of its root that still gives the lead. Where even the
 clock pin's own net gives too little, buffers go between the pin and the flop
 tree's root until it does. In run 039 both trees hang on the net after the
-root buffer, the banks are clocked 114.6 to 114.8 ps after the clock pin and
-the staging macros 105.5 to 106.3 ps, 59.6 to 59.8 ps and 68.1 to 69.0 ps
-ahead of the mean flop arrival of 174.4 ps. The gate's own delay is the
+root buffer, the banks are clocked 114.8 to 115.3 ps after the clock pin and
+the staging macros 105.1 to 106.2 ps, 64.6 to 65.1 ps and 73.6 to 74.8 ps
+ahead of the mean flop arrival of 179.9 ps. The gate's own delay is the
 difference.
 
 The gate's enable is the bank's ``ce``, a few gates from the L1 registers,
@@ -946,36 +957,58 @@ and taps. The placed design is therefore held to 49 to 51%, two points under
 the routed target, since the tree, hold repair and repair after routing now
 add about two points.
 
+Release 1.1 routed at 53.4% on that outline (run 039). The bank gates, the
+copies of the large clock gates with the buffers below them, and repair add
+about 420 um2, so the cells, taps and macros came to 23,650 um2. The outline
+was derived again:
+
+.. code-block:: text
+
+   core         = 23,650 / 0.52 = 45,481 um2
+   on the grid  = 557 rows by 5,570 sites = 300.78 x 150.39 um (45,234 um2)
+   die          = 302.94 x 152.55 um (46,214 um2)
+
+The die stays inside the 47,100 um2 goal, and run 039 routed at 52.04%. The
+larger die is an interface change: every pin moves, and the integration notes
+give the new size.
+
 Routed cells
 ------------
 
-The routed design of run 035 by class, from ``make cell-classes``
-(scripts/cell_classes.tcl), with the share of the core:
+The routed design by class, from ``make cell-classes``
+(scripts/cell_classes.tcl), for release 1.0 (run 035, whose layout runs 036
+and 037 signed off) and release 1.1 (run 039), with the share of each core:
 
-=====================  ========  ==========  ======
-Class                  Cells     Area (um2)  Core
-=====================  ========  ==========  ======
-synthesized logic      24,605    3,228.4     7.3%
-resized logic          4,460     448.7       1.0%
-scan flops             20,687    7,542.0     17.0%
-scan-only buffers      6,753     513.5       1.2%
-tie cells              190       8.3         0.0%
-clock tree             3,411     715.0       1.6%
-hold buffers           2,384     158.2       0.4%
-port buffers           1,099     78.6        0.2%
-repair buffers         21,083    1,586.3     3.6%
-rebuilt logic          0         0.0         0.0%
-taps and end caps      6,072     177.1       0.4%
-fill                   686,896   19,681.1    44.5%
-macros                 12        8,853.5     20.0%
-=====================  ========  ==========  ======
+=====================  ========  ==========  ======  ========  ==========  ======
+Class                  1.0       Area (um2)  Core    1.1       Area (um2)  Core
+=====================  ========  ==========  ======  ========  ==========  ======
+synthesized logic      24,605    3,228.4     7.3%    23,036    3,004.8     6.6%
+resized logic          4,460     448.7       1.0%    5,527     564.5       1.2%
+scan flops             20,687    7,542.0     17.0%   20,687    7,542.1     16.7%
+scan-only buffers      6,753     513.5       1.2%    5,995     494.1       1.1%
+tie cells              190       8.3         0.0%    191       8.4         0.0%
+clock tree             3,411     715.0       1.6%    4,525     957.0       2.1%
+hold buffers           2,384     158.2       0.4%    2,601     170.0       0.4%
+port buffers           1,099     78.6        0.2%    1,103     81.1        0.2%
+repair buffers         21,083    1,586.3     3.6%    21,186    1,600.8     3.5%
+rebuilt logic          0         0.0         0.0%    718       87.3        0.2%
+taps and end caps      6,072     177.1       0.4%    6,120     178.5       0.4%
+fill                   686,896   19,681.1    44.5%   714,062   20,418.2    45.1%
+macros                 12        8,853.5     20.0%   12        8,853.5     19.6%
+=====================  ========  ==========  ======  ========  ==========  ======
 
-Scan adds 2,022 um2: 1,508 um2 in the scan flops over the plain flops they
+In release 1.1 the clock tree class holds the 375 gate copies (98 um2) with
+the buffers below them. Synthesized logic holds the 224 further clock gates
+and has lost the enable multiplexers that they replace. The eight bank gates,
+which the tree stage sizes up to ``ICGx8DC``, count as resized logic.
+
+In release 1.0 scan adds 2,022 um2: 1,508 um2 in the scan flops over the plain flops they
 replace and 514 um2 in buffers that feed only scan inputs, scan_en or the scan
 outputs. About 2,430 of those are hold buffers on the links between clock
 leaves, and with the 2,384 hold buffers on functional paths they make the 4,816
 of the table under Hold repair. Rebuilt logic is a class of its own because
-setup repair may rebuild gates: run 033 had 541 of them and run 035 none. The rest buffer scan_en and long links.
+setup repair may rebuild gates: run 033 had 541 of them, run 035 none and run
+039 718. The rest buffer scan_en and long links.
 
 Clock gating
 ------------
@@ -1285,7 +1318,7 @@ typical) takes about 0.5 x 218 x 1.113 = 121 ps longer at ``SS_aged`` than its
 view gives, and the 50 ps setup about 0.5 x 50 x 1.113 = 28 ps longer. Paths
 that start at a macro therefore keep 125 ps of setup slack at ``SS_aged`` and
 paths that end at one 30 ps, beside the 0 ps that sign-off asks of every path.
-In run 035 they keep 191.0 ps and 43.9 ps on the flow's extracted wires. The
+In run 039 they keep 223.6 ps and 96.9 ps on the flow's extracted wires. The
 fast side has no such margin: hold into the flops that a macro feeds rests on
 the view's clock to data at ``FF``, and a real macro much faster than its view
 would need hold buffers there.
