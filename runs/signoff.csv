@@ -5,16 +5,16 @@ inveruno_cfa,bench_forward_gbps,14.4
 inveruno_cfa,bench_forwards_per_cycle,1
 inveruno_cfa,bench_lookup_cycles,7
 inveruno_cfa,bench_lookups_per_cycle,1
-inveruno_cfa,cell_area_um2,14200
-inveruno_cfa,core_area_um2,44265
-inveruno_cfa,die_area_um2,45233.7
+inveruno_cfa,cell_area_um2,14509.9
+inveruno_cfa,core_area_um2,45234.3
+inveruno_cfa,die_area_um2,46213.5
 inveruno_cfa,excepted_endpoints,746
 inveruno_cfa,exceptions,10
-inveruno_cfa,hold_slack_ns,0.009811
+inveruno_cfa,hold_slack_ns,0.009099
 inveruno_cfa,max_delays_ns,1.111
 inveruno_cfa,period_ns,1.111
-inveruno_cfa,power_mw,77.7102
-inveruno_cfa,setup_slack_ns,0.063978
-inveruno_cfa,synth_cells,51362
-inveruno_cfa,timed_endpoints,89469
-inveruno_cfa,wire_length_um,585825
+inveruno_cfa,power_mw,62.6102
+inveruno_cfa,setup_slack_ns,0.073637
+inveruno_cfa,synth_cells,51745
+inveruno_cfa,timed_endpoints,90683
+inveruno_cfa,wire_length_um,630521
