@@ -8,7 +8,7 @@ leave on the long north edge in the mesh stop's pin order, and the clocks,
 resets, register port and scan leave through the middle of the south edge.
 Ports, flits, credits and the register map are in the interface
 specification. These notes say what the chip must provide around the block
-and what it receives. The block is signed off (run 036), and the README lists
+and what it receives. The block is signed off (release 1.1, run 040), and the README lists
 what stays open.
 
 
@@ -302,13 +302,15 @@ all M9 straps and meet its share of the drop at the straps.
 =====  ================  ==============================
 Rail   Drop              Worst point
 =====  ================  ==============================
-VDD    1.66% (11.6 mV)   ``u_fwd_stage.u_check.u_macro``
-VSS    1.46% (10.2 mV)   ``u_fill_stage.u_check.u_macro``
+VDD    1.56% (10.9 mV)   ``u_fill_stage.u_check.u_macro``
+VSS    1.55% (10.9 mV)   ``u_fwd_stage.u_check.u_macro``
 =====  ================  ==============================
 
-These figures come from sign-off run 036, with 55 M9 pin shapes on each net.
-They are estimates, since they rest on the stated macro powers. The same run
-gave a workload power of 77.9 mW for the whole block at ``TT``.
+These figures come from sign-off run 040, with 55 M9 pin shapes on VDD and 56
+on VSS. They are estimates, since they rest on the stated macro powers. The
+same run gave a workload power of 62.6 mW for the whole block at ``TT``, of
+which 29 mW is the stated macro power and 15.1 mW the macros' own Liberty
+power (77.9 mW in release 1.0, composed the same way).
 
 
 Estimates
@@ -472,10 +474,11 @@ Netlist
 =======
 
 The hand-off netlist is written by ``make handoff`` from the routed database of
-run 036, the closing sign-off, which ``make signoff`` built from a clean
-checkout of commit 479e36d, with the RTL frozen at commit 3b68e89
-(``TRACKER_DEPTH`` 24). The same flow gives the same database at any later
+run 040, the sign-off of release 1.1, which ``make signoff`` built from a clean
+checkout of commit 372cd27 (``TRACKER_DEPTH`` 24, the RTL frozen at commit
+3b68e89 with the changes of release 1.1). The same flow gives the same database at any later
 commit that leaves the flow's inputs alone, as the rebuilt check shows for the
 committed views. The netlist contains the stitched scan chains of that run's
 chain list. The table of fresh and aged timing per corner comes from the whole
-sign-off of the same database (``make timing-table``, record of run 036).
+sign-off of the same database, with the worst setup and hold path of each
+mode and corner (``make timing-table``, record of run 040).

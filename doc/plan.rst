@@ -843,8 +843,8 @@ settle above the banks, and the channels carry the pin wiring and the hold
 buffers of the SRAM inputs.
 
 The middle gap puts the clock pin in the middle of the south edge, so the tree
-reaches both halves alike. From there the flop tree's mean arrival is 173.0 ps
-at ``FF_aged`` in run 035, with the macro tree (185.3 ps from the south-east in
+reaches both halves alike. From there the flop tree's mean arrival is 179.9 ps
+at ``FF_aged`` in run 039, with the macro trees (185.3 ps from the south-east in
 run 024).
 
 Sizes:
@@ -1061,7 +1061,7 @@ Workload power
 Power is signed off at ``TT`` on the testbench's workload run. Its activity
 covers the whole run, 2,145 cycles of ``mesh_clk`` at 1.112 ns (2,385 ns),
 with the reset and the owner table's initialization in it. Release 1.0 draws
-77.9 mW there (run 037).
+77.9 mW there (run 037) and release 1.1 62.6 mW (run 040).
 
 The macro share has two parts. One is the macros' own Liberty power. The
 other is the power stated for the IR drop (2.5 mW per bank, 4 mW per staging
@@ -1070,19 +1070,26 @@ macro instance whatever its activity. Releases are compared on this same
 composition. The macro figures rest on the typical-only macro views, so they
 are estimates.
 
-=============================  =========  ========
-Part                           Cells      mW
-=============================  =========  ========
-clock tree buffers             3,411      6.70
-clock gates                    1,661      0.86
-flops                          20,693     6.25
-other standard cells                      4.33
-banks, Liberty                 8          20.39
-staging data, Liberty          2          5.23
-check bits, Liberty            2          5.12
-macros, stated                 12         29.00
-total                                     77.88
-=============================  =========  ========
+=============================  =========  ========  =========  ========
+Part                           1.0 cells  1.0 mW    1.1 cells  1.1 mW
+=============================  =========  ========  =========  ========
+clock tree buffers             3,411      6.70      4,150      7.83
+clock gates                    1,661      0.86      2,268      1.21
+flops                          20,693     6.25      20,693     5.12
+other standard cells                      4.33                 4.35
+banks, Liberty                 8          20.39     8          4.76
+staging data, Liberty          2          5.23      2          5.23
+check bits, Liberty            2          5.12      2          5.12
+macros, stated                 12         29.00     12         29.00
+total                                     77.88                62.61
+=============================  =========  ========  =========  ========
+
+Release 1.0 is run 037 and release 1.1 run 040, on the same workload. The
+gates of release 1.1 count the 375 copies that the tree stage makes, and the
+clock tree buffers those below the copies. The bank gates save 15.6 mW, as
+estimated below, the gated flops 1.1 mW, and the copies, their buffers and
+the bank gates cost 1.5 mW in the tree, so the block draws 62.6 mW, under
+the project's goal of 70 mW.
 
 The sign-off reports the first two rows as clock (7.56 mW), the flops as
 sequential, the other standard cells as combinational and the last four rows
