@@ -1,6 +1,185 @@
-==================
-Inveruno-CFA 1.0
-==================
+======================
+Inveruno-CFA releases
+======================
+
+Release 1.1
+===========
+
+Release 1.1 is commit 35ae4d2. It is the block's first power recovery and
+takes the corrections that a review of release 1.0's hand-off found:
+
+* each owner-table bank is clocked through its own clock gate, opened by the
+  bank's access, since the macro draws its clock energy on every edge
+  whatever its enable says
+* the enables that carry a synchronous reset are gated, once ``test_mode``
+  has an input delay for synthesis, and data registers that are read only
+  under a valid bit load only under it
+* the clock-tree stage copies every clock gate with more than 24 flops by
+  location, so that fewer tree levels lie below the gates, and keeps hold
+  buffers off setup-critical fanouts
+* ``mesh_clk`` is an M7 clock pin at the x of its tree root, and both clock
+  pins are clock pins in the abstract
+* every arc of each timing model carries its corner's derates, and the
+  read-back fails when an aged arc is not slower than its fresh one
+* the timing table names the worst setup and hold path of every mode and
+  corner
+
+The RTL changes after freeze each have the power review of release 1.0 as
+their reason. The locked testbench passes on the new RTL unchanged, the
+netlists are proved equal to it, and coverage and mutants stay at their bars.
+
+=================================  ==========================================
+Change                             Registers
+=================================  ==========================================
+``cfa_owner_table``                a clock gate per bank, enable ``bank_ce``;
+                                   ``row`` loads only after a bank read
+``cfa_req_tracker``                ``upd_*`` with ``train_valid``; the
+                                   training selection with a NACK, a waiting
+                                   update or DATA at hand; ``f2_*`` with
+                                   ``f1_valid``; the F2 hold assertion with
+                                   ``f2_valid``
+``cfa_fwd_tracker``                ``miss_q_entry``, ``served_entry`` and
+                                   ``upd_*`` with their valid bits
+``cfa_regs``                       the event counters behind a gate opened by
+                                   reset, a port access or an event
+constraints                        an input delay on ``test_mode`` for
+                                   synthesis
+=================================  ==========================================
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 34 44
+
+   * - Run
+     - Commit
+     - Command, from a fresh clone with no ``build/``
+     - Verdict
+   * - 042
+     - 35ae4d2
+     - ``make signoff SIGNOFF_RUN_FLAGS=--release``, with the release bars
+     - ``SIGNOFF PASS inveruno_cfa: 30 passed; not applicable: frozen,
+       antenna, levels, faults``, every own check passing
+   * - 041
+     - 35ae4d2
+     - ``make signoff SIGNOFF_RUN_FLAGS=--release``, with the release bars,
+       in a clone without the locked copies beside it
+     - ``SIGNOFF PASS inveruno_cfa: 29 passed; not applicable: lock, frozen,
+       antenna, levels, faults``, every own check passing; not the release
+       run, since ``lock`` compared nothing
+   * - 040
+     - 372cd27
+     - ``make signoff SIGNOFF_RUN_FLAGS=--record``
+     - ``SIGNOFF PASS inveruno_cfa: 29 passed; not applicable: frozen,
+       antenna, levels, faults, record``, every own check passing
+
+Run 040 wrote its figures to ``runs/signoff.csv``, which commit 35ae4d2 adds.
+Between the two commits only the clock-tree stage's check of the SRAM lead
+window and documents changed, and the check leaves the layout as it was (the
+rebuilt tree and routed DEFs equal run 039's). Run 042 is the release run:
+it compared the testbench, the reference model, the SRAM models and the
+limits with their locked copies, the 21 recorded figures with
+``runs/signoff.csv`` and the committed views with its fresh build, and all
+were equal or within their bounds. Run 041 ran the same command in a clone
+that had no locked copies beside it, so its ``lock`` check compared nothing;
+it passed everything else, and its routed DEF equals run 042's byte for byte.
+Runs 040, 041 and 042 record the verdict lines, the timing per corner with
+the worst paths, the project's own checks and the read-back of the views.
+``make ci`` passed on a clean clone of b7700f0 in 16 minutes 16 seconds.
+
+Against release 1.0
+-------------------
+
+==================================  ===================  ===================
+Figure                              Release 1.0 (037)    Release 1.1 (040)
+==================================  ===================  ===================
+workload power at ``TT``            77.88 mW             62.61 mW
+clock (tree and gates)              7.56 mW              9.04 mW
+sequential                          6.25 mW              5.12 mW
+combinational                       4.33 mW              4.35 mW
+macros, Liberty                     30.74 mW             15.10 mW
+macros, stated                      29.00 mW             29.00 mW
+flops behind clock gates            18,468 (89.2%)       19,705 (95.2%)
+setup at ``SS_aged``                +49.8 ps             +73.6 ps
+hold at ``FF_aged``                 +10.9 ps             +9.1 ps
+static IR drop, VDD and VSS         1.66%, 1.46%         1.56%, 1.55%
+cells after synthesis               51,362               51,745
+cell area (sign-off)                14,279 um2           14,510 um2
+die                                 299.70 x 150.93 um   302.94 x 152.55 um
+routed utilization                  52.66%               52.04%
+SLVT share                          0.80%                2.19%
+coverage, lines and branches        100%, 99.8%          100%, 99.8%
+mutants, all and control            30 of 30, 20 of 20   30 of 30, 20 of 20
+==================================  ===================  ===================
+
+The clock rose by 1.48 mW, for the 375 gate copies with the buffers below
+them and the eight bank gates, which clock in every cycle. Runs 038 and 040
+give the split by class, and the plan the cells and area by class.
+
+The power figures hold the macros' own Liberty power and the stated macro
+powers (29 mW for the twelve), which the sign-off adds to each instance, in
+both releases. They rest on the typical-only macro views and are estimates.
+
+The outline grew from 299.70 x 150.93 um to 302.94 x 152.55 um, so that the
+larger cell area of the gate copies and repair routes at 52% (plan, Outline).
+This is an interface change: every pin moves, and the pin table and the LEF
+give the new places.
+
+Hand-off views
+--------------
+
+The views are those of release 1.0's table below, built by ``make handoff``
+and read back by ``make handoff-check``. In release 1.1 the abstract is
+302.94 x 152.55 um and shows ``mesh_clk`` as an M7 clock pin, 0.16 um square,
+in the middle of the south pin row, and ``reg_clk`` as an M7 clock pin of
+signal width in the same row. Every arc of each timing model carries its
+corner's derates, so an aged model is slower than its fresh one in every late
+arc and check. The committed LEF, Liberty and SDC files equal run 040's fresh
+build. The timing table of run 040 gives the worst setup and hold path of each
+mode and corner.
+
+Open items
+----------
+
+Nothing stands in ``signoff/pending``. What the release leaves open:
+
+* Every path through an SRAM macro, the SRAM clock lead and the IR and power
+  figures rest on typical-only SRAM views and the stated macro powers. Paths
+  out of a macro keep 223.6 ps and paths into one 96.9 ps of setup slack at
+  ``SS_aged`` on the flow's wires (run 039), against the 125 ps and 30 ps
+  margins, and hold into the flops that a macro feeds has no margin for a
+  real macro faster than its view.
+* The DRC deck ran on three draws of 100 of the die's 496 windows: the
+  sign-off's own, and seeds 7 and 11 on run 041's layout, each with its own
+  output folder, all clean. The draws overlap, so at most 300 windows were
+  checked.
+* The gate copies keep two buffer levels below most of them, and with those
+  buffers they made the outline grow, which moves every pin (design review
+  5.1).
+* The clock tree arcs of the timing models carry the corners' derates, and
+  the chip must balance to the plain insertion; no read-back holds the arcs
+  to the mean register arrival (design review 5.3).
+* Global routing leaves 7 places one track over capacity, which the router
+  clears.
+* The bench target passes a run whose log ends in ``BENCH PASS`` even when
+  assertions failed earlier in it.
+* The counters' saturation branch is not covered (99.8% of branches).
+
+Building release 1.0
+--------------------
+
+Release 1.0 builds from its own commit. Check out d1e0c56 into a folder of
+its own, link its ``build/`` to an empty scratch folder, and run
+``make signoff SIGNOFF_RUN_FLAGS=--release`` there. It needs the same tools
+and nothing from later commits. During this release a fresh clone of
+d1e0c56 ran ``make gds`` and gave run 037's routed DEF byte for byte. Its
+whole sign-off was not run again.
+
+
+Release 1.0
+===========
 
 Release 1.0 is commit d1e0c56. It holds the RTL frozen at commit 3b68e89
 (``TRACKER_DEPTH`` 24), the layout flow that closed it, the constraints, the
@@ -8,7 +187,7 @@ testbench and the hand-off views under ``views/``. Later commits change only
 documents and run records.
 
 Sign-off
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +232,11 @@ mutants, all and control                  30 of 30, 20 of 20
 coverage, lines and branches              100%, 99.8%
 ========================================  ==========================
 
+The power figure holds the macros' own Liberty power (30.7 mW) and the
+stated macro powers (29 mW).
+
 Hand-off views
-==============
+--------------
 
 ``make handoff`` builds every view from a clean checkout into
 ``build/handoff/``, and ``make handoff-check`` reads each back with the open
@@ -81,9 +263,9 @@ The grade set-up script is ``scripts/grade_liberty.tcl``, and ``make grade``
 runs it with its check.
 
 Open items
-==========
+----------
 
-None stands in ``signoff/pending``. What the release leaves open:
+None stood in ``signoff/pending``. What the release left open:
 
 * Every path through an SRAM macro, the SRAM clock lead and the IR and power
   figures rest on typical-only SRAM views and the stated macro powers. Paths
@@ -93,8 +275,11 @@ None stands in ``signoff/pending``. What the release leaves open:
   faster than its view.
 * The DRC deck ran on three draws of 96 of the die's 480 windows, so at most
   288 windows were checked.
-* The ``mesh_clk`` pin may lie on M5 below the trunk layers, about 17 um west
-  of the core's middle.
-* 854 flops whose enable carries a synchronous reset stay ungated, so 89.2%
-  of the flops are behind a clock gate.
+* The ``mesh_clk`` pin lay on M5 below the trunk layers, 0.024 um wide and
+  about 17 um west of the core's middle, marked as a signal pin (release 1.1
+  moved it).
+* 854 flops whose enable carries a synchronous reset stayed ungated, so 89.2%
+  of the flops were behind a clock gate (release 1.1 gates them).
+* The aged timing models had their fresh models' delays, which the read-back
+  did not catch (release 1.1 derates every arc).
 * The counters' saturation branch is not covered (99.8% of branches).

@@ -34,3 +34,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 038,d1e0c56,analysis,49.8,0.0,10.9,5,0,14279.1
 039,dc08957,eco,53.4,0.0,9.8,7,0,14688.4
 040,372cd27,signoff,73.6,0.0,9.1,7,0,14509.9
+041,35ae4d2,signoff,73.6,0.0,9.1,7,0,14509.9
+042,35ae4d2,signoff,73.6,0.0,9.1,7,0,14509.9
