@@ -51,6 +51,15 @@ Every own check passed (``make signoff`` ended with exit 0)::
    handoff views: pass
    handoff netlist: pass
 
+The read-back of the views fails on release 1.0's committed LEF and models
+(from d1e0c56), whose aged models carried their fresh models' delays. We ran
+``flow/handoff_check_views.tcl`` on a copy of them in a scratch folder; it
+exited 1 with::
+
+   MISS: SS_aged: 700 of 700 late arcs not slower than in SS (mean first entry clock to output 464.1 to 464.1 ps), ...
+   MISS: FF_aged: 700 of 700 late arcs not slower than in FF (mean first entry clock to output 256.7 to 256.7 ps), ...
+   handoff views: 2 misses
+
 ``make ci`` passed on a clean clone of b7700f0 with an empty HOME in 16
 minutes 16 seconds, beside this run.
 
