@@ -12,6 +12,7 @@ hints_dir=${2:-build/synth/hints}
 work_dir=${3:-build/synth/eqcheck}
 scan=${4:-}
 grade_dir=${GRADE_DIR:-build/grade}/lib/SS
+script_dir=$(cd "$(dirname "$0")" && pwd -P)
 
 for input in "$netlist" "$hints_dir" "$grade_dir"; do
     if [ ! -e "$input" ]; then
@@ -59,7 +60,7 @@ sources="rtl/cfa_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/cfa_pkg.sv$')"
 
 # Netlist and hints of the synthesis run behind it
 if [ "$scan" = scan ]; then
-    tclsh "$root/tools/eqcheck/remove_port.tcl" "$netlist" "$work_dir/inputs/inveruno_cfa.v" scan_out
+    tclsh "$script_dir/remove_port.tcl" "$netlist" "$work_dir/inputs/inveruno_cfa.v" scan_out
 else
     cp "$netlist" "$work_dir/inputs/inveruno_cfa.v"
 fi
@@ -67,6 +68,6 @@ cp -r "$hints_dir" "$work_dir/inputs/hints"
 
 # Job
 sed -e "s|LIBERTY_FILES|[$lib_list]|" -e "s|CONSTANTS|$constants|" \
-    "$root/tools/eqcheck/job.yaml" > "$work_dir/job.yaml"
+    "$script_dir/job.yaml" > "$work_dir/job.yaml"
 cd "$work_dir"
 exec "${EQCHECK:-eqcheck}" --config job.yaml
