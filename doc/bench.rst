@@ -28,7 +28,7 @@ Runs
 
 Each run is one entry of the bench's plusargs in ``design.json``. Cycles and
 wall times are from the sign-off's own Verilator build, on a shared machine.
-The whole set takes about 4 s, against the 40 s that the sign-off allows.
+The whole set takes about 9 s, against the 40 s that the sign-off allows.
 
 .. list-table::
    :header-rows: 1
@@ -98,9 +98,11 @@ The whole set takes about 4 s, against the 40 s that the sign-off allows.
      - 2.00 s
    * - ``+test=regs``
      - Reset values, writable bits, bad addresses, the threshold and enables at
-       work, parity errors injected into the banks, and dropped updates.
-     - 13,152
-     - 0.32 s
+       work, parity errors injected into the banks, and dropped updates. Last,
+       ``FWD_CORRECTED`` driven to 0xFFFE, across the limit and on beyond it,
+       then cleared by a write (see Coverage).
+     - 147,630
+     - 5.16 s
    * - ``+test=random +seed=1``
      - Mixed requests and forwards to 40 lines against the model, with random
        answers, ``NACK``, poison and mesh-stop stalls.
@@ -114,6 +116,15 @@ The whole set takes about 4 s, against the 40 s that the sign-off allows.
 ``make bench`` runs the same set in the simulator and writes one log per run
 into ``build/tb``. ``make bench-depth48`` runs the bench at a tracker depth of 48
 with 48 back-to-back misses (R11), outside the sign-off.
+
+An assertion that fails in the RTL does not stop the run, and the bench may
+still print ``BENCH PASS`` last. Both targets therefore pass a run only when
+the simulator exits with 0, the log ends in ``BENCH PASS`` and no line of it
+reports a failed assertion, an ``$error`` or ``BENCH FAIL``. The simulator's
+own message patterns stand in the tools include, beside its command lines.
+``make bench-log-selftest``, a CI step, checks this judgement on three logs
+in ``tools/log_excerpts`` that end in ``BENCH PASS`` after a failed
+assertion, an ``$error`` and a ``BENCH FAIL``, and on one good log.
 
 Figures
 =======
@@ -264,6 +275,18 @@ write is taken, and in that cycle it holds the same word as with the gate.
 Coverage
 ========
 
-The runs reach 917 of 917 RTL lines and 435 of 436 branches. The branch left is
-the saturation of an error counter at 0xFFFF (``cfa_regs``, ``count_up``), which
-would take 65,536 events of one kind.
+The runs reach 926 of 926 RTL lines and 450 of 450 branches. The last branch
+to be covered was the saturation of the error counters at 0xFFFF (``cfa_regs``,
+``count_up``), which takes 65,536 events of one kind. Every counted event needs
+a line, a lookup or a ``NACK`` to pass through the agent, so the staging
+counters, at two words a line, are the fastest to drive. We use
+``FWD_CORRECTED``.
+
+At the end of ``regs`` we inject a single-bit fault into every word that the
+forward staging buffer reads, switch training off so that nothing is dropped
+and counted on the way, and stream forwards at the full rate of a line every
+four cycles. After 32,767 lines the counter must read 0xFFFE. One more line
+takes it to 0xFFFF and then into the saturating branch, 200 more lines must
+leave it there, and after a write it must read 0 and count 20 for the next 10
+lines. The stream takes about 134,000 of the run's cycles. Without the
+saturation the counter reads 0 after the crossing line, which the run reports.

@@ -2776,6 +2776,71 @@ module inveruno_cfa_tb;
     cfa_sram_fault::mask64 = mask;
   endfunction
 
+  function automatic bit requester_txn_live(input logic [4:0] requester, input logic [9:0] txn);
+    foreach (forwards[i]) begin
+      if (!forwards[i].done && forwards[i].requester == requester
+          && forwards[i].requester_txn == txn)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Forward lines from remote requesters, as fast as the agent takes them. Under this load the
+  // agent may keep a line back for a long time, so a transaction ID is skipped while its
+  // requester still waits for it.
+  task automatic forward_stream(input int count);
+    int issued = 0;
+    int number = 0;
+    while (issued < count) begin
+      if (live_forwards() < 24 && inbound[CH_SNP].size() < 2) begin
+        Forward forward;
+        while (requester_txn_live(5'(16 + number % 8), 10'(number % 1024))) number++;
+        forward = new_forward(OP_PRED_REQ, 5'(16 + number % 8), 10'(number % 1024),
+                              fresh_addr(28));
+        issue_forward(forward, cycle + 1);
+        issued++;
+        number++;
+      end
+      @(posedge mesh_clk);
+    end
+    wait_idle(3000, "forward stream");
+  endtask
+
+  // Counter saturation. A single-bit fault on every word that the forward buffer reads makes
+  // each forwarded line count two corrected words. Training is off, so that no update is
+  // dropped and counted on the way.
+  task automatic counter_saturation();
+    reg_write_check(REG_CONTROL, 32'hd);
+    cfa_sram_fault::where         = "u_fwd_stage";
+    cfa_sram_fault::every_address = 1'b1;
+    cfa_sram_fault::mask256       = 256'h1 << 100;
+    cfa_sram_fault::mask21        = '0;
+
+    // One word short of the limit, then one line across it
+    forward_stream(32767);
+    expect_fwd_corrected = 65534;
+    check_counters("one below saturation");
+    forward_stream(1);
+    expect_fwd_corrected = 65535;
+    check_counters("saturated");
+
+    // Further events leave it at the limit
+    forward_stream(200);
+    check_counters("held saturated");
+
+    // Any write clears it, and counting starts again
+    reg_write_check(REG_FWD_CORRECTED, 32'h0);
+    expect_fwd_corrected = 0;
+    check_counters("cleared after saturation");
+    forward_stream(10);
+    expect_fwd_corrected = 20;
+    check_counters("counting after the clear");
+
+    cfa_sram_fault::where         = "";
+    cfa_sram_fault::every_address = 1'b0;
+    reg_write_check(REG_CONTROL, 32'hf);
+  endtask
+
   // Every register, bad addresses, counters, the control bits at work
   task automatic test_regs();
     logic [31:0] patterns [$] = '{32'h0, 32'hffff_ffff, 32'h1, 32'h2, 32'h4, 32'h8,
@@ -2972,6 +3037,7 @@ module inveruno_cfa_tb;
     check_counters("dropped updates");
     clear_counters();
     check_counters("cleared");
+    counter_saturation();
     check_status_idle("regs");
   endtask
 

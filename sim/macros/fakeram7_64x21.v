@@ -29,7 +29,8 @@ module fakeram7_64x21 (
 
   always @(posedge clk) begin
     if (ce_in && !we_in) begin
-      if (cfa_sram_fault::where != "" && int'(addr_in) == cfa_sram_fault::addr
+      if (cfa_sram_fault::where != ""
+          && (cfa_sram_fault::every_address || int'(addr_in) == cfa_sram_fault::addr)
           && name_matches(instance_name, cfa_sram_fault::where)) begin
         rd_out <= mem[addr_in] ^ cfa_sram_fault::mask21;
       end else begin
