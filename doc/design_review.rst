@@ -454,3 +454,100 @@ pin's clearances.
      - low
      - Both rewritten from run 039, with the pin's layer, size and place.
      - doc only
+
+
+Review of the release 1.2 ECO
+=============================
+
+The bank prediction enables of release 1.2 were reviewed before the first ECO
+run on the database, by a reviewer who had no part in them, against the
+requirements, the specification change, the RTL and model patch and the ECO
+scripts. The reviewer traced a ``CONTROL`` write through the register port,
+the request synchronizer and the access cycle against lookups of the same bank
+in L0 to L4, in both directions, and found the specification's table to be
+exactly what the RTL does. The cases that held also include each reset alone
+with the field at a value other than its reset value, the held forward,
+``NOTICE``, parity counting, training and ``THRESHOLD`` with a bank disabled,
+the clock and chain of each new flop, and the removal of cells left without a
+load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 6.1
+     - Every new ``bank_predict_en`` flop went into the chain of its
+       neighbour, chain 6, which grew to 1,384 flops while six chains kept
+       1,375. The floorplan check holds the mesh chains within one flop of
+       each other, so the ECO's own checks would fail.
+     - medium
+     - A new flop goes into one of the shortest chains of its clock, after the
+       flop of those chains nearest to it. The mesh chains end at 1,376 and
+       1,377 flops.
+     - ECO stage log; ``make eco-checks`` (floorplan and scan shift)
+   * - 6.2
+     - The netlist comparison rebuilt the whole fan-in of ``res_predict`` from
+       the patched netlist, 296 cells hanging on 310 routed nets, because
+       synthesis had built the patched tag compare with another structure.
+       The read data ``mesh_rdata[11:4]`` took 162 more. The old logic stays
+       for training, so the table-row flops would drive two compare trees,
+       and their drivers are untouchable in the ECO.
+     - medium
+     - ``res_predict`` and ``mesh_rdata[11:4]`` keep their released cones, and
+       two rectification modules, synthesized alone, AND the bank's enable
+       into the prediction (9 cells) and OR ``CONTROL[11:4]`` into the read
+       data (19 cells). The ECO brings over 71 cells instead of 418. The
+       sign-off's equivalence checks prove the result against the patched
+       RTL and the patched netlist.
+     - sign-off ``equiv`` and ``rtl``; ``make eco-equivalence``
+   * - 6.3
+     - Two clock nets would gain eight sinks each, a ``BUFx4`` leaf going from
+       5 to 13, while the stage held clock pins to the limit of 50 ps instead
+       of the release's 46 ps and could not resize old clock drivers.
+     - medium
+     - A new mesh flop takes the nearest ungated leaf with room below the
+       cluster size, at most two new sinks a leaf, so the eight spread over
+       five leaves. The port data flops stay on the one net of their gate's
+       tree (13 sinks behind a root buffer). The stage checks the clock pins
+       of every rerouted net against 46 ps on extracted wires.
+     - ECO stage summary (``clock_slew_misses``); sign-off ``electrical``
+   * - 6.4
+     - The stage counted the congested places of global routing but never
+       compared them with the release's 7, and did not set the release's
+       layer reserves, so the counts did not compare.
+     - medium
+     - The stage sets the release's reserves, drops the release's stored
+       markers, and fails on any congested place that a rerouted net passes.
+       The incremental route reports 9 places, the release's own hot spots
+       re-counted, none with a rerouted net.
+     - ECO stage summary (``eco_overflow``)
+   * - 6.5
+     - New register names were written with bare brackets, while the
+       database keeps them escaped, so the DEF and the netlist would name the
+       new flops differently.
+     - medium
+     - The edit list escapes the brackets of instance names, and lookups try
+       both forms.
+     - sign-off ``lvs`` and ``rebuilt`` on the ECO database
+   * - 6.6
+     - The patch held only RTL and model changes, so the ECO configuration
+       ran release 1.1's bench, whose 4-bit model state would expect every
+       lookup to go home.
+     - medium
+     - The patch carries the bench of release 1.2, written from the
+       specification by someone other than the RTL's author.
+     - sign-off ``bench``, ``coverage`` and ``mutants`` of the ECO
+       configuration
+   * - 6.7
+     - Synthesis numbers its clock gates anew, so the script's new gate
+       (``clockgate$_1848``) was in fact the released ``clockgate$_1847``,
+       and skipping gate endpoints by name could hide a changed enable.
+     - low
+     - Gates are counted, not paired by name, and a gate enable whose fan-in
+       reaches a new register stops the script.
+     - ``flow/eco_cones.py``

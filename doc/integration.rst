@@ -408,10 +408,13 @@ arrival of the port budgets included, which becomes a reference pin on the
 register nearest the mean. It carries the ``SS_aged`` derates, and its first
 line says so.
 
-The LEF, the five Liberty models and both SDC files are committed in
-``views/``, and the sign-off's rebuilt check compares them with a fresh
-``make handoff``, so they cannot drift from the routed database.
-``make handoff-views`` copies a fresh build into ``views/``. The read-back
+The LEF, the five Liberty models and both SDC files of release 1.2 are
+committed in ``views/``, built from the ECO database, and those of release 1.1
+in ``views/release_1.1/``. Each configuration's rebuilt check compares its own
+with a fresh build, so they cannot drift from their routed databases.
+``make eco-handoff-views`` and ``make handoff-views`` copy fresh builds into
+the two folders. The LEF of the two releases is the same, since the ECO keeps
+every pin and the outline. The read-back
 checks that the abstract is a block with its supply pins on M8 and M9 and its
 obstructions on M1 to M7 only, that each model has the abstract's pins and
 arcs from both clocks, that each aged model is slower than its fresh model in

@@ -290,7 +290,7 @@ in the same cycle leave the counter at the number of events in that cycle.
 ====  ======================  ======  ==========  ==============================
 Addr  Name                    Access  Reset       Fields
 ====  ======================  ======  ==========  ==============================
-0x00  ``CONTROL``             RW      0x0000000F  [0] ``predict_en``, [1] ``train_en``, [2] ``ecc_correct_en``, [3] ``parity_en``
+0x00  ``CONTROL``             RW      0x00000FFF  [0] ``predict_en``, [1] ``train_en``, [2] ``ecc_correct_en``, [3] ``parity_en``, [11:4] ``bank_predict_en``
 0x01  ``THRESHOLD``           RW      0x00000002  [1:0] confidence threshold
 0x02  ``STATUS``              RO                  [0] ``init_busy``, [13:8] request entries in use, [21:16] forward entries in use, [27:24] epoch
 0x03  ``PARITY_ERRORS``       RC      0           [15:0] lookups that found a parity error
@@ -303,8 +303,60 @@ Addr  Name                    Access  Reset       Fields
 ====  ======================  ======  ==========  ==============================
 
 A write to ``STATUS`` or any access to 0x0A to 0xFF is acknowledged with
-``reg_error`` = 1 and changes nothing, and a read there returns 0. A change of
-``CONTROL`` or ``THRESHOLD`` applies to lookups that reach L3 after the write.
+``reg_error`` = 1 and changes nothing, and a read there returns 0.
+
+Bank prediction enables
+-----------------------
+
+``CONTROL[11:4]`` (``bank_predict_en``) holds one prediction enable for each
+owner-table bank, bit 4 for bank 0 up to bit 11 for bank 7. A lookup predicts
+only when both ``predict_en`` and the enable of its own bank are 1, so
+``predict_en`` stays the enable of the whole table. A lookup whose bank enable is
+0 is handled as a lookup without a confident hit: its request goes to home as
+``HOME_REQ``, with no ``PRED_REQ`` and no ``NOTICE``. Everything else about the
+lookup is unchanged. Its bank is still read, a parity error in the row is still
+counted in ``PARITY_ERRORS``, and the row is still trained while ``train_en`` is
+1, so that a bank that is enabled again predicts from current entries.
+
+Software that sees parity errors gathered in one bank can clear that bank's bit
+and leave the other seven predicting. For example, a write of 0x00000F7F to
+``CONTROL`` turns prediction off for bank 3 alone and leaves the other fields at
+their reset values.
+
+Like every register, the field is reset by ``mesh_rst_n``, to 0xFF, so that
+``CONTROL`` reads 0x00000FFF after a mesh reset. ``reg_rst_n`` or
+``mesh_cold_rst_n`` asserted alone leaves it unchanged. A read returns the value last written, or the reset
+value.
+
+When a write takes effect
+-------------------------
+
+An access is performed in one ``mesh_clk`` cycle, the landing cycle, and a
+written register holds its new value from the rising edge that ends that cycle
+(edge *W*). The landing cycle is the first cycle in which the request
+synchronizer shows the request. It begins at the second rising edge of
+``mesh_clk`` after the ``reg_clk`` edge at which the port starts the access
+(the first edge at which the armed, idle port samples ``reg_req`` high), so
+*W* is the third such edge. In silicon the synchronizer can add one cycle. In a
+simulation whose clock edges never coincide the count is exact.
+
+A lookup takes ``predict_en``, ``bank_predict_en``, ``parity_en`` and
+``THRESHOLD`` as they are in its L3 cycle. A ``LOCAL_READ`` sampled at edge *s*,
+with nothing ahead of it in the ``req_in`` buffer and the lookup not stalled, is
+in L0 from edge *s* to *s*\ +1 and in L3 from edge *s*\ +3 to *s*\ +4. For a
+write that lands at edge *W*:
+
+=================================  ===========================  ==============================
+Lookup's L3 cycle                  ``LOCAL_READ`` sampled at    Values used
+=================================  ===========================  ==============================
+ends at edge *W* - 1 or earlier    *W* - 5 or earlier           old
+the landing cycle, *W* - 1 to *W*  *W* - 4                      old
+begins at edge *W*                 *W* - 3                      new
+begins at edge *W* + 1 or later    *W* - 2 or later             new
+=================================  ===========================  ==============================
+
+A lookup that waits in the ``req_in`` buffer or in L0 reaches L3 later than the
+table shows, and takes the values of its actual L3 cycle.
 
 
 Resets at the pins
@@ -580,8 +632,13 @@ Owner table
    * - table write and a lookup to one bank
      - The lookup reads first, and the write waits in the update queue.
    * - ``CONTROL`` or ``THRESHOLD`` written while lookups are in flight
-     - A lookup uses the values present when it is in L3. For lookups in L0 to L3
-       at the write, old or new is free.
+     - A lookup's prediction uses the values held in its L3 cycle. A lookup in
+       L3 in the landing cycle uses the old values, and one in L3 from edge
+       *W* on uses the new ones (section When a write takes effect).
+   * - ``bank_predict_en`` bit of a bank cleared while lookups of that bank are
+       in flight
+     - The same rule. A lookup that used the old value 1 may still send its
+       ``PRED_REQ`` and ``NOTICE`` after the write has been acknowledged.
 
 Resources
 ---------

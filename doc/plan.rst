@@ -313,7 +313,8 @@ both hit. A parity error is odd parity on either way of the row while
 request goes home. The lookup predicts when all of these hold:
 
 * a way hits and the row has no parity error,
-* ``predict_en`` is set and the hit way's confidence is at least ``THRESHOLD``,
+* ``predict_en`` and the enable of the lookup's bank in ``CONTROL[11:4]`` are
+  set, and the hit way's confidence is at least ``THRESHOLD``,
 * the hit way's owner is not this agent,
 * the table is not initializing.
 
@@ -1353,3 +1354,123 @@ delivered per cycle in steady state, with both directions at once over at least
 256 lines each after the first 32, times 64 bytes over 1.111 ns. The burst runs
 report ``lookups_per_cycle`` and ``forwards_per_cycle`` over back-to-back bursts
 of at least 16, each run alone, with free entries and credit.
+
+
+Release 1.2 ECO
+===============
+
+Release 1.2 adds ``CONTROL[11:4]``, a prediction enable for each owner-table
+bank (interface specification, section Bank prediction enables). It is the
+block's first functional change after sign-off, so it is made as an ECO on the
+routed database of release 1.1 rather than by a new layout. The release's RTL,
+constraints and stage scripts stay as they are, and ``make`` still rebuilds the
+release 1.1 database byte for byte. The change lives in ``eco/``:
+
+``eco/bank_predict_en.patch``
+    RTL, reference model and testbench changes, applied by ``make`` to a copy
+    of the sources in ``build/eco/src``.
+``eco/design.json``
+    The design description of the patched copy, for the sign-off.
+``eco/rectify/``
+    Rectification modules for the changed registers and their connections.
+``eco/eco.mk``
+    Rules from the patched copy to the ECO database, its GDS, views and checks.
+
+What the patch changes
+----------------------
+
+``cfa_regs`` gains the eight-bit register ``bank_predict_en``, reset to 0xFF by
+the mesh reset, loaded from ``port_wdata[11:4]`` by a ``CONTROL`` write and read
+back in ``CONTROL[11:4]``. ``cfa_lookup`` takes the field and ANDs the enable of
+the L3 lookup's bank, selected by ``l3_key[10:8]``, into ``predict``. Nothing
+else in the lookup changes, so a disabled bank is still read, checked and
+trained. The register port already carried ``port_wdata[31:0]`` across the
+crossing, but synthesis had dropped the eight flops of bits 11:4 because nothing
+read them, so they come back with the patch.
+
+How the ECO is made
+-------------------
+
+No tool computes a functional patch, so the ECO is taken from netlists. The
+patched RTL is synthesized with the release's script. Then
+``flow/eco_cones.py`` compares three netlists: the released synthesis, the
+patched synthesis and the routed release database. A register of the patched
+netlist that the released one lacks is new. A register whose data cone reaches
+a new register has changed, and no other can have, because every functional
+change of the patch goes through the new registers. That gives 16 new
+registers (``bank_predict_en[7:0]`` and ``port_wdata[11:4]``) and 9 changed
+ones (``res_predict`` and ``mesh_rdata[11:4]``).
+
+A new register's cone is brought over from the patched netlist, gate by gate
+from the register back, and the walk stops at any net that the routed netlist
+already has with the same structure (same cell functions and connections down
+to registers, ports and macros, buffers and double inversions aside). A
+changed register keeps its released cone, and a small rectification module in
+``eco/rectify/`` combines that cone's output with the new registers:
+
+``res_predict.sv``
+    ANDs the enable of the L3 lookup's bank into the released ``res_predict``
+    input, 9 cells.
+``control_read.sv``
+    ORs ``CONTROL[11:4]`` into the released ``mesh_rdata[11:4]`` inputs on a
+    ``CONTROL`` read, 19 cells. The released inputs read 0 there.
+
+Each module is synthesized alone with the release's libraries, and
+``eco/rectify/connections.txt`` ties its ports to register pins. We first
+brought the changed registers' cones over like the new ones, but synthesis had
+rebuilt the patched tag compare with another structure, so that took 296
+cells for ``res_predict`` and 162 for the read data, hanging on 459 routed
+nets (design review 6.2). Registers keep their names, so the sign-off's
+equivalence checks pair them with the patched netlist and the patched RTL.
+
+``flow/eco_function.tcl`` applies the edit list to the routed database:
+
+#. Fillers come out, and the new cells, nets and registers are created. Each
+   new register becomes its scan twin with the scan enable of the register
+   beside it.
+#. Each new cell starts at the centre of the pins it connects and is
+   legalized with every old cell locked, so no old cell moves.
+#. A new register takes the nearest clock leaf of its neighbour's clock
+   source (the clock port, or the clock gate with the same enable) with room
+   below the cluster size, and at most two new sinks a leaf where the source
+   has several leaves. It goes into one of the shortest chains of its clock,
+   after that chain's nearest flop, so the design keeps its 16 chains and the
+   mesh chains stay within one flop of each other.
+#. Repair may size new cells and add buffers, but old cells are untouchable.
+#. The nets whose pins changed lose their wires. Incremental global routing
+   must leave no congested place that such a net passes, detailed routing
+   routes them again, and fill goes back in. Clock pins on rerouted nets are
+   held to 46 ps on extracted wires, as in the release's closure stage.
+
+Synthesis regrouped some clock gates in the patched netlist (one gate more, on
+five owner-table row bits). That is not a change of function, so the routed
+database keeps its own gates, and the equivalence checks, which take clock
+gates as enables, cover it.
+
+Size of the patch
+-----------------
+
+Before the first ECO run on the database, the comparison of the netlists
+(``build/eco/cones/report.txt``) brought over 418 cells, removed 66 and
+touched 828 nets, and the sign-off's goals were set from it:
+
+* ``cells_added`` at most 520: the 16 registers, 418 cells and about 60
+  repair buffers,
+* ``cells_removed`` at most 70,
+* ``nets_rerouted`` at most 1,400: the 828 nets of the new connections, the
+  old nets of the 25 changed data pins, the nets of the removed cells, the 32
+  scan links and the clock nets that gain a sink, with room for repair and for
+  neighbours that the router moves.
+
+With the rectification modules the patch is much smaller, and the bounds are
+kept as they were set:
+
+============================  =====  ==============================================
+Item                          Count  Source
+============================  =====  ==============================================
+new registers                 16     ``bank_predict_en[7:0]``, ``port_wdata[11:4]``
+cells of the new cones        35     write and reset logic of ``bank_predict_en``
+rectification cells           28     9 for ``res_predict``, 19 for ``mesh_rdata[11:4]``
+port buffers                  8      ``reg_wdata[11:4]``, unread in release 1.1
+cells removed                 0      the released cones stay in use
+============================  =====  ==============================================

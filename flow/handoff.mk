@@ -45,11 +45,12 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_TIMING_INPUTS)
 
 # Committed copies of the small views, which the sign-off compares with
 # fresh builds
-HANDOFF_COMMITTED := $(addprefix views/,$(notdir $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_MODELS) $(HANDOFF_CONSTRAINTS)))
+VIEWS_DIR ?= views/release_1.1
+HANDOFF_COMMITTED := $(addprefix $(VIEWS_DIR)/,$(notdir $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_MODELS) $(HANDOFF_CONSTRAINTS)))
 
 handoff-views: $(HANDOFF_COMMITTED)
 
-views/%: $(HANDOFF_DIR)/%
+$(VIEWS_DIR)/%: $(HANDOFF_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -34,18 +34,22 @@ set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 # resized cell is found only against the netlist that the layout was built
 # from. Without a netlist, resized cells stay with the synthesized logic.
 set netlist_masters [dict create]
-if {$netlist_file ne ""} {
-  if {![file exists $netlist_file]} {
-    miss "no netlist at $netlist_file"
+# After a functional ECO the released and the patched netlist are both
+# given, and a cell takes its master from the first that has it.
+foreach file $netlist_file {
+  if {![file exists $file]} {
+    miss "no netlist at $file"
     exit 1
   }
-  set handle [open $netlist_file]
+  set handle [open $file]
   while {[gets $handle line] >= 0} {
-    if {[regexp {^\s+(\w+)\s+\\?(\S+)\s*\($} $line -> master name]} {
+    if {[regexp {^\s+(\w+)\s+\\?(\S+)\s*\($} $line -> master name] && ![dict exists $netlist_masters $name]} {
       dict set netlist_masters $name $master
     }
   }
   close $handle
+}
+if {$netlist_file ne ""} {
   if {[dict size $netlist_masters] == 0} {
     miss "no cells read from $netlist_file"
     exit 1
@@ -61,6 +65,7 @@ set classes {
   logic     "synthesized logic"  "from the netlist, neither scan flop nor resized (clock gates included)"
   resized   "resized logic"      "from the netlist, master changed by repair"
   scan      "scan flops"         "sequential cell with a scan input (SI)"
+  eco       "ECO logic"          "cells that the functional ECO brought in, named eco_cell_*"
   scanbuf   "scan-only buffers"  "inserted buffer or inverter that feeds only scan inputs, scan enables or scan_out"
   tie       "tie cells"          "tie-high or tie-low, one per load after repair"
   clock     "clock tree"         "buffer or inverter driven from a clock net, or a copy of a clock gate"
@@ -173,6 +178,8 @@ foreach inst [$block getInsts] {
     }
   } elseif {$source ni {NONE NETLIST}} {
     set class ""
+  } elseif {[string match eco_cell_* $name]} {
+    set class eco
   } elseif {$netlist_file ne "" && ![dict exists $netlist_masters $plain_name]} {
     lappend unlisted $name
     continue

@@ -64,7 +64,10 @@ foreach inst [$block getInsts] {
 # because the tree, the hold buffers and repair add about 5 points.
 set utilization [expr {100.0 * $used / $core_area}]
 lassign $placed_utilization_window low high
-if {$utilization < 100.0 * $low || $utilization > 100.0 * $high} {
+if {[info exists ::env(CHECK_ROUTED)]} {
+  # A routed design is held to the routed target by check_utilization.
+  puts [format "skip: utilization %.1f%% of a routed design, which the placement window does not judge" $utilization]
+} elseif {$utilization < 100.0 * $low || $utilization > 100.0 * $high} {
   miss [format "utilization %.1f%% outside the placement window of %.0f%% to %.0f%%" $utilization [expr {100.0 * $low}] [expr {100.0 * $high}]]
 } else {
   pass [format "utilization %.1f%%, window %.0f%% to %.0f%% for %.0f%% routed" $utilization [expr {100.0 * $low}] [expr {100.0 * $high}] [expr {100.0 * $target_utilization}]]

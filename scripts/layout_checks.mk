@@ -14,7 +14,7 @@ CELL_CLASSES_NETLIST ?= $(NETLIST)
 CELL_CLASSES_REPORT ?= $(CHECK_LOG_DIR)/cell_classes.rst
 
 cell-classes: $(ROUTED_DESIGN)
-	CHECK_DESIGN=$(ROUTED_DESIGN) CHECK_NETLIST=$(CELL_CLASSES_NETLIST) CHECK_REPORT=$(CELL_CLASSES_REPORT) \
+	CHECK_DESIGN=$(ROUTED_DESIGN) CHECK_NETLIST="$(CELL_CLASSES_NETLIST)" CHECK_REPORT=$(CELL_CLASSES_REPORT) \
 	  $(PNR) -log $(CHECK_LOG_DIR)/cell_classes.log scripts/cell_classes.tcl
 
 # A gate that repair cloned fits no class, and the script must name it.

@@ -14,6 +14,7 @@ module xcheck_tb;
   logic         reg_error;
   logic [31:0]  reg_rdata;
   logic [15:0]  scan_out;
+  logic [15:0]  scan_checked = 16'hffff;
   logic [127:0] req_out_flit;
   logic [127:0] snp_out_flit;
   logic [63:0]  rsp_out_flit;
@@ -82,11 +83,17 @@ module xcheck_tb;
     mesh_cold_rst_n <= 1'b1;
     reg_rst_n <= 1'b1;
 
-    // Past the credit announcement and the table initialization
+    // Past the credit announcement and the table initialization. In a
+    // netlist (+netlist) scan_out shows the last flop of each chain, a data
+    // register that no reset defines, so it is left out there.
+    if ($test$plusargs("netlist")) scan_checked = 16'h0;
+
+    // +unknown_error holds reg_error unknown, which must fail
+    if ($test$plusargs("unknown_error")) force reg_error = 1'bx;
     repeat (400) begin
       @(negedge mesh_clk);
       checked_cycles++;
-      if ($isunknown({out_valid, in_credit, reg_ack, reg_error, scan_out})) begin
+      if ($isunknown({out_valid, in_credit, reg_ack, reg_error, scan_out & scan_checked})) begin
         if (unknown_cycles < 5)
           $display("unknown control output at %0t: valid %b credit %b ack %b error %b scan %h",
                    $time, out_valid, in_credit, reg_ack, reg_error, scan_out);
