@@ -197,22 +197,40 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
        end
      end
      parity_count = parity_rows == rows ? 1 : 0;
-@@ -1240,10 +1273,12 @@
+@@ -1240,10 +1273,22 @@
    // Register port driver
    int reg_timeout = 400;
  
-+  // With at_once set the request is raised at the reg_clk edge the caller stands on
++  // The register port pins and reg_rst_n change 1 ns after a reg_clk edge, never at it. A
++  // change made at the edge is seen there by some simulators and not by others, and then the
++  // landing monitor and the port disagree on the edge at which an access starts.
++  localparam realtime REG_DRIVE_DELAY = 1.0;
++
++  task automatic reg_edge(input int count = 1);
++    repeat (count) @(posedge reg_clk);
++    #(REG_DRIVE_DELAY);
++  endtask
++
++  // With at_once set the request is raised at once, by a caller that has just left reg_edge
    task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
 -                            output logic [31:0] rdata, output logic error);
 +                            output logic [31:0] rdata, output logic error,
 +                            input bit at_once = 1'b0);
      int waited = 0;
 -    @(posedge reg_clk);
-+    if (!at_once) @(posedge reg_clk);
++    if (!at_once) reg_edge();
      reg_req   <= 1'b1;
      reg_write <= write;
      reg_addr  <= addr;
-@@ -1271,8 +1306,10 @@
+@@ -1255,6 +1300,7 @@
+     if (reg_ack !== 1'b1) fail($sformatf("no reg_ack for address 0x%0h", addr));
+     rdata = reg_rdata;
+     error = reg_error;
++    #(REG_DRIVE_DELAY);
+     reg_req <= 1'b0;
+     waited = 0;
+     do begin
+@@ -1271,8 +1317,10 @@
      reg_access(1'b1, addr, wdata, rdata, error);
      if (error !== expect_error)
        fail($sformatf("write to 0x%0h gives reg_error %0b", addr, error));
@@ -225,7 +243,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      if (!expect_error && addr == REG_CONTROL) ecc_correct = wdata[2];
    endtask
  
-@@ -1294,6 +1331,54 @@
+@@ -1294,6 +1342,54 @@
      if (error !== 1'b0) fail($sformatf("read of 0x%0h gives reg_error", addr));
    endtask
  
@@ -280,7 +298,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
    // reg_ack may not rise without a request, and stays low while the mesh side is in reset
    logic reg_ack_seen = 1'b0;
    logic reg_req_seen = 1'b0;
-@@ -1463,8 +1548,7 @@
+@@ -1463,8 +1559,7 @@
      agent_release = cycle;
      init_end = cycle + INIT_CYCLES + 8;
      epoch = cold ? 4'd0 : epoch + 4'd1;
@@ -290,7 +308,16 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      ecc_correct     = 1'b1;
      expect_parity = 0;
      expect_fill_corrected = 0;
-@@ -2067,7 +2151,7 @@
+@@ -1495,7 +1590,7 @@
+     reg_rst_n = 1'b0;
+     repeat (3) @(posedge reg_clk);
+     mesh_reset(20, 0, 1'b1, cold_delay);
+-    @(posedge reg_clk);
++    reg_edge();
+     reg_rst_n <= 1'b1;
+     wait_cycles(CREDIT_WAIT + 12);
+     check_quiet("after reset");
+@@ -2067,7 +2162,7 @@
      end
      wait_idle(3000, "training rows");
      wait_cycles(SETTLE + 10);
@@ -299,7 +326,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
    endtask
  
    // Every entry predicted and holding a forward. Each gets its beat 1, then a NACK, which is
-@@ -2111,7 +2195,7 @@
+@@ -2111,7 +2206,7 @@
      foreach (batch[i]) wait_request(batch[i]);
      foreach (held[i]) wait_forward(held[i]);
      foreach (batch[i]) if (batch[i].reissues != 0) fail("NACK after a beat made a reissue");
@@ -308,7 +335,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      reg_write_check(REG_THRESHOLD, THRESHOLD_RESET);
    endtask
  
-@@ -2155,7 +2239,7 @@
+@@ -2155,7 +2250,7 @@
      foreach (fills[i]) wait_request(fills[i]);
      foreach (direct[i]) wait_request(direct[i]);
      if (last_send[CH_RSP] - start > 20) fail("NACK run was not back to back");
@@ -317,7 +344,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      reg_write_check(REG_THRESHOLD, THRESHOLD_RESET);
    endtask
  
-@@ -2389,7 +2473,7 @@
+@@ -2389,7 +2484,7 @@
      logic [39:0] line;
      int boundary = -1;
      wait_init();
@@ -326,7 +353,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      reg_write_check(REG_THRESHOLD, 32'h3);
      start_abandoned_traffic(10, held);
      old_epoch = epoch;
-@@ -2473,7 +2557,7 @@
+@@ -2473,7 +2568,7 @@
      int first_read = -1;
      int reads = 0;
      wait_cycles(CREDIT_WAIT + 8);
@@ -335,7 +362,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      table_fault(line, bad_parity ? 64'h1 : {32'b0, make_entry(tag_of(line), 5'd12, 2'd3)});
      init_unsure_from = start;
      init_unsure_to = start + 60;
-@@ -2501,7 +2585,7 @@
+@@ -2501,7 +2596,7 @@
      end
      init_unsure_from = -1;
      init_unsure_to = -1;
@@ -344,8 +371,24 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      check_counters(bad_parity ? "parity at the end of initialization" : "end of initialization");
    endtask
  
-@@ -2531,12 +2615,12 @@
-     @(posedge reg_clk);
+@@ -2519,56 +2614,56 @@
+     end
+ 
+     // Port reset while a write waits for its acknowledge
+-    @(posedge reg_clk);
++    reg_edge();
+     reg_req   <= 1'b1;
+     reg_write <= 1'b1;
+     reg_addr  <= REG_THRESHOLD;
+     reg_wdata <= 32'd3;
+-    @(posedge reg_clk);
++    reg_edge();
+     reg_rst_n <= 1'b0;
+-    repeat (3) @(posedge reg_clk);
++    reg_edge(3);
+     reg_req <= 1'b0;
+-    @(posedge reg_clk);
++    reg_edge();
      reg_rst_n <= 1'b1;
      if (reg_ack !== 1'b0) fail("reg_ack high after the port reset");
 -    reg_write_check(REG_CONTROL, 32'h5);
@@ -360,7 +403,21 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      reg_write_check(REG_CONTROL, CONTROL_RESET);
  
      // A request left high over the port reset is not replayed
-@@ -2554,21 +2638,21 @@
+-    @(posedge reg_clk);
++    reg_edge();
+     reg_req   <= 1'b1;
+     reg_write <= 1'b1;
+     reg_addr  <= REG_THRESHOLD;
+     reg_wdata <= 32'd1;
+-    @(posedge reg_clk);
++    reg_edge();
+     reg_rst_n <= 1'b0;
+-    repeat (3) @(posedge reg_clk);
++    reg_edge(3);
+     reg_rst_n <= 1'b1;
+-    repeat (3) @(posedge reg_clk);
++    reg_edge(3);
+     reg_req <= 1'b0;
      repeat (2) @(posedge reg_clk);
      if (reg_ack === 1'b1) fail("request left high over the port reset was served again");
      reg_read(REG_THRESHOLD, value);
@@ -386,7 +443,19 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
  
      // Accesses in the first cycle after each reset ends
      fork
-@@ -2623,7 +2707,7 @@
+@@ -2581,9 +2676,9 @@
+           fail($sformatf("first read after mesh reset gives 0x%0h error %0b", value, error));
+       end
+     join
+-    @(posedge reg_clk);
++    reg_edge();
+     reg_rst_n <= 1'b0;
+-    repeat (2) @(posedge reg_clk);
++    reg_edge(2);
+     reg_rst_n <= 1'b1;
+     reg_write_check(REG_THRESHOLD, 32'd3);
+     reg_read_check(REG_THRESHOLD, 32'd3, 1'b0, "first access after port reset");
+@@ -2623,7 +2718,7 @@
      Forward waiting [$];
      int issued = 0;
      int armed = 0;
@@ -395,7 +464,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      while (armed < count || live_forwards() != 0) begin
        if (issued < count && live_forwards() < 24 && inbound[CH_SNP].size() < 2) begin
          Forward forward = new_forward(OP_PRED_REQ, 5'(16 + issued % 8), 10'(issued % 1024),
-@@ -2649,7 +2733,7 @@
+@@ -2649,7 +2744,7 @@
        end
        @(posedge mesh_clk);
      end
@@ -404,7 +473,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
    endtask
  
    // A line whose two beats sit in the staging output queue is already free, so one line
-@@ -2723,14 +2807,14 @@
+@@ -2723,14 +2818,14 @@
      check_counters("forward staging faults");
  
      // Correction off: single errors pass through, still counted
@@ -421,7 +490,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      check_counters("correction off");
  
      // Enough uncorrectable words to carry the forward counter into bit 12
-@@ -2748,11 +2832,11 @@
+@@ -2748,11 +2843,11 @@
        wait_request(request);
      end
      // Single errors are made visible by switching correction off
@@ -435,7 +504,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      fill_fault(256'h3, '0, 7);
      fill_fault((256'h1 << 128) | (256'h1 << 129), '0, 40);
      fill_fault(256'h1 << 64, 21'h1 << 18, 2 * BATCH_LINES - 1);
-@@ -2810,7 +2894,7 @@
+@@ -2810,7 +2905,7 @@
    // each forwarded line count two corrected words. Training is off, so that no update is
    // dropped and counted on the way.
    task automatic counter_saturation();
@@ -444,7 +513,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      cfa_sram_fault::where         = "u_fwd_stage";
      cfa_sram_fault::every_address = 1'b1;
      cfa_sram_fault::mask256       = 256'h1 << 100;
-@@ -2838,13 +2922,14 @@
+@@ -2838,13 +2933,14 @@
  
      cfa_sram_fault::where         = "";
      cfa_sram_fault::every_address = 1'b0;
@@ -461,7 +530,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      logic [7:0] bad [$] = '{8'h0a, 8'h0b, 8'h0f, 8'h10, 8'h3c, 8'h55, 8'h80, 8'haa, 8'hfe,
                              8'hff};
      logic [39:0] line;
-@@ -2872,6 +2957,12 @@
+@@ -2872,6 +2968,12 @@
        reg_write_check(REG_THRESHOLD, patterns[i]);
        reg_read_check(REG_THRESHOLD, patterns[i] & THRESHOLD_MASK);
      end
@@ -474,7 +543,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      reg_write_check(REG_CONTROL, CONTROL_RESET);
      reg_write_check(REG_THRESHOLD, THRESHOLD_RESET);
  
-@@ -2899,16 +2990,20 @@
+@@ -2899,16 +3001,20 @@
      expect_lookup(line, 12, "confidence 3, threshold 3");
      reg_write_check(REG_THRESHOLD, 32'd0);
      expect_lookup(line, 12, "threshold 0");
@@ -499,7 +568,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      expect_lookup(other, -1, "training off");
      train_line(other, 5'd13, 1);
      expect_lookup(other, 13, "training on");
-@@ -2924,13 +3019,13 @@
+@@ -2924,13 +3030,13 @@
      expect_lookup(line, -1, "parity error on a trained row");
      table_fault(line, 64'h1_0000_0000);
      expect_lookup(line, -1, "parity error in way 1");
@@ -515,7 +584,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      check_counters("parity");
  
      // Updates with parity checking on: a bad way counts as empty, and is cleared
-@@ -3112,10 +3207,348 @@
+@@ -3112,10 +3218,347 @@
      check_status_idle("depth 48");
    endtask
  
@@ -771,9 +840,9 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
 +      bank_round(lines, 2, "across a port reset");
 +      begin
 +        wait_cycles(10);
-+        @(posedge reg_clk);
++        reg_edge();
 +        reg_rst_n <= 1'b0;
-+        repeat (3) @(posedge reg_clk);
++        reg_edge(3);
 +        reg_rst_n <= 1'b1;
 +        reg_access(1'b0, REG_CONTROL, 32'h0, value, error, 1'b1);
 +        if (value !== control_word(8'ha5) || error !== 1'b0)
@@ -817,7 +886,6 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
 +    wait_cycles(20);
 +    mesh_cold_rst_n <= 1'b1;
 +    epoch = 4'd0;
-+    @(posedge mesh_cold_rst_n);
 +    reg_access(1'b0, REG_CONTROL, 32'h0, value, error);
 +    if (value !== control_word(8'h5a) || error !== 1'b0)
 +      fail($sformatf("first read after a cold reset gives 0x%0h error %0b", value, error));
@@ -864,7 +932,7 @@ diff -ruN a/tb/inveruno_cfa_tb.sv b/tb/inveruno_cfa_tb.sv
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));
-@@ -3128,11 +3561,27 @@
+@@ -3128,11 +3571,27 @@
        "nack":          test_nack();
        "two_agents":    test_two_agents();
        "mesh_reset":    test_mesh_reset();

@@ -141,9 +141,13 @@ eco-checks: $(ECO_ODB)
 	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF_VARS) || status=1; \
 	exit $$status
 
+# The two configurations share runs/signoff.csv, so a run that records the
+# ECO's figures gives ECO_SIGNOFF_RUN_FLAGS=--record alone.
+ECO_SIGNOFF_RUN_FLAGS ?= $(SIGNOFF_RUN_FLAGS)
+
 eco-signoff: $(ECO_GDS) eco-handoff
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_RUN_JOBS) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(ECO_SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_RUN_JOBS) --out $(ECO_SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
