@@ -7,11 +7,13 @@ FLOW_BUILD := $(BUILD)/flow
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
 # The stamp holds a hash of every input file (directories are walked) and is
-# rewritten only when that hash changes.
+# rewritten only when that hash changes. Two makes may judge the same stamp
+# at once (make signoff runs both configurations side by side), so each
+# writes a file of its own and moves it into place.
 define stamp
 @mkdir -p $(@D)
-@find $(1) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; find $(1) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 include tools/tools.mk

@@ -290,3 +290,55 @@ takes it to 0xFFFF and then into the saturating branch, 200 more lines must
 leave it there, and after a write it must read 0 and count 20 for the next 10
 lines. The stream takes about 134,000 of the run's cycles. Without the
 saturation the counter reads 0 after the crossing line, which the run reports.
+
+
+Release 1.2 bench
+=================
+
+The bench of release 1.2 is part of the ECO's patch (``eco/bank_predict_en.patch``),
+so that the bench in ``tb/`` goes on testing release 1.1. It was written from
+the interface specification's sections on the bank prediction enables and on
+when a write takes effect, by someone other than the author of the RTL change.
+The model's register state holds all twelve bits of ``CONTROL``, and the
+earlier runs write the bank field wherever they write ``CONTROL``, so that
+every bank keeps predicting where a run expects it.
+
+A monitor follows the register port at each ``reg_clk`` edge and works out the
+landing edge *W* of every write as the specification defines it. The model
+takes the new values from *W*, and the scoreboard judges each lookup on the
+values of its own L3 cycle. The monitor fails the run if a ``mesh_clk`` and a
+``reg_clk`` edge ever coincide. The bench drives the register port one
+nanosecond after the ``reg_clk`` edge, because Verilator, which the sign-off
+uses, applies the nonblocking assignments of a task at once and would make the
+port and the monitor see a request at different edges.
+
+The sign-off takes at most twelve runs, so the four new tests follow two of
+the earlier runs, each after a fresh power-up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - New tests after the run's own
+   * - ``+test=regs``
+     - ``bank_disable``: four confident lines in every bank, each bank
+       disabled alone under one lookup per cycle, with predictions and home
+       requests counted per bank. The disabled bank sends every lookup home
+       and the other seven predict each one to its owner. A parity fault in the
+       disabled bank adds to ``PARITY_ERRORS``, and a line retrained while its
+       bank is disabled predicts its new owner once the bank is enabled again.
+       ``bank_global``: ``predict_en`` at 0 with every bank enabled, and at 1
+       with every bank disabled, both with confident lines present.
+       ``bank_landing``: for every bank, a write that clears its bit and one
+       that sets it, with a lookup of that bank captured in every cycle from
+       *W* - 10 to *W* + 5, each judged against the specification's table.
+       The run fails unless the captures at *W* - 5 to *W* - 2 were made and
+       no lookup stalled.
+   * - ``+test=reg_reset``
+     - ``bank_reset``: the field at a value other than 0xFF before each reset
+       alone, ``reg_rst_n`` in mid-traffic, ``mesh_rst_n`` with traffic that
+       the reset abandons, ``mesh_cold_rst_n`` with nothing in flight, and both
+       mesh resets together, with a register access in the first cycle after
+       each reset ends.
+

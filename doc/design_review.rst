@@ -540,7 +540,11 @@ load.
        lookup to go home.
      - medium
      - The patch carries the bench of release 1.2, written from the
-       specification by someone other than the RTL's author.
+       specification by someone other than the RTL's author. Its first
+       version passed in the simulator but not in the sign-off's Verilator
+       build, where the register port saw a request one ``reg_clk`` edge after
+       the bench's landing monitor, so the bench now drives the port a
+       nanosecond after the edge (``doc/bench.rst``).
      - sign-off ``bench``, ``coverage`` and ``mutants`` of the ECO
        configuration
    * - 6.7
@@ -551,3 +555,15 @@ load.
      - Gates are counted, not paired by name, and a gate enable whose fan-in
        reaches a new register stops the script.
      - ``flow/eco_cones.py``
+   * - 6.8
+     - Found while the counters' saturation was added to the bench, not by
+       the review: the forward tracker's data reader always serves the
+       lowest-numbered ready entry, so under forwards at the full rate a
+       higher entry waits until the stream pauses. One line waited 131,053
+       cycles in a stream of 32,767 lines. The interface specification gives
+       no bound on the latency of a forward.
+     - medium
+     - None in this release, whose RTL is frozen apart from the ECO. The
+       bench reuses no transaction ID while its line waits. A fair reader and
+       a stated bound are left open.
+     - open item

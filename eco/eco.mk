@@ -152,5 +152,8 @@ eco-signoff: $(ECO_GDS) eco-handoff
 	exit $$status
 
 # CI: the ECO configuration's sources, bench, mutants and coverage
-ci-eco-signoff: $(ECO_SRC)/applied $(GRADE_LIB)/SS
+# CI starts it once eco-synth has made the patched copy, and it makes
+# nothing itself, so that it can run beside the other steps.
+ci-eco-signoff:
+	@test -f $(ECO_SRC)/applied || { echo "no patched copy at $(ECO_SRC)"; exit 1; }
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only $(CI_GROUPS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff-ci-eco
