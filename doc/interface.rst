@@ -325,8 +325,8 @@ their reset values.
 
 Like every register, the field is reset by ``mesh_rst_n``, to 0xFF, so that
 ``CONTROL`` reads 0x00000FFF after a mesh reset. ``reg_rst_n`` or
-``mesh_cold_rst_n`` asserted alone leaves it unchanged. A read returns the value last written, or the reset
-value.
+``mesh_cold_rst_n`` asserted alone leaves it unchanged. A read returns the
+value last written, or the reset value.
 
 When a write takes effect
 -------------------------
