@@ -489,8 +489,10 @@ if {$moved > 0} {
 }
 
 # The database keeps the markers of the release's global route, which the
-# report would repeat, so they are dropped first.
+# report would repeat, so they are dropped first, and so is an earlier
+# round's report, which a route without congestion does not overwrite.
 set congestion $stage_out/congestion.rpt
+file delete -force $congestion
 set markers [$block findMarkerCategory "Global route"]
 if {$markers ne "NULL"} {
   odb::dbMarkerCategory_destroy $markers
