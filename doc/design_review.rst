@@ -523,8 +523,7 @@ load.
      - medium
      - The stage sets the release's reserves, drops the release's stored
        markers, and fails on any congested place that a rerouted net passes.
-       The incremental route reports 9 places, the release's own hot spots
-       re-counted, none with a rerouted net.
+       The release run's incremental route left no congested place.
      - ECO stage summary (``eco_overflow``)
    * - 6.5
      - New register names were written with bare brackets, while the

@@ -2,6 +2,140 @@
 Inveruno-CFA releases
 ======================
 
+Release 1.2
+===========
+
+Release 1.2 is commit e0c852e. It adds ``CONTROL[11:4]``, a prediction
+enable for each owner-table bank (interface specification, section Bank
+prediction enables), as an ECO on the routed database of release 1.1. The RTL,
+constraints, synthesis script and layout stages of release 1.1 are unchanged,
+so ``make`` rebuilds release 1.1's database byte for byte, and the change lives
+in ``eco/``: a patch of the RTL, the reference model and the bench that make
+applies to a copy, two rectification modules, and the ECO stage
+``flow/eco_function.tcl`` (plan, section Release 1.2 ECO).
+
+Beside the ECO, the bench target now fails a run whose log holds a failed
+assertion, an ``$error`` or ``BENCH FAIL`` anywhere, with a self-test on three
+such logs, and the counters' saturation branch is covered, so the RTL's
+branches are covered in full.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 34 44
+
+   * - Run
+     - Commit
+     - Command
+     - Verdict
+   * - 045
+     - e0c852e
+     - ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a fresh clone with no
+       ``build/``, both configurations with the release bars
+     - ``SIGNOFF PASS inveruno_cfa_eco: 31 passed; not applicable: antenna,
+       levels, faults`` and ``SIGNOFF PASS inveruno_cfa: 30 passed; not
+       applicable: frozen, antenna, levels, faults``, every own check
+       passing on both
+   * - 044
+     - 0e741c4
+     - ``signoff run signoff/inveruno_cfa_eco.toml --record --only
+       bench,size,placement,routing,power,slack,exceptions,constrained,sdc``
+       on the ECO database of run 043
+     - ``SIGNOFF PARTIAL inveruno_cfa_eco: 9 passed; not applicable:
+       record``; the figures went to ``runs/signoff.csv``
+   * - 043
+     - 9317664
+     - ``make eco-function`` and the whole ECO sign-off on the working tree,
+       with the first version of the bench
+     - ``SIGNOFF FAIL inveruno_cfa_eco: 26 passed; failed: bench, coverage,
+       mutants, gatesim, record``; every layout, timing, deck and logic check
+       passed, the bench failed two runs in Verilator, which 0e741c4 mends,
+       and no figures were recorded yet
+
+The ECO
+-------
+
+=============================  ==========================================
+Figure                         Release 1.2 against release 1.1's database
+=============================  ==========================================
+cells added                    164: 16 registers, 35 cells of their cones,
+                               28 of the two rectification modules, 8 port
+                               buffers and 77 repair buffers
+cells removed                  0
+cells resized                  0
+cells moved                    0
+nets routed again              248 (sign-off's count)
+congested places added         0; the incremental route reported none
+router violations              0
+=============================  ==========================================
+
+Run 043's record gives the ECO's rounds with the lines that decided them.
+
+Against release 1.1
+-------------------
+
+============================  ==================  ==================
+Figure                        Release 1.1         Release 1.2
+============================  ==================  ==================
+setup, ``SS_aged``            +73.6 ps            +73.6 ps
+hold, ``FF_aged``             +9.1 ps             +7.5 ps
+hold, ``FF``                  +9.9 ps             +9.9 ps
+workload power, ``TT``        62.61 mW            62.63 mW
+static IR drop, VDD and VSS   1.56%, 1.55%        1.56%, 1.55%
+die                           46,214 um2          46,213 um2
+utilization, routed           52.04%              52.08%
+SLVT share                    2.19% of 85,569     2.19% of 85,733
+flops, gated share            20,693, 95.2%       20,709, 95.2%
+scan chains                   15 of 1,375/1,376,  15 of 1,376/1,377,
+                              53 on ``reg_clk``   61 on ``reg_clk``
+synthesis cells               51,745              51,797
+routed wire length            630,521 um          633,064 um
+lines, branches covered       926/926, 449/450    928/928, 450/450
+mutants                       30/30, 20/20        30/30, 20/20
+============================  ==================  ==================
+
+The worst hold path at ``FF_aged`` is now the register port's input
+``reg_wdata[3]`` into ``port_wdata[3]``, at +7.5 ps. The eight new
+``port_wdata`` flops joined the gated clock net of that flop, which now
+carries 13 sinks and arrives later. The next are the new ``port_wdata[11:4]``
+inputs and the new scan links into the ``bank_predict_en`` flops, which the
+ECO's hold repair padded to +7.7 ps and more.
+
+Building release 1.1
+--------------------
+
+Release 1.1 builds from this commit too: ``make gds`` and ``make
+base-signoff`` give its database and its sign-off, which the release run
+repeats beside the ECO's. From its own commit, check out 35ae4d2 into a
+folder of its own, link its ``build/`` to an empty scratch folder, and run
+``make signoff SIGNOFF_RUN_FLAGS=--release`` there. Its views stay committed
+in ``views/release_1.1/``.
+
+Open items
+----------
+
+Release 1.2 leaves these open, as the README does:
+
+* the SRAM views are typical only, so macro paths, the SRAM clock lead, the
+  IR drop and power are estimates, with no margin for a real macro faster
+  than its view
+* the DRC deck ran on 100 of the die's 496 windows of the ECO's layout
+* the outline of release 1.1 and the two buffer levels below most gate
+  copies (design review 5.1), and the derated clock tree arcs of the timing
+  models with no read-back against the mean register arrival (5.3)
+* release 1.1's global route leaves 7 places one track over capacity, which
+  the router clears; the ECO's incremental route adds none
+* the forward tracker's reader can keep a higher entry waiting under
+  forwards at the full rate, with no bound in the specification (6.8)
+* the rectification modules are written from the RTL change, since no tool
+  here computes a functional patch; the equivalence checks prove the result
+* the four-state check on the ECO netlist leaves ``scan_out`` out and
+  passes that netlist even with every reset released from time 0, so its
+  bad input is a forced unknown ``reg_error``
+
+
 Release 1.1
 ===========
 

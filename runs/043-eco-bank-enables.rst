@@ -40,9 +40,13 @@ script, passed too; its summary::
    eco: clock_slew_misses 0
    eco: limit_misses 0
 
-The nine congested places of the incremental route are the release's own hot
-spots (at the edges of bank 4 and the staging macros), re-counted from the
-loaded guides; no rerouted net passes any of them. Round 4 read three clock
+The nine congested places that round 5 read are the release's own hot spots
+(at the edges of bank 4 and the staging macros), and no rerouted net passes
+any of them. We found later that they came from round 4's report: a route
+without congestion writes no report, so round 5 read the file that round 4
+had left in the stage's folder. The release run (run 045), in an empty
+folder, reported no congested place, and the stage now deletes an earlier
+report before it routes. Round 4 read three clock
 gate pins on ``clknet_leaf_17_mesh_clk`` at 46.3 ps against the stage's 46 ps;
 that leaf gained no sink and lost no wire, and the release's closure stage
 judges the same pins against the constraints' 50 ps, so round 5 holds only the

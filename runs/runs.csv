@@ -37,4 +37,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 041,35ae4d2,signoff,73.6,0.0,9.1,7,0,14509.9
 042,35ae4d2,signoff,73.6,0.0,9.1,7,0,14509.9
 043,9317664,eco,73.6,0.0,7.5,9,0,14527.1
-044,7a8047b,signoff,73.6,0.0,7.5,9,0,14527.1
+044,0e741c4,signoff,73.6,0.0,7.5,9,0,14527.1
+045,e0c852e,signoff,73.6,0.0,7.5,0,0,14527.1
