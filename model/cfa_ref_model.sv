@@ -57,9 +57,9 @@ package cfa_ref_model;
   localparam logic [7:0] REG_NACKS              = 8'h09;
   localparam logic [7:0] REG_LAST               = 8'h09;
 
-  localparam logic [31:0] CONTROL_RESET   = 32'h0000_000F;
+  localparam logic [31:0] CONTROL_RESET   = 32'h0000_0FFF;
   localparam logic [31:0] THRESHOLD_RESET = 32'h0000_0002;
-  localparam logic [31:0] CONTROL_MASK    = 32'h0000_000F;
+  localparam logic [31:0] CONTROL_MASK    = 32'h0000_0FFF;
   localparam logic [31:0] THRESHOLD_MASK  = 32'h0000_0003;
   localparam logic [31:0] COUNTER_MASK    = 32'h0000_FFFF;
 
@@ -223,15 +223,16 @@ package cfa_ref_model;
     return (^row[31:0]) || (^row[63:32]);
   endfunction
 
-  // Lookup decision: the predicted owner, or -1 for home
+  // Lookup decision: the predicted owner, or -1 for home. CONTROL[11:4] enable each bank.
   function automatic int decide(input logic [63:0] row, input logic [39:0] a,
-                                input logic [3:0] control, input logic [1:0] threshold,
+                                input logic [11:0] control, input logic [1:0] threshold,
                                 input logic [4:0] self_id, input bit initializing);
     int way;
     logic [31:0] entry;
     if (initializing) return -1;
     if (control[3] && row_parity_error(row)) return -1;
     if (!control[0]) return -1;
+    if (!control[4 + int'(bank_of(a))]) return -1;
     way = hit_way(row, tag_of(a));
     if (way < 0) return -1;
     entry = way_of(row, way);

@@ -11,6 +11,7 @@ module cfa_lookup (
   input  logic         scan_en,
   input  logic [4:0]   agent_id,
   input  logic         predict_en,
+  input  logic [7:0]   bank_predict_en,
   input  logic         train_en,
   input  logic         parity_en,
   input  logic [1:0]   threshold,
@@ -344,8 +345,8 @@ module cfa_lookup (
   assign push_row[63:32] = target_one ? new_entry[1] : kept_entry[1];
   assign push_row[31:0] = target_one ? kept_entry[0] : new_entry[0];
 
-  // Prediction, way 0 first
-  assign predict = predict_en & ~l3_init & ~parity_error & (match[0] ? usable[0] : (match[1] & usable[1]));
+  // Prediction, way 0 first. A bank with its enable clear is still read, checked and trained.
+  assign predict = predict_en & bank_predict_en[l3_key[10:8]] & ~l3_init & ~parity_error & (match[0] ? usable[0] : (match[1] & usable[1]));
   assign predicted_owner = match[0] ? way[0][7:3] : way[1][7:3];
 
   // Update queue and write line buffer

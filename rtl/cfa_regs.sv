@@ -11,7 +11,7 @@ module cfa_regs (
   input  logic        port_req,
   input  logic        port_write,
   input  logic [7:0]  port_addr,
-  // Register fields use the low four bits alone
+  // Register fields use the low twelve bits alone
   // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] port_wdata,
   // verilator lint_on UNUSEDSIGNAL
@@ -19,6 +19,7 @@ module cfa_regs (
   output logic        mesh_error,
   output logic [31:0] mesh_rdata,
   output logic        predict_en,
+  output logic [7:0]  bank_predict_en,
   output logic        train_en,
   output logic        ecc_correct_en,
   output logic        parity_en,
@@ -103,6 +104,7 @@ module cfa_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       predict_en <= 1'b1;
+      bank_predict_en <= 8'hff;
       train_en <= 1'b1;
       ecc_correct_en <= 1'b1;
       parity_en <= 1'b1;
@@ -113,6 +115,7 @@ module cfa_regs (
         train_en <= port_wdata[1];
         ecc_correct_en <= port_wdata[2];
         parity_en <= port_wdata[3];
+        bank_predict_en <= port_wdata[11:4];
       end
       if (do_write && port_addr == ADDR_THRESHOLD) begin
         threshold <= port_wdata[1:0];
@@ -182,7 +185,7 @@ module cfa_regs (
 
   always_comb begin
     case (port_addr)
-      ADDR_CONTROL: read_value = {28'd0, parity_en, ecc_correct_en, train_en, predict_en};
+      ADDR_CONTROL: read_value = {20'd0, bank_predict_en, parity_en, ecc_correct_en, train_en, predict_en};
       ADDR_THRESHOLD: read_value = {30'd0, threshold};
       ADDR_STATUS: read_value = {4'd0, epoch, 2'd0, fwd_used, 2'd0, req_used, 7'd0, init_busy};
       ADDR_PARITY_ERRORS: read_value = {16'd0, parity_errors};

@@ -158,6 +158,7 @@ module inveruno_cfa
 
   // Registers
   logic                  predict_en;
+  logic [7:0]            bank_predict_en;
   logic                  train_en;
   logic                  ecc_correct_en;
   logic                  parity_en;
@@ -213,6 +214,7 @@ module inveruno_cfa
     .mesh_error            (mesh_error),
     .mesh_rdata            (mesh_rdata),
     .predict_en            (predict_en),
+    .bank_predict_en       (bank_predict_en),
     .train_en              (train_en),
     .ecc_correct_en        (ecc_correct_en),
     .parity_en             (parity_en),
@@ -260,6 +262,7 @@ module inveruno_cfa
     .scan_en            (scan_en),
     .agent_id           (agent_id),
     .predict_en         (predict_en),
+    .bank_predict_en    (bank_predict_en),
     .train_en           (train_en),
     .parity_en          (parity_en),
     .threshold          (threshold),
