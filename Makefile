@@ -42,7 +42,7 @@ SIGNOFF_JOBS ?= 4
 
 .DELETE_ON_ERROR:
 .PHONY: all place ci-flow early picture check-floorplan check-floorplan-selftest clean-flow FORCE
-.PHONY: cts grt drt eco gds routed-picture check-clock-layers check-clock-layers-selftest signoff base-signoff
+.PHONY: cts grt drt eco gds routed-picture check-clock-layers check-clock-layers-selftest signoff
 .PHONY: ci ci-signoff ci-early ci-netlist ci-equivalence
 
 all: place picture check-floorplan
@@ -186,22 +186,10 @@ check-clock-layers-selftest:
 # Each step runs even when an earlier one fails, and the target fails if any did.
 # The command empties its output folder first, so the run gets one of its own.
 # A release passes SIGNOFF_RUN_FLAGS=--release, the release bars.
-# make signoff runs the released layout's sign-off and the ECO's side by
-# side, each in its own folder.
-SIGNOFF_RUN_JOBS ?= 6
+SIGNOFF_RUN_JOBS ?= 12
 SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
-signoff: $(FINAL_GDS) handoff $(ECO_GDS) eco-handoff $(SCAN_VT_MODELS)
-	@mkdir -p $(BUILD)/signoff
-	@$(MAKE) --no-print-directory base-signoff > $(BUILD)/signoff/base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco-signoff > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
-	status=0; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	grep -h "SIGNOFF \|^MISS\|FAIL" $(BUILD)/signoff/base.log $(BUILD)/signoff/eco.log; \
-	exit $$status
-
-base-signoff: $(FINAL_GDS) handoff
+signoff: $(FINAL_GDS) handoff $(SCAN_VT_MODELS)
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
@@ -220,15 +208,15 @@ base-signoff: $(FINAL_GDS) handoff
 # Continuous integration
 # Every step runs with its output in a log of its own. The sign-off groups
 # on the sources (the bench and its mutants take most of the time) run in
-# the background beside the flow, those of the ECO once its patched copy is
-# made, and so does the early sign-off once the design is placed. CI waits for both at the end. The first failure stops
+# the background beside the flow, and so does the early sign-off once the
+# design is placed. CI waits for both at the end. The first failure stops
 # the run and prints the end of its log. CI runs the flow on to detailed
 # placement, because the keep-out check needs legal cells.
 CI_GROUPS ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS ?= 8
 CI_DIR := $(BUILD)/ci
 CI_NETLIST := $(FLOW_BUILD)/place/$(DESIGN).v
-CI_STEPS := synth eco-synth eco-equivalence ci-flow ci-netlist ci-equivalence check-floorplan check-floorplan-selftest \
+CI_STEPS := synth ci-flow ci-netlist ci-equivalence check-floorplan check-floorplan-selftest \
             check-clock-layers-selftest xcheck xcheck-selftest bench-log-selftest bench-depth48 scan-shift \
             scan-shift-selftest ci-vt-share cell-classes-selftest check-clock-gating-selftest \
             check-utilization-selftest check-pin-order-selftest timing-table-selftest
@@ -249,7 +237,7 @@ if [ "$$(cat $(CI_DIR)/$(1).status)" = 0 ]; then result=pass; else result=FAIL; 
 secs=$$(( $$(date +%s) - $(3) )); $(call ci_report,$(1),$$result,$$secs); \
 if [ $$result = FAIL ]; then \
   tail -n 40 $(CI_DIR)/logs/$(1).log; echo "ci: $(1) failed, log in $(CI_DIR)/logs/$(1).log"; \
-  kill $$signoff_pid $$eco_pid $$early_pid 2> /dev/null; exit 1; fi
+  kill $$signoff_pid $$early_pid 2> /dev/null; exit 1; fi
 endef
 
 ci:
@@ -262,7 +250,6 @@ ci:
 	signoff_start=$$(date +%s); \
 	$(call ci_background,ci-signoff) \
 	signoff_pid=$$!; \
-	eco_pid=""; \
 	early_pid=""; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
@@ -271,12 +258,7 @@ ci:
 	  if [ $$result = FAIL ]; then \
 	    tail -n 40 $(CI_DIR)/logs/$$step.log; \
 	    echo "ci: stopped at $$step, log in $(CI_DIR)/logs/$$step.log"; \
-	    kill $$signoff_pid $$eco_pid $$early_pid 2> /dev/null; exit 1; \
-	  fi; \
-	  if [ $$step = eco-synth ]; then \
-	    eco_start=$$(date +%s); \
-	    $(call ci_background,ci-eco-signoff) \
-	    eco_pid=$$!; \
+	    kill $$signoff_pid $$early_pid 2> /dev/null; exit 1; \
 	  fi; \
 	  if [ $$step = ci-flow ]; then \
 	    early_start=$$(date +%s); \
@@ -286,7 +268,6 @@ ci:
 	done; \
 	$(call ci_wait,ci-early,early_pid,early_start); \
 	$(call ci_wait,ci-signoff,signoff_pid,signoff_start); \
-	$(call ci_wait,ci-eco-signoff,eco_pid,eco_start); \
 	secs=$$(( $$(date +%s) - begin )); $(call ci_report,total,pass,$$secs)
 
 ci-signoff: $(GRADE_LIB)/SS
@@ -323,9 +304,6 @@ include scripts/layout_checks.mk
 
 # Hand-off views, pin-order table and clock picture
 include flow/handoff.mk
-
-# Release 1.2: the ECO on the routed database
-include eco/eco.mk
 
 # SLVT share of the placed design, as CI has no routed one
 ci-vt-share: $(PLACED)

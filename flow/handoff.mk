@@ -45,7 +45,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_TIMING_INPUTS)
 
 # Committed copies of the small views, which the sign-off compares with
 # fresh builds
-VIEWS_DIR ?= views/release_1.1
+VIEWS_DIR ?= views
 HANDOFF_COMMITTED := $(addprefix $(VIEWS_DIR)/,$(notdir $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_MODELS) $(HANDOFF_CONSTRAINTS)))
 
 handoff-views: $(HANDOFF_COMMITTED)

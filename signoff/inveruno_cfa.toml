@@ -6,17 +6,17 @@ synth = "build/synth/inveruno_cfa.v"
 def = "build/flow/final/inveruno_cfa.def"
 gds = "build/flow/final/inveruno_cfa.gds"
 
-# Release 1.1's hand-off views, committed and built again by make handoff
+# Hand-off views, committed and built again by make handoff
 [[rebuilt]]
-committed = "views/release_1.1/*.lef"
+committed = "views/*.lef"
 built = "build/handoff/*.lef"
 
 [[rebuilt]]
-committed = "views/release_1.1/*.lib"
+committed = "views/*.lib"
 built = "build/handoff/*.lib"
 
 [[rebuilt]]
-committed = "views/release_1.1/*.sdc"
+committed = "views/*.sdc"
 built = "build/handoff/*.sdc"
 
 # Workload power at TT, 10% below release 1.0's 77.9 mW on the same

@@ -1,107 +1,0 @@
-{
-  "top": "inveruno_cfa",
-  "files": [
-    "build/eco/src/rtl/cfa_pkg.sv",
-    "build/eco/src/rtl/cfa_chan_rx.sv",
-    "build/eco/src/rtl/cfa_chan_tx.sv",
-    "build/eco/src/rtl/cfa_clock_gate.sv",
-    "build/eco/src/rtl/cfa_fifo.sv",
-    "build/eco/src/rtl/cfa_fwd_tracker.sv",
-    "build/eco/src/rtl/cfa_lookup.sv",
-    "build/eco/src/rtl/cfa_onehot_mux.sv",
-    "build/eco/src/rtl/cfa_owner_table.sv",
-    "build/eco/src/rtl/cfa_pick_first.sv",
-    "build/eco/src/rtl/cfa_reg_port.sv",
-    "build/eco/src/rtl/cfa_regs.sv",
-    "build/eco/src/rtl/cfa_req_tracker.sv",
-    "build/eco/src/rtl/cfa_reset_sync.sv",
-    "build/eco/src/rtl/cfa_secded_dec.sv",
-    "build/eco/src/rtl/cfa_secded_enc.sv",
-    "build/eco/src/rtl/cfa_sram_256x64.sv",
-    "build/eco/src/rtl/cfa_sram_64x21.sv",
-    "build/eco/src/rtl/cfa_sram_64x256.sv",
-    "build/eco/src/rtl/cfa_stage_buffer.sv",
-    "build/eco/src/rtl/cfa_sync.sv",
-    "build/eco/src/rtl/cfa_train_fifo.sv",
-    "build/eco/src/rtl/cfa_update_queue.sv",
-    "build/eco/src/rtl/cfa_write_line_buffer.sv",
-    "build/eco/src/rtl/inveruno_cfa.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "mesh_clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 10,
-      "target_ns": 10
-    }
-  ],
-  "reset": {
-    "port": "mesh_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "mesh_cold_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "inveruno_cfa_tb",
-    "files": [
-      "build/eco/src/model/cfa_ref_model.sv",
-      "build/eco/src/tb/cfa_bench_pkg.sv",
-      "build/eco/src/tb/inveruno_cfa_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=lookup_burst",
-      "+test=forward_burst",
-      "+test=races",
-      "+test=nack",
-      "+test=two_agents",
-      "+test=mesh_reset",
-      "+test=reg_reset",
-      "+test=ecc",
-      "+test=regs",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "build/eco/src/model/cfa_ref_model.sv",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram7_64x256",
-    "fakeram7_64x21"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": null,
-    "sdc": [
-      "constraints/inveruno_cfa.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
