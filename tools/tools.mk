@@ -84,17 +84,5 @@ SIM_LOG_FAILURES := ^(ERROR|FATAL): |\[ProcAssertFail\]
 BENCH_LOG_BAD := $(addprefix tools/log_excerpts/bench_log_bad/,assertion.log error.log bench_fail.log)
 BENCH_LOG_GOOD := tools/log_excerpts/bench_log_good/workload.log
 
-# Synthesis and equivalence of the ECO's patched RTL
-# Both run in the patched copy, whose rtl/ and constraints/ the synthesis
-# script and the equivalence job read from the working folder. The checker
-# refuses paths through links, so it reaches the grade folder by ../..
-ECO_SYNTH_COMMAND ?= cd $(ECO_SRC) && $(GATESYN) $(CURDIR)/tools/synth.tcl ../synth
-ECO_EQCHECK_COMMAND ?= cd $(ECO_SRC) && GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) GRADE_DIR=../../grade \
-  sh $(CURDIR)/tools/eqcheck/run.sh $(realpath $(BUILD))/eco/synth/$(DESIGN).v $(realpath $(BUILD))/eco/synth/hints \
-  $(realpath $(BUILD))/eco/eqcheck
-
 # Four-state check on a routed netlist, with the kit's cell models
 SIM_XCHECK_NETLIST = $(POPPY) sim $(SIM_OPTIONS) --top xcheck_tb $(XCHECK_NETLIST_FILES) $(addprefix -v ,$(SCAN_CELL_MODELS))
-
-# Each ECO rectification module alone, with the release's libraries
-ECO_RECTIFY_COMMAND ?= $(GATESYN) tools/eco_rectify.tcl $< $(patsubst %.sv,eco_%,$(notdir $<)) $@ > $(@:.v=.log) 2>&1
