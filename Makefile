@@ -195,6 +195,8 @@ signoff: $(FINAL_GDS) handoff $(SCAN_VT_MODELS)
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-clock-layers || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist-selftest || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN).v SCAN_CHAIN_LIST=$(ROUTED_CHAINS) || status=1; \
 	$(MAKE) --no-print-directory check-vt-share || status=1; \
 	$(MAKE) --no-print-directory check-utilization || status=1; \

@@ -1,7 +1,7 @@
 # Scan shift and threshold-voltage checks
 # Included at the end of the Makefile, after the flow's targets are defined.
 
-.PHONY: scan-shift scan-shift-selftest check-vt-share check-vt-share-selftest timing-table timing-table-selftest
+.PHONY: scan-shift scan-shift-selftest xcheck-netlist xcheck-netlist-selftest check-vt-share check-vt-share-selftest timing-table timing-table-selftest
 
 SCAN_DIR := $(BUILD)/scan
 SCAN_NETLIST ?= $(CI_NETLIST)
@@ -56,6 +56,56 @@ scan-shift-selftest: $(SCAN_INPUTS)
 	@grep -q "^SCAN FAIL chain $(SCAN_BAD_CHAIN):" $(SCAN_DIR)/selftest/scan_shift.log || \
 	  { echo "scan shift did not name chain $(SCAN_BAD_CHAIN)"; exit 1; }
 	@echo "scan shift failed on the short chain list and named chain $(SCAN_BAD_CHAIN)"
+
+# Four-state check of the routed netlist
+# After the control outputs, the chains are flushed and every scan_out must
+# be known. The chain lengths go in chain order as a plusarg.
+XCHECK_NETLIST ?= $(FINAL)/$(DESIGN).v
+XCHECK_CHAIN_LIST ?= $(ROUTED_CHAINS)
+XCHECK_DIR ?= $(BUILD)/xcheck
+XCHECK_NETLIST_FILES = sim/macros/cfa_sram_fault.sv $(wildcard sim/macros/*.v) $(XCHECK_NETLIST) tb/xcheck_tb.sv
+XCHECK_NETLIST_INPUTS = $(XCHECK_NETLIST) $(XCHECK_CHAIN_LIST) $(SCAN_VT_MODELS) tb/xcheck_tb.sv
+xcheck_lengths = $$(awk '$$1 == "chain" { size[$$2] = $$4; count++ } \
+  END { for (chain = 0; chain < count; chain++) printf "%s%s", (chain ? "," : ""), size[chain] }' $(XCHECK_CHAIN_LIST))
+
+xcheck-netlist: $(XCHECK_NETLIST_INPUTS)
+	@mkdir -p $(XCHECK_DIR)
+	$(SIM_XCHECK_NETLIST) +netlist +scan_lengths=$(xcheck_lengths) > $(XCHECK_DIR)/xcheck_netlist.log 2>&1
+	@grep "^scan: \|^XCHECK" $(XCHECK_DIR)/xcheck_netlist.log
+	@grep -qx "XCHECK PASS" $(XCHECK_DIR)/xcheck_netlist.log
+
+# The check must fail with reg_error held unknown, with scan_in of chain 3
+# left unknown, and with chain 3 given one flop short, naming that chain in
+# the last two. The netlist passes even with every reset released from time
+# 0, so a missing reset is no bad input for it.
+XCHECK_BAD_CHAIN := 3
+
+xcheck-netlist-selftest: $(XCHECK_NETLIST_INPUTS)
+	@mkdir -p $(XCHECK_DIR)/selftest
+	@$(SIM_XCHECK_NETLIST) +netlist +scan_lengths=$(xcheck_lengths) +unknown_error \
+	  > $(XCHECK_DIR)/selftest/unknown_error.log 2>&1 || true
+	@if grep -qx "XCHECK PASS" $(XCHECK_DIR)/selftest/unknown_error.log || \
+	    ! grep -qx "XCHECK FAIL" $(XCHECK_DIR)/selftest/unknown_error.log; then \
+	  echo "four-state check of the netlist did not fail on an unknown reg_error"; exit 1; fi
+	@echo "four-state check of the netlist failed on an unknown reg_error, as it must"
+	@$(SIM_XCHECK_NETLIST) +netlist +scan_lengths=$(xcheck_lengths) +unknown_scan_in=$(XCHECK_BAD_CHAIN) \
+	  > $(XCHECK_DIR)/selftest/unknown_scan_in.log 2>&1 || true
+	@grep "^scan: chain\|^XCHECK" $(XCHECK_DIR)/selftest/unknown_scan_in.log || true
+	@if grep -qx "XCHECK PASS" $(XCHECK_DIR)/selftest/unknown_scan_in.log || \
+	    ! grep -qx "XCHECK FAIL" $(XCHECK_DIR)/selftest/unknown_scan_in.log; then \
+	  echo "four-state check of the netlist did not fail with scan_in[$(XCHECK_BAD_CHAIN)] unknown"; exit 1; fi
+	@grep -q "^scan: chain $(XCHECK_BAD_CHAIN) gives scan_out x" $(XCHECK_DIR)/selftest/unknown_scan_in.log || \
+	  { echo "four-state check of the netlist did not name chain $(XCHECK_BAD_CHAIN)"; exit 1; }
+	@echo "four-state check of the netlist failed with scan_in[$(XCHECK_BAD_CHAIN)] unknown and named chain $(XCHECK_BAD_CHAIN), as it must"
+	@short=$$(echo $(xcheck_lengths) | awk -F, -v OFS=, -v bad=$(XCHECK_BAD_CHAIN) '{ $$(bad + 1) -= 1 } 1'); \
+	  $(SIM_XCHECK_NETLIST) +netlist +scan_lengths=$$short > $(XCHECK_DIR)/selftest/short_chain.log 2>&1 || true
+	@grep "^scan: chain\|^XCHECK" $(XCHECK_DIR)/selftest/short_chain.log || true
+	@if grep -qx "XCHECK PASS" $(XCHECK_DIR)/selftest/short_chain.log || \
+	    ! grep -qx "XCHECK FAIL" $(XCHECK_DIR)/selftest/short_chain.log; then \
+	  echo "four-state check of the netlist did not fail with chain $(XCHECK_BAD_CHAIN) one flop short"; exit 1; fi
+	@grep -q "^scan: chain $(XCHECK_BAD_CHAIN) of [0-9]* flops misses the step" $(XCHECK_DIR)/selftest/short_chain.log || \
+	  { echo "four-state check of the netlist did not name chain $(XCHECK_BAD_CHAIN)"; exit 1; }
+	@echo "four-state check of the netlist failed with chain $(XCHECK_BAD_CHAIN) one flop short and named it, as it must"
 
 # SLVT share
 # The specification allows at most 25% of the standard cells to be SLVT.
