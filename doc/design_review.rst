@@ -566,3 +566,99 @@ load.
        bench reuses no transaction ID while its line waits. A fair reader and
        a stated bound are left open.
      - open item
+
+
+Review of the release 1.3 change
+================================
+
+The round-robin picks of release 1.3 and their bounds were reviewed before any
+RTL was written, by a reviewer who had no part in them, against the
+requirements, the interface specification's section Fair service, the plan and
+the RTL of release 1.2. The cases worked through include the bench's forward
+stream of 32,767 lines with 24 forwards live, a ``NACK`` storm on one request
+entry, the entry after the last one served leaving in the cycle of the pick,
+the last served entry freed and reallocated, each reset alone with the index
+away from its reset value, credits withheld on each stream and class, requests
+at the full rate with every response a ``NACK``, the formulas at
+``TRACKER_DEPTH`` 24, 32 and 48, transaction ID reuse, and the plan's gate
+counts and flop counts. The round robin itself holds in all of them: a freed
+or reallocated entry changes no index, and a wait is passed by each other
+entry at most once. The faults below are in the parts around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 7.1
+     - The plan moves the slot-full test off the ``NACK`` and release picks and
+       lets it enable only the push and the index. In the RTL the one-hot also
+       clears ``pending_nack``, clears ``hold_valid``, frees the entry through
+       ``free_now`` and loads ``release_addr``. With ``rsp_out`` out of credit
+       and two ``NACK`` flits in the slot, a forward entry with
+       ``pending_nack`` is picked on its raw bit, loses ``pending_nack``
+       without a push and never frees, so its requester gets no answer. With
+       the release slot full and a held entry ``done``, the entry frees and
+       its forward is overwritten in ``release_addr``.
+     - high
+     - The plan now says that the gated take drives every use of the pick:
+       push, index, the clears of ``pending_nack`` and ``hold_valid``, the
+       release term of ``free_now`` and the release registers.
+     - bench: a forward answered for every ``SNOOP`` at the end of each run;
+       tests ``fair_nack_slot_full`` (``rsp_out`` credits withheld during
+       ``SNP_MISS`` answers) and ``fair_release_full`` (forward tracker full
+       while held forwards become ready)
+   * - 7.2
+     - The fast path waits while an entry waits for its slot, but
+       ``home_room`` keeps the term ``~home_fast_request``, so a new
+       ``HOME_REQ`` in every cycle blocks the scheduler too. At 24 entries, an
+       entry ``NACK``\ ed at edge *t* with 20 entries free and ``LOCAL_READ``
+       going home at one per cycle sees no push for 20 open cycles, then up to
+       23 others at two cycles each: about 3 + 20 + 2 x 26 = 75 edges against
+       the bound of 55. ``PRED_REQ`` is the same through ``pred_room``.
+     - medium
+     - The plan now sets ``home_room`` to ``home_count != 2 & ~home_fast``
+       and ``pred_room`` likewise.
+     - bench: bound assertions in every run; test ``fair_request_nack_rate``
+       (new requests at the full rate, every response a ``NACK``, both kinds)
+   * - 7.3
+     - The bounds were said to hold under any traffic the interface allows,
+       and are given at ``TRACKER_DEPTH`` 48. The interface allows the beats
+       of a ``DATA`` line out of order, and at 48 entries 32 lines holding
+       beat 0 each leave no fill line for the next beat 0 at the ``dat_in``
+       head, while every beat 1 waits behind it. No line completes and every
+       fill bound is exceeded.
+     - medium
+     - The specification now limits the bounds above 32 entries to lines
+       whose beats arrive back to back, as for full rate and deadlock.
+     - bench at ``TRACKER_DEPTH`` 48: bound assertions with back-to-back
+       beats; test ``fill_beats_out_of_order`` runs only at 32 and below
+   * - 7.4
+     - The counting rule counted credit pulses and flits from no stated
+       origin. A checker counting from the start of the run, after a mesh
+       reset that cut off five announced ``rsp_out`` slots of which two were
+       used, sees three pulses in hand while the agent's counter is 0. With
+       the mesh stop withholding credits for 100 cycles after the reset, every
+       edge counts as open and a correct forward ``NACK`` exceeds its 72.
+     - low
+     - The specification now counts pulses from edge *r*\ +2 and flits from
+       edge *r*, with *r* the latest release of ``mesh_rst_n``.
+     - bench: bound assertions in every run; test ``fair_mesh_reset`` (mesh
+       reset in mid-traffic with credits withheld after it)
+   * - 7.5
+     - The plan adds three levels to every pick (mask and select) and removes
+       two from the ``NACK`` and release paths, so the two worst paths of the
+       block still gain one level. A level costs 15 to 70 ps on those paths
+       and the worst has 47.15 ps, so the plan's own figures do not show that
+       it fits. The reader, request and fill picks gain three levels on an
+       unreported slack above 67 ps.
+     - medium
+     - The plan now states the net gain of one level and that the release 1.3
+       synthesis and route report every pick's path. The bounds do not change
+       with the gate structure.
+     - release 1.3 synthesis and route, setup report through the six pick
+       instances

@@ -552,9 +552,9 @@ entry's ``COMP`` has been taken by the ``rsp_out`` sender, or at once on a
        decides between ``DATA`` and ``NACK``.
    * - released held forward and forwards from ``snp_in`` for the forward
        tracker in one cycle
-     - The released forward enters first. Released forwards enter one at a time,
-       the lowest entry number first, and forwards from ``snp_in`` wait in their
-       arrival order.
+     - The released forward enters first. Released forwards enter one at a time
+       in round-robin order (section Fair service), and forwards from ``snp_in``
+       wait in their arrival order.
    * - ``SNOOP`` of a released held forward and the entry's ``FILL`` beat 1
      - Free, they use different channels. When the ``SNOOP`` reaches the cluster
        first, the cluster answers ``SNP_MISS`` and the requester gets ``NACK``
@@ -719,3 +719,180 @@ Register port
      - Served normally, ``STATUS.init_busy`` reads 1.
    * - counter cleared by a write while an event occurs
      - The counter holds the number of events of that cycle.
+
+
+Fair service
+============
+
+Several entries of a tracker can wait for the same piece of hardware, such as
+the staging buffer's read port or a message slot. Each such pick is a round
+robin. It keeps the number of the entry it served last and serves the first
+waiting entry after it, counting upward and wrapping from the highest entry to
+entry 0. The stored number changes only when the pick is actually taken, so an
+entry that waits is passed over by each other entry at most once. A tracker of
+*N* entries therefore serves every waiting entry within *N* - 1 services of
+others. In this section *N*\ :sub:`r` is ``TRACKER_DEPTH`` (24 as built, 24 to
+48 accepted) and *N*\ :sub:`f` the 32 forward tracker entries.
+
+Picks
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Pick
+     - An entry waits while
+     - The pick is taken when
+   * - forward ``NACK``
+     - its snoop was answered ``SNP_MISS`` and its ``NACK`` has not yet entered
+       the ``NACK`` slot
+     - its ``NACK`` enters the ``NACK`` slot (2 places)
+   * - forward data reader
+     - both ``SNP_DATA`` beats are in the staging buffer's write queue and the
+       reader has not loaded the line
+     - the reader loads the entry, which then reads beat 0 and beat 1
+   * - ``HOME_REQ``
+     - its ``HOME_REQ`` has not entered the ``req_out`` slot: a new request
+       that could not go straight into the slot, or a reissue after a ``NACK``
+     - the scheduler puts its ``HOME_REQ`` into the slot (2 places)
+   * - ``PRED_REQ``
+     - its ``PRED_REQ`` has not entered the ``snp_out`` slot
+     - the scheduler puts its ``PRED_REQ`` into the slot (2 places)
+   * - fill reader
+     - both ``DATA`` beats are in the fill staging buffer and the reader has
+       not loaded the line
+     - the reader loads the entry
+   * - release
+     - it holds a forward and has had a ``NACK``, or its ``COMP`` has been
+       taken by the ``rsp_out`` sender
+     - the forward enters the release slot (1 place)
+
+The ``HOME_REQ`` and ``PRED_REQ`` picks keep one stored number each. When both
+slots have room and entries wait for both, the scheduler serves the two kinds
+in turn. A new request goes straight into its slot, ahead of the scheduler,
+only while no entry waits for that slot. Otherwise it waits with the others, so
+new requests at the full rate cannot keep an older one waiting.
+
+Two picks do not serve waiting entries. The allocation of a free entry or fill
+line takes the lowest free number, and any free one would do. A ``HOME_FWD``
+that matches several entries that can hold it is held by the lowest-numbered of
+them (section One line, lookup and forward). The forward is decided in the
+cycle of that pick, and no entry waits on it, so it needs no bound. The time a
+held forward stays held depends on its entry's request, which the agent does
+not bound.
+
+After ``mesh_rst_n`` every stored number is the highest entry, so entry 0 is
+served first, and every transaction in flight is abandoned (section Resets at
+the pins). A wait that a mesh reset cuts off is not measured. ``reg_rst_n``
+and ``mesh_cold_rst_n`` do not touch the picks.
+
+Bounds
+------
+
+The bounds hold under any traffic that the interface allows: forwards and
+requests at the full rate, every response a ``NACK``, and credits withheld and
+then returned in any pattern. At a ``TRACKER_DEPTH`` above 32 they hold only
+while the two beats of each ``DATA`` line arrive back to back (section
+Flits). Each bound is counted in ``mesh_clk`` edges,
+from the start edge (not counted) to the end edge (counted). An edge at which
+the end event's stream is closed is not counted. A stream is one credit stream
+of an output channel, so ``snp_out`` and ``dat_out`` have one per class. It is
+closed at edge *s* when the credit pulses for it that the agent sampled at
+edges *r*\ +2 to *s* - 3 do not outnumber the flits on it that the mesh stop
+sampled at edges *r* to *s* - 1, where *r* is the latest release of
+``mesh_rst_n`` (section Credits). Those are exactly the edges at which no flit of the
+stream could have been sampled.
+
+Some start events are the credit pulse that returns a flit's slot on an input
+channel. Apart from the slots announced after reset, the pulses on a channel
+return slots in the order in which the flits were sampled, one pulse per flit,
+so the *k*-th pulse after the announcement returns the slot of the *k*-th flit.
+A flit leaves the receive buffer two edges before its pulse is sampled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 22 14 12 12
+
+   * - Pick
+     - Start edge
+     - End edge
+     - Counted stream
+     - Bound
+     - At the built depth
+   * - forward ``NACK``
+     - ``SNP_MISS`` for the entry sampled on ``rsp_in``
+     - its ``NACK`` sampled on ``rsp_out``
+     - ``rsp_out``
+     - 2\ *N*\ :sub:`f` + 8
+     - 72
+   * - forward data reader
+     - credit pulse on ``dat_in`` for the entry's second accepted ``SNP_DATA``
+       beat
+     - its ``DATA`` beat 1 sampled on ``dat_out``
+     - ``dat_out``, network
+     - 10\ *N*\ :sub:`f` + 27
+     - 347
+   * - ``HOME_REQ``, reissue
+     - ``NACK`` for the entry sampled on ``rsp_in`` (one that the entry takes)
+     - the reissued ``HOME_REQ`` sampled on ``req_out``
+     - ``req_out``
+     - 2\ *N*\ :sub:`r` + 7
+     - 55
+   * - ``HOME_REQ``, new request
+     - credit pulse on ``req_in`` for its ``LOCAL_READ``
+     - its ``HOME_REQ`` sampled on ``req_out``
+     - ``req_out``
+     - 2\ *N*\ :sub:`r` + 9
+     - 57
+   * - ``PRED_REQ``
+     - credit pulse on ``req_in`` for its ``LOCAL_READ``
+     - its ``PRED_REQ`` sampled on ``snp_out``
+     - ``snp_out``, network
+     - 2\ *N*\ :sub:`r` + 9
+     - 57
+   * - fill reader
+     - credit pulse on ``dat_in`` for the entry's second accepted ``DATA`` beat
+     - its ``FILL`` beat 1 sampled on ``dat_out``
+     - ``dat_out``, local
+     - 12\ *N*\ :sub:`r` + 28
+     - 316
+
+At ``TRACKER_DEPTH`` 32 the request tracker's bounds are 71, 73, 73 and 412,
+and at 48 they are 103, 105, 105 and 604.
+
+The release pick is bounded in messages rather than cycles. A released forward
+enters the forward tracker only when a forward entry is free, and entries free
+when the cluster has answered, which the agent does not bound. From the start
+edge, either the ``NACK`` for the holding entry sampled on ``rsp_in`` or the
+holding entry's ``COMP`` sampled on ``rsp_out``, at most 2\ *N*\ :sub:`r` + 5
+(53 as built) other ``SNOOP`` flits are sampled on ``snp_out`` before the
+released forward's ``SNOOP``.
+
+The bounds are limits for the worst case, not typical latencies. A lone new
+request's ``HOME_REQ``, for example, is sampled five edges after the credit
+pulse of its ``LOCAL_READ``.
+
+Orders that stay free
+---------------------
+
+Apart from the bounds, the order in which different entries complete is free,
+also for two requests or two forwards of one line. So is the order between
+messages on different channels, for example a ``NACK`` to one requester and a
+``DATA`` line to another, or a ``SNOOP`` and a ``PRED_REQ``. The orders that the
+sections Collisions and ordering and Responses fix stay as they are.
+
+Transaction ID reuse
+--------------------
+
+The agent keys a forward by its own forward entry, never by the requester's
+agent and transaction ID, and it keeps nothing of a forward once the last
+answer has been taken by the sender. A requester may therefore send this agent
+a new ``PRED_REQ``, or have home send a ``HOME_FWD``, with the same agent and
+``txn`` (``req_agent`` and ``req_txn`` for a ``HOME_FWD``) as soon as it has
+sampled the last answer of the earlier forward from this agent: its ``NACK`` on
+``rsp_out`` or its ``DATA`` beat 1 on ``dat_out``. Before that the agent would
+serve both, but their answers carry the same ``dst`` and ``txn`` and cannot be
+told apart, so the interface does not allow it. The agent's own transaction IDs
+are reused when their entry frees, after its ``COMP`` has been taken by the
+``rsp_out`` sender, and carry the epoch across resets.

@@ -1474,3 +1474,210 @@ rectification cells           28     9 for ``res_predict``, 19 for ``mesh_rdata[
 port buffers                  8      ``reg_wdata[11:4]``, unread in release 1.1
 cells removed                 0      the released cones stay in use
 ============================  =====  ==============================================
+
+
+Release 1.3: fair service in the trackers
+=========================================
+
+Release 1.2 served every pick among waiting entries with a fixed-priority
+search for the lowest set bit (``cfa_pick_first``). Under forwards at the full
+rate the forward data reader kept a high entry waiting until the stream paused,
+131,053 cycles in one run of 32,767 lines (design review 6.8). Release 1.3 makes
+six picks round robin and states a bound for each in the interface
+specification, section Fair service.
+
+Design
+------
+
+Each pick (``cfa_pick_round_robin``) remembers the entry it served last, reset
+by the mesh reset to the highest entry. It keeps that position as a mask
+register of the entries above it, one flop an entry, so that no decoder stands
+between the register and the search. Two lowest-set-bit searches run side by
+side, one over the requests under the mask and one over all of them, and the
+masked result wins when it has any bit set. The mask loads only when the pick
+is taken:
+
+================  ==========================  ==============================
+Pick              Instance                    Mask loads on
+================  ==========================  ==============================
+forward ``NACK``  ``cfa_fwd_tracker``         ``nack_push``
+forward reader    ``cfa_fwd_tracker``         ``reader_load`` with ``read_pick_any``
+``HOME_REQ``      ``cfa_req_tracker``         a scheduled push into the home slot
+``PRED_REQ``      ``cfa_req_tracker``         a scheduled push into the pred slot
+fill reader       ``cfa_req_tracker``         ``reader_load`` with ``read_pick_any``
+release           ``cfa_req_tracker``         ``release_pick_any``
+================  ==========================  ==============================
+
+Two changes beyond the picks are needed for the bounds to exist.
+
+* ``u_request_pick`` searches a vector that the slots mask by kind
+  (``request_candidates``, from ``home_room`` and ``pred_room``). With one
+  index for both kinds, a ``PRED_REQ`` served while the home slot is full can
+  set the index just below another home entry each time, so one entry waiting
+  for the home slot can be passed over without end. The pick therefore keeps
+  one index per kind, and when both kinds can go it alternates between them.
+* A new request takes its slot ahead of the scheduler (``home_fast`` and
+  ``pred_fast``). New requests timed to each returned credit would keep a
+  waiting entry out of the slot for as long as other requests complete, so the
+  fast path is taken only while no entry waits for that slot. The scheduler's
+  room then drops the new request term (``home_room`` is
+  ``home_count != 2 & ~home_fast``, ``pred_room`` likewise). Otherwise a new
+  request of the same kind in every cycle would block the fast path and the
+  scheduler together.
+
+The hold pick (``u_hold_pick``) stays a fixed-priority search. It chooses which
+of the entries that match a home-routed forward holds it, in F2, and the
+forward is decided in that same cycle, so no entry waits on it. A round robin
+there would add a register and two gate levels to the F2 decision for no gain,
+and the interface would lose a simple rule. The allocation picks
+(``u_alloc_pick`` in both trackers, ``u_line_pick``) stay as they are.
+
+Why round robin
+---------------
+
+Oldest-first service would give the same worst case, every other entry served
+at most once ahead, but it needs an age matrix of *N*\ (*N* - 1)/2 flops per
+pick, 276 at 24 entries and 496 at 32, about 2,100 flops for the six picks of
+the table, all on the scan chains. The round robin needs one mask register per
+pick, 32 flops in the forward tracker and 24 in the request tracker, 160 in
+all, and one flop for the turn between the two request kinds. An index
+register would need only 34 flops, but its decoder would add two levels ahead
+of the masked search. The
+sustained rates are set by the channels and the staging ports, so service order
+does not change throughput.
+
+Deriving the bounds
+-------------------
+
+The bounds count only edges at which the end event's credit stream is open.
+An output flit that competes with another source on its channel loses at most
+one open cycle to it. The senders are round robin between two sources. A loser
+keeps its credit, so the next cycle is open too, and the winner is not ahead
+in the next one. On ``dat_out`` an urgent staging buffer goes first, but the
+``queue_count`` of a buffer that has just sent is at most 7, so it is never
+urgent two cycles running. Every flit that has to leave ahead of the waiting
+one therefore costs at most two counted cycles.
+
+Forward ``NACK``, worked through at 32 entries. A ``SNP_MISS`` sampled at
+edge *t* is taken from the ``rsp_in`` head in the next cycle, registered at
+*t*\ +1 (``miss_q_valid``) and sets ``pending_nack`` at *t*\ +2. Ahead of the
+entry are at most 2 ``NACK`` flits in the slot and 31 served by the round robin
+before it, so its own is at most the 34th. The slot never empties while the
+entry waits, because the pick refills it in the cycle it pops. The first of
+these flits can be granted in the cycle after *t*\ +2, and the counted edges
+begin with the grant cycle that ends at *t*, so 4 counted edges pass before the
+first grant and each of the 34 flits costs at most 2: 4 + 2 x 34 = 72, that is
+2\ *N*\ :sub:`f` + 8.
+
+``HOME_REQ`` and ``PRED_REQ``. A reissue's ``NACK`` sampled at *t* sets
+``pending_home`` at *t*\ +1. At most 2 flits are in the slot and *N*\ :sub:`r` -
+1 go before the entry. The scheduler pushes one of each kind every second cycle
+at worst, and the channel sends one per open cycle, or one per two on
+``snp_out`` with ``SNOOP`` competing. With 3 edges before the first possible
+grant, the bound is 3 + 2(*N*\ :sub:`r` + 2) = 55 at 24 entries. A new request
+is allocated at L4, two cycles later than a ``NACK`` acts measured from its
+credit pulse, which gives 2\ *N*\ :sub:`r` + 9 = 57 for both kinds.
+
+Data readers. The start is the credit pulse of the second beat, sampled at
+edge *p*, and the beat is in the dispatch register from *p* - 1. The count
+works on the staging port. While the entry waits, every cycle the port is idle
+has an output queue fully reserved (``queue_count`` = 8). Its head has then
+landed, because the oldest of eight reads was taken at least seven cycles
+earlier, so a ``DATA`` or ``FILL`` flit leaves in that cycle or the next.
+Counting every cycle as a read, a write or one of at most two per flit sent:
+
+=============================================  =====================  ==========
+Term                                           Formula                At 32
+=============================================  =====================  ==========
+reads: old line, *N* - 1 lines, own line       2\ *N* + 2             66
+writes of lines in the port during the wait    4\ *N*                 128
+flits sent: queue of 8 and every read, x 2     2(2\ *N* + 10)         148
+reader start, read latency, dispatch cycle     5                      5
+total                                          10\ *N* + 27           347
+=============================================  =====================  ==========
+
+The write term is the loose one. A write is taken in every cycle where a read
+is blocked behind a write to its own word, and the lines written during a wait
+are at most two per other entry (one served before the waiting one, one still
+unserved at the end) plus the waiting line and the line in the reader. The
+fill side adds 2\ *N*\ :sub:`r` + 1 edges in which a run of ``NACK`` training
+updates holds ``DATA`` in the dispatch register (``update_block``, below), for
+12\ *N*\ :sub:`r` + 28 = 316 at 24 entries. A busy port sends one flit every
+two cycles, so the 74 flits of the forward reader's worst case take about 150
+edges. We expect the worst runs to come near that, about half the bound, and
+far below the 131,053 cycles of release 1.2.
+
+Release. A released forward enters the forward tracker only with a free
+forward entry, so its time is not bounded by the agent. Its order is: ahead of
+it are the forward in the release slot, *N*\ :sub:`r` - 1 others of the round
+robin, one forward from the forward queue in each cycle that the release slot
+is empty (one before each pick), up to 2 ``SNOOP`` flits in the snoop slot, one
+on the pins and up to 2 forwards taken while the entry becomes ready, at most
+2\ *N*\ :sub:`r` + 5 = 53 ``SNOOP`` flits.
+
+Logic depth and timing
+----------------------
+
+Gate levels are counted in two-input gates, as the path from the request to
+the one-hot pick and to the index.
+
+=====================  =======  =======  =======  =======
+Pick output            Old, 24  New, 24  Old, 32  New, 32
+=====================  =======  =======  =======  =======
+one-hot                6        9        6        9
+index                  10       13       10       13
+=====================  =======  =======  =======  =======
+
+The new pick adds one level for the mask, which comes straight from its
+register, and two for the select behind the searches.
+
+The routed timing of release 1.2 (``build/flow/grt/setup_paths.rpt``, SS and
+aged) has exactly these picks at its top. The worst path of the block runs
+from ``u_fwd_tracker.u_nack_slot.count[1]`` through the slot-full gate on the
+``NACK`` pick's requests, the pick, seven buffers that spread the one-hot to
+55 multiplexer bits and into ``u_nack_slot.store[1][30]``, at 47.15 ps slack.
+The next is from ``u_req_tracker.predicted[6]`` through the release pick's
+requests and its one-hot buffering to ``release_addr[31]``, at 66.98 ps. The
+ECO database (``build/eco/flow/function/setup_paths.rpt``) shows the same two
+at 48.75 ps and 63.68 ps. The report lists only the ten worst mesh paths, so
+the reader, request and fill picks have more than 67 ps, by an amount not
+reported. The logic cells on these two paths take 15 to 70 ps each, so three
+more levels do not fit in their slack. Both therefore take their gating off
+the pick, as the readers already do. The pick runs on the raw waiting bits
+(``pending_nack``; ``hold_valid & (~predicted | done)``), and the slot-full
+test (``nack_count``, ``release_valid``) gates every use of the pick as a
+take: the push and the index, and also the clear of ``pending_nack``, the
+clear of ``hold_valid``, the release term of ``free_now`` and the loads of
+``release_valid`` and ``release_addr``, ``release_agent`` and
+``release_txn``. An ungated one-hot there would drop a ``NACK`` or a held
+forward while the slot is full. Moving the test removes two levels at the head
+of both paths, so each still gains one level net, which at 15 to 70 ps a level
+is not shown to fit 47 ps. Timing is to be confirmed by the release 1.3
+synthesis and route, which has not been run, with all six picks reported.
+
+Reference model and Murphi models
+---------------------------------
+
+``model/cfa_ref_model.sv`` holds flit fields, hashes, the lookup decision,
+training and the SEC-DED outcome. It models no tracker and no pick order, so
+it needs no change. The service order is checked only through the bounds at
+the ports.
+
+``model/murphi/messages.m`` has one request entry and one forward entry
+(``DEPTH`` and ``FWD_DEPTH`` 1), so it holds no pick among entries, and its
+rules fire in any order. ``model/murphi/pipeline.m`` holds two. It holds a
+forward in the first matching entry, as the hold pick still does, and it
+releases held forwards lowest entry first in its forward tracker intake. At
+its two entries the round robin can release either one first, so that loop
+becomes a choice of any releasing entry (a ruleset over the entry) to cover
+both orders.
+
+Weaknesses found
+----------------
+
+``update_block`` (``cfa_req_tracker``) stays set while ``NACK`` training
+updates arrive in consecutive cycles, and every ``DATA`` beat waits in the
+dispatch register meanwhile. The run is limited by the predicted entries that
+can take a ``NACK``, which gives the 2\ *N*\ :sub:`r` + 1 term of the fill
+bound. The release pick and the forward tracker's intake have no cycle bound,
+only an order bound, because the forward tracker waits on the cluster.
