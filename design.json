@@ -11,6 +11,7 @@
     "rtl/cfa_onehot_mux.sv",
     "rtl/cfa_owner_table.sv",
     "rtl/cfa_pick_first.sv",
+    "rtl/cfa_pick_round_robin.sv",
     "rtl/cfa_reg_port.sv",
     "rtl/cfa_regs.sv",
     "rtl/cfa_req_tracker.sv",

@@ -174,12 +174,22 @@ module cfa_fwd_tracker
   logic [W-1:0]           nack_entry;
   logic [N-1:0]           nack_free;
 
-  cfa_pick_first #(.WIDTH(N), .INDEX_W(W)) u_nack_pick (
-    .request ((nack_count != 2'd2) ? pending_nack : '0),
+  logic nack_pick_any;
+  logic [N-1:0] nack_take;
+
+  // The slot's room enables only the push, so that the count stays off the pick.
+  cfa_pick_round_robin #(.WIDTH(N), .INDEX_W(W)) u_nack_pick (
+    .clk     (clk),
+    .rst     (rst),
+    .request (pending_nack),
+    .take    (nack_push),
     .onehot  (nack_pick),
     .index   (nack_pick_index),
-    .any     (nack_push)
+    .any     (nack_pick_any)
   );
+
+  assign nack_push = nack_pick_any & (nack_count != 2'd2);
+  assign nack_take = nack_push ? nack_pick : '0;
 
   always_comb begin
     nack_pick_addr = '0;
@@ -258,8 +268,11 @@ module cfa_fwd_tracker
   assign reader_load = ~reader_busy | reader_last;
   assign read_take = reader_load ? read_pick : '0;
 
-  cfa_pick_first #(.WIDTH(N), .INDEX_W(W)) u_read_pick (
+  cfa_pick_round_robin #(.WIDTH(N), .INDEX_W(W)) u_read_pick (
+    .clk     (clk),
+    .rst     (rst),
     .request (pending_read),
+    .take    (reader_load),
     .onehot  (read_pick),
     .index   (read_pick_index),
     .any     (read_pick_any)
@@ -388,7 +401,7 @@ module cfa_fwd_tracker
         if (miss_hit[i]) begin
           waiting[i] <= 1'b0;
           pending_nack[i] <= 1'b1;
-        end else if (nack_pick[i]) begin
+        end else if (nack_take[i]) begin
           pending_nack[i] <= 1'b0;
         end
         if (snoop_data_hit[i]) begin

@@ -225,15 +225,27 @@ module cfa_req_tracker
   logic home_fast;
   logic pred_fast;
 
+  // A new request takes its slot directly only while no entry waits for that slot, so that a
+  // stream of new requests can't keep a waiting entry out.
   assign home_fast_request = res_valid & ~res_predict;
   assign pred_fast_request = res_valid & res_predict;
-  assign home_fast = home_fast_request & (home_count != 2'd2);
-  assign pred_fast = pred_fast_request & (pred_count != 2'd2);
+  assign home_fast = home_fast_request & (home_count != 2'd2) & ~(|pending_home);
+  assign pred_fast = pred_fast_request & (pred_count != 2'd2) & ~(|pending_pred);
 
-  // HOME_REQ and PRED_REQ scheduler, for requests that found their slot full and for reissues
+  // HOME_REQ and PRED_REQ scheduler, for requests that found their slot taken and for reissues
+  // Each kind has its own round robin, and the two kinds take turns when both can go, so that
+  // neither kind's pushes pass over an entry of the other.
   logic               home_room;
   logic               pred_room;
-  logic [N-1:0]       request_candidates;
+  logic [N-1:0]       home_onehot;
+  logic [ENTRY_W-1:0] home_index;
+  logic               home_any;
+  logic [N-1:0]       pred_onehot;
+  logic [ENTRY_W-1:0] pred_index;
+  logic               pred_any;
+  logic               home_go;
+  logic               pred_go;
+  logic               last_pred;
   logic [N-1:0]       request_pick;
   logic [ENTRY_W-1:0] request_pick_index;
   logic               request_pick_any;
@@ -244,32 +256,57 @@ module cfa_req_tracker
   logic [N-1:0]       home_pick;
   logic [N-1:0]       pred_pick;
 
-  assign home_room = (home_count != 2'd2) & ~home_fast_request;
-  assign pred_room = (pred_count != 2'd2) & ~pred_fast_request;
-  assign request_candidates = (pending_home & {N{home_room}}) | (pending_pred & {N{pred_room}});
+  assign home_room = (home_count != 2'd2) & ~home_fast;
+  assign pred_room = (pred_count != 2'd2) & ~pred_fast;
 
-  cfa_pick_first #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_request_pick (
-    .request (request_candidates),
-    .onehot  (request_pick),
-    .index   (request_pick_index),
-    .any     (request_pick_any)
+  cfa_pick_round_robin #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_home_pick (
+    .clk     (clk),
+    .rst     (rst),
+    .request (pending_home),
+    .take    (home_go),
+    .onehot  (home_onehot),
+    .index   (home_index),
+    .any     (home_any)
   );
+
+  cfa_pick_round_robin #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_pred_pick (
+    .clk     (clk),
+    .rst     (rst),
+    .request (pending_pred),
+    .take    (pred_go),
+    .onehot  (pred_onehot),
+    .index   (pred_index),
+    .any     (pred_any)
+  );
+
+  assign request_pick_pred = pred_any & pred_room & (~(home_any & home_room) | ~last_pred);
+  assign request_pick_any = (home_any & home_room) | (pred_any & pred_room);
+  assign pred_go = request_pick_pred;
+  assign home_go = request_pick_any & ~request_pick_pred;
+  assign request_pick = request_pick_pred ? pred_onehot : home_onehot;
+  assign request_pick_index = request_pick_pred ? pred_index : home_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_pred <= 1'b0;
+    end else if (request_pick_any) begin
+      last_pred <= request_pick_pred;
+    end
+  end
 
   always_comb begin
     request_pick_addr = '0;
     request_pick_owner = '0;
-    request_pick_pred = 1'b0;
     request_pick_reissue = 1'b0;
     for (int i = 0; i < N; i++) begin
       request_pick_addr = request_pick_addr | ({ADDR_W{request_pick[i]}} & entry_addr[i]);
       request_pick_owner = request_pick_owner | ({AGENT_W{request_pick[i]}} & entry_owner[i]);
-      request_pick_pred = request_pick_pred | (request_pick[i] & pending_pred[i]);
       request_pick_reissue = request_pick_reissue | (request_pick[i] & reissue[i]);
     end
   end
 
-  assign home_pick = request_pick_pred ? '0 : request_pick;
-  assign pred_pick = request_pick_pred ? request_pick : '0;
+  assign home_pick = home_go ? home_onehot : '0;
+  assign pred_pick = pred_go ? pred_onehot : '0;
 
   assign home_push = home_fast | (request_pick_any & ~request_pick_pred);
   assign home_push_data = home_fast ? {1'b0, alloc_index, res_addr} : {request_pick_reissue, request_pick_index, request_pick_addr};
@@ -514,8 +551,11 @@ module cfa_req_tracker
   assign reader_load = ~reader_busy | reader_last;
   assign read_take = reader_load ? read_pick : '0;
 
-  cfa_pick_first #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_read_pick (
+  cfa_pick_round_robin #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_read_pick (
+    .clk     (clk),
+    .rst     (rst),
     .request (pending_read),
+    .take    (reader_load),
     .onehot  (read_pick),
     .index   (read_pick_index),
     .any     (read_pick_any)
@@ -827,23 +867,33 @@ module cfa_req_tracker
   logic [AGENT_W-1:0] release_pick_agent;
   logic [TXN_W-1:0]   release_pick_txn;
 
-  assign release_candidates = release_valid ? '0 : (hold_valid & (~predicted | done));
+  logic [N-1:0]       release_onehot;
+  logic               release_ready_any;
 
-  cfa_pick_first #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_release_pick (
+  // A full release slot enables only the pick's take, so that it stays off the pick.
+  assign release_candidates = hold_valid & (~predicted | done);
+
+  cfa_pick_round_robin #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_release_pick (
+    .clk     (clk),
+    .rst     (rst),
     .request (release_candidates),
-    .onehot  (release_pick),
+    .take    (release_pick_any),
+    .onehot  (release_onehot),
     .index   (release_index),
-    .any     (release_pick_any)
+    .any     (release_ready_any)
   );
+
+  assign release_pick_any = release_ready_any & ~release_valid;
+  assign release_pick = release_valid ? '0 : release_onehot;
 
   always_comb begin
     release_pick_addr = '0;
     release_pick_agent = '0;
     release_pick_txn = '0;
     for (int i = 0; i < N; i++) begin
-      release_pick_addr = release_pick_addr | ({ADDR_W{release_pick[i]}} & entry_addr[i]);
-      release_pick_agent = release_pick_agent | ({AGENT_W{release_pick[i]}} & hold_agent[i]);
-      release_pick_txn = release_pick_txn | ({TXN_W{release_pick[i]}} & hold_txn[i]);
+      release_pick_addr = release_pick_addr | ({ADDR_W{release_onehot[i]}} & entry_addr[i]);
+      release_pick_agent = release_pick_agent | ({AGENT_W{release_onehot[i]}} & hold_agent[i]);
+      release_pick_txn = release_pick_txn | ({TXN_W{release_onehot[i]}} & hold_txn[i]);
     end
   end
 

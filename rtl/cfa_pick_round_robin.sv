@@ -1,0 +1,59 @@
+// Round-robin pick among waiting entries. The search starts at the entry after the one served
+// last, so every waiting entry is served before any other entry is served twice. The served
+// position is kept as a mask of the entries above it, which keeps a decoder off the pick's path.
+module cfa_pick_round_robin #(
+  parameter int WIDTH = 32,
+  parameter int INDEX_W = 6
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic [WIDTH-1:0]   request,
+  input  logic               take,
+  output logic [WIDTH-1:0]   onehot,
+  output logic [INDEX_W-1:0] index,
+  output logic               any
+);
+
+  logic [WIDTH-1:0]   above;
+  logic [WIDTH-1:0]   above_onehot;
+  logic [INDEX_W-1:0] above_index;
+  logic               above_any;
+  logic [WIDTH-1:0]   all_onehot;
+  logic [INDEX_W-1:0] all_index;
+  logic [WIDTH-1:0]   served_and_below;
+
+  cfa_pick_first #(.WIDTH(WIDTH), .INDEX_W(INDEX_W)) u_above (
+    .request (request & above),
+    .onehot  (above_onehot),
+    .index   (above_index),
+    .any     (above_any)
+  );
+
+  cfa_pick_first #(.WIDTH(WIDTH), .INDEX_W(INDEX_W)) u_all (
+    .request (request),
+    .onehot  (all_onehot),
+    .index   (all_index),
+    .any     (any)
+  );
+
+  assign onehot = above_any ? above_onehot : all_onehot;
+  assign index = above_any ? above_index : all_index;
+
+  // Mask of the served entry and those below it
+  always_comb begin
+    served_and_below = onehot;
+    for (int shift = 1; shift < WIDTH; shift = shift * 2) begin
+      served_and_below = served_and_below | (served_and_below >> shift);
+    end
+  end
+
+  // After reset no entry is above the last served one, so entry 0 goes first.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      above <= '0;
+    end else if (take && any) begin
+      above <= ~served_and_below;
+    end
+  end
+
+endmodule
