@@ -52,7 +52,11 @@ The whole set takes about 9 s, against the 40 s that the sign-off allows.
      - Three bursts of 24 back-to-back forwards, the second answered beat 1
        first. Then a full forward tracker answered beat 1 first, with twelve
        more forwards, which fill the forward queue, the intake stages and the
-       ``snp_in`` buffer up to its input register.
+       ``snp_in`` buffer up to its input register. Then credits withheld for
+       300 to 400 cycles on ``dat_out`` (each class), the ``SNOOP`` class of
+       ``snp_out``, ``req_out`` and ``rsp_out`` in turn, under 40 forwards and
+       30 misses, and 40 forwards that reuse one transaction ID as early as
+       the interface allows.
      - 1,569
      - 0.06 s
    * - ``+test=races``
@@ -67,7 +71,10 @@ The whole set takes about 9 s, against the 40 s that the sign-off allows.
        released by the ``NACK`` (second review case 2), a ``NACK`` in HOME,
        memory-only lines (R12), this agent never predicted. Then every entry
        predicted and holding a forward, each getting beat 1, a ``NACK`` and
-       beat 0. Last, a run of 14 ``NACK`` beside eight cache fills.
+       beat 0. Then a run of 14 ``NACK`` beside eight cache fills. Last, a
+       ``NACK`` storm: every entry goes home and home answers each
+       ``HOME_REQ`` with a ``NACK`` six times before the line, while the mesh
+       stop drains at random half speed.
      - 3,044
      - 0.11 s
    * - ``+test=two_agents``
@@ -81,13 +88,17 @@ The whole set takes about 9 s, against the 40 s that the sign-off allows.
      - Mesh reset in mid-traffic with both release orders 16 cycles apart (R5,
        second review case 3), late responses with an old epoch (R6), two resets
        in a row, lookups across the end of table initialization (R9) and the
-       epoch after a cold reset.
+       epoch after a cold reset. Forwards are served before each reset, so
+       that the round-robin picks are away from their reset state, and a
+       request and a forward wait for the first credits after the release.
      - 4,973
      - 0.15 s
    * - ``+test=reg_reset``
-     - Register-port reset during a write and with a request left high, mesh
-       reset during a write, and an access in the first cycle after each reset
-       (R7).
+     - Register-port reset during a write and with a request left high, with
+       misses and forwards in flight, mesh reset during a write, and an access
+       in the first cycle after each reset (R7). Then ``mesh_cold_rst_n``
+       alone, with a register read across it and a request and a forward
+       sampled at the first edge after its release.
      - 1,713
      - 0.06 s
    * - ``+test=ecc``
@@ -125,6 +136,61 @@ own message patterns stand in the tools include, beside its command lines.
 ``make bench-log-selftest``, a CI step, checks this judgement on three logs
 in ``tools/log_excerpts`` that end in ``BENCH PASS`` after a failed
 assertion, an ``$error`` and a ``BENCH FAIL``, and on one good log.
+
+Fair service
+============
+
+The bench checks every bound of the interface specification's section Fair
+service in every run, on every forward and every request. The mesh stop
+already sees each event at the edge at which it is sampled, so the start and
+end events are taken there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Wait
+     - Starts at
+     - Ends at
+   * - forward ``NACK``
+     - ``SNP_MISS`` sampled on ``rsp_in``
+     - its ``NACK`` on ``rsp_out``
+   * - forward reader
+     - credit pulse of the second ``SNP_DATA`` beat on ``dat_in``
+     - ``DATA`` beat 1 on ``dat_out``
+   * - ``HOME_REQ`` reissue
+     - ``NACK`` from the owner or home sampled on ``rsp_in``
+     - the reissued ``HOME_REQ``
+   * - new request
+     - credit pulse of the ``LOCAL_READ`` on ``req_in``
+     - its ``HOME_REQ`` or ``PRED_REQ``
+   * - fill reader
+     - credit pulse of the second ``DATA`` beat on ``dat_in``
+     - ``FILL`` beat 1 on ``dat_out``
+   * - release
+     - ``NACK`` or ``COMP`` of the entry that holds the forward
+     - the forward's ``SNOOP``
+
+For each output credit stream the bench keeps the credit pulses and flits
+counted from the last release of ``mesh_rst_n`` and counts the edges at which
+the stream is open. A wait counts the open edges of the stream that carries
+its end event, and the release counts other ``SNOOP`` flits instead. The
+input credit pulses are matched to the sampled flits in order, after the
+slots announced at reset. A new request's stream is known only when its
+lookup decides, so it fails early only when it has passed its bound on both
+``req_out`` and the network class of ``snp_out``. A wait fails the run as soon
+as its count passes the bound, without waiting for the end event, and a mesh
+reset drops every open wait. Each run prints the number of waits and the
+largest count of each pick.
+
+The ``FWD_CORRECTED`` stream at the end of ``regs`` is the long case. It sends
+a forward whenever the mesh stop holds a ``snp_in`` credit, with no limit on
+the forwards in flight, and eight requesters rotate through all 1,024
+transaction IDs, so an ID comes round after 8,192 forwards. The stream no
+longer skips an ID that is still live: it fails the run instead, since the
+bounds rule that out. On release 1.2 the forward reader's fixed priority
+failed this run at cycle 18,727, the first wait passing 347 edges, and the
+``NACK`` storm of ``nack`` failed the ``HOME_REQ`` bound at cycle 2,727.
 
 Figures
 =======

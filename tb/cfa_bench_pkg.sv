@@ -18,6 +18,7 @@ package cfa_bench_pkg;
     int           request;     // request it answers, or -1
     int           forward;     // forward it starts or answers, or -1
     int           kind;        // what the send means to the model
+    bit           line_end;    // second beat of its line
   endclass
 
   // Outbound flit in a mesh-stop buffer
@@ -37,6 +38,23 @@ package cfa_bench_pkg;
   class RowHistory;
     logic [63:0] base;
     RowUpdate    updates[$];
+  endclass
+
+  // One wait under a fair-service bound. It counts open edges of its stream, or of either of two
+  // streams while the outcome of a lookup is unknown, or SNOOP flits for a release.
+  class Wait;
+    string  what;
+    int     channel;
+    int     class_index;
+    int     other_channel;
+    int     other_class;
+    longint start_edge;
+    longint start_count;
+    longint other_start_count;
+    int     bound;
+    int     pick;
+    bit     done;
+    bit     missed;
   endclass
 
   // Local request from the cluster
@@ -80,6 +98,10 @@ package cfa_bench_pkg;
     RowUpdate     nack_update;
     int           held_forwards;
     int           fill_mode;      // 0 exact data, 1 ECC batch
+    int           home_nacks;     // home answers this many HOME_REQs with NACK first
+    Wait          issue_wait;
+    Wait          reissue_wait;
+    Wait          read_wait;
   endclass
 
   // Forward from a remote requester or from home
@@ -115,6 +137,9 @@ package cfa_bench_pkg;
     logic [255:0] ecc_mask;
     logic [20:0]  ecc_check_mask;
     int           ecc_beat;
+    Wait          nack_wait;
+    Wait          read_wait;
+    Wait          release_wait;
   endclass
 
 endpackage

@@ -153,6 +153,7 @@ module inveruno_cfa_tb;
   function automatic void finish_run();
     if (finished) return;
     finished = 1'b1;
+    report_fair();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else begin
@@ -435,6 +436,190 @@ module inveruno_cfa_tb;
         announce_left[c][k] = 0;
       end
     end
+    clear_fair();
+  endfunction
+
+  // Fair service bounds, counted in edges at which the end event's stream is open. The mesh
+  // stop block runs at the falling edge before edge cycle + 1, so everything it drives or
+  // samples belongs to that edge.
+  localparam int PICK_FWD_NACK   = 0;
+  localparam int PICK_FWD_READ   = 1;
+  localparam int PICK_REISSUE    = 2;
+  localparam int PICK_ISSUE      = 3;
+  localparam int PICK_FILL_READ  = 4;
+  localparam int PICK_RELEASE    = 5;
+  localparam int PICKS           = 6;
+
+  localparam int FWD_NACK_BOUND  = 2 * FWD_DEPTH + 8;
+  localparam int FWD_READ_BOUND  = 10 * FWD_DEPTH + 27;
+  localparam int REISSUE_BOUND   = 2 * TRACKER_DEPTH + 7;
+  localparam int ISSUE_BOUND     = 2 * TRACKER_DEPTH + 9;
+  localparam int FILL_READ_BOUND = 12 * TRACKER_DEPTH + 28;
+  localparam int RELEASE_BOUND   = 2 * TRACKER_DEPTH + 5;
+
+  string  pick_names [PICKS] = '{"forward NACK", "forward reader", "HOME_REQ reissue",
+                                 "new request", "fill reader", "release"};
+  int     pick_bounds [PICKS] = '{FWD_NACK_BOUND, FWD_READ_BOUND, REISSUE_BOUND, ISSUE_BOUND,
+                                  FILL_READ_BOUND, RELEASE_BOUND};
+  longint pick_worst [PICKS];
+  longint pick_waits [PICKS];
+
+  longint open_edges [4][2];
+  longint stream_flits [4][2];
+  longint stream_credits [4][2];
+  longint credit_history [4][2][4];
+  int     in_announce_left [4];
+  InFlit  in_sampled [4][$];
+  longint snoops_out = 0;
+  longint fair_release = -1;
+  Wait    waits [$];
+
+  function automatic void clear_fair();
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        open_edges[c][k] = 0;
+        stream_flits[c][k] = 0;
+        stream_credits[c][k] = 0;
+        for (int i = 0; i < 4; i++) credit_history[c][k][i] = 0;
+      end
+      in_announce_left[c] = slots_of(c);
+      in_sampled[c].delete();
+    end
+    snoops_out = 0;
+    fair_release = -1;
+    waits.delete();
+  endfunction
+
+  // Edge cycle + 1 is open when the credits sampled up to three edges before it outnumber the
+  // flits sampled before it
+  function automatic void count_open_edges();
+    longint edge_number = cycle + 1;
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 2; k++)
+        if (credit_history[c][k][(edge_number - 3) % 4] > stream_flits[c][k]) open_edges[c][k]++;
+  endfunction
+
+  function automatic void record_credits();
+    longint edge_number = cycle + 1;
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 2; k++) credit_history[c][k][edge_number % 4] = stream_credits[c][k];
+  endfunction
+
+  // A release counts SNOOP flits instead of edges
+  function automatic longint stream_count(input int channel, input int class_index);
+    return channel < 0 ? snoops_out : open_edges[channel][class_index];
+  endfunction
+
+  function automatic Wait start_wait(input int pick, input string what, input int channel,
+                                     input int class_index, input int other_channel = -1,
+                                     input int other_class = 0);
+    Wait wait_record = new();
+    wait_record.pick          = pick;
+    wait_record.what          = what;
+    wait_record.channel       = channel;
+    wait_record.class_index   = class_index;
+    wait_record.other_channel = other_channel;
+    wait_record.other_class   = other_class;
+    wait_record.start_edge    = cycle + 1;
+    wait_record.start_count   = stream_count(channel, class_index);
+    if (other_channel >= 0)
+      wait_record.other_start_count = stream_count(other_channel, other_class);
+    wait_record.bound = pick_bounds[pick];
+    waits.push_back(wait_record);
+    return wait_record;
+  endfunction
+
+  function automatic longint waited(input Wait wait_record, input bit other);
+    if (other)
+      return stream_count(wait_record.other_channel, wait_record.other_class)
+             - wait_record.other_start_count;
+    return stream_count(wait_record.channel, wait_record.class_index) - wait_record.start_count;
+  endfunction
+
+  function automatic void miss_bound(input Wait wait_record, input longint count);
+    wait_record.missed = 1'b1;
+    fail($sformatf("%s wait %s from edge %0d exceeds its bound: %0d counted, bound %0d",
+                   pick_names[wait_record.pick], wait_record.what, wait_record.start_edge,
+                   count, wait_record.bound));
+  endfunction
+
+  // Ends a wait at its end event, counted on the stream that carried it
+  function automatic void end_wait(input Wait wait_record, input bit other = 1'b0);
+    longint count;
+    if (wait_record == null || wait_record.done) return;
+    wait_record.done = 1'b1;
+    count = waited(wait_record, other);
+    pick_waits[wait_record.pick]++;
+    if (count > pick_worst[wait_record.pick]) pick_worst[wait_record.pick] = count;
+    if (count > wait_record.bound && !wait_record.missed) miss_bound(wait_record, count);
+  endfunction
+
+  // A wait fails as soon as it passes its bound, without waiting for its end
+  function automatic void check_waits();
+    Wait live [$];
+    foreach (waits[i]) begin
+      longint count;
+      if (waits[i].done) continue;
+      count = waited(waits[i], 1'b0);
+      if (waits[i].other_channel >= 0 && waited(waits[i], 1'b1) < count)
+        count = waited(waits[i], 1'b1);
+      if (count > waits[i].bound && !waits[i].missed) miss_bound(waits[i], count);
+      live.push_back(waits[i]);
+    end
+    waits = live;
+  endfunction
+
+  // The k-th credit pulse after the announcement returns the slot of the k-th flit
+  function automatic void returned_slot(input int c);
+    InFlit item;
+    if (in_announce_left[c] > 0) begin
+      in_announce_left[c]--;
+      return;
+    end
+    if (in_sampled[c].size() == 0) begin
+      fail($sformatf("credit pulse on channel %0d returns no flit", c));
+      return;
+    end
+    item = in_sampled[c].pop_front();
+    case (item.kind)
+      K_LOCAL_READ: begin
+        Request request = request_by_id[item.request];
+        request.issue_wait = start_wait(PICK_ISSUE, $sformatf("for 0x%0h", request.addr), CH_REQ,
+                                        NETWORK, CH_SNP, NETWORK);
+      end
+      K_FILL_BEAT: begin
+        Request request = request_by_id[item.request];
+        if (item.line_end)
+          request.read_wait = start_wait(PICK_FILL_READ, $sformatf("for 0x%0h", request.addr),
+                                         CH_DAT, LOCAL);
+      end
+      K_SNP_BEAT: begin
+        Forward forward = forward_by_id[item.forward];
+        if (item.line_end)
+          forward.read_wait = start_wait(PICK_FWD_READ,
+                                         $sformatf("for 0x%0h to %0d txn 0x%0h", forward.addr,
+                                                   forward.requester, forward.requester_txn),
+                                         CH_DAT, NETWORK);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Forwards held by an entry wait for the release pick from its NACK or its COMP
+  function automatic void start_release(input Request request);
+    foreach (forwards[i]) begin
+      if (!forwards[i].done && forwards[i].sent && !forwards[i].snooped
+          && forwards[i].hold_request == request.id && forwards[i].hold == HOLD_YES
+          && forwards[i].release_wait == null)
+        forwards[i].release_wait = start_wait(PICK_RELEASE,
+                                              $sformatf("for 0x%0h", forwards[i].addr), -1, 0);
+    end
+  endfunction
+
+  function automatic void report_fair();
+    for (int p = 0; p < PICKS; p++)
+      $display("fair service %s: %0d waits, worst %0d of bound %0d", pick_names[p],
+               pick_waits[p], pick_worst[p], pick_bounds[p]);
   endfunction
 
   function automatic void send_in(input int c, input logic [319:0] flit, input longint ready,
@@ -644,6 +829,9 @@ module inveruno_cfa_tb;
         request.reissue_due = 1'b1;
         expect_nacks++;
         request.nack_update = model_train(request.addr, TRAIN_NACK, 5'(request.owner));
+        request.reissue_wait = start_wait(PICK_REISSUE, $sformatf("for 0x%0h", request.addr),
+                                          CH_REQ, NETWORK);
+        start_release(request);
       end
       K_SNP_BEAT: begin
         Forward forward = forward_by_id[item.forward];
@@ -651,8 +839,20 @@ module inveruno_cfa_tb;
         if (forward.beats_in == 1)
           forward.update = model_train(forward.addr, TRAIN_SERVED, forward.requester);
       end
-      K_SNP_MISS: forward_by_id[item.forward].miss_sent = 1'b1;
-      K_HOME_NACK: request_by_id[item.request].reissue_due = 1'b1;
+      K_SNP_MISS: begin
+        Forward forward = forward_by_id[item.forward];
+        forward.miss_sent = 1'b1;
+        forward.nack_wait = start_wait(PICK_FWD_NACK,
+                                       $sformatf("for 0x%0h to %0d txn 0x%0h", forward.addr,
+                                                 forward.requester, forward.requester_txn),
+                                       CH_RSP, NETWORK);
+      end
+      K_HOME_NACK: begin
+        Request request = request_by_id[item.request];
+        request.reissue_due = 1'b1;
+        request.reissue_wait = start_wait(PICK_REISSUE, $sformatf("for 0x%0h", request.addr),
+                                          CH_REQ, NETWORK);
+      end
       default: ;
     endcase
   endfunction
@@ -759,7 +959,10 @@ module inveruno_cfa_tb;
       CH_SNP: begin
         if (flit[127:64] != '0) fail("snp_out flit has nonzero reserved bits");
         if (op == OP_PRED_REQ) check_pred_req(flit);
-        else if (op == OP_SNOOP) check_snoop(flit);
+        else if (op == OP_SNOOP) begin
+          check_snoop(flit);
+          snoops_out++;
+        end
         else fail($sformatf("snp_out carries opcode %0d", op));
       end
       CH_RSP: begin
@@ -835,6 +1038,7 @@ module inveruno_cfa_tb;
         fail($sformatf("HOME_REQ for 0x%0h after a NACK has the reissue bit clear", request.addr));
       void'(take_txn(request, f_txn(flit), "reissued HOME_REQ"));
       settle(request.nack_update);
+      end_wait(request.reissue_wait);
       return;
     end
     if (flit[79] !== 1'b0)
@@ -844,6 +1048,7 @@ module inveruno_cfa_tb;
       return;
     end
     decide_request(request, 1'b0, -1, "HOME_REQ");
+    end_wait(request.issue_wait);
     request.home_seen = 1'b1;
     request.t_request = cycle;
     void'(take_txn(request, f_txn(flit), "HOME_REQ"));
@@ -869,6 +1074,7 @@ module inveruno_cfa_tb;
         fail($sformatf("PRED_REQ for 0x%0h to agent %0d, allowed 0x%0h", request.addr,
                        f_dst(flit), owners));
     end
+    end_wait(request.issue_wait, 1'b1);
     request.owner     = int'(f_dst(flit));
     request.pred_seen = 1'b1;
     request.t_request = cycle;
@@ -909,6 +1115,7 @@ module inveruno_cfa_tb;
     if (request.pred_seen && !request.notice_seen)
       fail($sformatf("COMP for 0x%0h before its NOTICE", request.addr));
     if (request.comp_seen) fail("second COMP");
+    start_release(request);
     request.comp_seen = 1'b1;
     request.t_comp    = cycle;
     request.done      = 1'b1;
@@ -936,6 +1143,7 @@ module inveruno_cfa_tb;
     if (beat != request.fills_out)
       fail($sformatf("FILL beat %0d for 0x%0h out of order", beat, request.addr));
     request.fills_out++;
+    if (beat == 1) end_wait(request.read_wait);
     if (request.fills_out > 2) fail("third FILL flit");
     if (request.fills_out == 2) begin
       fill_lines_done++;
@@ -981,6 +1189,7 @@ module inveruno_cfa_tb;
              && !forward_by_id[forward_owner[entry]].miss_sent)
       fail($sformatf("SNOOP reuses busy forward entry %0d", entry));
     else forward_owner[entry] = forward.id;
+    end_wait(forward.release_wait);
     forward.snooped = 1'b1;
     forward.t_snoop = cycle;
     forward.entry   = 5'(entry);
@@ -1025,6 +1234,7 @@ module inveruno_cfa_tb;
     if (forward.addr != f_addr(flit) || f_src(flit) != SELF)
       fail($sformatf("NACK to %0d has addr 0x%0h src %0d", f_dst(flit), f_addr(flit),
                      f_src(flit)));
+    end_wait(forward.nack_wait);
     free_forward(forward);
   endfunction
 
@@ -1044,6 +1254,7 @@ module inveruno_cfa_tb;
     else if (f_data(flit) != (beat == 0 ? forward.data0 : forward.data1)
              || f_poison(flit) != (beat == 0 ? forward.poison0 : forward.poison1))
       fail($sformatf("DATA beat %0d to %0d has wrong data or poison", beat, f_dst(flit)));
+    if (beat == 1) end_wait(forward.read_wait);
     forward.data_out++;
     if (forward.data_out == 2) begin
       settle(forward.update);
@@ -1122,7 +1333,11 @@ module inveruno_cfa_tb;
     case (f_op(flit))
       OP_HOME_REQ: begin
         request = request_with_txn(f_txn(flit));
-        if (request != null && request.home_answer != ANSWER_HOLD)
+        if (request != null && request.home_nacks > 0) begin
+          request.home_nacks--;
+          send_in(CH_RSP, rsp_flit(OP_NACK, SELF, home_of(request.addr), request.txn,
+                                   request.addr), cycle + 1, K_HOME_NACK, request.id);
+        end else if (request != null && request.home_answer != ANSWER_HOLD)
           schedule_answer(A_FILL, request.id, cycle + request.latency);
       end
       OP_PRED_REQ: begin
@@ -1161,6 +1376,9 @@ module inveruno_cfa_tb;
     OutFlit out_item;
     int pick;
     dut_in_reset = !mesh_rst_n || cycle < dut_release_at + 2;
+    if (!mesh_rst_n) clear_fair();
+    else if (fair_release < 0) fair_release = cycle + 1;
+    count_open_edges();
 
     // Agent outputs
     for (int c = 0; c < 4; c++) begin
@@ -1173,6 +1391,7 @@ module inveruno_cfa_tb;
         else if (agent_credits[c][k] <= 0)
           fail($sformatf("channel %0d class %0d sends without credit", c, k));
         agent_credits[c][k]--;
+        stream_flits[c][k]++;
         check_out(c, out_flit[c]);
         out_item = new();
         out_item.flit = out_flit[c];
@@ -1196,7 +1415,10 @@ module inveruno_cfa_tb;
           fail($sformatf("credit on channel %0d while the agent is in reset", c));
         else if (cycle < dut_release_at + CREDIT_WAIT)
           fail($sformatf("credit on channel %0d %0d cycles after reset", c, cycle - dut_release_at));
-        else in_credit_stage[c] = 1;
+        else begin
+          in_credit_stage[c] = 1;
+          returned_slot(c);
+        end
       end
       if (in_credits[c] > slots_of(c))
         fail($sformatf("agent returned more than %0d credits on channel %0d", slots_of(c), c));
@@ -1234,6 +1456,11 @@ module inveruno_cfa_tb;
             in_sent[c]++;
             last_send[c] = cycle;
             on_send(in_item);
+            if (in_item.kind == K_FILL_BEAT)
+              in_item.line_end = request_by_id[in_item.request].beats_in == 2;
+            if (in_item.kind == K_SNP_BEAT)
+              in_item.line_end = forward_by_id[in_item.forward].beats_in == 2;
+            in_sampled[c].push_back(in_item);
             if (c == CH_DAT) begin
               last_dat_kind = in_item.kind;
               last_dat_beat0 = in_item.kind != K_PLAIN && f_beat(in_item.flit) == 1'b0;
@@ -1262,10 +1489,15 @@ module inveruno_cfa_tb;
           pulse = 1'b1;
           void'(credit_due[c][k].pop_front());
         end
-        if (pulse) agent_credits[c][k]++;
+        if (pulse) begin
+          agent_credits[c][k]++;
+          if (fair_release >= 0 && cycle + 1 >= fair_release + 2) stream_credits[c][k]++;
+        end
         out_credit[c][k] <= pulse;
       end
     end
+    record_credits();
+    check_waits();
 
     if (!ms_in_reset) run_answers();
   end
@@ -1823,8 +2055,39 @@ module inveruno_cfa_tb;
       foreach (batch[i]) wait_forward(batch[i]);
     end
     wait_idle(3000, "forward tracker full");
+    credits_withheld(CH_DAT, NETWORK, 400);
+    credits_withheld(CH_DAT, LOCAL, 400);
+    credits_withheld(CH_SNP, LOCAL, 300);
+    credits_withheld(CH_REQ, NETWORK, 300);
+    credits_withheld(CH_RSP, NETWORK, 300);
+    txn_reuse(40);
     check_counters("forward burst");
     check_status_idle("forward burst");
+  endtask
+
+  // Credits withheld on one stream while forwards and requests run, then returned
+  task automatic credits_withheld(input int c, input int k, input int length);
+    Forward lines [$];
+    Request fills [$];
+    for (int i = 0; i < 40; i++) begin
+      Forward forward = new_forward(OP_PRED_REQ, 5'(16 + i % 8), 10'(700 + i), fresh_addr(31));
+      forward.answer = i % 4 == 3 ? ANSWER_NACK : ANSWER_DATA;
+      issue_forward(forward, cycle + 1);
+      lines.push_back(forward);
+      if (i < 30) begin
+        Request request = new_request(fresh_addr(31));
+        request.latency = rand_range(2, 10);
+        issue_request(request, cycle + 1);
+        fills.push_back(request);
+      end
+    end
+    wait_cycles(20);
+    drain_enable[c][k] = 1'b0;
+    wait_cycles(length);
+    drain_enable[c][k] = 1'b1;
+    foreach (fills[i]) wait_request(fills[i]);
+    foreach (lines[i]) wait_forward(lines[i]);
+    wait_idle(3000, $sformatf("credits withheld on channel %0d class %0d", c, k));
   endtask
 
   // Home-routed forwards around the lookup pipeline and around entry completion,
@@ -2142,6 +2405,7 @@ module inveruno_cfa_tb;
 
     late_nacks();
     nack_run_beside_fills();
+    nack_storm();
 
     wait_idle(5000, "nack");
     check_counters("nack");
@@ -2252,6 +2516,27 @@ module inveruno_cfa_tb;
     if (last_send[CH_RSP] - start > 20) fail("NACK run was not back to back");
     reg_write_check(REG_CONTROL, CONTROL_RESET);
     reg_write_check(REG_THRESHOLD, THRESHOLD_RESET);
+  endtask
+
+  // Every tracker entry waits for home, and home answers each HOME_REQ with a NACK six times
+  // before the line, so the reissues of all entries compete for req_out. The mesh stop drains
+  // at random half speed meanwhile.
+  task automatic nack_storm();
+    Request storm [$];
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      Request request = new_request(fresh_addr(30));
+      request.home_nacks = 6;
+      request.latency = 1;
+      issue_request(request, cycle + 1);
+      storm.push_back(request);
+    end
+    drain_stall_pct = 50;
+    foreach (storm[i]) wait_request(storm[i], 8000);
+    drain_stall_pct = 0;
+    foreach (storm[i])
+      if (storm[i].reissues != 6)
+        fail($sformatf("NACK storm: request %0d reissued %0d times", i, storm[i].reissues));
+    wait_idle(3000, "NACK storm");
   endtask
 
   // A second agent that predicts us while we predict it
@@ -2445,6 +2730,16 @@ module inveruno_cfa_tb;
 
   // Traffic that the next reset abandons
   task automatic start_abandoned_traffic(input int region, ref Request held [$]);
+    Forward served [$];
+
+    // Forwards served first, so that the forward picks have left their reset state
+    for (int i = 0; i < 6; i++) begin
+      Forward forward = new_forward(OP_PRED_REQ, 5'd24, 10'(420 + i), fresh_addr(region));
+      forward.answer = i % 2 ? ANSWER_NACK : ANSWER_DATA;
+      issue_forward(forward, cycle + 1);
+      served.push_back(forward);
+    end
+    foreach (served[i]) wait_forward(served[i]);
     for (int i = 0; i < 12; i++) begin
       Request request = new_request(fresh_addr(region));
       request.home_answer = ANSWER_HOLD;
@@ -2480,6 +2775,7 @@ module inveruno_cfa_tb;
   task automatic test_mesh_reset();
     Request held [$];
     Request first;
+    Forward early;
     logic [3:0] old_epoch;
     logic [39:0] line;
     int boundary = -1;
@@ -2492,15 +2788,22 @@ module inveruno_cfa_tb;
     // The mesh stop leaves reset 16 cycles after the agent, both after the shortest pulse
     mesh_reset(20, 16);
     first = new_request(fresh_addr(11));
+    first.latency = 100;
     issue_request(first, cycle);
+    early = new_forward(OP_PRED_REQ, 5'd24, 10'h1f0, fresh_addr(11));
+    early.answer = ANSWER_HOLD;
+    issue_forward(early, cycle);
     line = fresh_addr(11);
     wait_cycles(CREDIT_WAIT + 4);
-    reg_read_check(REG_STATUS, status_word(1'b1, 1, 0), 1'b0, "during initialization");
+    reg_read_check(REG_STATUS, status_word(1'b1, 1, 1), 1'b0, "during initialization");
     send_stale(held, old_epoch);
     for (int beat = 0; beat < 2; beat++)
       send_in(CH_DAT, dat_flit(OP_DATA, SELF, 5'd12, {epoch, 6'd31}, 1'(beat), 1'b0, 1'b1, '0),
               cycle + 1);
     wait_request(first);
+    early.answer = ANSWER_DATA;
+    schedule_answer(A_SNOOP, early.id, cycle + 1);
+    wait_forward(early);
     if (first.owner != -1) fail("lookup during initialization predicted");
     for (int i = 0; i < 2; i++) begin
       Request request = new_request(line);
@@ -2605,12 +2908,21 @@ module inveruno_cfa_tb;
     logic [31:0] value;
     logic error;
     Request background [$];
+    Forward forwarded [$];
+    Request first;
+    Forward early;
+    longint released;
     wait_init();
     for (int i = 0; i < 20; i++) begin
       Request request = new_request(fresh_addr(14));
+      Forward forward = new_forward(OP_PRED_REQ, 5'(16 + i % 8), 10'(800 + i), fresh_addr(14));
       request.latency = rand_range(20, 200);
       issue_request(request, cycle + 1 + i * 8);
       background.push_back(request);
+      forward.latency = rand_range(10, 150);
+      forward.answer = i % 3 == 2 ? ANSWER_NACK : ANSWER_DATA;
+      issue_forward(forward, cycle + 1 + i * 8);
+      forwarded.push_back(forward);
     end
 
     // Port reset while a write waits for its acknowledge
@@ -2651,6 +2963,7 @@ module inveruno_cfa_tb;
     reg_read(REG_THRESHOLD, value);
     set_register_values(model_control, value[1:0], cycle);
     foreach (background[i]) wait_request(background[i]);
+    foreach (forwarded[i]) wait_forward(forwarded[i]);
 
     // Mesh reset while a write is pending: performed after release
     fork
@@ -2680,11 +2993,52 @@ module inveruno_cfa_tb;
     reg_rst_n <= 1'b0;
     reg_edge(2);
     reg_rst_n <= 1'b1;
-    reg_write_check(REG_THRESHOLD, 32'd3);
+    reg_access(1'b1, REG_THRESHOLD, 32'd3, value, error, 1'b1);
+    if (error !== 1'b0) fail("first write after port reset gives reg_error");
     reg_read_check(REG_THRESHOLD, 32'd3, 1'b0, "first access after port reset");
     wait_init();
     wait_idle(3000, "reg reset");
     check_counters("reg reset");
+
+    // Cold reset alone, with no transaction in flight because the interface allows none, and
+    // a register read across it. Only the epoch clears. A request and a forward are sampled
+    // at the first edge after the release.
+    background.delete();
+    forwarded.delete();
+    for (int i = 0; i < 6; i++) begin
+      Forward forward = new_forward(OP_PRED_REQ, 5'(16 + i % 8), 10'(830 + i), fresh_addr(14));
+      Request request = new_request(fresh_addr(14));
+      forward.answer = i % 2 ? ANSWER_NACK : ANSWER_DATA;
+      issue_forward(forward, cycle + 1);
+      issue_request(request, cycle + 1);
+      forwarded.push_back(forward);
+      background.push_back(request);
+    end
+    foreach (background[i]) wait_request(background[i]);
+    foreach (forwarded[i]) wait_forward(forwarded[i]);
+    wait_idle(3000, "before the cold reset");
+    fork
+      reg_read_check(REG_CONTROL, model_control, 1'b0, "across a cold reset");
+      begin
+        @(posedge mesh_clk);
+        mesh_cold_rst_n <= 1'b0;
+        wait_cycles(6);
+        mesh_cold_rst_n <= 1'b1;
+        epoch = 4'd0;
+        released = cycle;
+        first = new_request(fresh_addr(14));
+        issue_request(first, cycle);
+        early = new_forward(OP_PRED_REQ, 5'd24, 10'h1f1, fresh_addr(14));
+        issue_forward(early, cycle);
+      end
+    join
+    if (!first.sent || !early.sent || first.t_in > released + 1 || early.t_in > released + 1)
+      fail("first request or forward after the cold reset was not sampled at once");
+    wait_request(first);
+    wait_forward(early);
+    reg_read(REG_STATUS, value);
+    if (value[27:24] != 4'd0) fail($sformatf("epoch %0d after a cold reset alone", value[27:24]));
+    wait_idle(3000, "cold reset");
   endtask
 
   // Staging faults: every stored bit of a word, double errors, correction off
@@ -2880,25 +3234,52 @@ module inveruno_cfa_tb;
     return 1'b0;
   endfunction
 
-  // Forward lines from remote requesters, as fast as the agent takes them. Under this load the
-  // agent may keep a line back for a long time, so a transaction ID is skipped while its
-  // requester still waits for it.
+  // Forward lines from remote requesters, as fast as the snp_in credits allow. Eight
+  // requesters each rotate through all 1,024 transaction IDs, so an ID comes round after 8,192
+  // forwards. Within the bounds no forward is that old, and an ID still live when it comes
+  // round is a failure.
+  int stream_number = 0;
+
   task automatic forward_stream(input int count);
     int issued = 0;
-    int number = 0;
+    longint first = -1;
     while (issued < count) begin
-      if (live_forwards() < 24 && inbound[CH_SNP].size() < 2) begin
+      if (inbound[CH_SNP].size() < 2) begin
         Forward forward;
-        while (requester_txn_live(5'(16 + number % 8), 10'(number % 1024))) number++;
-        forward = new_forward(OP_PRED_REQ, 5'(16 + number % 8), 10'(number % 1024),
-                              fresh_addr(28));
+        logic [4:0] requester = 5'(16 + stream_number % 8);
+        logic [9:0] txn = 10'(stream_number / 8);
+        if (requester_txn_live(requester, txn))
+          fail($sformatf("forward stream: ID %0d/0x%0h comes round while its forward is live",
+                         requester, txn));
+        forward = new_forward(OP_PRED_REQ, requester, txn, fresh_addr(28));
         issue_forward(forward, cycle + 1);
+        if (first < 0) first = cycle;
         issued++;
-        number++;
+        stream_number = (stream_number + 1) % 8192;
       end
       @(posedge mesh_clk);
     end
+    if (count >= 1000)
+      $display("forward stream: %0d lines in %0d cycles, %0.2f cycles per line", count,
+               cycle - first, real'(cycle - first) / real'(count));
     wait_idle(3000, "forward stream");
+  endtask
+
+  // One requester reuses one transaction ID for each next forward, sent in the cycle after it
+  // has sampled the last answer of the previous one, which is the earliest that the interface
+  // allows. The answers alternate between DATA and NACK.
+  task automatic txn_reuse(input int count);
+    Forward previous = null;
+    for (int i = 0; i < count; i++) begin
+      Forward forward = new_forward(OP_PRED_REQ, 5'd21, 10'h155, fresh_addr(29));
+      forward.answer = i % 2 ? ANSWER_NACK : ANSWER_DATA;
+      forward.latency = 1;
+      while (previous != null && !previous.done) @(posedge mesh_clk);
+      issue_forward(forward, cycle + 1);
+      previous = forward;
+    end
+    wait_forward(previous);
+    wait_idle(3000, "transaction ID reuse");
   endtask
 
   // Counter saturation. A single-bit fault on every word that the forward buffer reads makes
