@@ -20,7 +20,8 @@ module cfa_pick_round_robin #(
   logic               above_any;
   logic [WIDTH-1:0]   all_onehot;
   logic [INDEX_W-1:0] all_index;
-  logic [WIDTH-1:0]   served_and_below;
+  logic [WIDTH-1:0]   above_from;
+  logic [WIDTH-1:0]   all_from;
 
   cfa_pick_first #(.WIDTH(WIDTH), .INDEX_W(INDEX_W)) u_above (
     .request (request & above),
@@ -39,11 +40,15 @@ module cfa_pick_round_robin #(
   assign onehot = above_any ? above_onehot : all_onehot;
   assign index = above_any ? above_index : all_index;
 
-  // Mask of the served entry and those below it
+  // Entries from each search's first request upward
+  // The next mask is taken from these prefixes, which the searches build anyway, and not from the
+  // one-hot result, which would put a second prefix behind the pick.
   always_comb begin
-    served_and_below = onehot;
+    above_from = request & above;
+    all_from = request;
     for (int shift = 1; shift < WIDTH; shift = shift * 2) begin
-      served_and_below = served_and_below | (served_and_below >> shift);
+      above_from = above_from | (above_from << shift);
+      all_from = all_from | (all_from << shift);
     end
   end
 
@@ -52,7 +57,7 @@ module cfa_pick_round_robin #(
     if (rst) begin
       above <= '0;
     end else if (take && any) begin
-      above <= ~served_and_below;
+      above <= above_any ? (above_from << 1) : (all_from << 1);
     end
   end
 
