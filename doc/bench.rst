@@ -183,6 +183,39 @@ as its count passes the bound, without waiting for the end event, and a mesh
 reset drops every open wait. Each run prints the number of waits and the
 largest count of each pick.
 
+The cases below are aimed at one pick each. Each prints its own waits at that
+pick and fails when none of them counted more than 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Case
+     - Run
+     - What it does
+   * - ``credits_withheld`` on ``rsp_out``
+     - ``forward_burst``
+     - ``SNP_MISS`` answers while ``rsp_out`` has no credit, so the ``NACK``
+       slot is full and forward entries wait (forward ``NACK``)
+   * - ``fair_release_full``
+     - ``nack``
+     - every request entry holds a forward while all 32 forward entries are
+       busy, and the held forwards become ready by ``COMP`` or ``NACK``
+       (release)
+   * - ``fair_request_nack_rate``
+     - ``nack``
+     - 160 new requests at the full rate of ``req_in``, half to predicted
+       lines, every one answered ``NACK`` first (``HOME_REQ`` and new request)
+   * - ``fill_beats_out_of_order``
+     - ``races``
+     - the beats of 24 lines in a shuffled order, beat 1 first in every other
+       line (fill reader)
+   * - ``fair_mesh_reset``
+     - ``mesh_reset``
+     - a mesh reset with ``rsp_out`` credits left at the agent, then the
+       ``rsp_out`` announcement withheld for 150 cycles while forwards are
+       answered ``SNP_MISS`` (forward ``NACK``)
+
 The ``FWD_CORRECTED`` stream at the end of ``regs`` is the long case. It sends
 a forward whenever the mesh stop holds a ``snp_in`` credit, with no limit on
 the forwards in flight, and eight requesters rotate through all 1,024

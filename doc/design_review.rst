@@ -609,9 +609,8 @@ entry at most once. The faults below are in the parts around it.
        push, index, the clears of ``pending_nack`` and ``hold_valid``, the
        release term of ``free_now`` and the release registers.
      - bench: a forward answered for every ``SNOOP`` at the end of each run;
-       tests ``fair_nack_slot_full`` (``rsp_out`` credits withheld during
-       ``SNP_MISS`` answers) and ``fair_release_full`` (forward tracker full
-       while held forwards become ready)
+       ``credits_withheld`` on ``rsp_out`` (run ``forward_burst``) and
+       ``fair_release_full`` (run ``nack``)
    * - 7.2
      - The fast path waits while an entry waits for its slot, but
        ``home_room`` keeps the term ``~home_fast_request``, so a new
@@ -623,8 +622,9 @@ entry at most once. The faults below are in the parts around it.
      - medium
      - The plan now sets ``home_room`` to ``home_count != 2 & ~home_fast``
        and ``pred_room`` likewise.
-     - bench: bound assertions in every run; test ``fair_request_nack_rate``
-       (new requests at the full rate, every response a ``NACK``, both kinds)
+     - bench: bound assertions in every run; ``fair_request_nack_rate`` (run
+       ``nack``) loads both picks, but the old room term stays within the
+       bounds at 24 entries, so no run fails on it
    * - 7.3
      - The bounds were said to hold under any traffic the interface allows,
        and are given at ``TRACKER_DEPTH`` 48. The interface allows the beats
@@ -636,7 +636,8 @@ entry at most once. The faults below are in the parts around it.
      - The specification now limits the bounds above 32 entries to lines
        whose beats arrive back to back, as for full rate and deadlock.
      - bench at ``TRACKER_DEPTH`` 48: bound assertions with back-to-back
-       beats; test ``fill_beats_out_of_order`` runs only at 32 and below
+       beats; ``fill_beats_out_of_order`` (run ``races``) runs only at 32 and
+       below
    * - 7.4
      - The counting rule counted credit pulses and flits from no stated
        origin. A checker counting from the start of the run, after a mesh
@@ -647,8 +648,8 @@ entry at most once. The faults below are in the parts around it.
      - low
      - The specification now counts pulses from edge *r*\ +2 and flits from
        edge *r*, with *r* the latest release of ``mesh_rst_n``.
-     - bench: bound assertions in every run; test ``fair_mesh_reset`` (mesh
-       reset in mid-traffic with credits withheld after it)
+     - bench: bound assertions in every run; ``fair_mesh_reset`` (run
+       ``mesh_reset``)
    * - 7.5
      - The plan adds three levels to every pick (mask and select) and removes
        two from the ``NACK`` and release paths, so the two worst paths of the

@@ -463,6 +463,9 @@ module inveruno_cfa_tb;
                                   FILL_READ_BOUND, RELEASE_BOUND};
   longint pick_worst [PICKS];
   longint pick_waits [PICKS];
+  longint case_worst [PICKS];
+  longint case_waits [PICKS];
+  longint case_loaded [PICKS];
 
   longint open_edges [4][2];
   longint stream_flits [4][2];
@@ -551,6 +554,9 @@ module inveruno_cfa_tb;
     count = waited(wait_record, other);
     pick_waits[wait_record.pick]++;
     if (count > pick_worst[wait_record.pick]) pick_worst[wait_record.pick] = count;
+    case_waits[wait_record.pick]++;
+    if (count > 1) case_loaded[wait_record.pick]++;
+    if (count > case_worst[wait_record.pick]) case_worst[wait_record.pick] = count;
     if (count > wait_record.bound && !wait_record.missed) miss_bound(wait_record, count);
   endfunction
 
@@ -614,6 +620,22 @@ module inveruno_cfa_tb;
         forwards[i].release_wait = start_wait(PICK_RELEASE,
                                               $sformatf("for 0x%0h", forwards[i].addr), -1, 0);
     end
+  endfunction
+
+  // Wait counts of one case. A case that targets a pick fails unless some of its waits there
+  // counted more than one edge or SNOOP, since it would not load the pick otherwise.
+  function automatic void start_case();
+    for (int p = 0; p < PICKS; p++) begin
+      case_worst[p] = 0;
+      case_waits[p] = 0;
+      case_loaded[p] = 0;
+    end
+  endfunction
+
+  function automatic void end_case(input string name, input int pick);
+    $display("%s: %s %0d waits, %0d above 1, worst %0d of bound %0d", name, pick_names[pick],
+             case_waits[pick], case_loaded[pick], case_worst[pick], pick_bounds[pick]);
+    if (case_loaded[pick] == 0) fail($sformatf("%s leaves the %s pick unloaded", name, pick_names[pick]));
   endfunction
 
   function automatic void report_fair();
@@ -2059,7 +2081,9 @@ module inveruno_cfa_tb;
     credits_withheld(CH_DAT, LOCAL, 400);
     credits_withheld(CH_SNP, LOCAL, 300);
     credits_withheld(CH_REQ, NETWORK, 300);
+    start_case();
     credits_withheld(CH_RSP, NETWORK, 300);
+    end_case("credits_withheld rsp_out", PICK_FWD_NACK);
     txn_reuse(40);
     check_counters("forward burst");
     check_status_idle("forward burst");
@@ -2270,6 +2294,7 @@ module inveruno_cfa_tb;
       foreach (batch[i]) send_fill_beat_at(batch[i], 1, cycle + 1);
       foreach (batch[i]) wait_request(batch[i]);
     end
+    fill_beats_out_of_order();
 
     // Two updates to one set, one and two cycles apart
     for (int spacing = 1; spacing <= 2; spacing++) begin
@@ -2309,6 +2334,44 @@ module inveruno_cfa_tb;
     wait_idle(5000, "races");
     check_counters("races");
     check_status_idle("races");
+  endtask
+
+  // The beats of every entry's line in a shuffled order, beat 1 first in every other line, so
+  // that lines complete in no order of their entries and several wait for the fill reader.
+  // The interface bounds this only up to a tracker depth of 32.
+  task automatic fill_beats_out_of_order();
+    Request batch [$];
+    int order [$];
+    bit sent [int];
+    longint start;
+    if (TRACKER_DEPTH > 32) return;
+    start_case();
+    for (int i = 0; i < BATCH_LINES; i++) begin
+      Request request = new_request(fresh_addr(9));
+      request.home_answer = ANSWER_HOLD;
+      issue_request(request, cycle + 1);
+      batch.push_back(request);
+    end
+    foreach (batch[i]) while (!batch[i].home_seen) @(posedge mesh_clk);
+    for (int i = 0; i < 2 * BATCH_LINES; i++) order.push_back(i / 2);
+    order.shuffle();
+    foreach (batch[i]) begin
+      batch[i].home_answer = ANSWER_DATA;
+      batch[i].supplier = home_of(batch[i].addr);
+      batch[i].from_cache = 1'b0;
+    end
+
+    // A line's first turn in the shuffle sends its first beat, the second turn the other
+    start = cycle + 1;
+    foreach (order[n]) begin
+      int line = order[n];
+      int first = line % 2;
+      send_fill_beat_at(batch[line], sent[line] ? 1 - first : first, start);
+      sent[line] = 1'b1;
+    end
+    foreach (batch[i]) wait_request(batch[i]);
+    wait_idle(3000, "fill beats out of order");
+    end_case("fill_beats_out_of_order", PICK_FILL_READ);
   endtask
 
   // NACK reissue, held forwards released on NACK, lines that never predict
@@ -2406,6 +2469,8 @@ module inveruno_cfa_tb;
     late_nacks();
     nack_run_beside_fills();
     nack_storm();
+    fair_release_full();
+    fair_request_nack_rate();
 
     wait_idle(5000, "nack");
     check_counters("nack");
@@ -2537,6 +2602,111 @@ module inveruno_cfa_tb;
       if (storm[i].reissues != 6)
         fail($sformatf("NACK storm: request %0d reissued %0d times", i, storm[i].reissues));
     wait_idle(3000, "NACK storm");
+  endtask
+
+  // Every request entry predicted and holding a forward while the forward tracker is full, so
+  // the forward released first waits in the release slot and the others wait for the pick.
+  // Even entries are released by their COMP and odd ones by a NACK. The cluster then answers
+  // the snoops that fill the forward tracker one at a time, and each freed entry takes one
+  // released forward.
+  task automatic fair_release_full();
+    logic [39:0] lines [$];
+    Request batch [$];
+    Forward held [$];
+    Forward blockers [$];
+    start_case();
+    train_rows(BATCH_LINES, 60, 5'd13, lines);
+    foreach (lines[i]) begin
+      Request request = new_request(lines[i]);
+      request.pred_answer = ANSWER_HOLD;
+      request.latency = 2;
+      issue_request(request, cycle + 1 + i);
+      batch.push_back(request);
+    end
+    foreach (batch[i]) while (!batch[i].decided) @(posedge mesh_clk);
+    foreach (batch[i]) begin
+      Forward forward;
+      if (batch[i].owner != 13) fail($sformatf("release case: line %0d not predicted", i));
+      forward = new_forward(OP_HOME_FWD, 5'(16 + i % 8), 10'(448 + i), batch[i].addr);
+      issue_forward(forward, cycle + 1 + i);
+      held.push_back(forward);
+    end
+    wait_cycles(80);
+    foreach (held[i])
+      if (held[i].snooped || held[i].hold != HOLD_YES)
+        fail($sformatf("release case: forward %0d not held", i));
+
+    // Forward tracker full
+    for (int i = 0; i < FWD_DEPTH; i++) begin
+      Forward forward = new_forward(OP_PRED_REQ, 5'(16 + i % 8), 10'(480 + i), fresh_addr(32));
+      forward.answer = ANSWER_HOLD;
+      forward.latency = 2;
+      issue_forward(forward, cycle + 1);
+      blockers.push_back(forward);
+    end
+    foreach (blockers[i]) while (!blockers[i].snooped) @(posedge mesh_clk);
+    reg_read_check(REG_STATUS, status_word(1'b0, BATCH_LINES, FWD_DEPTH), 1'b0,
+                   "both trackers full");
+
+    // Held forwards become ready
+    foreach (batch[i]) begin
+      if (i % 2) begin
+        batch[i].pred_answer = ANSWER_NACK;
+        send_in(CH_RSP, rsp_flit(OP_NACK, SELF, 5'd13, batch[i].txn, batch[i].addr), cycle + 1,
+                K_OWNER_NACK, batch[i].id);
+      end else begin
+        release_answer(batch[i]);
+      end
+    end
+    wait_cycles(150);
+    foreach (held[i])
+      if (held[i].snooped) fail($sformatf("release case: forward %0d snooped into a full tracker", i));
+    foreach (blockers[i]) begin
+      blockers[i].answer = ANSWER_DATA;
+      schedule_answer(A_SNOOP, blockers[i].id, cycle + 1 + 6 * i);
+    end
+    foreach (blockers[i]) wait_forward(blockers[i]);
+    foreach (held[i]) wait_forward(held[i]);
+    foreach (batch[i]) wait_request(batch[i]);
+    wait_idle(3000, "release with the forward tracker full");
+    reg_write_check(REG_CONTROL, CONTROL_RESET);
+    reg_write_check(REG_THRESHOLD, THRESHOLD_RESET);
+    end_case("fair_release_full", PICK_RELEASE);
+  endtask
+
+  // New requests at the full rate of req_in, with every answer a NACK first. Predicted lines get
+  // a NACK from the owner and then one from home, the others one or two from home, so reissues
+  // of both kinds wait while new requests reach their slots. Training is off, so the predicted
+  // lines stay predicted.
+  task automatic fair_request_nack_rate();
+    logic [39:0] lines [$];
+    Request stream [$];
+    int issued = 0;
+    start_case();
+    train_rows(16, 200, 5'd12, lines);
+    while (issued < 160) begin
+      if (inbound[CH_REQ].size() < 2) begin
+        Request request = null;
+        if (issued % 2 == 0) begin
+          foreach (lines[i])
+            if (request == null && !address_busy(lines[i])) request = new_request(lines[i]);
+        end
+        if (request == null) request = new_request(fresh_addr(33));
+        request.pred_answer = ANSWER_NACK;
+        request.home_nacks = 1 + issued % 3 / 2;
+        request.latency = 1;
+        issue_request(request, cycle + 1);
+        stream.push_back(request);
+        issued++;
+      end
+      @(posedge mesh_clk);
+    end
+    foreach (stream[i]) wait_request(stream[i], 8000);
+    wait_idle(3000, "requests at full rate with NACK");
+    reg_write_check(REG_CONTROL, CONTROL_RESET);
+    reg_write_check(REG_THRESHOLD, THRESHOLD_RESET);
+    end_case("fair_request_nack_rate", PICK_REISSUE);
+    end_case("fair_request_nack_rate", PICK_ISSUE);
   endtask
 
   // A second agent that predicts us while we predict it
@@ -2858,6 +3028,57 @@ module inveruno_cfa_tb;
       expect_lookup(fresh_addr(13), -1, "first request after power-up");
     end
     wait_idle(3000, "mesh reset");
+    fair_mesh_reset();
+  endtask
+
+  // Mesh reset in mid-traffic with five or more rsp_out slots in use and some credits left at
+  // the agent. The mesh stop then withholds its rsp_out announcement for 150 cycles while new
+  // forwards are answered SNP_MISS. Counted from the start of the run, the credits left over
+  // from before the reset would open every edge of these waits, and each NACK would pass its
+  // bound.
+  task automatic fair_mesh_reset();
+    Request held [$];
+    Forward lines [$];
+    Request fills [$];
+    start_case();
+    start_abandoned_traffic(15, held);
+    drain_enable[CH_RSP][NETWORK] = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      Forward forward = new_forward(OP_PRED_REQ, 5'd26, 10'(512 + i), fresh_addr(15));
+      forward.answer = ANSWER_NACK;
+      forward.latency = 1 + i % 3;
+      issue_forward(forward, cycle + 1);
+      lines.push_back(forward);
+    end
+    foreach (lines[i]) wait_forward(lines[i]);
+    if (agent_credits[CH_RSP][NETWORK] == 0 || agent_credits[CH_RSP][NETWORK] > MS_SLOTS - 5)
+      fail($sformatf("mesh reset case: agent holds %0d rsp_out credits before the reset",
+                     agent_credits[CH_RSP][NETWORK]));
+    lines.delete();
+    mesh_reset(20, 0);
+    announce_left[CH_RSP][NETWORK] = 0;
+    for (int i = 0; i < 16; i++) begin
+      Forward forward = new_forward(OP_PRED_REQ, 5'd27, 10'(544 + i), fresh_addr(16));
+      forward.answer = i % 4 == 3 ? ANSWER_DATA : ANSWER_NACK;
+      forward.latency = 1 + i % 4;
+      issue_forward(forward, cycle + 1);
+      lines.push_back(forward);
+      if (i < 4) begin
+        Request request = new_request(fresh_addr(16));
+        issue_request(request, cycle + 1);
+        fills.push_back(request);
+      end
+    end
+    wait_cycles(CREDIT_WAIT + 150);
+    foreach (lines[i])
+      if (lines[i].answer == ANSWER_NACK && (!lines[i].miss_sent || lines[i].done))
+        fail($sformatf("mesh reset case: forward %0d answered before rsp_out had a credit", i));
+    announce_left[CH_RSP][NETWORK] = MS_SLOTS;
+    foreach (lines[i]) wait_forward(lines[i]);
+    foreach (fills[i]) wait_request(fills[i]);
+    wait_init();
+    wait_idle(3000, "mesh reset with rsp_out withheld");
+    end_case("fair_mesh_reset", PICK_FWD_NACK);
   endtask
 
   // Lookups every other cycle to one row across the end of initialization. A lookup whose
