@@ -16,6 +16,9 @@ hold_trunk_layers
 use_extraction_rules
 set block [ord::get_db_block]
 
+# A route without congestion writes no report, so the reports of an earlier
+# run in this folder are deleted first, or they would be counted again.
+file delete -force $stage_out/congestion.rpt $stage_out/congestion_after_repair.rpt
 global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $stage_out/congestion.rpt -allow_congestion
 

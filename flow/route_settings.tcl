@@ -70,8 +70,14 @@ set hold_buffer_percent 30
 set hold_setup_margin 40
 
 # Global route
-# Layer capacity kept back for the detailed router, lowest layers most
-set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
+# Layer capacity kept back for the detailed router, lowest layers most.
+# M6 keeps every track. The supply stacks under each M9 strap take M4 and
+# M6 tracks in every gcell column they pass, and over the macros M6 is the
+# only horizontal layer. The router cuts whole tracks, so any cut on M6
+# costs those columns one more track a gcell. Nearly every place over
+# capacity lay there. No pin lies on M6, so the detailed router needs no
+# room kept there.
+set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0 M7 0.15}
 set route_congestion_iterations 60
 set grt_setup_margin 10
 set grt_hold_margin 8
