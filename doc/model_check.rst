@@ -154,8 +154,10 @@ Contents
 
 One rule is one ``mesh_clk`` cycle. Its parameters are the inputs of that
 cycle: a ``LOCAL_READ`` at L0 for one of two lines, predicted or not, a
-training update, a ``HOME_FWD`` captured at ``snp_in`` and the completion of
-one tracker entry. The bank has one set, so every lookup and update collides.
+training update, a ``HOME_FWD`` captured at ``snp_in``, the completion of one
+tracker entry, the entry at which the release search starts, and whether the
+forward tracker is busy. The bank has one set, so every lookup and update
+collides.
 
 .. list-table:: Tables of the pipeline model
    :header-rows: 1
@@ -203,7 +205,14 @@ match on a completing entry to the forward tracker, hold in the entry being
 allocated, let the forward ride with the L3 lookup, or else send it to the
 forward tracker. The forward tracker takes one forward per cycle. The forward
 riding with the L4 lookup goes first, then a released held forward, then
-``snp_in``, which waits in its input register when it loses.
+``snp_in``, which waits in its input register when it loses. Held forwards are
+released in round-robin order. The entry at which the search starts is a
+parameter of the clock rule, so every cycle may release either entry first.
+In a cycle where the forward tracker is busy it takes nothing from the release
+slot or ``snp_in``, so a released forward stays in its entry and the ``snp_in``
+forward waits, as it does in the design behind a full forward queue with its
+credit withheld. The rider is still taken, because the design's forward queue
+always has room for it.
 
 Checks
 ------
@@ -222,17 +231,63 @@ What it leaves out
 
 - Hashing, parity, the confidence and way choice, table initialization and
   L0, L5 and L6.
-- More than one completion per cycle, and a full forward tracker.
+- More than one completion per cycle.
+- The forward tracker's entries. A full forward tracker is covered as the busy
+  input, which the model may set in any cycle and for any number of cycles,
+  but not as the result of the forwards that the tracker has taken.
 - The intake registers F0 and F1 and the forward queue. The model compares a
-  forward in the cycle after capture and hands the forward that travelled with
-  an L3 lookup to the forward tracker first.
+  forward in the cycle after capture, and a forward that the busy forward
+  tracker refuses waits at ``snp_in`` at once, as in the design once the queue
+  is full. The forward that travelled with an L3 lookup goes to the forward
+  tracker first, even when it is busy.
 - A full training FIFO taking the L1 slot from a lookup.
 - Messages: entries complete at a free choice of the model.
+- The other round-robin picks (forward ``NACK``, forward data reader,
+  ``HOME_REQ``, ``PRED_REQ`` and fill reader) and every bound of the interface
+  specification, section Fair service. Neither model holds two entries that
+  wait for these picks, and the bench asserts the bounds.
+
+Release order
+-------------
+
+Before release 1.3 the model released held forwards lowest entry first. Two
+held forwards wait to be released in the same cycle only when the forward
+tracker refuses intake. A rider alone never causes it, because a rider that is
+not held allocates a home entry, which never holds a forward. Without the busy
+input, the free start entry therefore doubled the rules fired and added no
+state, and a probe assertion that entry 1 is never released while entry 0 waits
+passed.
+
+With the busy input the same probe assertion, added to a copy of the model,
+fails after 47,128 states in 7 s. In its trace entry 0 completes in a busy
+cycle and keeps its held forward, and in the next cycle entry 1 completes with
+the search starting at entry 1, so entry 1 is released while entry 0 waits.
+The round-robin order is thus reached. The probe is not part of ``make model``.
+
+.. list-table:: Pipeline run by release behaviour
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (s)
+   * - lowest entry first
+     - 60,372
+     - 2,306,025
+     - 16
+   * - round robin
+     - 60,372
+     - 4,612,050
+     - 31
+   * - round robin, busy forward tracker
+     - 75,276
+     - 10,726,020
+     - 72
 
 Results
 =======
 
-The table lists the final run of ``make model``. A configuration marked with a
+The table lists the final run of ``make model``, made for release 1.3. A configuration marked with a
 switch restores one behaviour of the first plan, or an alternative that we
 considered, and must give the counterexample shown.
 
@@ -248,67 +303,68 @@ considered, and must give the counterexample shown.
      - messages, one entry
      - no error
      - 2,317,345
-     - 131
+     - 158
    * - ``messages_depth2``
      - messages, two entries, one fill line
      - no error
      - 683,339
-     - 42
+     - 44
    * - ``pipeline``
      - pipeline
      - no error
-     - 60,372
-     - 19
+     - 75,276
+     - 72
    * - ``r1_direct_on_req``
      - ``OLD_DIRECT_ON_REQ``
      - deadlock
-     - 2,692
+     - 1,263
      - 0
    * - ``case2_hold_after_nack``
      - ``OLD_HOLD_AFTER_NACK``
      - deadlock
-     - 1,613
-     - 0
+     - 20,230
+     - 1
    * - ``nack_dropped_in_home``
      - ``OLD_NACK_DROPPED_IN_HOME``
      - deadlock
-     - 26,956
+     - 70,738
      - 0
    * - ``r11_fill_by_line``
      - ``OLD_FILL_BY_LINE``, two entries
      - deadlock
-     - 4,033
+     - 18,169
      - 0
    * - ``comp_after_fill``
      - ``OLD_COMP_AFTER_FILL``, two entries
      - second notice before completion
-     - 13,738,939
-     - 132
+     - 6,343,091
+     - 61
    * - ``r10_wlb_only``
      - ``OLD_WLB_ONLY``
      - lookup reads a stale row
-     - 8,814
+     - 7,428
      - 1
    * - ``r10_no_inflight``
      - ``OLD_NO_INFLIGHT``
      - lookup reads a stale row
-     - 6,885
-     - 0
+     - 9,198
+     - 1
    * - ``r2_hold_in_freeing_entry``
      - ``OLD_HOLD_IN_FREEING_ENTRY``
      - no held forward in a free entry
-     - 6,124
-     - 0
+     - 13,593
+     - 1
    * - ``r3_no_lookup_compare``
      - ``OLD_NO_LOOKUP_COMPARE``
      - home forward overtakes a predicted request
-     - 705
+     - 2,433
      - 0
 
 Most of the time of the long message runs goes into the liveness check after
 the state space has been explored. The runs use four threads, so a run with a
 counterexample can stop at a different trace, with a different state count,
-from one run to the next. The traces below are those of the final run.
+from one run to the next. The traces below were found in earlier runs of the
+same configurations, and each is kept as a directed case.
 
 Counterexamples
 ===============
@@ -403,9 +459,9 @@ the model, the entry says so.
    different lines to interleave on ``dat_in``, and the interface specification
    requires the two beats of a line back to back instead. Line staging under
    that rule rests on ``make bench-depth48``.
-#. The forward tracker takes a released held forward first, one at a time by
-   entry number, and then the forward queue, which keeps the arrival order of
-   ``snp_in``. A forward that travelled with an L3 lookup that was not predicted
+#. The forward tracker takes a released held forward first, one at a time in
+   round-robin order, and then the forward queue, which keeps the arrival order
+   of ``snp_in``. A forward that travelled with an L3 lookup that was not predicted
    enters that queue like any other. The pipeline model hands it to the forward
    tracker first instead, which changes only the order in which forwards enter.
 #. The L3 bypass covers rows formed at L3 while the read is in L1 or L2. A

@@ -160,8 +160,14 @@ end;
 
 -- One rule is one mesh_clk cycle. The parameters are this cycle's inputs:
 -- a lookup at L0 (0 none, else line and prediction), a training update,
--- a forward captured at snp_in and an entry completing.
-ruleset lookup_in: 0..2*LINES; update_in: 0..SETS; forward_in: 0..LINES; complete_in: 0..DEPTH do
+-- a forward captured at snp_in, an entry completing, the entry where the
+-- release round robin starts (free, so every pointer value is covered) and a
+-- busy forward tracker. A busy forward tracker takes nothing from the release
+-- slot or snp_in, so the snp_in forward waits in its input register as it
+-- does behind a full forward queue. The rider is still taken, because the
+-- forward queue always has room for it.
+ruleset lookup_in: 0..2*LINES; update_in: 0..SETS; forward_in: 0..LINES; complete_in: 0..DEPTH;
+        release_first: entry_t; forward_tracker_busy: boolean do
 rule "clock"
   (complete_in = 0 | tracker[complete_in - 1].state = E_PRED | tracker[complete_in - 1].state = E_HOME)
   & (update_in = 0 | issued < UPDATES)
@@ -184,6 +190,7 @@ var write_done: boolean;
 var next_l1: stage_t;
 var free_slot: 0..DEPTH;
 var first: boolean;
+var releasing: entry_t;
 begin
   completing := complete_in > 0;
   was_pred := false;
@@ -266,11 +273,15 @@ begin
   endif;
 
   -- forward tracker intake: rider, then release, then snp_in
-  for e: entry_t do
-    if tracker[e].state = E_RELEASE & tracker[e].held & !intake_taken then
-      tracker[e].held := false;
-      tracker[e].state := E_FREE;
-      undefine tracker[e].line;
+  if forward_tracker_busy then
+    intake_taken := true;
+  endif;
+  for offset: entry_t do
+    releasing := (release_first + offset) % DEPTH;
+    if tracker[releasing].state = E_RELEASE & tracker[releasing].held & !intake_taken then
+      tracker[releasing].held := false;
+      tracker[releasing].state := E_FREE;
+      undefine tracker[releasing].line;
       intake_taken := true;
     endif;
   endfor;
