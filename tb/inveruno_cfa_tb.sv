@@ -144,11 +144,20 @@ module inveruno_cfa_tb;
 
   always @(posedge mesh_clk) cycle <= cycle + 1;
 
+  // A failure only raises a flag for the run's end, because the simulator copies a function into
+  // every place that calls it, and fail() is called from about 600.
+  bit stop_requested = 1'b0;
+
   function automatic void fail(input string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors >= MAX_ERRORS) finish_run();
+    if (errors >= MAX_ERRORS) stop_requested = 1'b1;
   endfunction
+
+  initial begin
+    wait (stop_requested);
+    finish_run();
+  end
 
   function automatic void finish_run();
     if (finished) return;
@@ -4157,6 +4166,36 @@ module inveruno_cfa_tb;
   endtask
 
   // Run
+  // Each test runs in an initial block of its own, started by its step. With every test called from
+  // one block, the simulator built a single routine of half a million lines, which the C++
+  // compiler had not finished after 25 minutes.
+  typedef enum int {
+    STEP_NONE,
+    STEP_WORKLOAD,
+    STEP_LOOKUP_BURST,
+    STEP_FORWARD_BURST,
+    STEP_RACES,
+    STEP_NACK,
+    STEP_TWO_AGENTS,
+    STEP_MESH_RESET,
+    STEP_REG_RESET,
+    STEP_ECC,
+    STEP_REGS,
+    STEP_RANDOM,
+    STEP_DEPTH48,
+    STEP_BANK_DISABLE,
+    STEP_BANK_GLOBAL,
+    STEP_BANK_LANDING,
+    STEP_BANK_RESET
+  } step_t;
+
+  step_t active_test = STEP_NONE;
+
+  task automatic run_test(input step_t step);
+    active_test = step;
+    wait (active_test == STEP_NONE);
+  endtask
+
   initial begin
     for (int i = 0; i < 64; i++) entry_owner[i] = -1;
     for (int i = 0; i < FWD_DEPTH; i++) forward_owner[i] = -1;
@@ -4166,37 +4205,134 @@ module inveruno_cfa_tb;
     void'($urandom(seed));
     power_up(test_name == "mesh_reset" ? 0 : 1);
     case (test_name)
-      "workload":      test_workload();
-      "lookup_burst":  test_lookup_burst();
-      "forward_burst": test_forward_burst();
-      "races":         test_races();
-      "nack":          test_nack();
-      "two_agents":    test_two_agents();
-      "mesh_reset":    test_mesh_reset();
+      "workload":      run_test(STEP_WORKLOAD);
+      "lookup_burst":  run_test(STEP_LOOKUP_BURST);
+      "forward_burst": run_test(STEP_FORWARD_BURST);
+      "races":         run_test(STEP_RACES);
+      "nack":          run_test(STEP_NACK);
+      "two_agents":    run_test(STEP_TWO_AGENTS);
+      "mesh_reset":    run_test(STEP_MESH_RESET);
       "reg_reset": begin
-        test_reg_reset();
+        run_test(STEP_REG_RESET);
         then_fresh("bank_reset");
-        test_bank_reset();
+        run_test(STEP_BANK_RESET);
       end
-      "ecc":           test_ecc();
+      "ecc":           run_test(STEP_ECC);
       "regs": begin
-        test_regs();
+        run_test(STEP_REGS);
         then_fresh("bank_disable");
-        test_bank_disable();
+        run_test(STEP_BANK_DISABLE);
         then_fresh("bank_global");
-        test_bank_global();
+        run_test(STEP_BANK_GLOBAL);
         then_fresh("bank_landing");
-        test_bank_landing();
+        run_test(STEP_BANK_LANDING);
       end
-      "random":        test_random();
-      "depth48":       test_depth48();
-      "bank_disable":  test_bank_disable();
-      "bank_global":   test_bank_global();
-      "bank_landing":  test_bank_landing();
-      "bank_reset":    test_bank_reset();
+      "random":        run_test(STEP_RANDOM);
+      "depth48":       run_test(STEP_DEPTH48);
+      "bank_disable":  run_test(STEP_BANK_DISABLE);
+      "bank_global":   run_test(STEP_BANK_GLOBAL);
+      "bank_landing":  run_test(STEP_BANK_LANDING);
+      "bank_reset":    run_test(STEP_BANK_RESET);
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
+  end
+
+  // Tests
+  initial forever begin
+    wait (active_test == STEP_WORKLOAD);
+    test_workload();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_LOOKUP_BURST);
+    test_lookup_burst();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_FORWARD_BURST);
+    test_forward_burst();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_RACES);
+    test_races();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_NACK);
+    test_nack();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_TWO_AGENTS);
+    test_two_agents();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_MESH_RESET);
+    test_mesh_reset();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_REG_RESET);
+    test_reg_reset();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_ECC);
+    test_ecc();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_REGS);
+    test_regs();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_RANDOM);
+    test_random();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_DEPTH48);
+    test_depth48();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_BANK_DISABLE);
+    test_bank_disable();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_BANK_GLOBAL);
+    test_bank_global();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_BANK_LANDING);
+    test_bank_landing();
+    active_test = STEP_NONE;
+  end
+
+  initial forever begin
+    wait (active_test == STEP_BANK_RESET);
+    test_bank_reset();
+    active_test = STEP_NONE;
   end
 
   // Watchdog
