@@ -246,13 +246,12 @@ module cfa_req_tracker
   logic               home_go;
   logic               pred_go;
   logic               last_pred;
-  logic [N-1:0]       request_pick;
-  logic [ENTRY_W-1:0] request_pick_index;
   logic               request_pick_any;
-  logic [ADDR_W-1:0]  request_pick_addr;
-  logic [AGENT_W-1:0] request_pick_owner;
   logic               request_pick_pred;
-  logic               request_pick_reissue;
+  logic [ADDR_W-1:0]  home_pick_addr;
+  logic               home_pick_reissue;
+  logic [ADDR_W-1:0]  pred_pick_addr;
+  logic [AGENT_W-1:0] pred_pick_owner;
   logic [N-1:0]       home_pick;
   logic [N-1:0]       pred_pick;
 
@@ -283,8 +282,6 @@ module cfa_req_tracker
   assign request_pick_any = (home_any & home_room) | (pred_any & pred_room);
   assign pred_go = request_pick_pred;
   assign home_go = request_pick_any & ~request_pick_pred;
-  assign request_pick = request_pick_pred ? pred_onehot : home_onehot;
-  assign request_pick_index = request_pick_pred ? pred_index : home_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -294,24 +291,28 @@ module cfa_req_tracker
     end
   end
 
+  // Each kind reads its entry through a multiplexer of its own, so that the turn between the two
+  // kinds only enables the pushes and stays off the data.
   always_comb begin
-    request_pick_addr = '0;
-    request_pick_owner = '0;
-    request_pick_reissue = 1'b0;
+    home_pick_addr = '0;
+    home_pick_reissue = 1'b0;
+    pred_pick_addr = '0;
+    pred_pick_owner = '0;
     for (int i = 0; i < N; i++) begin
-      request_pick_addr = request_pick_addr | ({ADDR_W{request_pick[i]}} & entry_addr[i]);
-      request_pick_owner = request_pick_owner | ({AGENT_W{request_pick[i]}} & entry_owner[i]);
-      request_pick_reissue = request_pick_reissue | (request_pick[i] & reissue[i]);
+      home_pick_addr = home_pick_addr | ({ADDR_W{home_onehot[i]}} & entry_addr[i]);
+      home_pick_reissue = home_pick_reissue | (home_onehot[i] & reissue[i]);
+      pred_pick_addr = pred_pick_addr | ({ADDR_W{pred_onehot[i]}} & entry_addr[i]);
+      pred_pick_owner = pred_pick_owner | ({AGENT_W{pred_onehot[i]}} & entry_owner[i]);
     end
   end
 
   assign home_pick = home_go ? home_onehot : '0;
   assign pred_pick = pred_go ? pred_onehot : '0;
 
-  assign home_push = home_fast | (request_pick_any & ~request_pick_pred);
-  assign home_push_data = home_fast ? {1'b0, alloc_index, res_addr} : {request_pick_reissue, request_pick_index, request_pick_addr};
-  assign pred_push = pred_fast | (request_pick_any & request_pick_pred);
-  assign pred_push_data = pred_fast ? {alloc_index, res_addr, res_owner} : {request_pick_index, request_pick_addr, request_pick_owner};
+  assign home_push = home_fast | home_go;
+  assign home_push_data = home_fast ? {1'b0, alloc_index, res_addr} : {home_pick_reissue, home_index, home_pick_addr};
+  assign pred_push = pred_fast | pred_go;
+  assign pred_push_data = pred_fast ? {alloc_index, res_addr, res_owner} : {pred_index, pred_pick_addr, pred_pick_owner};
 
   // Outgoing request flits
   logic               home_reissue;
