@@ -659,7 +659,13 @@ Scan is full scan in 16 chains. Chains never mix clocks. Chain 15 holds the
 out. In RTL ``scan_out`` is tied to 0. The chains are first stitched by
 location after global placement, and then again after the clock tree, clock
 leaf by clock leaf, so that most links join two flops under one clock buffer
-(see Hold repair below).
+(see Hold repair below). A chain never ends on a synchronizer's first stage,
+nor on a flop whose output reaches an output port through buffers and
+inverters alone. The ``scan_out`` port hangs on the last flop's output net,
+so in that case it shares a functional output's net, and the block's timing
+model then loads that output with ``scan_out``'s load table. In the first
+release 1.3 layout, ``reg_ack``'s flop ended chain 15, and the model gave
+``reg_ack`` 467 ps from ``reg_clk`` where the path takes 296 ps.
 
 SRAM clock
 ----------
@@ -882,6 +888,12 @@ spacing to a wide shape and one track). The clock-tree stage moves its root
 buffer across to the pin's x, so that the pin's net runs in on M7 and drops to
 its loads in via stacks. ``reg_clk`` stays an M7 pin of signal width, because
 its 100 MHz tree is small. Both are clock pins in the abstract.
+
+The global placer keeps the band 5 um deep in front of the south row at most
+half full (a soft blockage with a density limit). The nets of the 115 pins
+spread sideways there to their cells, and with the band full the global route
+of release 1.3 found one or two places one track over capacity within 4 um
+of the row.
 
 Power grid
 ----------
@@ -1516,6 +1528,13 @@ Two changes beyond the picks are needed for the bounds to exist.
   set the index just below another home entry each time, so one entry waiting
   for the home slot can be passed over without end. The pick therefore keeps
   one index per kind, and when both kinds can go it alternates between them.
+* The two kinds read their entries through multiplexers of their own
+  (address and reissue bit for ``HOME_REQ``, address and owner for
+  ``PRED_REQ``). With one multiplexer shared by both, the turn between the
+  kinds stood between each pick and the slot it fills, and the path from the
+  ``PRED_REQ`` pick's mask into the home slot was the block's worst, 24 ps at
+  ``SS_aged`` after the closure stage of the first layout. The turn now only
+  enables the pushes. The second multiplexer costs about 370 cells.
 * A new request takes its slot ahead of the scheduler (``home_fast`` and
   ``pred_fast``). New requests timed to each returned credit would keep a
   waiting entry out of the slot for as long as other requests complete, so the

@@ -552,11 +552,42 @@ proc output_net {inst} {
 }
 set report [open $stage_out/scan_chains.txt w]
 puts $report "# chain clock length scan_in scan_out, then the flops from scan_in to scan_out"
+# A flop whose output reaches an output port through buffers and inverters
+# alone doesn't end a chain either. The scan_out port would share that net,
+# and the block's timing model then loads the functional output with the
+# scan_out port's load table: reg_ack, whose flop ended chain 15, came out
+# 170 ps late in the model.
+proc drives_port {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [lsearch -exact $seen $net] >= 0} {
+      continue
+    }
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp $::buffer_master_pattern [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
 set chain 0
 foreach flops $chains {
   set last [expr {[llength $flops] - 1}]
   for {set i $last} {$i > 0} {incr i -1} {
-    if {![string match $sync_first_stage_pattern [[lindex $flops $i] getName]]} {
+    set inst [lindex $flops $i]
+    if {![string match $sync_first_stage_pattern [$inst getName]] && ![drives_port $inst]} {
       break
     }
   }

@@ -76,8 +76,11 @@ set hold_setup_margin 40
 # only horizontal layer. The router cuts whole tracks, so any cut on M6
 # costs those columns one more track a gcell. Nearly every place over
 # capacity lay there. No pin lies on M6, so the detailed router needs no
-# room kept there.
-set route_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0 M7 0.15}
+# room kept there. Every later place over capacity was horizontal too, in
+# gcells where the stacks' M4 pads had already taken tracks, so M2 and M4
+# keep back less (0.45 and 0.15, from 0.5 and 0.25). The detailed router
+# still ends with no violation.
+set route_adjustments {M2 0.45 M3 0.35 M4 0.15 M5 0.2 M6 0 M7 0.15}
 set route_congestion_iterations 60
 set grt_setup_margin 10
 set grt_hold_margin 8

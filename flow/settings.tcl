@@ -60,6 +60,11 @@ set tap_distance 24
 set pin_layers {M5 M7}
 set pin_pitch 0.2
 set south_pin_spacing 0.3
+# The band in front of the south pin row is kept half empty, so that the
+# nets of about 110 pins at 0.3 um can spread sideways to their cells. Full,
+# it left one or two places over capacity within 4 um of the row.
+set pin_band_depth 5.0
+set pin_band_density 50
 
 # Power grid
 # M9 straps run north to south every 2.7 um, alternating VDD and VSS, so that
