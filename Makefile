@@ -203,6 +203,7 @@ signoff: $(FINAL_GDS) handoff $(SCAN_VT_MODELS)
 	$(MAKE) --no-print-directory check-clock-gating || status=1; \
 	$(MAKE) --no-print-directory cell-classes || status=1; \
 	$(MAKE) --no-print-directory timing-table || status=1; \
+	$(MAKE) --no-print-directory pick-paths || status=1; \
 	$(MAKE) --no-print-directory check-pin-order || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status

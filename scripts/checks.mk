@@ -1,7 +1,7 @@
 # Scan shift and threshold-voltage checks
 # Included at the end of the Makefile, after the flow's targets are defined.
 
-.PHONY: scan-shift scan-shift-selftest xcheck-netlist xcheck-netlist-selftest check-vt-share check-vt-share-selftest timing-table timing-table-selftest
+.PHONY: pick-paths scan-shift scan-shift-selftest xcheck-netlist xcheck-netlist-selftest check-vt-share check-vt-share-selftest timing-table timing-table-selftest
 
 SCAN_DIR := $(BUILD)/scan
 SCAN_NETLIST ?= $(CI_NETLIST)
@@ -177,3 +177,13 @@ grade-check-selftest:
 	  { tail -n 5 $(GRADE_SELFTEST)/check.log; echo "grade check did not name the loosened clock limit"; exit 1; }
 	@tail -n 2 $(GRADE_SELFTEST)/check.log
 	@echo "grade check failed on the loosened set-up script, as it must"
+
+# Worst setup paths through the trackers' round-robin picks at SS_aged, on
+# the routed database with its extracted wires, beside the design's worst
+PICK_REPORT ?= $(BUILD)/checks/pick_paths.txt
+
+pick-paths: $(FINAL_ODB) $(BUILD)/handoff/$(DESIGN).spef
+	@mkdir -p $(dir $(PICK_REPORT))
+	PICK_CORNER=SS_aged PICK_LIBS=$(GRADE_LIB)/SS PICK_DB=$(FINAL_ODB) PICK_SPEF=$(BUILD)/handoff/$(DESIGN).spef \
+	  FLOW_OUT=$(dir $(PICK_REPORT)) $(PNR) -log $(dir $(PICK_REPORT))pick_paths.log scripts/pick_paths.tcl > $(PICK_REPORT)
+	@grep -v "^read \|^wrote \|INFO" $(PICK_REPORT)
