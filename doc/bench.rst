@@ -28,7 +28,7 @@ Runs
 
 Each run is one entry of the bench's plusargs in ``design.json``. Cycles and
 wall times are from the sign-off's own Verilator build, on a shared machine.
-The whole set takes about 9 s, against the 40 s that the sign-off allows.
+The whole set takes about 15 s, against the 40 s that the sign-off allows.
 
 .. list-table::
    :header-rows: 1
@@ -74,9 +74,10 @@ The whole set takes about 9 s, against the 40 s that the sign-off allows.
        beat 0. Then a run of 14 ``NACK`` beside eight cache fills. Last, a
        ``NACK`` storm: every entry goes home and home answers each
        ``HOME_REQ`` with a ``NACK`` six times before the line, while the mesh
-       stop drains at random half speed.
-     - 3,044
-     - 0.11 s
+       stop drains at random half speed. Then ``pred_order_wrap`` (see
+       Service order).
+     - 6,839
+     - 0.26 s
    * - ``+test=two_agents``
      - A second agent predicting us while we predict it, with full trackers
        (R1), the snoop and fill credit classes (second review cases 1 and 6),
@@ -225,6 +226,57 @@ bounds rule that out. On release 1.2 the forward reader's fixed priority
 failed this run at cycle 18,727, the first wait passing 347 edges, and the
 ``NACK`` storm of ``nack`` failed the ``HOME_REQ`` bound at cycle 2,727.
 
+Service order
+-------------
+
+Every run also checks the order in which the ``HOME_REQ`` and ``PRED_REQ``
+picks serve their waiting entries. The low six bits of the transaction ID are
+the entry, so the pins show each pick's order. Each kind leaves in the order in
+which its slot was filled. The slot has two places, so a flit was picked only
+after the flit two places ahead of it had left the slot, and the pick saw the
+entries that waited at the edge at which that flit was on the pins, or later.
+We therefore take two flits of one kind in a row, A and then B, and every entry
+that was known to wait when A was picked and leaves after B. That entry waited
+at both picks, so neither A nor B was a new request that went straight into
+the slot, and B must be the first waiting entry after A. The waiting entry must
+not lie between A and B, counting upward from A and wrapping. The pins show
+an entry as waiting from these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Wait
+     - Known from
+   * - new ``PRED_REQ``
+     - its ``NOTICE`` on ``rsp_out``, or the first ``HOME_REQ``, ``PRED_REQ``
+       or ``NOTICE`` of a later lookup
+   * - new ``HOME_REQ``
+     - the first flit of a later lookup, since lookups take their entries in
+       their order on ``req_in``
+   * - reissued ``HOME_REQ``
+     - four edges after the ``NACK`` is sampled on ``rsp_in``. The agent marks
+       the entry two edges after it, and we keep two edges of margin.
+
+A wrong order fails the run at once. Entries that the pins don't yet show as
+waiting are left out, which only makes the check weaker. Nothing bounds when
+the first two picks after a mesh reset were made, so the reset position of the
+picks is not checked. Each run prints the number of checks of each kind and
+how many of them crossed the wrap. Nearly all come from ``nack``, with about
+1,950 ``HOME_REQ`` checks and 135 ``PRED_REQ`` checks. ``forward_burst`` and
+``two_agents`` add a few, and the random runs make none, because their slots
+never back up.
+
+``pred_order_wrap`` trains 32 lines to one owner and withholds the network
+credits of ``snp_out`` while every entry takes a predicted request. Eight
+``PRED_REQ`` fill the mesh stop's slots and two the agent's slot, and the other
+entries wait. The mesh stop then returns a credit every third cycle, and each
+entry that completes takes a new predicted request at once, which waits behind
+the others, until 96 requests have been served. The pick thus goes round the
+tracker several times. The case fails unless every entry was checked while
+waiting and some check crossed the wrap. It makes 135 checks, 4 of them across
+the wrap.
+
 Figures
 =======
 
@@ -370,6 +422,16 @@ inverts the test enable of a write-data clock gate in the fill staging buffer,
 which only keeps that register clocked. The register then reloads the head of
 the write queue every cycle, but the macro writes it only in the cycle after a
 write is taken, and in that cycle it holds the same word as with the gate.
+
+A later draw left one more survivor, bit 14 of the next mask of the
+``PRED_REQ`` pick inverted (``u_pred_pick``, the value loaded into ``above``).
+The bounds hold with it, and only the order shows it, so the service order
+check and ``pred_order_wrap`` were added (see Fair service). With that bit
+inverted in a copy of the RTL, ``nack`` fails at cycle 5,696 in the simulator,
+where entry 15 follows entry 13 while entry 14 waits. The same change in the
+``HOME_REQ`` pick (``u_home_pick``) fails ``nack`` at cycle 2,635 in the
+``NACK`` storm, where entry 14 follows entry 15 while entry 0 waits. The other
+eleven runs pass on both copies.
 
 Coverage
 ========

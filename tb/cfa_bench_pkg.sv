@@ -75,6 +75,10 @@ package cfa_bench_pkg;
     int           reissues;
     bit           nack_sent;
     longint       t_nack;
+    longint       t_reissue;      // NACK, from the owner or home, that the reissue answers
+    bit           flit_seen;      // first HOME_REQ, PRED_REQ or NOTICE on the pins
+    bit           allocated;      // a later lookup has shown its outcome, so ours is in an entry
+    longint       t_allocated;
     logic [9:0]   txn;
     bit           txn_known;
     int           pred_answer;

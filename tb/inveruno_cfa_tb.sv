@@ -486,6 +486,20 @@ module inveruno_cfa_tb;
   longint fair_release = -1;
   Wait    waits [$];
 
+  // Service order of the HOME_REQ and PRED_REQ picks, one list of recent flits for each
+  localparam int ORDER_HOME      = 0;
+  localparam int ORDER_PRED      = 1;
+  localparam int ORDER_KEEP      = 128;
+  localparam int NACK_TO_REISSUE = 4;
+
+  string  order_names [2] = '{"HOME_REQ", "PRED_REQ"};
+  int     order_entry [2][$];
+  longint order_pin [2][$];
+  longint order_pick_from [2][$];
+  longint order_checks [2];
+  longint order_wraps [2];
+  bit     order_waited [2][64];
+
   function automatic void clear_fair();
     for (int c = 0; c < 4; c++) begin
       for (int k = 0; k < 2; k++) begin
@@ -500,6 +514,11 @@ module inveruno_cfa_tb;
     snoops_out = 0;
     fair_release = -1;
     waits.delete();
+    for (int kind = 0; kind < 2; kind++) begin
+      order_entry[kind].delete();
+      order_pin[kind].delete();
+      order_pick_from[kind].delete();
+    end
   endfunction
 
   // Edge cycle + 1 is open when the credits sampled up to three edges before it outnumber the
@@ -651,6 +670,83 @@ module inveruno_cfa_tb;
     for (int p = 0; p < PICKS; p++)
       $display("fair service %s: %0d waits, worst %0d of bound %0d", pick_names[p],
                pick_waits[p], pick_worst[p], pick_bounds[p]);
+    for (int kind = 0; kind < 2; kind++)
+      $display("fair service %s order: %0d checks, %0d across the wrap", order_names[kind],
+               order_checks[kind], order_wraps[kind]);
+  endfunction
+
+  // Round-robin order of the HOME_REQ and PRED_REQ picks, seen at the pins
+  // Each kind leaves in the order in which its slot was filled. A pick fills the slot only after
+  // the flit two places ahead has left it, so the pick saw the entries that waited at the edge
+  // at which that flit was on the pins, or later. Take two flits in a row whose picks both came
+  // after an entry was known to wait, and which left ahead of it. Neither was a direct push of
+  // a new request, and the second must be the first waiting entry after the first, so the
+  // waiting entry can't lie between them.
+  function automatic void check_order(input logic [319:0] flit);
+    logic [3:0] op = f_op(flit);
+    logic [9:0] txn = f_txn(flit);
+    Request request;
+    int kind;
+    int entry;
+    longint known = -1;
+    if (op != OP_HOME_REQ && op != OP_PRED_REQ && op != OP_NOTICE) return;
+    request = request_with_txn(txn);
+    if (request == null) return;
+
+    // Lookups decide in their order on req_in, so every earlier one has its entry by now
+    if (!request.flit_seen) begin
+      request.flit_seen = 1'b1;
+      foreach (requests[i]) begin
+        if (requests[i].sent && !requests[i].flit_seen && !requests[i].allocated
+            && requests[i].t_in < request.t_in) begin
+          requests[i].allocated   = 1'b1;
+          requests[i].t_allocated = cycle;
+        end
+      end
+    end
+    if (op == OP_NOTICE) return;
+
+    // Edge from which this entry is known to wait for its slot
+    kind = op == OP_HOME_REQ ? ORDER_HOME : ORDER_PRED;
+    entry = int'(txn[5:0]);
+    if (entry >= TRACKER_DEPTH) return;
+    if (kind == ORDER_HOME && flit[79]) known = request.t_reissue + NACK_TO_REISSUE;
+    else begin
+      if (request.allocated) known = request.t_allocated;
+      if (kind == ORDER_PRED && request.notice_seen && (known < 0 || request.t_notice < known))
+        known = request.t_notice;
+    end
+
+    // Pairs of picks that passed over it
+    if (known >= 0) begin
+      for (int i = order_entry[kind].size() - 1; i >= 1; i--) begin
+        int last;
+        int next;
+        int span;
+        int offset;
+        if (order_pick_from[kind][i - 1] < known) break;
+        last   = order_entry[kind][i - 1];
+        next   = order_entry[kind][i];
+        span   = (next - last + TRACKER_DEPTH) % TRACKER_DEPTH;
+        offset = (entry - last + TRACKER_DEPTH) % TRACKER_DEPTH;
+        if (span == 0) span = TRACKER_DEPTH;
+        order_checks[kind]++;
+        if (next <= last) order_wraps[kind]++;
+        order_waited[kind][entry] = 1'b1;
+        if (offset > 0 && offset < span)
+          fail($sformatf("%s order: entry %0d went after entry %0d, but entry %0d waited from edge %0d and comes first",
+                         order_names[kind], next, last, entry, known));
+      end
+    end
+
+    order_pick_from[kind].push_back(order_pin[kind].size() >= 2 ? order_pin[kind][$ - 1] : -1);
+    order_entry[kind].push_back(entry);
+    order_pin[kind].push_back(cycle);
+    if (order_entry[kind].size() > ORDER_KEEP) begin
+      void'(order_pick_from[kind].pop_front());
+      void'(order_entry[kind].pop_front());
+      void'(order_pin[kind].pop_front());
+    end
   endfunction
 
   function automatic void send_in(input int c, input logic [319:0] flit, input longint ready,
@@ -857,6 +953,7 @@ module inveruno_cfa_tb;
         Request request = request_by_id[item.request];
         request.nack_sent   = 1'b1;
         request.t_nack      = cycle;
+        request.t_reissue   = cycle;
         request.reissue_due = 1'b1;
         expect_nacks++;
         request.nack_update = model_train(request.addr, TRAIN_NACK, 5'(request.owner));
@@ -881,6 +978,7 @@ module inveruno_cfa_tb;
       K_HOME_NACK: begin
         Request request = request_by_id[item.request];
         request.reissue_due = 1'b1;
+        request.t_reissue   = cycle;
         request.reissue_wait = start_wait(PICK_REISSUE, $sformatf("for 0x%0h", request.addr),
                                           CH_REQ, NETWORK);
       end
@@ -1010,6 +1108,7 @@ module inveruno_cfa_tb;
         else fail($sformatf("dat_out carries opcode %0d", op));
       end
     endcase
+    if (c != CH_DAT) check_order(flit);
   endfunction
 
   function automatic bit take_txn(input Request request, input logic [9:0] txn,
@@ -2480,6 +2579,7 @@ module inveruno_cfa_tb;
     nack_storm();
     fair_release_full();
     fair_request_nack_rate();
+    pred_order_wrap();
 
     wait_idle(5000, "nack");
     check_counters("nack");
@@ -2716,6 +2816,62 @@ module inveruno_cfa_tb;
     reg_write_check(REG_THRESHOLD, THRESHOLD_RESET);
     end_case("fair_request_nack_rate", PICK_REISSUE);
     end_case("fair_request_nack_rate", PICK_ISSUE);
+  endtask
+
+  // Every entry predicted while snp_out has no network credit, so all but the first few wait
+  // for the PRED_REQ slot. The credits then come back at a third of the rate, and each entry
+  // that completes takes a new predicted request, which waits behind the others. The pick thus
+  // goes round the tracker several times, and every entry waits on both sides of the last one
+  // served.
+  task automatic pred_order_wrap();
+    logic [39:0] lines [$];
+    Request stream [$];
+    longint checks;
+    longint wraps;
+    int waited = 0;
+    int issued = 0;
+    bit returned = 1'b0;
+    train_rows(TRACKER_DEPTH + 8, 100, 5'd15, lines);
+    checks = order_checks[ORDER_PRED];
+    wraps = order_wraps[ORDER_PRED];
+    for (int i = 0; i < TRACKER_DEPTH; i++) order_waited[ORDER_PRED][i] = 1'b0;
+    drain_enable[CH_SNP][NETWORK] = 1'b0;
+    while (issued < 4 * TRACKER_DEPTH) begin
+      if (issued == TRACKER_DEPTH && !returned) begin
+        foreach (stream[i]) while (!stream[i].decided) @(posedge mesh_clk);
+        wait_cycles(20);
+        drain_budget[CH_SNP][NETWORK] = 0;
+        drain_enable[CH_SNP][NETWORK] = 1'b1;
+        returned = 1'b1;
+      end
+      if (returned && cycle % 3 == 0) drain_budget[CH_SNP][NETWORK] = 1;
+      if (inbound[CH_REQ].size() < 2) begin
+        Request request = null;
+        foreach (lines[i])
+          if (request == null && !address_busy(lines[i])) request = new_request(lines[i]);
+        if (request != null) begin
+          request.latency = 2;
+          issue_request(request, cycle + 1);
+          stream.push_back(request);
+          issued++;
+        end
+      end
+      @(posedge mesh_clk);
+    end
+    drain_budget[CH_SNP][NETWORK] = -1;
+    foreach (stream[i]) wait_request(stream[i], 8000);
+    wait_idle(3000, "PRED_REQ order");
+    foreach (stream[i])
+      if (stream[i].owner != 15) fail($sformatf("PRED_REQ order: request %0d not predicted", i));
+    for (int i = 0; i < TRACKER_DEPTH; i++) waited += order_waited[ORDER_PRED][i];
+    checks = order_checks[ORDER_PRED] - checks;
+    wraps = order_wraps[ORDER_PRED] - wraps;
+    $display("pred_order_wrap: %0d order checks, %0d across the wrap, %0d of %0d entries checked waiting",
+             checks, wraps, waited, TRACKER_DEPTH);
+    if (wraps == 0 || waited < TRACKER_DEPTH)
+      fail("pred_order_wrap leaves the PRED_REQ order unchecked");
+    reg_write_check(REG_CONTROL, CONTROL_RESET);
+    reg_write_check(REG_THRESHOLD, THRESHOLD_RESET);
   endtask
 
   // A second agent that predicts us while we predict it
