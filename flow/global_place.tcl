@@ -8,6 +8,16 @@ set_routing_layers -signal $route_layer_min-$signal_layer_max
 global_placement -timing_driven -routability_driven \
   -density $place_density -random_seed $place_seed
 
+# Density bands guide this placement only
+set bands 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    incr bands
+  }
+}
+puts "global placement: $bands density bands taken away"
+
 check_macros
 check_supplies 0
 estimate_parasitics -placement

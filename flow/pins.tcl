@@ -135,12 +135,12 @@ if {$south_start < $gap_west || $south_end > $gap_east} {
 puts [format "pins: %d south from %.2f to %.2f um, %s at %.3f um" [llength $south] $south_start $south_end \
   $clock_port $root_x]
 
-# Band in front of the south row, at most half filled by the global placer
-# The band is soft, so that the taps under it and later legalisation stand.
+# Band in front of the south row, at most half filled by the global placer,
+# which alone reads it: the global placement stage takes it away again, since
+# the legaliser would refuse the taps under it.
 set band [odb::dbBlockage_create $block [expr {round($south_start * $dbu)}] [$core yMin] \
   [expr {round($south_end * $dbu)}] [expr {[$core yMin] + round($pin_band_depth * $dbu)}]]
 $band setMaxDensity $pin_band_density
-$band setSoft
 puts [format "pins: band of %.1f um in front of the south row at most %d%% full" $pin_band_depth $pin_band_density]
 
 # Clock pin
