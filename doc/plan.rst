@@ -1507,18 +1507,23 @@ register of the entries above it, one flop an entry, so that no decoder stands
 between the register and the search. Two lowest-set-bit searches run side by
 side, one over the requests under the mask and one over all of them, and the
 masked result wins when it has any bit set. The mask loads only when the pick
-is taken:
+is taken. The take comes after the searches, too late for synthesis to put a
+clock gate on it, and the first layout left all 160 mask flops ungated, which
+took the gated share to 94.5%. Each mask therefore has a clock gate of its
+own, opened by an early condition that every take implies (the slot's room,
+the reader's load, an empty release slot), and the register keeps its value
+in a cycle that opens without a take:
 
-================  ==========================  ==============================
-Pick              Instance                    Mask loads on
-================  ==========================  ==============================
-forward ``NACK``  ``cfa_fwd_tracker``         ``nack_push``
-forward reader    ``cfa_fwd_tracker``         ``reader_load`` with ``read_pick_any``
-``HOME_REQ``      ``cfa_req_tracker``         a scheduled push into the home slot
-``PRED_REQ``      ``cfa_req_tracker``         a scheduled push into the pred slot
-fill reader       ``cfa_req_tracker``         ``reader_load`` with ``read_pick_any``
-release           ``cfa_req_tracker``         ``release_pick_any``
-================  ==========================  ==============================
+================  ======================  ==========================================  ============================
+Pick              Instance                Mask loads on                               Gate opens on
+================  ======================  ==========================================  ============================
+forward ``NACK``  ``cfa_fwd_tracker``     ``nack_push``                               ``NACK`` slot not full
+forward reader    ``cfa_fwd_tracker``     ``reader_load`` with ``read_pick_any``      ``reader_load``
+``HOME_REQ``      ``cfa_req_tracker``     a scheduled push into the home slot         ``home_room``
+``PRED_REQ``      ``cfa_req_tracker``     a scheduled push into the pred slot         ``pred_room``
+fill reader       ``cfa_req_tracker``     ``reader_load`` with ``read_pick_any``      ``reader_load``
+release           ``cfa_req_tracker``     ``release_pick_any``                        release slot empty
+================  ======================  ==========================================  ============================
 
 Two changes beyond the picks are needed for the bounds to exist.
 
@@ -1559,7 +1564,8 @@ at most once ahead, but it needs an age matrix of *N*\ (*N* - 1)/2 flops per
 pick, 276 at 24 entries and 496 at 32, about 2,100 flops for the six picks of
 the table, all on the scan chains. The round robin needs one mask register per
 pick, 32 flops in the forward tracker and 24 in the request tracker, 160 in
-all, and one flop for the turn between the two request kinds. An index
+all, six clock gates, and one flop for the turn between the two request
+kinds. An index
 register would need only 34 flops, but its decoder would add two levels ahead
 of the masked search. The
 sustained rates are set by the channels and the staging ports, so service order

@@ -7,6 +7,7 @@ module cfa_fwd_tracker
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic [AGENT_W-1:0]   agent_id,
   output logic [USED_W-1:0]    fwd_used,
 
@@ -181,7 +182,9 @@ module cfa_fwd_tracker
   cfa_pick_round_robin #(.WIDTH(N), .INDEX_W(W)) u_nack_pick (
     .clk     (clk),
     .rst     (rst),
+    .scan_en (scan_en),
     .request (pending_nack),
+    .open    (nack_count != 2'd2),
     .take    (nack_push),
     .onehot  (nack_pick),
     .index   (nack_pick_index),
@@ -271,7 +274,9 @@ module cfa_fwd_tracker
   cfa_pick_round_robin #(.WIDTH(N), .INDEX_W(W)) u_read_pick (
     .clk     (clk),
     .rst     (rst),
+    .scan_en (scan_en),
     .request (pending_read),
+    .open    (reader_load),
     .take    (reader_load),
     .onehot  (read_pick),
     .index   (read_pick_index),

@@ -7,7 +7,9 @@ module cfa_pick_round_robin #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic [WIDTH-1:0]   request,
+  input  logic               open,
   input  logic               take,
   output logic [WIDTH-1:0]   onehot,
   output logic [INDEX_W-1:0] index,
@@ -52,8 +54,21 @@ module cfa_pick_round_robin #(
     end
   end
 
+  // Mask clock gate
+  // The take comes late in the cycle, after the searches, so synthesis leaves its enable
+  // ungated. The gate opens on open, an early condition that every take implies, and the
+  // register keeps its value in a cycle that opens without a take.
+  logic mask_clk;
+
+  cfa_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (rst | open),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
   // After reset no entry is above the last served one, so entry 0 goes first.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mask_clk) begin
     if (rst) begin
       above <= '0;
     end else if (take && any) begin

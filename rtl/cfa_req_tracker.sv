@@ -10,6 +10,7 @@ module cfa_req_tracker
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  cold_rst,
   input  logic [AGENT_W-1:0]    agent_id,
   output logic [EPOCH_W-1:0]    epoch,
@@ -261,7 +262,9 @@ module cfa_req_tracker
   cfa_pick_round_robin #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_home_pick (
     .clk     (clk),
     .rst     (rst),
+    .scan_en (scan_en),
     .request (pending_home),
+    .open    (home_room),
     .take    (home_go),
     .onehot  (home_onehot),
     .index   (home_index),
@@ -271,7 +274,9 @@ module cfa_req_tracker
   cfa_pick_round_robin #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_pred_pick (
     .clk     (clk),
     .rst     (rst),
+    .scan_en (scan_en),
     .request (pending_pred),
+    .open    (pred_room),
     .take    (pred_go),
     .onehot  (pred_onehot),
     .index   (pred_index),
@@ -555,7 +560,9 @@ module cfa_req_tracker
   cfa_pick_round_robin #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_read_pick (
     .clk     (clk),
     .rst     (rst),
+    .scan_en (scan_en),
     .request (pending_read),
+    .open    (reader_load),
     .take    (reader_load),
     .onehot  (read_pick),
     .index   (read_pick_index),
@@ -877,7 +884,9 @@ module cfa_req_tracker
   cfa_pick_round_robin #(.WIDTH(N), .INDEX_W(ENTRY_W)) u_release_pick (
     .clk     (clk),
     .rst     (rst),
+    .scan_en (scan_en),
     .request (release_candidates),
+    .open    (~release_valid),
     .take    (release_pick_any),
     .onehot  (release_onehot),
     .index   (release_index),

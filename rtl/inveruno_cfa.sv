@@ -463,6 +463,7 @@ module inveruno_cfa
   cfa_req_tracker #(.TRACKER_DEPTH(TRACKER_DEPTH)) u_req_tracker (
     .clk              (mesh_clk),
     .rst              (mesh_rst),
+    .scan_en          (scan_en),
     .cold_rst         (cold_rst),
     .agent_id         (agent_id),
     .epoch            (epoch),
@@ -526,6 +527,7 @@ module inveruno_cfa
   cfa_fwd_tracker u_fwd_tracker (
     .clk              (mesh_clk),
     .rst              (mesh_rst),
+    .scan_en          (scan_en),
     .agent_id         (agent_id),
     .fwd_used         (fwd_used),
     .fwd_valid        (fwd_valid),
