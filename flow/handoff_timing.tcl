@@ -59,6 +59,12 @@ report_parasitic_annotation
 if {$kind eq "model"} {
   set view $stage_out/inveruno_cfa_$corner.lib
   write_timing_model -scene $corner -library_name inveruno_cfa_$corner $view.raw
+  # The timer's own minimum period of each clock, with the corner's derates,
+  # from register to register as the writer takes it
+  set timer_period [dict create]
+  foreach clock [all_clocks] {
+    dict set timer_period [get_name $clock] [expr {[sta::find_clk_min_period $clock 0] * 1e12}]
+  }
   set title "/* inveruno_cfa timing model at $corner with the corner's derates in every arc, written by flow/handoff_timing.tcl from the routed database */"
 } else {
   set view $stage_out/inveruno_cfa_$mode.sdc
@@ -257,6 +263,40 @@ if {$kind eq "model"} {
       puts [format "derates: %d %s delay tables scaled by %.4f to %.4f" [llength $values] $side \
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
+  }
+}
+
+# Minimum periods
+# On the release 1.3 layout the writer gave mesh_clk the period itself as
+# its minimum period at SS and SS_aged, and 790.3 ps at TT, where the timer
+# finds 1,017.7 ps and 719.5 ps from register to register in the same
+# session. The writer's figure came down when the owner table's row
+# registers, which take the banks' read data, were taken out of the timing.
+# Each clock pin's minimum period is set to the timer's figure.
+if {$kind eq "model"} {
+  set pin ""
+  set period_type 0
+  set replaced 0
+  for {set line 0} {$line < [llength $lines]} {incr line} {
+    set text [lindex $lines $line]
+    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $text -> name]} {
+      set pin $name
+      set period_type 0
+    } elseif {[regexp {^\s*timing_type\s*:\s*minimum_period} $text]} {
+      set period_type 1
+    } elseif {[regexp {^\s*timing_type\s*:} $text]} {
+      set period_type 0
+    } elseif {$period_type && [dict exists $timer_period $pin] && [regexp {^(\s*values\(")([0-9.]+)("\).*)$} $text -> head value tail]} {
+      set timer [dict get $timer_period $pin]
+      if {abs($value - $timer) > 0.5} {
+        puts [format "model: minimum period of %s, %.2f ps from the writer, %.2f ps from the timer" $pin $value $timer]
+      }
+      lset lines $line [format "%s%.5f%s" $head $timer $tail]
+      incr replaced
+    }
+  }
+  if {$replaced != 2 * [dict size $timer_period]} {
+    fail "$replaced minimum period values set, [expr {2 * [dict size $timer_period]}] expected"
   }
 }
 
