@@ -1697,6 +1697,29 @@ its two entries the round robin can release either one first, so that loop
 becomes a choice of any releasing entry (a ruleset over the entry) to cover
 both orders.
 
+Layout
+------
+
+The release 1.2 floorplan, outline and pins stay. Synthesis of the merged
+RTL with the new picks gives 52,329 cells against 51,797, and the routed
+utilization of the same core is 52.4%, inside the target's point, so the
+outline was not derived again.
+
+Global routing of release 1.1 left 7 places one track over capacity, which
+the detailed router cleared. Nearly all lay on the columns of the M9 straps,
+whose via stacks take M4 and M6 tracks in every gcell they pass, and over the
+macros M6 is the only horizontal layer. The router cuts capacity in whole
+tracks, so the 0.15 kept back on M6 cost those columns a further track. No
+pin lies on M6, and M6 now keeps every track. The later layouts of release
+1.3 showed one to three places over capacity elsewhere, all horizontal: in
+front of the south pin row, at the corner of bank 5 and in the request
+tracker's address compare. The band in front of the pin row is kept half
+full by the global placer (section Pins), and M2 and M4 keep back 0.45 and
+0.15 of their capacity instead of 0.5 and 0.25, since the places lay where
+the stacks' M4 pads had already thinned the tracks. Global routing now ends
+with no place over capacity before and after repair, and the detailed router
+with no violation.
+
 Weaknesses found
 ----------------
 
