@@ -39,3 +39,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 043,9317664,eco,73.6,0.0,7.5,9,0,14527.1
 044,0e741c4,signoff,73.6,0.0,7.5,9,0,14527.1
 045,e0c852e,signoff,73.6,0.0,7.5,0,0,14527.1
+046,a57d409,bench,,,,,,
+047,67f1fd0,bench,,,,,,
+048,60fbdd4,signoff,39.0,0.0,8.5,0,0,14681.0
