@@ -27,8 +27,9 @@ Runs
 ====
 
 Each run is one entry of the bench's plusargs in ``design.json``. Cycles and
-wall times are from the sign-off's own Verilator build, on a shared machine.
-The whole set takes about 15 s, against the 40 s that the sign-off allows.
+wall times are from the sign-off's own Verilator build in run 048, on a shared
+machine. The whole set takes about 18 s, against the 40 s that the sign-off
+allows.
 
 .. list-table::
    :header-rows: 1
@@ -41,13 +42,13 @@ The whole set takes about 15 s, against the 40 s that the sign-off allows.
    * - ``+test=workload``
      - 300 fills and 300 forwards at once, at full rate (R4). It also gives the
        activity for power.
-     - 2,073
-     - 0.12 s
+     - 2,145
+     - 0.16 s
    * - ``+test=lookup_burst``
      - Three bursts of 24 back-to-back lookups, each one exactly seven cycles.
        Then one lookup at a time in every bank, a miss and a predicted hit.
-     - 2,522
-     - 0.07 s
+     - 2,612
+     - 0.25 s
    * - ``+test=forward_burst``
      - Three bursts of 24 back-to-back forwards, the second answered beat 1
        first. Then a full forward tracker answered beat 1 first, with twelve
@@ -57,15 +58,15 @@ The whole set takes about 15 s, against the 40 s that the sign-off allows.
        ``snp_out``, ``req_out`` and ``rsp_out`` in turn, under 40 forwards and
        30 misses, and 40 forwards that reuse one transaction ID as early as
        the interface allows.
-     - 1,569
-     - 0.06 s
+     - 4,663
+     - 0.25 s
    * - ``+test=races``
      - A home-routed forward swept over the lookup's stages (R3) and around the
        completion of its entry (R2), two forwards for one line, updates and
        lookups to one set one and two cycles apart (R10), beat 0 of every fill
        ahead of any beat 1, and the Murphi counterexamples.
-     - 11,821
-     - 0.24 s
+     - 12,091
+     - 0.59 s
    * - ``+test=nack``
      - Reissue after a ``NACK`` with one confidence less, a held forward
        released by the ``NACK`` (second review case 2), a ``NACK`` in HOME,
@@ -77,14 +78,14 @@ The whole set takes about 15 s, against the 40 s that the sign-off allows.
        stop drains at random half speed. Then ``pred_order_wrap`` (see
        Service order).
      - 6,839
-     - 0.26 s
+     - 0.34 s
    * - ``+test=two_agents``
      - A second agent predicting us while we predict it, with full trackers
        (R1), the snoop and fill credit classes (second review cases 1 and 6),
        one free entry on each side, ``COMP`` ahead of a later ``NOTICE``, and
        the order of ``DATA`` and ``FILL`` on ``dat_out``.
-     - 3,790
-     - 0.09 s
+     - 3,871
+     - 0.30 s
    * - ``+test=mesh_reset``
      - Mesh reset in mid-traffic with both release orders 16 cycles apart (R5,
        second review case 3), late responses with an old epoch (R6), two resets
@@ -92,38 +93,38 @@ The whole set takes about 15 s, against the 40 s that the sign-off allows.
        epoch after a cold reset. Forwards are served before each reset, so
        that the round-robin picks are away from their reset state, and a
        request and a forward wait for the first credits after the release.
-     - 4,973
-     - 0.15 s
+     - 5,843
+     - 0.29 s
    * - ``+test=reg_reset``
      - Register-port reset during a write and with a request left high, with
        misses and forwards in flight, mesh reset during a write, and an access
        in the first cycle after each reset (R7). Then ``mesh_cold_rst_n``
        alone, with a register read across it and a request and a forward
        sampled at the first edge after its release.
-     - 1,713
-     - 0.06 s
+     - 6,704
+     - 0.36 s
    * - ``+test=ecc``
      - A single error on each of the 277 stored bits of a forward staging word,
        double and triple errors, correction off, 4,100 uncorrectable forward
        words, and faults in the fill staging buffer (R8).
-     - 63,611
-     - 2.00 s
+     - 64,042
+     - 3.78 s
    * - ``+test=regs``
      - Reset values, writable bits, bad addresses, the threshold and enables at
        work, parity errors injected into the banks, and dropped updates. Last,
        ``FWD_CORRECTED`` driven to 0xFFFE, across the limit and on beyond it,
        then cleared by a write (see Coverage).
-     - 147,630
-     - 5.16 s
+     - 171,389
+     - 10.82 s
    * - ``+test=random +seed=1``
      - Mixed requests and forwards to 40 lines against the model, with random
        answers, ``NACK``, poison and mesh-stop stalls.
-     - 5,958
-     - 0.35 s
+     - 6,057
+     - 0.47 s
    * - ``+test=random +seed=2``
      - The same with another seed.
-     - 5,985
-     - 0.35 s
+     - 6,039
+     - 0.59 s
 
 ``make bench`` runs the same set in the simulator and writes one log per run
 into ``build/tb``. ``make bench-depth48`` runs the bench at a tracker depth of 48
