@@ -661,5 +661,5 @@ entry at most once. The faults below are in the parts around it.
      - The plan now states the net gain of one level and that the release 1.3
        synthesis and route report every pick's path. The bounds do not change
        with the gate structure.
-     - release 1.3 synthesis and route, setup report through the six pick
-       instances
+     - ``make pick-paths`` in run 048: the picks' worst path has 58.3 ps at
+       ``SS_aged``, the design's worst 35.5 ps on the same wires
