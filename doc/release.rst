@@ -2,6 +2,148 @@
 Inveruno-CFA releases
 ======================
 
+Release 1.3
+===========
+
+Release 1.3 is commit 74974ba, signed off by run 049 with the release bars.
+It is a revision of the design, laid out anew,
+not an ECO. Release 1.2's bank prediction enables are merged into the RTL,
+the reference model and the bench, and every pick among tracker entries that
+wait for service is round robin, with a bound on each wait that the interface
+specification states (section Fair service) and the bench asserts in every
+run:
+
+====================  =========================================  ========
+Pick                  Bound, in counted ``mesh_clk`` edges       As built
+====================  =========================================  ========
+forward ``NACK``      2 *N*\ :sub:`f` + 8                        72
+forward reader        10 *N*\ :sub:`f` + 27                      347
+``HOME_REQ`` reissue  2 *N*\ :sub:`r` + 7                        55
+new request           2 *N*\ :sub:`r` + 9                        57
+fill reader           12 *N*\ :sub:`r` + 28                      316
+release               2 *N*\ :sub:`r` + 5 other ``SNOOP`` flits  53 flits
+====================  =========================================  ========
+
+Here *N*\ :sub:`f` is the 32 forward entries and *N*\ :sub:`r` is
+``TRACKER_DEPTH``, 24 as built. In release 1.2 one line of a stream of 32,767
+forwards waited 131,053 cycles; in release 1.3 the worst forward reader wait
+of the bench is 157 counted edges, and 85 in that stream (run 047).
+
+* ``rtl/`` holds the bank enables (commit a57d409). Release 1.2's patched
+  netlist is proved equal to the merged RTL, and the bench passes with the
+  patch's tests in it (run 046). ``eco/`` and the ECO's sign-off
+  configuration left the project; the functional ECO scripts stay in
+  ``flow/`` for the next change.
+* ``cfa_pick_round_robin`` replaces the fixed-priority pick in six places.
+  The ``HOME_REQ`` and ``PRED_REQ`` kinds have a round robin, a multiplexer
+  and a turn each, and a new request takes its slot directly only while no
+  entry waits for it. The allocation and hold picks stay fixed priority.
+* The review of the change (design review 7.1 to 7.5) came before the RTL.
+  The bench adds the bound checks, a check of the request picks' order, the
+  32,767-line stream at the full rate with transaction IDs reused as early as
+  the specification allows, a ``NACK`` storm, the cases the review named,
+  and each reset alone with the picks away from their reset state.
+* The pipeline model of ``make model`` releases held forwards round robin and
+  lets the forward tracker refuse intake, so that two releases compete.
+* Global routing ends with no place over capacity: M6 keeps every track, M2
+  and M4 keep back less, and the band in front of the south pin row is kept
+  half full by the placer. A scan chain ends on no flop that drives an output
+  port, and each clock's minimum period in the timing models is the timer's.
+* The four-state check of the routed netlist takes in ``scan_out``.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 34 44
+
+   * - Run
+     - Commit
+     - Command, from a fresh clone with no ``build/``
+     - Verdict
+   * - 049
+     - 74974ba
+     - ``make signoff SIGNOFF_RUN_FLAGS=--release``, with the release bars
+     - ``SIGNOFF PASS inveruno_cfa: 30 passed; not applicable: frozen,
+       antenna, levels, faults``; lock, rebuilt (8/8), goals (7/7) and record
+       (21/21) passed, the routed DEF equals run 048's, and every own check
+       passed
+   * - 048
+     - 60fbdd4
+     - ``make signoff SIGNOFF_RUN_FLAGS=--record``
+     - ``SIGNOFF PASS inveruno_cfa: 29 passed; not applicable: frozen,
+       antenna, levels, faults, record``; every own check passed but the
+       views' read-back, on the models' minimum period, which 40936b7 mends;
+       the figures went to ``runs/signoff.csv``
+
+Runs 046 (the merge) and 047 (the bench before and after the change) are the
+other records of this release.
+
+Against release 1.2
+-------------------
+
+==============================  =====================  =====================
+Figure                          Release 1.2 (045)      Release 1.3 (048)
+==============================  =====================  =====================
+setup, ``SS_aged``              +73.6 ps               +39.0 ps
+hold, ``FF_aged``               +7.5 ps                +8.5 ps
+hold, ``FF``                    +9.9 ps                +11.1 ps
+workload power, ``TT``          62.63 mW               61.97 mW
+static IR drop, VDD and VSS     1.56%, 1.55%           1.56%, 1.55%
+die                             46,213 um2             46,213 um2
+utilization, routed             52.08%                 52.42%
+synthesis cells                 51,797                 52,317
+placed cells                    85,733                 85,902
+flops, gated share              20,709, 95.2%          20,870, 95.2%
+SLVT share                      2.19%                  1.78%
+routed wire length              633,064 um             600,071 um
+global route, over capacity     7 (release 1.1's)      0
+worst wait of a forward line    131,053 cycles         157 counted edges
+lines, branches covered         928/928, 450/450       947/947, 464/464
+mutants                         30/30, 20/20           30/30, 20/20
+==============================  =====================  =====================
+
+Setup keeps less margin than in release 1.2. The worst path at ``SS_aged``
+runs from the owner table's update queue to a bank's clock gate, and the
+picks' worst path has 58.3 ps on the same extracted wires (run 048).
+
+Building release 1.2
+--------------------
+
+Release 1.2 builds from its own commit: check out e0c852e into a folder of
+its own, link its ``build/`` to an empty scratch folder, and run ``make
+signoff SIGNOFF_RUN_FLAGS=--release`` there. It rebuilds release 1.1's
+database and the ECO on it, and signs off both. Its views are in that
+commit's ``views/``, release 1.1's in ``views/release_1.1/``.
+
+Open items
+----------
+
+Release 1.3 leaves these open, as the README does:
+
+* the SRAM views are typical only, so macro paths, the SRAM clock lead, the
+  IR drop and power are estimates, with no margin for a real macro faster
+  than its view
+* the DRC deck ran on 100 of the die's 496 windows
+* the two buffer levels below most gate copies (design review 5.1), and the
+  derated clock tree arcs of the timing models with no read-back against the
+  mean register arrival (5.3)
+* the model writer's minimum period of ``mesh_clk`` differs from the timer's
+  at the slow corners, for a reason not found; the models carry the timer's
+* the bench checks the service order of the ``HOME_REQ`` and ``PRED_REQ``
+  picks only; the others are held by their bounds, and no test at the pins
+  sees a pick's state right after a reset
+* ``fair_request_nack_rate`` still passes with the fast path ignoring
+  waiting entries, which no port-level bound at 24 entries can catch (7.2)
+* above 32 entries the bounds hold only for lines whose beats arrive back to
+  back (7.3)
+* the release pick's wait depends on the cluster's answers, so its bound is
+  counted in ``SNOOP`` flits, not cycles
+* the layout keeps less setup margin than release 1.2's (+39.0 ps against
+  +73.6 ps), and its timing moved by up to 50 ps between layout rounds
+
+
 Release 1.2
 ===========
 

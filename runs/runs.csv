@@ -42,3 +42,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 046,a57d409,bench,,,,,,
 047,67f1fd0,bench,,,,,,
 048,60fbdd4,signoff,39.0,0.0,8.5,0,0,14681.0
+049,74974ba,signoff,39.0,0.0,8.5,0,0,14681.0
