@@ -1388,6 +1388,12 @@ release 1.1 database byte for byte. The change lives in ``eco/``:
 ``eco/eco.mk``
     Rules from the patched copy to the ECO database, its GDS, views and checks.
 
+Release 1.3 merged the patch into the sources, and ``eco/`` and the ECO's
+sign-off configuration left the project; they stay at release 1.2's commit,
+e0c852e. The stage scripts ``flow/eco_cones.py``, ``flow/eco_netlist.py`` and
+``flow/eco_function.tcl`` stay for the next functional ECO. Release 1.2 was
+the last to run them.
+
 What the patch changes
 ----------------------
 
