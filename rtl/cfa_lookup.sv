@@ -131,7 +131,8 @@ module cfa_lookup (
   logic [2:0]       push_entry;
   logic             head_valid;
   logic [2:0]       head_entry;
-  logic [10:0]      head_key;
+  logic [2:0]       head_bank;
+  logic [7:0]       head_set;
   logic [63:0]      head_row;
   logic             head_written;
   logic             last_valid;
@@ -263,8 +264,8 @@ module cfa_lookup (
     .read_bank(l1_key[10:8]),
     .read_set(l1_key[7:0]),
     .write_valid(head_valid),
-    .write_bank(head_key[10:8]),
-    .write_set(head_key[7:0]),
+    .write_bank(head_bank),
+    .write_set(head_set),
     .write_row(head_row),
     .write_taken(head_written),
     .row(table_row),
@@ -370,7 +371,8 @@ module cfa_lookup (
     .insert_row(push_row),
     .write_entry(head_entry),
     .write_done(head_written),
-    .write_key(head_key),
+    .write_bank(head_bank),
+    .write_set(head_set),
     .write_row(head_row),
     .find_key(l1_key),
     .find_hit(buffer_hit),

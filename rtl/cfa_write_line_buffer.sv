@@ -14,7 +14,8 @@ module cfa_write_line_buffer (
   // bank write from the queue head
   input  logic [2:0]  write_entry,
   input  logic        write_done,
-  output logic [10:0] write_key,
+  output logic [2:0]  write_bank,
+  output logic [7:0]  write_set,
   output logic [63:0] write_row,
 
   // L1 compare
@@ -29,6 +30,12 @@ module cfa_write_line_buffer (
   logic [7:0][63:0]  row;
   logic [7:0]        insert_select;
   logic [7:0]        write_select;
+  logic [7:0]        next_select;
+  logic [10:0]       head_key;
+  logic [7:0][2:0]   entry_bank;
+  logic [2:0]        next_bank;
+  logic              insert_at_head;
+  logic              insert_at_next;
   logic [7:0]        this_lap;
   logic [7:0]        match;
   logic [7:0]        match_this_lap;
@@ -36,7 +43,6 @@ module cfa_write_line_buffer (
   logic [7:0]        newest;
 
   assign insert_select = 8'b1 << insert_entry;
-  assign write_select = 8'b1 << write_entry;
 
   // Entries
   always_ff @(posedge clk) begin
@@ -59,17 +65,57 @@ module cfa_write_line_buffer (
   end
 
   // Queue head
+  // We keep the head's select in a register that follows the head pointer, so that the bank address
+  // and data pins are reached without decoding the pointer.
+  assign next_select = {write_select[6:0], write_select[7]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_select <= 8'd1;
+    end else if (write_done) begin
+      write_select <= next_select;
+    end
+  end
+
   cfa_onehot_mux #(.COUNT(8), .WIDTH(11)) u_write_key_mux (
     .select(write_select),
     .data(key),
-    .out(write_key)
+    .out(head_key)
   );
+
+  assign write_set = head_key[7:0];
 
   cfa_onehot_mux #(.COUNT(8), .WIDTH(64)) u_write_row_mux (
     .select(write_select),
     .data(row),
     .out(write_row)
   );
+
+  // Bank of the queue head
+  // We keep the head's bank in a register instead of taking it through the entry mux, because it
+  // enables the bank clock gates, which are clocked ahead of the flops. A written head hands the
+  // register the bank of the next entry, or of the row entering that entry in the same cycle, and a
+  // row entering the empty queue sets it, so it needs no reset.
+  for (genvar i = 0; i < 8; i++) begin : g_bank
+    assign entry_bank[i] = key[i][10:8];
+  end
+
+  assign insert_at_head = insert_valid & (insert_entry == write_entry);
+  assign insert_at_next = insert_valid & (insert_entry == write_entry + 3'd1);
+
+  cfa_onehot_mux #(.COUNT(8), .WIDTH(3)) u_next_bank_mux (
+    .select(next_select),
+    .data(entry_bank),
+    .out(next_bank)
+  );
+
+  always_ff @(posedge clk) begin
+    if (write_done) begin
+      write_bank <= insert_at_next ? insert_key[10:8] : next_bank;
+    end else if (insert_at_head) begin
+      write_bank <= insert_key[10:8];
+    end
+  end
 
   // Newest matching row
   // Entries are taken in ring order, so the newest match is the highest one below the insert
@@ -97,6 +143,9 @@ module cfa_write_line_buffer (
     .out(find_row)
   );
 
+  head_select_registered: assert property (@(posedge clk) disable iff (rst) write_select == 8'b1 << write_entry);
+  head_bank_registered: assert property (@(posedge clk) disable iff (rst)
+    valid[write_entry] & ~written[write_entry] |-> write_bank == head_key[10:8]);
   write_only_pending: assert property (@(posedge clk) disable iff (rst) write_done |-> valid[write_entry] & ~written[write_entry]);
   replace_only_written: assert property (@(posedge clk) disable iff (rst)
     insert_valid & valid[insert_entry] |-> written[insert_entry] | (write_done & write_entry == insert_entry));
