@@ -187,3 +187,50 @@ pick-paths: $(FINAL_ODB) $(BUILD)/handoff/$(DESIGN).spef
 	PICK_CORNER=SS_aged PICK_LIBS=$(GRADE_LIB)/SS PICK_DB=$(FINAL_ODB) PICK_SPEF=$(BUILD)/handoff/$(DESIGN).spef \
 	  FLOW_OUT=$(dir $(PICK_REPORT)) $(PNR) -log $(dir $(PICK_REPORT))pick_paths.log scripts/pick_paths.tcl > $(PICK_REPORT)
 	@grep -v "^read \|^wrote \|INFO" $(PICK_REPORT)
+
+# Proof of the queue head's bank and select
+# The update queue and the write line buffer are proved for every input
+# sequence that the lookup pipeline can give, the full queue included. The
+# SystemVerilog reader of the proof takes no implication in an assertion, so
+# each "A |-> B" of the RTL is rewritten as "!(A) || (B)" in the copies under
+# the build folder. A timeout or an unknown result fails.
+FORMAL_HEAD_CASE := tests/cases/formal_head_bank
+FORMAL_HEAD_DIR := $(BUILD)/formal_head_bank
+FORMAL_HEAD_FILES := cfa_onehot_mux.sv cfa_update_queue.sv cfa_write_line_buffer.sv head_bank_harness.sv head_bank.sby
+FORMAL_HEAD_INPUTS := $(addprefix $(FORMAL_HEAD_DIR)/,$(FORMAL_HEAD_FILES))
+
+.PHONY: formal-head-bank formal-head-bank-selftest
+
+$(FORMAL_HEAD_DIR)/cfa_%.sv: rtl/cfa_%.sv
+	@mkdir -p $(@D)
+	sed -e 's/disable iff (rst) \(.*\) |-> \(.*\));$$/disable iff (rst) !(\1) || (\2));/' \
+	  -e 's/^\( *\)\([^ ].*\) |-> \(.*\));$$/\1!(\2) || (\3));/' $< > $@
+	@! grep -n -- "|->" $@
+
+$(FORMAL_HEAD_DIR)/head_bank%: $(FORMAL_HEAD_CASE)/head_bank%
+	@mkdir -p $(@D)
+	cp $< $@
+
+formal-head-bank: $(FORMAL_HEAD_INPUTS)
+	@cd $(FORMAL_HEAD_DIR) && sby -j 2 -f head_bank.sby > head_bank.log 2>&1; status=$$?; \
+	  grep "summary: engine\|DONE" head_bank.log; exit $$status
+	@test "$$(grep -c 'DONE (PASS, rc=0)' $(FORMAL_HEAD_DIR)/head_bank.log)" -eq 2
+
+# The proof must fail when a written head gives way to a row entering its
+# entry, which happens only with the queue full.
+FORMAL_HEAD_SELFTEST := $(FORMAL_HEAD_DIR)/selftest
+
+formal-head-bank-selftest: $(FORMAL_HEAD_INPUTS)
+	@rm -rf $(FORMAL_HEAD_SELFTEST) && mkdir -p $(FORMAL_HEAD_SELFTEST)
+	cd $(FORMAL_HEAD_DIR) && cp cfa_onehot_mux.sv cfa_update_queue.sv head_bank_harness.sv head_bank.sby selftest/
+	sed 's/^    if (write_done) begin$$/    if (write_done \&\& !insert_at_head) begin/' \
+	  $(FORMAL_HEAD_DIR)/cfa_write_line_buffer.sv > $(FORMAL_HEAD_SELFTEST)/cfa_write_line_buffer.sv
+	@grep -q "if (write_done && !insert_at_head)" $(FORMAL_HEAD_SELFTEST)/cfa_write_line_buffer.sv || \
+	  { echo "the priority of the head's bank register was not changed"; exit 1; }
+	@if (cd $(FORMAL_HEAD_SELFTEST) && sby -f head_bank.sby prove > head_bank.log 2>&1); then \
+	  echo "the proof passed with the entering row ahead of the written head"; exit 1; fi
+	@grep "failed assertion" $(FORMAL_HEAD_SELFTEST)/head_bank.log || true
+	@grep -q "DONE (FAIL, rc=2)" $(FORMAL_HEAD_SELFTEST)/head_bank.log && \
+	  grep -q "failed assertion .*head_bank_registered" $(FORMAL_HEAD_SELFTEST)/head_bank.log || \
+	  { tail -n 5 $(FORMAL_HEAD_SELFTEST)/head_bank.log; echo "the proof did not fail on head_bank_registered"; exit 1; }
+	@echo "the proof failed with the entering row ahead of the written head, as it must"
