@@ -71,7 +71,7 @@ $(eval $(call stage_rules,pdn,pdn,$(call stage_odb,pins),pins))
 $(eval $(call stage_rules,scan_swap,scan_swap,$(call stage_odb,pdn),pdn))
 $(eval $(call stage_rules,global_place,global_place,$(call stage_odb,scan_swap) $(TIMING_INPUTS),scan_swap))
 $(eval $(call stage_rules,scan_stitch,scan_stitch,$(call stage_odb,global_place),global_place))
-$(eval $(call stage_rules,place,detail_place,$(call stage_odb,scan_stitch) $(TIMING_INPUTS),scan_stitch))
+$(eval $(call stage_rules,place,detail_place,$(call stage_odb,scan_stitch) flow/scan_enable_tree.tcl flow/scan_flop_sizing.tcl $(TIMING_INPUTS),scan_stitch))
 
 # Clock tree, global route, detailed route and the ECO
 ROUTE_COMMON := flow/route_settings.tcl flow/route_common.tcl $(FLOW_HOOKS)

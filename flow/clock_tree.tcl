@@ -152,6 +152,60 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_sink_cluster_size \
   -sink_clustering_max_diameter $clock_sink_cluster_diameter \
   -apply_ndr none
+
+# Clock gates on far leaves
+# The tree builder hung a few clock gates on leaf nets up to 95 um away, and
+# one gate's clock pin read 55 ps on the routed design (run 050). A gate
+# farther than the reach from its driver moves to the nearest buffer that
+# already drives a gate, which sits at the same level of the tree.
+proc driver_of_pin {iterm} {
+  if {[$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+set gate_clocks {}
+set gate_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    set driver [driver_of_pin $clock_pin]
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend gate_clocks $clock_pin
+      if {$driver ni $gate_drivers} {
+        lappend gate_drivers $driver
+      }
+    }
+  }
+}
+set moved 0
+foreach clock_pin $gate_clocks {
+  lassign [centre_of [$clock_pin getInst]] x y
+  set nearest ""
+  set nearest_distance 0
+  foreach driver $gate_drivers {
+    lassign [centre_of $driver] driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  lassign [centre_of [driver_of_pin $clock_pin]] driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance > $clock_gate_reach * $dbu && $nearest ne [driver_of_pin $clock_pin]} {
+    $clock_pin disconnect
+    $clock_pin connect [[$nearest findITerm Y] getNet]
+    incr moved
+  }
+}
+puts "clock: $moved clock gates moved to a nearer leaf"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -261,7 +315,7 @@ dict for {group sinks} $macro_sinks {
   foreach sink $sinks {
     $sink connect $macro_net
   }
-  clock_tree_synthesis -clk_nets [$macro_net getName] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  clock_tree_synthesis -clk_nets [$macro_net getName] -buf_list $clock_buffers -root_buf $macro_tree_root_buffer \
     -max_slew $clock_max_slew -max_skew $macro_clock_skew -apply_ndr none
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -316,6 +370,19 @@ while {$delays < $root_delay_limit} {
   }
   set root_input [$first_level findITerm A]
   set feed [$root_input getNet]
+
+  # A macro tree fed below the flop tree's root would be held back with it
+  # (run 050 added four delays and gained nothing), so it moves up to the
+  # net ahead of the new delay.
+  set root_output [[$first_level findITerm Y] getNet]
+  dict for {group sinks} $macro_sinks {
+    set macro_input [[$block findInst macro_clock_root_$group] findITerm A]
+    if {[$macro_input getNet] eq $root_output} {
+      $macro_input disconnect
+      $macro_input connect $feed
+    }
+  }
+
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster $root_delay_buffer] clock_root_delay$delays]
   set delay_net [odb::dbNet_create $block clock_root_delay${delays}_clk]
   $delay_net setSigType CLOCK
@@ -331,6 +398,43 @@ while {$delays < $root_delay_limit} {
     $lead $macro_clock_lead $delays $flop_mean]
   incr delays
 }
+
+# Macro trees held back where a group leads too far
+# The feed is chosen among a few nets of the flop tree, so a group can land
+# above the ceiling. Run 050's first tree led the staging macros by 85.7 ps.
+# Each delay loads the feed net, which moves the other group and the flops a
+# little, so the leads are measured again after every delay.
+set group_delays 0
+while {$group_delays < $root_delay_limit} {
+  lassign [mean_flop_arrival] flop_mean
+  set late {}
+  dict for {group sinks} $macro_sinks {
+    set lead [expr {$flop_mean - [tcl::mathfunc::min {*}[macro_arrivals $group]]}]
+    if {$lead > $macro_clock_ceiling} {
+      set late [list $group $lead]
+      break
+    }
+  }
+  if {[llength $late] == 0} {
+    break
+  }
+  lassign $late group lead
+  set root_input [[$block findInst macro_clock_root_$group] findITerm A]
+  set feed [$root_input getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $root_delay_buffer] macro_clock_delay$group_delays]
+  set delay_net [odb::dbNet_create $block macro_clock_delay${group_delays}_clk]
+  $delay_net setSigType CLOCK
+  $root_input disconnect
+  [$delay findITerm A] connect $feed
+  [$delay findITerm Y] connect $delay_net
+  $root_input connect $delay_net
+  $delay setLocation $root_x $root_y
+  $delay setPlacementStatus PLACED
+  estimate_parasitics -placement
+  puts [format "clock: %s lead %.1f ps over %d ps, macro delay %d added" $group $lead $macro_clock_ceiling $group_delays]
+  incr group_delays
+}
+lassign [mean_flop_arrival] flop_mean
 
 foreach item $macro_clocks arrival [macro_arrivals] {
   puts [format "clock: %-34s arrives %6.1f ps, %5.1f ps ahead of the flops" [[lindex $item 0] getName] \
@@ -627,9 +731,12 @@ read_constraints
 # Repair
 # Scan paths need hold repair for the shift mode, so scan_en is released from
 # its case analysis while hold is repaired.
+# Setup repair here changes only a few cells on failing paths, and the
+# global route stage closes what it leaves. Sizing every cell together took
+# 19,307 cells up in run 050 for a slack that routing gave back.
 estimate_parasitics -placement
 with_test_mode_released {repair_design}
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -few_cells -setup_margin $cts_setup_margin
 set test_ports [get_ports scan_en]
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $hold_setup_margin \

@@ -17,7 +17,12 @@ estimate_parasitics -placement
 # Sign-off wants a buffer between every switching port and the logic, and
 # repair alone left six ports without one (run 013).
 buffer_ports -inputs -outputs
+
+# The scan_en tree is built behind its port buffer before repair, which
+# would otherwise chain buffers along the enables.
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 repair_design
+source [file join [file dirname [info script]] scan_flop_sizing.tcl]
 set_case_analysis 0 $test_ports
 global_connect
 

@@ -429,7 +429,7 @@ with_test_mode_released {
 }
 set cells_placed [llength [$block getInsts]]
 with_test_mode_released {repair_design}
-repair_timing -setup -setup_margin $grt_setup_margin
+repair_timing -setup -setup_margin [lindex $grt_setup_margins 0]
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $hold_setup_margin \
   -max_buffer_percent $hold_buffer_percent

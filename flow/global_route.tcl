@@ -38,7 +38,9 @@ lassign [corner_slack $hold_corner min] hold_before hold_total_before
 puts [format "global route: before repair setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 global_route -start_incremental
 with_test_mode_released {repair_design}
-repair_timing -setup -setup_margin $grt_setup_margin
+foreach margin $grt_setup_margins {
+  repair_timing -setup -few_cells -setup_margin $margin
+}
 set test_ports [get_ports scan_en]
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $hold_setup_margin \

@@ -143,6 +143,21 @@ set band [odb::dbBlockage_create $block [expr {round($south_start * $dbu)}] [$co
 $band setMaxDensity $pin_band_density
 puts [format "pins: band of %.1f um in front of the south row at most %d%% full" $pin_band_depth $pin_band_density]
 
+# Bands under the staging data macros
+# Their pins face the channel between them, and the wires of the logic below
+# turn up into it around the macros' lower corners. On the narrower core of
+# release 1.4, global routing found one to five places over capacity there.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $stage_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set band [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - round($stage_band_depth * $dbu)}] \
+    [$box xMax] [$box yMin]]
+  $band setMaxDensity $stage_band_density
+}
+puts [format "pins: bands of %.1f um under the staging macros at most %d%% full" $stage_band_depth $stage_band_density]
+
 # Clock pin
 # 0.16 um is the first M7 width above the minimum that the layer's width
 # table allows, so that the chip can land a trunk of a fifth of the minimum

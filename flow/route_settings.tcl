@@ -13,16 +13,20 @@ set hold_report_corner FF
 # LVT buffers keep the tree out of the SLVT share. The tree builder aims at
 # 4/5 of the slew given, so 40 ps leaves 32 ps at SS_aged, the slowest
 # corner, against the limit of 50 ps. Given 45 ps, a few nodes read 50.7 ps
-# on extracted wires. The roots of the gated trees hang on ICGx1 outputs, so
-# the root buffer is a BUFx12f, whose input an ICGx1 drives within the limit.
-# Behind a BUFx24, the clock gates' outputs read up to 54.7 ps.
+# on extracted wires. Behind a BUFx24, the clock gates' outputs read up to
+# 54.7 ps. The root cell is also the root of every tree behind a clock gate,
+# and 2,038 gates of release 1.3 drove eight flops or fewer through a
+# BUFx12f, so the root cell is the smallest clock buffer and the tree sizes up
+# what needs more.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx4_ASAP7_75t_L
 set clock_max_slew 40
 set clock_max_skew 40
-set clock_sink_cluster_size 24
-set clock_sink_cluster_diameter 20
+# Clusters of 24 sinks within 20 um took 504 more leaf buffers.
+set clock_sink_cluster_size 32
+set clock_sink_cluster_diameter 26
 set gate_cluster_size 24
+set clock_gate_reach 40
 set clock_wire_layer M5
 
 # Trunks
@@ -42,6 +46,9 @@ set trunk_spacing_factor 1
 # buffers are fed from the clock pin's own net or from a net of the flop tree
 # within the reach below of the tree's first buffer.
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
+# With the gates' small root cell, the macro trees' insertion grew from 76
+# and 84 ps to 110 and 111 ps, and both hung on the clock pin's own net.
+set macro_tree_root_buffer BUFx12f_ASAP7_75t_L
 set bank_gate_cell ICGx8DC_ASAP7_75t_L
 set macro_clock_lead 50
 # The ceiling binds at SS_aged, where the typical-only views keep their clock
@@ -79,10 +86,16 @@ set hold_setup_margin 40
 # room kept there. Every later place over capacity was horizontal too, in
 # gcells where the stacks' M4 pads had already taken tracks, so M2 and M4
 # keep back less (0.45 and 0.15, from 0.5 and 0.25). The detailed router
-# still ends with no violation.
-set route_adjustments {M2 0.45 M3 0.35 M4 0.15 M5 0.2 M6 0 M7 0.15}
+# still ends with no violation. On the narrower core of release 1.4, places
+# one track over capacity stood on the strap columns under the forward
+# staging macro, so M4 keeps back 0.1, and at its lower corner by the
+# channel, where the wires from its pins turn down, so M5 keeps back 0.15.
+set route_adjustments {M2 0.45 M3 0.35 M4 0.1 M5 0.15 M6 0 M7 0.15}
 set route_congestion_iterations 60
-set grt_setup_margin 10
+# Setup repair starting far from its margin sizes every cell at once: aimed
+# straight at 45 ps from -124 ps it resized 13,751 cells for +230 um2 (run
+# 050). In steps it changes a few hundred.
+set grt_setup_margins {10 25 45}
 set grt_hold_margin 8
 
 # Repair after detailed routing

@@ -21,13 +21,12 @@ set setup_corner SS_aged
 set hold_corner FF
 
 # Floorplan
-# Sized for 52% on the routed design: (macros + routed cells) / 0.52 at 2:1,
-# from the routed cells of release 1.1 (23,650 um2 with taps and macros in
-# run 039, whose gate copies, bank gates and repair added 420 um2 to release
-# 1.0). The tree, hold repair and repair after routing add about two points,
-# so the placed design must lie inside the window below.
-set core_sites 5570
-set core_rows 557
+# Sized for 52% on the routed design: (cells + taps + macros) / 0.52 at 2:1,
+# from the 13,800 um2 of cells that release 1.4 aims at, 174 um2 of taps and
+# 8,853.5 um2 of macros. The tree, hold repair and repair after routing add
+# about two points, so the placed design must lie inside the window below.
+set core_sites 5488
+set core_rows 549
 set core_margin 1.08
 set target_utilization 0.52
 set placed_utilization_window {0.49 0.51}
@@ -65,6 +64,8 @@ set south_pin_spacing 0.3
 # it left one or two places over capacity within 4 um of the row.
 set pin_band_depth 5.0
 set pin_band_density 50
+set stage_band_depth 10.0
+set stage_band_density 50
 
 # Power grid
 # M9 straps run north to south every 2.7 um, alternating VDD and VSS, so that
@@ -99,16 +100,33 @@ set scan_flop_map {
   DFFLQNx2 SDFLx2
   DFFLQNx3 SDFLx3
 }
+
+# scan_en tree
+# Leaves drive up to 32 enables within 12 um, branches up to 8 buffers
+# within 40 um on the first level and twice as far on each next one.
+set scan_enable_leaf_loads 32
+set scan_enable_leaf_span 12.0
+set scan_enable_leaf_cell BUFx10_ASAP7_75t_L
+set scan_enable_branch_loads 8
+set scan_enable_branch_span 40.0
+set scan_enable_branch_cell BUFx12f_ASAP7_75t_L
+set scan_enable_prefix scan_enable_
+# A scan flop takes over the load of the buffer behind it where its output
+# then stays under this transition, which keeps 16 ps of the 80 ps limit for
+# the clock tree and the routed wires.
+set scan_flop_slew_limit 64.0
+
 set sync_first_stage_pattern {*sync_q1*}
 set buffer_master_pattern {^(BUF|INV|HB)[^_]*_ASAP7}
 
 # Placement
 # Cells that repair may not choose: the smallest drives crowd the pins, and
-# scan flops and clock gates are set by the netlist. The small drives are
-# named by family, so that the hold delay cells HB1xp67 to HB4xp67 stay
+# clock gates are set by the netlist. Scan flops may change size but not
+# family, and the design has no negative-edge SDFL flop. The small drives
+# are named by family, so that the hold delay cells HB1xp67 to HB4xp67 stay
 # free for hold repair.
 set dont_use_cells {*x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* HAxp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7*
-  NAND*xp*_ASAP7* NOR*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  NAND*xp*_ASAP7* NOR*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 set place_density 0.62
 set place_seed 1
 set setup_target_ps -55.0
