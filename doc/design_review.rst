@@ -663,3 +663,64 @@ entry at most once. The faults below are in the parts around it.
        with the gate structure.
      - ``make pick-paths`` in run 048: the picks' worst path has 58.3 ps at
        ``SS_aged``, the design's worst 35.5 ps on the same wires
+
+Review of the release 1.4 change
+================================
+
+The area recovery of release 1.4 and its outline were reviewed before the
+layout was closed, by a reviewer who had no part in them, against the
+requirements, the plan, the interface specification, the registered queue head
+in the RTL and two trial layouts of the new outline: one with every fix but the
+smaller root cell and the scan flop step, and one with the smaller root cell,
+taken to the final stage. The cases that held include the head bank register
+through an empty queue, one entry written while a row is pushed, a full queue
+written and refilled in one cycle, a mesh reset in mid-traffic and the
+initialization (about 65,000 checked cycles of the two modules against a model
+of the queue, with no mismatch, where a copy that ignores a push into the next
+entry gave 2,472), the lookup's seven cycles and the fair-service bounds, which
+the change does not touch, every north pin (M5 432 to 480 nm and M7 448 to 512
+nm apart) and the south row inside the 39.98 um gap, the scan links of sized
+flops (at least 13.7 ps of hold at ``FF_aged`` with ``scan_en`` free, against
+10.1 ps for ``SDFHx1``), the gated trees behind a ``BUFx4`` (at most 35.4 ps at
+a flop and 44.0 ps at a leaf buffer, routed, at ``SS_aged``), SRAM leads of
+64.1 to 66.4 ps, and the routed utilization of 51.9% with 13,754 um2 of cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 8.1
+     - The two SRAM trees are built with the same root cell setting as the
+       trees behind the clock gates, so each now starts with a ``BUFx4`` below
+       its ``BUFx16f`` root. In the trial with the smaller root cell their
+       insertion grew from 75.8 and 84.0 ps to 109.7 and 111.2 ps at
+       ``FF_aged``, the feed they need fell from 61.1 and 52.9 ps to 15.9 and
+       14.3 ps, and both hang on the ``mesh_clk`` pin's own net, the earliest
+       there is. That net then drives the flop tree's root and both macro
+       roots and reads 46.8 ps at ``SS_aged`` on the routed trial, over the 46
+       ps that the ECO holds clock pins to and 3.2 ps under the 50 ps limit.
+       No repair reaches a port's net, and a flop tree 16 ps faster leaves
+       only the root delays, which hold back every flop.
+     - medium
+     - The macro trees keep a root cell of their own (``BUFx12f`` or
+       ``BUFx16f``), and only the trees behind the clock gates take
+       ``BUFx4``. The plan says so under Clock tree roots.
+     - run 050: the clock-tree stage's log shows the macro trees fed from a
+       net of the flop tree with their earlier insertion, and the final stage
+       leaves no slew miss on ``mesh_clk``
+   * - 8.2
+     - The plan gives 55 M9 strap pairs where there were 56. Release 1.3's
+       grid (run 048) has 55 VDD and 56 VSS straps and the new outline 55 of
+       each, so one VSS strap goes and the VDD straps stay. In the same list
+       the staging pair is centred at x = 223.34 um, not 222.3 um, and the
+       trunks from ``mesh_clk`` at x = 146.58 um reach 150.86 um east and
+       149.31 um north, past the stated 150 and 148 um.
+     - low
+     - The plan gives the measured counts, centre and reaches. The IR-drop
+       reasoning stands, since every strap still feeds the same width.
+     - run 050: the grid stage's straps and the sign-off's IR drop per rail

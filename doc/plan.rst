@@ -983,7 +983,8 @@ was derived again:
 
 The die stays inside the 47,100 um2 goal, and run 039 routed at 52.04%. The
 larger die is an interface change: every pin moves, and the integration notes
-give the new size.
+give the new size. Release 1.4 takes cells out and derives the outline once
+more (section Area recovery).
 
 Routed cells
 ------------
@@ -1735,3 +1736,222 @@ dispatch register meanwhile. The run is limited by the predicted entries that
 can take a ``NACK``, which gives the 2\ *N*\ :sub:`r` + 1 term of the fill
 bound. The release pick and the forward tracker's intake have no cycle bound,
 only an order bound, because the forward tracker waits on the cluster.
+
+Area recovery
+=============
+
+Release 1.3 routes 14,681 um2 of standard cells, taps apart, on a die of
+46,213 um2 (run 048). The block is placed eight times on each chiplet, so
+every square micron is paid eight times. Release 1.4 takes out the cells that
+the layout adds without need, at the cause of each class, and shrinks the
+outline with them. The function, the registers that serve it, full scan in 16
+chains and the clock gating stay as they are.
+
+Starting point
+--------------
+
+Run 048's routed cells by class (``make cell-classes``) and its repair
+buffers by group (scripts/repair_buffers.tcl, on the stage layouts of the
+same run):
+
+=====================  ======  ==========
+Class                  Cells   Area (um2)
+=====================  ======  ==========
+synthesized logic      24,537  3,293.8
+resized logic          4,441   440.8
+scan flops             20,864  7,606.6
+scan-only buffers      6,591   507.0
+tie cells              189     8.3
+clock tree             4,443   932.6
+hold buffers           2,092   139.7
+port buffers           1,136   80.1
+repair buffers         21,164  1,621.2
+rebuilt logic          445     50.9
+total                  84,902  14,681.0
+=====================  ======  ==========
+
+==================  ======  =======  ==========  ============  ==========
+Group               Trees   Buffers  Area (um2)  Setup repair  Slack 400+
+==================  ======  =======  ==========  ============  ==========
+north inputs        24      56       4.0         0             0
+south inputs        3       5        0.4         0             5
+outputs             405     1,008    73.8        146           10
+SRAM inputs         548     2,303    172.3       689           249
+fanout              994     5,118    506.3       578           1,715
+long nets           902     2,454    196.2       594           899
+scan flop outputs   5,716   6,630    440.2       2,554         4,721
+full-adder outputs  897     1,089    61.2        247           156
+other local         2,195   2,501    166.7       323           997
+total               11,684  21,164   1,621.2     5,131         8,752
+==================  ======  =======  ==========  ============  ==========
+
+By the step that made them, 15,231 of the repair buffers (1,193.6 um2) come
+from the repair inside the timing-driven global placement, 5,131 (357.9 um2)
+from the setup repair after the tree and 721 from design repair. The
+scan-only class holds the ``scan_en`` tree (3,061 buffers, 299.6 um2) and the
+hold buffers on scan links between clock leaves (3,487, 203.3 um2). The
+clock tree class holds 377 gate copies (99.2 um2) and 4,064 buffers.
+
+Causes and fixes
+----------------
+
+The goal is 13,800 um2, 881 um2 below run 048. Each fix below was tried at
+global route on the new outline before the layout was closed, and its
+expected saving is that trial's, measured against a layout with the same
+outline and every earlier fix (run 050).
+
+Repair inside global placement
+   The timing-driven global placement buffers and sizes at two overflow
+   points and keeps what it did. At that time there are no scan chains, no
+   ``scan_en`` tree and no clock tree, and the wires are guesses, yet the
+   15,231 buffers it leaves stay to the end, 8,752 of them on paths with 400
+   ps or more of slack. The placer now keeps weighting nets by timing but
+   keeps none of its repair (``-keep_resize_below_overflow 0``), and the
+   placement stage's design repair buffers only for slew and load. The placed
+   cells fall by 692 um2, and the repair after the tree takes part of it
+   back: 216 um2 less at global route with the repair of release 1.3.
+
+Repair after the tree and after global route
+   A setup repair that starts far from its margin sizes every cell of the
+   design together, for slack and area at once, and in run 050 it sized
+   19,307 cells up to reach +73 ps where +31 ps was asked. The repairs now
+   change only a few cells on the failing paths. After the tree that repair
+   cannot move the worst ends, which the global route stage then closes in
+   steps of 10, 25 and 45 ps of margin: 215, 104 and 187 cells were resized,
+   against 13,751 for one repair aimed straight at 45 ps. Expected saving
+   297 um2, and the steps to +52 ps cost 2.5 um2.
+
+``scan_en`` tree
+   Design repair built the ``scan_en`` tree as chains up to 39 levels deep.
+   ``scan_en`` is constant in functional mode and a 100 MHz signal in shift,
+   so only its transition and load limits count. The placement stage now
+   builds it as a tree by location behind the port buffer: leaves of up to
+   32 enables within 12 um on ``BUFx10``, branches of up to 8 within 40 um on
+   ``BUFx12f``, about 980 buffers in five levels. Expected saving 95 to 108
+   um2.
+
+Clock tree roots under the clock gates
+   Every clock gate drives its flops through one tree root, and the tree
+   took its root cell from the setting for the main tree, ``BUFx12f``
+   (0.262 um2). 2,197 gates have a single root below them, 2,038 of them with
+   eight flops or fewer. A ``BUFx4`` (0.102 um2) drives such a cluster within
+   the clock slew aim, so the root cell is now ``BUFx4``, and the tree adds
+   larger buffers only where the load needs them. The two SRAM trees keep
+   ``BUFx12f`` as their root cell, since with ``BUFx4`` their insertion grew
+   by 27 to 34 ps and both hung on the clock pin's own net (design review
+   8.1). Larger sink clusters (32
+   sinks within 26 um instead of 24 within 20 um) take a further 504 leaf
+   buffers out. Expected saving 296 um2 for the root cell and 45 um2 for the
+   clusters.
+
+Scan flops sized in their family
+   The dont-use list held every scan flop, so repair buffered the weak
+   ``SDFHx1`` output instead of sizing the flop. The list now holds the
+   other family (``SDFL``, negative edge, none in the design), so a flop can
+   become ``SDFHx2`` to ``SDFHx4`` and keeps its function and name. Repair
+   still prefers a buffer, so the placement stage tries each buffer behind an
+   ``SDFHx1``: the buffer goes, the flop becomes an ``SDFHx2`` (0.0146 um2
+   larger than ``SDFHx1``, against 0.058 to 0.073 um2 for the buffer), and
+   the change stays where the merged net meets 64 ps of transition. With the
+   placer's repair gone only 3,448 such buffers are left at placement, and
+   1,329 of them went, for 65 um2.
+
+The update queue's bank select
+   Release 1.3's worst path (35.5 ps) ran from the update queue's head
+   pointer through the write line buffer's 8:1 entry multiplexer and the
+   bank compare to the enable of a bank's clock gate. That gate sits at the
+   root of the SRAM tree, and in run 048 its clock arrived 207 ps before the
+   launching flop's. The head's select and bank are now registers that follow
+   the head pointer, so the enable comes from the bank register, the L1 read
+   and the queue's count through the compare, with no decode or entry
+   multiplexer. This is the only RTL change, and it adds 11 flops. The bench
+   never fills the update queue, so a formal proof of the write line buffer
+   and update queue (``make formal-head-bank``) holds both registers to the
+   head in every case, the full queue included.
+
+Weighed and not taken:
+
+* Gate copies split by the diameter of their cluster (design review 5.1).
+  The tree puts a root under every gate, copy or not, so a smaller cluster
+  saves leaf buffers only by adding copies of 0.262 um2 each. The smaller
+  root cell above takes most of what 5.1 found.
+* ``dat`` output registers placed at their pins. Their inputs come from the
+  staging macros, correctors and read selects, which sit 70 to 130 um from
+  the north edge, so moving the registers north moves the same wire to their
+  inputs. The buffers between them and their pins are 56.5 um2 at most.
+* The ``dat_in`` dispatch decode and the tracker selects registered and
+  duplicated. A copy of a register costs a scan flop (0.365 um2) per bit,
+  and the largest trees (the staging write selects, 264 loads each) would
+  need several copies. The fanout group falls with the placer's repair gone
+  instead.
+* Synthesis mapped for area on paths with slack. The layout now leaves
+  synthesis's sizes in place wherever a path meets, so this would come from
+  synthesis alone, and it was not tried in this release.
+* Power recovery by the repair on the global routes (downsizing and
+  threshold swaps on paths with slack) gave 48 um2 or nothing in two trials.
+
+The trials of run 050 give the expected area at global route, taps included,
+each against the trial before it on the same outline:
+
+================================================  ============  ==========
+Trial                                             Cells (um2)   Change
+================================================  ============  ==========
+release 1.3's flow on the new outline             14,844.1
+placer keeps no repair                            14,627.8      -216.3
+few-cell repair after the tree and route          14,331.0      -296.8
+``scan_en`` tree                                  14,236.0      -95.0
+repair margins in steps to 45 ps                  14,238.4      +2.4
+sink clusters of 32 within 26 um                  14,193.9      -44.5
+``BUFx4`` as the root cell                        13,898.0      -295.9
+scan flops sized at placement                     13,832.8      -65.2
+registered head bank and select (synthesis)       13,852.4      +19.6
+================================================  ============  ==========
+
+Taps are 174 um2 on the new core, and repair after routing added 30 um2 in
+the last trial, so the routed cells should come to about 13,710 um2, 90 um2
+under the goal. The fixes are not independent: a buffer that one fix takes
+out is not there for the next, so the order above is the order in which they
+were tried.
+
+Outline
+-------
+
+The outline is derived again from the goal's cells, with the taps of the new
+core and the macros, at 52% and 2:1:
+
+.. code-block:: text
+
+   cells, taps, macros = 13,800 + 174 + 8,853.5 = 22,827.5 um2
+   core                = 22,827.5 / 0.52 = 43,899 um2
+   at 2:1              = 296.30 x 148.15 um
+   on the grid         = 5,488 sites x 549 rows = 296.352 x 148.230 um (43,928 um2)
+   die                 = 298.512 x 150.390 um (44,893 um2)
+
+The die is 1,320 um2 smaller than release 1.3's, inside the goal of 44,900
+um2 and the specification's 47,100 um2. The core is 4.43 um narrower and
+2.16 um lower.
+
+* North edge. The 658 west pins take one every 225 nm on half of 296.35 um,
+  and the 645 ``dat`` pins one every 230 nm, so each of M5 and M7 gets a pin
+  every 450 to 460 nm, above the 0.2 um pin pitch. The order is unchanged.
+* Bank row. Four pairs of 47.44 um and the 40 um south gap take 229.8 um, and
+  the two gaps between pairs shrink from 35.5 to 33.3 um, still wide enough
+  for the bank select and write row that cross them. The 115 south pins at
+  0.3 um take 34.5 um of the 40 um gap.
+* Staging macros. Their pair stays centred near three quarters of the
+  width, now at x = 223.34 um, with the 40 um channel for the check macros
+  and correctors between them, and the north band of 20 um above them.
+  Global routing of the narrower core found one to five places over
+  capacity under the forward staging macro, where the wires of the logic
+  below turn up into the channel around its lower corners. The global placer
+  keeps a band 10 um deep under each staging macro at most half full, as it
+  does in front of the south pin row.
+* Power grid. The M9 straps keep their 5.4 um pitch and 1.35 um offset.
+  Release 1.3 had 55 VDD and 56 VSS straps, the new core has 55 of each, and
+  M8 keeps its pitch of 40 rows. Each macro
+  still has straps of both nets across it, and the rails' distance to the
+  nearest feed does not grow, so the IR drop (1.56% with the same macro
+  powers) should move by less than the difference in total current.
+* Clock trunks. The M6/M7 trunks from ``mesh_clk`` at x = 146.58 um on the
+  south edge reach 150.86 um east and 149.31 um north in the trial layout,
+  about 2 um less than on release 1.3's core.
