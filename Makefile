@@ -222,7 +222,8 @@ CI_NETLIST := $(FLOW_BUILD)/place/$(DESIGN).v
 CI_STEPS := synth ci-flow ci-netlist ci-equivalence check-floorplan check-floorplan-selftest \
             check-clock-layers-selftest xcheck xcheck-selftest bench-log-selftest bench-depth48 scan-shift \
             scan-shift-selftest ci-vt-share cell-classes-selftest check-clock-gating-selftest \
-            check-utilization-selftest check-pin-order-selftest timing-table-selftest
+            check-utilization-selftest check-pin-order-selftest timing-table-selftest \
+            formal-head-bank formal-head-bank-selftest
 
 define ci_report
 printf 'ci: %-26s %-4s %3dm%02ds\n' $(1) $(2) $$(($(3) / 60)) $$(($(3) % 60))
