@@ -149,6 +149,7 @@ detailed_placement
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew \
+  -distance_between_buffers $clock_buffer_distance \
   -sink_clustering_size $clock_sink_cluster_size \
   -sink_clustering_max_diameter $clock_sink_cluster_diameter \
   -apply_ndr none

@@ -26,6 +26,9 @@ set clock_max_skew 40
 set clock_sink_cluster_size 32
 set clock_sink_cluster_diameter 26
 set gate_cluster_size 24
+# A first-level net of 105 um read 50.2 ps at its far buffer on the routed
+# design, though its driver was the largest clock buffer (run 050).
+set clock_buffer_distance 80
 set clock_gate_reach 40
 set clock_wire_layer M5
 
