@@ -1955,3 +1955,73 @@ um2 and the specification's 47,100 um2. The core is 4.43 um narrower and
 * Clock trunks. The M6/M7 trunks from ``mesh_clk`` at x = 146.58 um on the
   south edge reach 150.86 um east and 149.31 um north in the trial layout,
   about 2 um less than on release 1.3's core.
+
+Routed cells of release 1.4
+---------------------------
+
+Run 050's last layout, which the sign-off runs of release 1.4 rebuild from a
+clean checkout, against run 048 (release 1.3), from ``make cell-classes``:
+
+=====================  ========  ==========  ========  ==========  ==========
+Class                  1.3       Area (um2)  1.4       Area (um2)  Change
+=====================  ========  ==========  ========  ==========  ==========
+synthesized logic      24,537    3,293.8     28,872    3,648.4     +354.6
+resized logic          4,441     440.8       2,578     206.8       -234.0
+rebuilt logic          445       50.9        0         0.0         -50.9
+scan flops             20,864    7,606.6     20,875    7,629.5     +22.9
+scan-only buffers      6,591     507.0       3,326     350.0       -157.0
+tie cells              189       8.3         191       8.4         +0.1
+clock tree             4,443     932.6       4,220     596.4       -336.2
+hold buffers           2,092     139.7       2,628     173.6       +33.9
+port buffers           1,136     80.1        1,143     71.5        -8.6
+repair buffers         21,164    1,621.2     11,419    1,046.4     -574.8
+total                  84,902    14,681.0    75,252    13,731.0    -950.0
+=====================  ========  ==========  ========  ==========  ==========
+
+The repair buffers by group:
+
+==================  ======  =======  ==========  ======  =======  ==========
+Group               1.3     Buffers  Area (um2)  1.4     Buffers  Area (um2)
+                    trees                        trees
+==================  ======  =======  ==========  ======  =======  ==========
+north inputs        24      56       4.0         37      50       4.2
+south inputs        3       5        0.4         2       5        0.7
+outputs             405     1,008    73.8        434     954      79.3
+SRAM inputs         548     2,303    172.3       471     1,018    98.5
+fanout              994     5,118    506.3       1,090   3,553    374.1
+long nets           902     2,454    196.2       1,451   2,784    264.7
+scan flop outputs   5,716   6,630    440.2       1,588   1,613    120.2
+full-adder outputs  897     1,089    61.2        476     481      28.9
+other local         2,195   2,501    166.7       928     961      75.7
+total               11,684  21,164   1,621.2     6,477   11,419   1,046.4
+==================  ======  =======  ==========  ======  =======  ==========
+
+Nearly every repair buffer of release 1.4 comes from design repair in the
+placement stage (10,827 of 11,419). Setup repair after the tree added none,
+since it now resizes.
+
+What each fix saved against what the plan expected. The trials were measured
+at global route with taps, the classes above on the routed design, so each
+fix is compared through the classes that it changes:
+
+==============================  ========  =======  ==============================================
+Fix                             Expected  Saved    Measured as
+==============================  ========  =======  ==============================================
+placer keeps no repair, and     513       505      repair buffers and the synthesized, resized
+few-cell repair                                    and rebuilt logic
+``scan_en`` tree                95-108    157      scan-only buffers
+``BUFx4`` root cell and         341       336      clock tree
+larger sink clusters
+scan flops sized at placement   65        66       the step's own count at placement (1,329
+                                                   buffers out, 1,329 flops to ``SDFHx2``)
+registered head bank and        -20       -4       scan flops (11 new flops), the logic is not
+select                                             told apart
+==============================  ========  =======  ==============================================
+
+Synthesized logic grew by 355 um2 because fewer cells are resized: the
+layout now keeps synthesis's sizes wherever a path meets. The scan flop
+outputs group lost 320 um2, most of it because the placer no longer leaves a
+buffer behind each flop. Hold buffers grew by 34 um2 and were not planned
+for. The rows overlap, since the sizing step's buffers also count among the
+repair buffers of the first row, so they do not add up. In all, 950 um2 went
+where the goal asked for 881.
