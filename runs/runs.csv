@@ -43,3 +43,26 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 047,67f1fd0,bench,,,,,,
 048,60fbdd4,signoff,39.0,0.0,8.5,0,0,14681.0
 049,74974ba,signoff,39.0,0.0,8.5,0,0,14681.0
+050.01,37b09f8,grt,81.1,0.0,9.2,1,,14844.1
+050.02,37b09f8,route,79.7,0.0,8.7,6,0,14664.1
+050.03,37b09f8,cts,,,,,,
+050.04,37b09f8,grt,56.3,0.0,8.1,6,,14830.7
+050.05,37b09f8,grt,50.9,0.0,8.5,1,,14727.6
+050.06,37b09f8,grt,22.6,0.0,8.3,0,,14763.5
+050.07,37b09f8,grt,33.3,0.0,8.8,2,,14716.2
+050.08,37b09f8,grt,9.6,0.0,8.0,3,,14331.0
+050.09,37b09f8,grt,17.0,0.0,8.1,4,,14236.0
+050.10,37b09f8,grt,140.8,0.0,8.0,4,,14466.3
+050.11,37b09f8,route,40.9,0.0,,4,0,14276.9
+050.12,37b09f8,grt,51.5,0.0,,1,,14193.9
+050.13,37b09f8,place,,,,,,
+050.14,37b09f8,final,46.0,0.0,10.1,2,0,13928.0
+050.15,37b09f8,final,43.2,0.0,9.9,5,0,13830.1
+050.16,a8587a5,grt,42.3,0.0,,1,,13807.3
+050.17,37b09f8,grt,51.0,0.0,,3,,13800.2
+050.18,a8587a5,grt,37.4,0.0,9.8,1,,13884.2
+050.19,a8587a5,grt,43.8,0.0,9.8,0,,13884.7
+050.20,a8587a5,final,44.4,0.0,9.9,2,0,13933.2
+050.21,a8587a5,grt,44.5,0.0,9.8,1,,13886.3
+050.22,a8587a5,final,45.0,0.0,9.9,0,0,13933.7
+050.23,75e8362,final,44.8,0.0,9.8,0,0,13904.8
