@@ -123,7 +123,9 @@ while {$level == 0 || [llength $items] > 1} {
     set name $scan_enable_prefix${level}_$index
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setSourceType TIMING
-    set net [odb::dbNet_create $block $name]
+    # A net named like its driver breaks the SPEF read-back and the
+    # simulator's netlist reader.
+    set net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm Y] connect $net
     lappend tree_nets $net
 
