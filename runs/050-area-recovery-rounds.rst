@@ -8,7 +8,7 @@ rounds below ran on the working tree from the new outline, 5,488 sites by
 the closure stage. Cells are the flow's own figure with taps (174 um2 on the
 new core) and setup is the flow's at ``SS_aged``, without the sign-off's SRAM
 margins. Every round starts from the one named in its change. The run
-table has each round as 050.01 to 050.23, with the last stage it reached and
+table has each round as 050.01 to 050.24, with the last stage it reached and
 the same cell figure.
 
 =====  ====================================  ============  ======  ========  ============================================
@@ -53,9 +53,16 @@ Round  Change                                Cells (um2)   Setup   Over      Out
                                                                              net at 50.2 ps
 23     22, a repeater every 80 um of tree    13,874.7      +40.2   0         routed 13,904.8 at +44.8 ps, hold +9.8 ps,
        wire                                                                  no slew miss, no router violation
+24     23, ``scan_en`` tree nets named       13,874.7      +40.2   0         the same layout, routed 13,904.8 at +44.8
+       apart from their buffers                                              ps; the SPEF reads back and the netlist
+                                                                             simulates without warnings
 =====  ====================================  ============  ======  ========  ============================================
 
-Round 23 is the layout of release 1.4 (commit 75e8362). Its routed cells,
+Round 24 is the layout of release 1.4 (commit 7453200). In round 23 the
+hand-off check found 24,180 drivers without parasitics in the SPEF read-back,
+and the scan shift check failed on the simulator's warnings: the ``scan_en``
+tree named each net like the buffer that drives it. With the nets renamed
+the layout is the same. Its routed cells,
 taps apart, are 13,731.0 um2 by ``make cell-classes``, 950 um2 under release
 1.3, and the utilization is 51.81%.
 
@@ -109,7 +116,7 @@ Release 1.3's worst setup path ran from the update queue's head pointer to
 bank 0's clock gate enable, 35.5 ps. The bank gates sit at the root of the
 SRAM tree, and in run 048 their clock arrived 207 ps before the launching
 flop's, so the enable had that much less time than a flop's input. Commit
-a8587a5 keeps the head's bank and one-hot select in registers. On round 23's
+a8587a5 keeps the head's bank and one-hot select in registers. On round 24's
 extracted wires at ``SS_aged`` the eight bank gate enables have 166.2 ps or
 more (bank 0: 185.4 ps). The worst path is now in the request tracker, from
 the ``HOME_REQ`` pick's mask to a home slot entry::
@@ -146,7 +153,7 @@ Against release 1.3
 The flow's own figures at the end of the closure stage:
 
 ===========================  ===============  ===============
-Figure                       Run 048          Round 23
+Figure                       Run 048          Round 24
 ===========================  ===============  ===============
 cells, taps apart            14,681.0 um2     13,731.0 um2
 die                          46,213 um2       44,893 um2

@@ -66,3 +66,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 050.21,a8587a5,grt,44.5,0.0,9.8,1,,13886.3
 050.22,a8587a5,final,45.0,0.0,9.9,0,0,13933.7
 050.23,75e8362,final,44.8,0.0,9.8,0,0,13904.8
+050.24,7453200,final,44.8,0.0,9.8,0,0,13904.8
