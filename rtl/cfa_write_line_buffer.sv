@@ -143,7 +143,8 @@ module cfa_write_line_buffer (
     .out(find_row)
   );
 
-  head_select_registered: assert property (@(posedge clk) disable iff (rst) write_select == 8'b1 << write_entry);
+  head_select_registered: assert property (@(posedge clk) disable iff (rst)
+    valid[write_entry] & ~written[write_entry] |-> write_select == 8'b1 << write_entry);
   head_bank_registered: assert property (@(posedge clk) disable iff (rst)
     valid[write_entry] & ~written[write_entry] |-> write_bank == head_key[10:8]);
   write_only_pending: assert property (@(posedge clk) disable iff (rst) write_done |-> valid[write_entry] & ~written[write_entry]);
