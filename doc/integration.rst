@@ -2,13 +2,13 @@
 Inveruno-CFA integration notes
 ==============================
 
-The agent is one hard block, ``inveruno_cfa``, with a die of 302.94 x 152.55 um
-(run 039). It is placed once at each of the 32 mesh stops. The mesh channels
+The agent is one hard block, ``inveruno_cfa``, with a die of 298.512 x 150.390 um
+(release 1.4, run 050). It is placed once at each of the 32 mesh stops. The mesh channels
 leave on the long north edge in the mesh stop's pin order, and the clocks,
 resets, register port and scan leave through the middle of the south edge.
 Ports, flits, credits and the register map are in the interface
 specification. These notes say what the chip must provide around the block
-and what it receives. The block is signed off (release 1.1, run 040), and the README lists
+and what it receives. The README says which release is signed off and lists
 what stays open.
 
 
@@ -33,19 +33,19 @@ Clock latency
 -------------
 
 Both clock pins lie on the south edge, in the gap in the middle of the bank
-row. ``mesh_clk`` is an M7 pin, 0.16 um square, at x = 148.67 to 148.83 um
+row. ``mesh_clk`` is an M7 pin, 0.16 um square, at x = 146.50 to 146.66 um
 (die origin at the lower left), and ``reg_clk`` an M7 pin of signal width at
-x = 136.0 um. Both are clock pins (``USE CLOCK``) in the abstract, and
+x = 132.75 um. Both are clock pins (``USE CLOCK``) in the abstract, and
 ``runs/pin_order.csv`` gives every pin's place. The chip brings ``mesh_clk``
 in on its trunk layers to the pin, and the block's tree starts straight above
 it.
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pin. In run 039 the flow reports a mean flop arrival of
-179.9 ps behind the ``mesh_clk`` pin at ``FF_aged``. The 12 SRAM macros hang on
+not from the clock pin. In run 050 the flow reports a mean flop arrival of
+198.2 ps behind the ``mesh_clk`` pin at ``FF_aged``. The 12 SRAM macros hang on
 two small balanced trees of their own, the banks behind their clock gates.
-The banks are clocked 114.8 to 115.3 ps and the staging macros 105.1 to 106.2
-ps after the pin, 64.6 to 74.8 ps ahead of the flops, so that their 50 ps
+The banks are clocked 140.8 to 142.1 ps and the staging macros 127.6 to 128.6
+ps after the pin, 56.2 to 70.6 ps ahead of the flops, so that their 50 ps
 input hold is met without hold buffers. That lead is internal and asks
 nothing of the chip.
 
@@ -53,7 +53,7 @@ The chip must clock the mesh stop's channel registers together with the
 block's registers, not with its clock pin. In clock tree synthesis the
 ``mesh_clk`` pin is therefore a sink with an insertion delay of its own, and the
 chip's tree reaches it earlier than the mesh stop's registers by that delay
-(about 180 ps at ``FF_aged``). Any difference comes straight out of the port
+(about 200 ps at ``FF_aged``). Any difference comes straight out of the port
 budgets, out of setup on one side of the boundary and out of hold on the
 other. Each timing model carries the tree's insertion at its corner as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``mesh_clk`` and
@@ -253,10 +253,10 @@ Scan is full scan in 16 chains, and no chain mixes clocks. The reset
 synchronizers' flops are the only ones left out.
 
 =============  ============  ================================
-Chains         Clock         Flops each, run 039
+Chains         Clock         Flops each, run 050
 =============  ============  ================================
-0 to 14        ``mesh_clk``  1,375 or 1,376 (20,634 in all)
-15             ``reg_clk``   53
+0 to 14        ``mesh_clk``  1,387 or 1,388 (20,814 in all)
+15             ``reg_clk``   61
 =============  ============  ================================
 
 The chains are stitched again after the clock tree, clock leaf by clock leaf,
@@ -269,8 +269,9 @@ of the routed netlist with that list. In the RTL ``scan_out`` is tied to 0.
 
 Both timing modes hold ``scan_en`` and ``test_mode`` by case analysis, so their
 switching between shift and capture is not timed by the hand-off constraints.
-The layout gave ``scan_en`` a buffer tree timed against an input delay of 40%
-of the ``mesh_clk`` period. After scan test the power-up reset sequence is
+The placement stage builds ``scan_en``'s buffer tree by location, with leaves
+of up to 32 enables, and it is timed against an input delay of 40% of the
+``mesh_clk`` period. After scan test the power-up reset sequence is
 applied with ``test_mode`` at 0 before functional use.
 
 
@@ -302,14 +303,14 @@ all M9 straps and meet its share of the drop at the straps.
 =====  ================  ==============================
 Rail   Drop              Worst point
 =====  ================  ==============================
-VDD    1.56% (10.9 mV)   ``u_fill_stage.u_check.u_macro``
-VSS    1.55% (10.9 mV)   ``u_fwd_stage.u_check.u_macro``
+VDD    1.66% (11.6 mV)   ``u_fwd_stage.u_check.u_macro``
+VSS    1.46% (10.2 mV)   ``u_fill_stage.u_check.u_macro``
 =====  ================  ==============================
 
-These figures come from sign-off run 040, with 55 M9 pin shapes on VDD and 56
-on VSS. They are estimates, since they rest on the stated macro powers. The
-same run gave a workload power of 62.6 mW for the whole block at ``TT``, of
-which 29 mW is the stated macro power and 15.1 mW the macros' own Liberty
+These figures come from sign-off run 051, with 55 M9 pin shapes on each of
+VDD and VSS. They are estimates, since they rest on the stated macro powers.
+The same run gave a workload power of 61.8 mW for the whole block at ``TT``,
+of which 29 mW is the stated macro power and 15.1 mW the macros' own Liberty
 power (77.9 mW in release 1.0, composed the same way).
 
 
@@ -327,8 +328,8 @@ corners). The figures that rest on it are estimates:
 The real slow-corner macros are likely slower than the derate says, so paths out
 of a macro keep 125 ps and paths into a macro 30 ps of setup slack at
 ``SS_aged``, beside the 0 ps that sign-off asks of other paths. The
-specification derives these margins (section SRAM models). Those paths keep
-223.6 ps and 96.9 ps in run 039 on the flow's extracted wires. On the fast
+specification derives these margins (section SRAM models), and sign-off
+run 051 timed them with the margins in. On the fast
 side there is no margin: hold into the flops that a macro feeds rests on the
 view's clock to data at ``FF``. The block must be timed again once real macro
 views exist.
@@ -357,7 +358,7 @@ open tools.
    * - LEF
      - ``inveruno_cfa.lef``
      - the abstract writer in ``flow/handoff_views.tcl``. Class ``BLOCK``,
-       302.94 x 152.55 um, signal pins on M5 and M7 (``mesh_clk`` on M7),
+       298.512 x 150.390 um, signal pins on M5 and M7 (``mesh_clk`` on M7),
        both clock pins ``USE CLOCK``, obstructions over the whole block on M1
        to M7, supply pins on M8 and M9.
    * - Liberty
@@ -477,11 +478,11 @@ Netlist
 =======
 
 The hand-off netlist is written by ``make handoff`` from the routed database of
-run 040, the sign-off of release 1.1, which ``make signoff`` built from a clean
-checkout of commit 372cd27 (``TRACKER_DEPTH`` 24, the RTL frozen at commit
-3b68e89 with the changes of release 1.1). The same flow gives the same database at any later
+run 051, the sign-off record of release 1.4, which ``make signoff`` built from
+a clean checkout of commit 7add7d8 (``TRACKER_DEPTH`` 24). The same flow gives
+the same database at any later
 commit that leaves the flow's inputs alone, as the rebuilt check shows for the
 committed views. The netlist contains the stitched scan chains of that run's
 chain list. The table of fresh and aged timing per corner comes from the whole
 sign-off of the same database, with the worst setup and hold path of each
-mode and corner (``make timing-table``, record of run 040).
+mode and corner (``make timing-table``, record of run 051).

@@ -67,3 +67,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 050.22,a8587a5,final,45.0,0.0,9.9,0,0,13933.7
 050.23,75e8362,final,44.8,0.0,9.8,0,0,13904.8
 050.24,7453200,final,44.8,0.0,9.8,0,0,13904.8
+051,7add7d8,signoff,57.8,0.0,9.7,0,0,13731.0
