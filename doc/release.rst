@@ -2,6 +2,125 @@
 Inveruno-CFA releases
 ======================
 
+Release 1.4
+===========
+
+Release 1.4 is commit 24f146c, signed off by run 052 with the release
+bars. It takes 950 um2 of standard cells out of the layout, 6.5% of release
+1.3's 14,681 um2, at the cause of each class, and shrinks the outline with
+them to 298.512 x 150.390 um (44,893 um2, 1,320 um2 less). The block is one
+of eight per chiplet, so the saving counts eight times. The function, full
+scan in 16 chains and the clock gating stay, and the testbench is release
+1.3's, locked.
+
+* The timing-driven global placement keeps none of its own repair, and
+  setup repair changes a few cells on failing paths, in margin steps of 10,
+  25 and 45 ps at global route, instead of sizing every cell together.
+  Repair buffers fell from 21,164 to 11,419.
+* The placement stage builds the ``scan_en`` tree by location (about 1,100
+  buffers, against 3,061 in chains up to 39 levels deep), and swaps an
+  ``SDFHx1`` for an ``SDFHx2`` where that takes out the buffer behind it
+  (1,329 flops). Scan flops may change size within their family.
+* The tree under each clock gate starts on a ``BUFx4`` instead of a
+  ``BUFx12f``; 2,038 gates drive eight flops or fewer. The clock tree class
+  fell from 932.6 to 596.4 um2.
+* The write line buffer keeps the update queue head's bank and one-hot
+  select in registers (commit a8587a5), which takes release 1.3's worst path
+  (35.5 ps, a bank clock gate's enable) to 185.4 ps. A formal proof holds
+  both registers to the head in every case, the full queue included, which
+  the bench never reaches.
+* The outline is derived again from 13,800 um2 of cells at 52% and 2:1. A
+  band under each staging macro and less capacity kept back on M4 and M5
+  keep global routing free of places over capacity, the tree gets a
+  repeater every 80 um, and a clock gate that the tree builder hung on a far
+  leaf moves to a near one.
+* Review 8.1 and 8.2 came before the layout closed.
+
+The plan's section Area recovery gives each cause, fix and the saving its
+trial expected beside what the layout saved, and run 050's record the 24
+layout rounds.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 34 44
+
+   * - Run
+     - Commit
+     - Command, from a fresh clone with no ``build/``
+     - Verdict
+   * - 052
+     - 24f146c
+     - ``make signoff SIGNOFF_RUN_FLAGS=--release``, with the release bars
+     - ``SIGNOFF PASS inveruno_cfa: 30 passed; not applicable: frozen,
+       antenna, levels, faults``; lock, rebuilt (8/8), goals (10/10) and
+       record (21/21) passed, the routed DEF equals run 051's, and every own
+       check passed
+   * - 051
+     - 7add7d8
+     - ``make signoff SIGNOFF_RUN_FLAGS=--record``
+     - ``SIGNOFF PASS inveruno_cfa: 29 passed; not applicable: frozen,
+       antenna, levels, faults, record``; every own check passed; the
+       figures went to ``runs/signoff.csv``
+
+Run 050 (the 24 layout rounds) is the other record of this release; run
+051's record gives its two failed tries.
+
+Against release 1.3
+-------------------
+
+==============================  =====================  =====================
+Figure                          Release 1.3 (048)      Release 1.4 (051)
+==============================  =====================  =====================
+synthesized and resized logic   3,785.5 um2            3,855.2 um2
+scan flops                      7,606.6 um2            7,629.5 um2
+scan-only buffers               507.0 um2              350.0 um2
+clock tree                      932.6 um2              596.4 um2
+hold buffers                    139.7 um2              173.6 um2
+port buffers and ties           88.4 um2               79.9 um2
+repair buffers                  1,621.2 um2            1,046.4 um2
+cells, taps apart               14,681 um2             13,731 um2
+die                             46,213 um2             44,893 um2
+utilization, routed             52.42%                 51.81%
+setup, ``SS_aged``              +39.0 ps               +57.8 ps
+hold, ``FF_aged``               +8.5 ps                +9.7 ps
+hold, ``FF``                    +11.1 ps               +9.7 ps
+workload power, ``TT``          61.97 mW               61.77 mW
+static IR drop, VDD and VSS     1.56%, 1.55%           1.66%, 1.46%
+routed wire length              600,071 um             647,156 um
+placed cells                    85,902                 75,252
+SLVT share                      1.78%                  1.70%
+lines, branches covered         947/947, 464/464       957/957, 472/472
+mutants                         30/30, 20/20           30/30, 20/20
+==============================  =====================  =====================
+
+Open items
+----------
+
+Release 1.4 leaves these open, as the README does:
+
+* the SRAM views are typical only, so macro paths, the SRAM clock lead, the
+  IR drop and power are estimates, with no margin for a real macro faster
+  than its view
+* the DRC deck ran on 96 of the die's 480 windows
+* two buffer levels stay below 337 of the 377 gate copies (design review
+  5.1), and the derated clock tree arcs of the timing models have no
+  read-back against the mean register arrival (5.3)
+* the model writer's minimum period of ``mesh_clk`` differs from the timer's
+  at the slow corners, for a reason not found; the models carry the timer's
+* the bench checks the service order of the ``HOME_REQ`` and ``PRED_REQ``
+  picks only, no test at the pins sees a pick's state right after a reset,
+  ``fair_request_nack_rate`` passes with the fast path ignoring waiting
+  entries (7.2), and above 32 entries the bounds hold only for lines whose
+  beats arrive back to back (7.3)
+* the bench never fills the update queue, so the full-queue case of the
+  registered head bank rests on the formal proof alone
+* the ``dat`` output registers, the dispatch decode and the tracker selects
+  keep their buffer trees (weighed and not taken), hold buffers grew by 34
+  um2, and the routed wire grew by 8%, not analysed
+
 Release 1.3
 ===========
 

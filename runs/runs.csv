@@ -68,3 +68,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 050.23,75e8362,final,44.8,0.0,9.8,0,0,13904.8
 050.24,7453200,final,44.8,0.0,9.8,0,0,13904.8
 051,7add7d8,signoff,57.8,0.0,9.7,0,0,13731.0
+052,24f146c,signoff,57.8,0.0,9.7,0,0,13731.0
