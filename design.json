@@ -69,18 +69,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=lookup_burst",
-      "+test=forward_burst",
-      "+test=races",
-      "+test=nack",
-      "+test=two_agents",
-      "+test=mesh_reset",
-      "+test=reg_reset",
-      "+test=ecc",
-      "+test=regs",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +period_ns=1.111",
+      "+test=lookup_burst +period_ns=1.111",
+      "+test=forward_burst +period_ns=1.111",
+      "+test=races +period_ns=1.111",
+      "+test=nack +period_ns=1.111",
+      "+test=two_agents +period_ns=1.111",
+      "+test=mesh_reset +period_ns=1.111",
+      "+test=reg_reset +period_ns=1.111",
+      "+test=ecc +period_ns=1.111",
+      "+test=regs +period_ns=1.111",
+      "+test=random +seed=1 +period_ns=1.111",
+      "+test=random +seed=2 +period_ns=1.111"
     ]
   },
   "spec": "doc/plan.rst",

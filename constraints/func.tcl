@@ -1,7 +1,7 @@
 # Functional mode
 
-# mesh_clk, 900 MHz
-create_clock -name mesh_clk -period 1111 [get_ports mesh_clk]
+# mesh_clk, 900 MHz or 1.0 GHz by speed grade
+create_clock -name mesh_clk -period $grade_period [get_ports mesh_clk]
 
 # reg_clk, 100 MHz, asynchronous to mesh_clk
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]

@@ -11,6 +11,27 @@ if {$cfa_mode ni {func shift}} {
     error "inveruno_cfa.sdc: unknown mode $cfa_mode"
 }
 
+# Speed grade
+# Each sign-off configuration names its grade in its mode variables, and the
+# hand-off views name theirs. Synthesis and layout take the 1.0 GHz grade,
+# the harder one, so that one database serves both.
+set cfa_grade [expr {[info exists ::env(CFA_GRADE)] ? $::env(CFA_GRADE) : "1ghz"}]
+switch -- $cfa_grade {
+    900mhz {
+        set grade_period 1111
+        set mesh_input_budget 445
+        set mesh_output_budget 500
+    }
+    1ghz {
+        set grade_period 1000
+        set mesh_input_budget 401
+        set mesh_output_budget 450
+    }
+    default {
+        error "inveruno_cfa.sdc: unknown speed grade $cfa_grade"
+    }
+}
+
 # Clocks and case analysis of the mode
 source [file join $cfa_constraints $cfa_mode.tcl]
 

@@ -9,9 +9,9 @@ set reg_period [get_property [get_clocks reg_clk] period]
 # Mesh channels and agent ID
 set mesh_inputs [get_ports {mesh_*_in_valid mesh_*_in_flit mesh_*_out_credit mesh_agent_id}]
 set mesh_outputs [get_ports {mesh_*_out_valid mesh_*_out_flit mesh_*_in_credit}]
-set_input_delay {*}$mesh_side -max 445 $mesh_inputs
+set_input_delay {*}$mesh_side -max $mesh_input_budget $mesh_inputs
 set_input_delay {*}$mesh_side -min 0 $mesh_inputs
-set_output_delay {*}$mesh_side -max 500 $mesh_outputs
+set_output_delay {*}$mesh_side -max $mesh_output_budget $mesh_outputs
 set_output_delay {*}$mesh_side -min 0 $mesh_outputs
 
 # Register port
@@ -59,9 +59,9 @@ set_input_delay {*}$mesh_side -min 0 [get_ports test_mode]
 set reset_pins [get_ports {mesh_rst_n mesh_cold_rst_n reg_rst_n}]
 # The resets are asserted asynchronously and released through their own
 # two-flop synchronizers, so only the assertion needs a bound. One
-# mesh_clk period keeps it well inside the shortest reset pulse. In shift
-# mode the synchronizers hold their resets released and the pins reach
-# only the synchronizer flops.
-set_max_delay -ignore_clock_latency -from $reset_pins 1111
+# mesh_clk period of the speed grade keeps it well inside the shortest reset
+# pulse. In shift mode the synchronizers hold their resets released and the
+# pins reach only the synchronizer flops.
+set_max_delay -ignore_clock_latency -from $reset_pins $grade_period
 # Release is retimed by the synchronizers, so removal at the pins is not checked.
 set_false_path -hold -from $reset_pins
