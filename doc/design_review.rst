@@ -724,3 +724,120 @@ a flop and 44.0 ps at a leaf buffer, routed, at ``SS_aged``), SRAM leads of
      - The plan gives the measured counts, centre and reaches. The IR-drop
        reasoning stands, since every strap still feeds the same width.
      - run 050: the grid stage's straps and the sign-off's IR drop per rail
+
+Review of the release 1.5 speed grade
+=====================================
+
+The plan's section Speed grade was reviewed by a reviewer who had no part in
+it and was given only the requirements, the interface specification and the
+plan. The review worked the period, the budgets and the line rate, the credit
+loop at the new period, the area left on the outline, the trial table's
+arithmetic, the SRAM margins and lead, the crossing and reset bounds, hold
+and the grade's other limits through the section. These held: 1,000 ps, 401
+and 450 ps with 569 and 520 ps left inside, 16.0 GB/s, a credit loop and
+reset sequences counted in cycles, the 966 endpoints of the trial table and
+the round's gains, SRAM margins that do not depend on the period, a crossing
+bound of one period at both grades (the data is captured no earlier than the
+third ``mesh_clk`` edge after its launch), and hold, transition and slew
+limits that the period does not move. Round 1 of run 053 had been laid out
+before the review, so each finding was settled against it and, where it
+asked for a measurement, on its database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9.1
+     - The plan gives the bench's line rate over 1.111 ns and the workload
+       run at 1.112 ns, and the new section says the bench measures in its
+       own clock. If the figure were divided by 1.111 ns, a 1.0 GHz run at
+       full rate would report 0.25 x 64 / 1.111 = 14.40 GB/s and fail 16.0,
+       and the 1.0 GHz power would rest on activity at the old period.
+     - medium
+     - The bench divides by its ``+period_ns`` (release 1.3's bench,
+       unchanged). The 900 MHz runs pass ``+period_ns=1.111`` and the grade's
+       runs ``+period_ns=1.000``, and each configuration's power reads its own
+       workload run. The plan's Verification, Workload power and Throughput
+       sections now say so.
+     - sign-off ``bench`` of ``inveruno_cfa_1ghz``: ``fill_gbps`` and
+       ``forward_gbps`` 16.00 at 1.000 ns, 0.25 lines a cycle; ``power`` of
+       each configuration
+   * - 9.2
+     - The area room was computed at 53%, where the target is 52% within a
+       point: at 52% the outline leaves 13,815 um2 of cells, 84 um2 over
+       release 1.4's, and the fixes resynthesize the whole design.
+     - medium
+     - The plan gives both figures, 52% and the 53% ceiling, says how area
+       would be taken back before the outline moved, and reports the round's
+       cells and utilization.
+     - run 053 round 1: 13,724.5 um2 of cells, 51.79%; sign-off ``goals``
+       (``cell_area_um2``) and ``make check-utilization``
+   * - 9.3
+     - The SLVT share and the gated share were claimed, not measured. The
+       cells on the trial's 966 failing worst paths are about 21,000, 28% of
+       release 1.4's cells, so a bound from the failing paths would not keep
+       SLVT under 25%, and the gated share had about 45 flops of headroom.
+     - medium
+     - Both are measured on every round and at sign-off, and the plan no
+       longer bounds SLVT by the failing paths.
+     - run 053 round 1: SLVT 2.91% of 74,595 cells, 95.2% of 20,881 flops
+       gated; ``make check-vt-share`` and ``check-clock-gating`` in
+       ``make signoff``, the SLVT share in CI
+   * - 9.4
+     - The table's picks class shows -56.6 ps while the sign-off's worst is
+       -53.2 ps, so the class figures came from another timer than the
+       cited sign-off.
+     - low
+     - The plan names ``make speed-trial`` as the source of the class table
+       and of the round's figures, and gives both timers' worst and total.
+     - run 053: both figures in its record
+   * - 9.5
+     - The text said the fixes would close every class with margin and that
+       the gains came near the low end of their ranges. The check bits'
+       range starts at 80 ps for 78.6 ps short, five classes gained more
+       than their range and the picks less, and the picks' 63 ps of clock
+       skew had no fix of its own.
+     - low
+     - The plan states the measured gains against the ranges, the skew and
+       the lead as parts of the cause, and keeps the check bits a stage
+       earlier as the fallback, since they end 20.5 ps over a margin that is
+       itself an estimate.
+     - run 053 round 1 and the release's sign-off timing table at both
+       grades
+   * - 9.6
+     - The check macro was said to be clocked 180 ps ahead of the flops,
+       where the SRAM clock window is 50 to 80 ps at ``FF_aged``.
+     - low
+     - The 180 ps is against the launching ``write_data`` register at
+       ``SS_aged``, which sits below a gate copy. Against the mean flop
+       arrival at ``FF_aged`` the macros lead by 61 to 71 ps, inside the
+       window. The plan gives both.
+     - the clock-tree stage's lead report of run 053 round 1
+   * - 9.7
+     - The lookup's worst path was said to include the set hash, which the
+       pipeline computes in L0.
+     - low
+     - The path holds the write line buffer's find and row select, with the
+       hash in L0 as specified. The plan's text is corrected, and the RTL was
+       right.
+     - run 053: the trial's path report of ``l1_key`` to ``l2_copy_row``
+   * - 9.8
+     - The output budget of 450 ps does not follow the rounding stated for
+       the input (450.045 ps would round up to 451).
+     - low
+     - The plan gives 401 and 450 ps as the specification's budgets of the
+       grade, which the constraints set exactly.
+     - sign-off ``sdc`` of ``inveruno_cfa_1ghz`` against its port limits
+   * - 9.9
+     - The interface specification, the integration notes and the plan's
+       clocking, modes, throughput and verification sections stated only
+       1.111 ns and 14.4 GB/s.
+     - low
+     - Each now gives both grades' period, and the plan both line rates.
+       Every cycle count stays.
+     - sign-off ``sdc`` and ``bench`` of both configurations

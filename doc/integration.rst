@@ -18,7 +18,8 @@ Clocks
 =============  ===========================  ==============================================
 Clock          Period                       Use
 =============  ===========================  ==============================================
-``mesh_clk``   1.111 ns (900 MHz)           mesh ports and all logic but the register port's handshake
+``mesh_clk``   1.111 ns (900 MHz grade),    mesh ports and all logic but the register port's handshake
+               1.000 ns (1.0 GHz grade)
 ``reg_clk``    10 ns (100 MHz)              register port, asynchronous to ``mesh_clk``
 both, shift    10 ns                        scan shift
 =============  ===========================  ==============================================
@@ -244,7 +245,7 @@ Test
 =========  ===========  =============  ==============================================
 Mode       ``scan_en``  ``test_mode``  Behaviour
 =========  ===========  =============  ==============================================
-func       0            0              normal operation, ``mesh_clk`` 1.111 ns and ``reg_clk`` 10 ns
+func       0            0              normal operation, ``mesh_clk`` 1.111 ns or 1.000 ns by grade and ``reg_clk`` 10 ns
 shift      1            1              both clocks at 10 ns, all chains shift, reset synchronizers hold their resets released
 capture    0            1              functional paths with the resets held released (not a separate timing mode)
 =========  ===========  =============  ==============================================

@@ -44,7 +44,7 @@ Port                     Dir  Width  Edge   Clock           Meaning
 ``mesh_dat_out_flit``    out  320    north  ``mesh_clk``    data flit
 ``mesh_dat_out_credit``  in   2      north  ``mesh_clk``    bit 0 returns a network-class slot, bit 1 a local-class slot
 ``mesh_agent_id``        in   5      north  static          this stop's agent number, stable before ``mesh_rst_n`` is released
-``mesh_clk``             in   1      south                  mesh clock, 1.111 ns
+``mesh_clk``             in   1      south                  mesh clock, 1.111 ns (900 MHz grade) or 1.000 ns (1.0 GHz grade)
 ``mesh_rst_n``           in   1      south  async           mesh domain reset, active low
 ``mesh_cold_rst_n``      in   1      south  async           power-on reset of the epoch, active low, asserted with ``mesh_rst_n``
 ``reg_clk``              in   1      south                  register port clock, 10 ns, asynchronous to ``mesh_clk``

@@ -10,8 +10,9 @@ saves the hop through home. A wrong or missing guess goes to home as usual. The
 agent also serves the forwards that other agents and homes send to it: it snoops
 its own cluster and returns the line straight to the requester.
 
-The block is one flat level, ``inveruno_cfa``, closed on ASAP7 at 900 MHz for the
-long-life automotive grade. It has about 50,000 cells and 12 SRAM macros. Ports,
+The block is one flat level, ``inveruno_cfa``, closed on ASAP7 for the
+long-life automotive grade at 900 MHz and, from release 1.5, at a 1.0 GHz
+speed grade (section Speed grade). It has about 50,000 cells and 12 SRAM macros. Ports,
 flit formats, credits, the register map and every ordering rule seen at the pins
 are in the interface specification. This document covers the inside.
 
@@ -589,7 +590,7 @@ has been written, and the table is initialized.
 =======  ===========  =============  ==============================
 Mode     ``scan_en``  ``test_mode``  Behaviour
 =======  ===========  =============  ==============================
-func     0            0              normal operation, ``mesh_clk`` 1.111 ns and ``reg_clk`` 10 ns
+func     0            0              normal operation, ``mesh_clk`` 1.111 ns or 1.000 ns by grade and ``reg_clk`` 10 ns
 shift    1            1              both clocks at 10 ns, every chain shifts, clock gates are enabled through their test enable, reset synchronizers hold their resets released
 capture  0            1              functional logic with the resets held released, so that a captured state is never cleared (not a separate timing mode)
 =======  ===========  =============  ==============================
@@ -598,7 +599,7 @@ capture  0            1              functional logic with the resets held relea
 Clocking
 ========
 
-``mesh_clk`` (1.111 ns) clocks everything except ``cfa_reg_port``, which runs on
+``mesh_clk`` (1.111 ns, or 1.000 ns at the 1.0 GHz grade) clocks everything except ``cfa_reg_port``, which runs on
 ``reg_clk`` (10 ns). The two clocks are asynchronous. Register groups with an
 enable are clock gated, through ``cfa_clock_gate`` (``ICGx1_ASAP7_75t_R``,
 test enable on ``scan_en``) where the RTL gates explicitly and through clock
@@ -1073,7 +1074,8 @@ Workload power
 --------------
 
 Power is signed off at ``TT`` on the testbench's workload run. Its activity
-covers the whole run, 2,145 cycles of ``mesh_clk`` at 1.112 ns (2,385 ns),
+covers the whole run, 2,145 cycles of ``mesh_clk`` at the grade's period
+(2,383 ns at 1.111 ns, 2,145 ns at 1.000 ns),
 with the reset and the owner table's initialization in it. Release 1.0 draws
 77.9 mW there (run 037) and release 1.1 62.6 mW (run 040).
 
@@ -1281,7 +1283,8 @@ Throughput
 ----------
 
 The target is 64 bytes every four cycles in each direction, 64 B / (4 x
-1.111 ns) = 14.4 GB/s. A line is two ``dat`` flits. With fills and forwards
+1.111 ns) = 14.4 GB/s at 900 MHz and 16.0 GB/s at the 1.0 GHz grade (section
+Speed grade). A line is two ``dat`` flits. With fills and forwards
 running at once, ``dat_in`` carries two fill beats and two snoop-data beats
 every four cycles and ``dat_out`` two ``FILL`` and two ``DATA`` flits, one flit
 per cycle on each. Each staging buffer does two writes and two reads every four
@@ -1314,8 +1317,8 @@ clock as well: an output register launches about 19 ps later than the mean
 ============================  ==============================
 Path                          Budget
 ============================  ==============================
-mesh input to first register  1,111 - 445 = 666 ps, less 30 ps uncertainty, with the register within about 30 um of its pin
-last register to mesh output  1,111 - 500 = 611 ps, less 30 ps uncertainty
+mesh input to first register  1,111 - 445 = 666 ps, less 30 ps uncertainty, with the register within about 30 um of its pin (1,000 - 401 = 599 ps at the 1.0 GHz grade)
+last register to mesh output  1,111 - 500 = 611 ps, less 30 ps uncertainty (1,000 - 450 = 550 ps at the 1.0 GHz grade)
 register port, each way       10,000 - 4,500 = 5,500 ps
 forward compare               F1 register to the registered outcome in one cycle, about 40 um, over ``TRACKER_DEPTH`` 40-bit compares and the L3 and L4 lookups
 SRAM read                     218 ps x 1.1 x 1.113 = 267 ps clock to data, leaving about 790 ps for the bank select up to the setup of the row register at the end of L2 (estimate, typical-only macro model)
@@ -1364,7 +1367,9 @@ mesh-stop model follows the interface specification. Under a load that drops no
 update (``DROPPED_UPDATES`` stays 0) the reference model follows the table
 exactly. The workload run reports ``fill_gbps`` and ``forward_gbps`` as lines
 delivered per cycle in steady state, with both directions at once over at least
-256 lines each after the first 32, times 64 bytes over 1.111 ns. The burst runs
+256 lines each after the first 32, times 64 bytes over the period that the run
+is clocked at (``+period_ns``, 1.111 ns by default and 1.000 ns in the 1.0 GHz
+grade's runs). The burst runs
 report ``lookups_per_cycle`` and ``forwards_per_cycle`` over back-to-back bursts
 of at least 16, each run alone, with free entries and credit.
 
@@ -2025,3 +2030,243 @@ buffer behind each flop. Hold buffers grew by 34 um2 and were not planned
 for. The rows overlap, since the sizing step's buffers also count among the
 repair buffers of the first row, so they do not add up. In all, 950 um2 went
 where the goal asked for 881.
+
+
+Speed grade
+===========
+
+The next chiplet bin runs its die-to-die lanes at 16 GT/s, so ``mesh_clk``
+of that part runs at 16 GT/s over 16, 1.0 GHz. Release 1.5 closes the same
+function at 1.0 GHz on release 1.4's outline, pins and pin order. One routed
+database is signed off twice, at 900 MHz (``signoff/inveruno_cfa.toml``)
+and at 1.0 GHz (``signoff/inveruno_cfa_1ghz.toml``), with every other limit
+of the long-life grade held at both speeds.
+
+Period, budgets and line rate
+-----------------------------
+
+==========================  =====================================  ==============
+Figure                      Derivation                             1.0 GHz
+==========================  =====================================  ==============
+``mesh_clk`` period         16 GT/s over 16 lanes' worth of bits   1,000 ps
+mesh input budget           the limits', 40.05% of the period       401 ps
+mesh output budget          the limits', 45% of the period          450 ps
+input pin to register       1,000 - 401 - 30 ps uncertainty        569 ps
+register to output pin      1,000 - 450 - 30 ps uncertainty        520 ps
+line rate, each direction   64 B / (4 x 1.0 ns)                    16.0 GB/s
+register port, scan shift   unchanged                              4.5 ns, 100 MHz
+==========================  =====================================  ==============
+
+The two budgets are the specification's for the grade: the 900 MHz budgets
+of 445 and 500 ps scaled to the period (400.5 and 450.0 ps) and given to the
+picosecond. The constraints set exactly these figures. A line is still two ``dat``
+flits in four cycles, and the credit loop of five cycles does not depend on
+the period (section Credit loop and receive buffers), so the same buffers
+carry 16.0 GB/s. The bench measures the rate in its own clock, so the grade's
+bench runs pass ``+period_ns=1.000`` and their figures are those of 1.0 GHz.
+
+The constraints take the grade as a variable, ``CFA_GRADE``, set to
+``900mhz`` or ``1ghz`` by each sign-off configuration's modes and by each
+set of hand-off views. It sets the period, the two mesh budgets and the
+bounds that follow the period (the crossings and the reset assertion).
+Synthesis and layout take the 1.0 GHz grade, the harder one, and both
+configurations judge the netlist, DEF and GDS that it gives.
+
+What stays
+----------
+
+The release changes nothing that is seen at the pins, because the bench is
+release 1.3's, unchanged. These stay as they are:
+
+* the seven-cycle lookup, port to port without contention, SRAM read included
+* the match of an arriving home-routed forward against every tracker address
+  in the cycle in which it is registered
+* one lookup and one forward accepted per cycle
+* the order and bound of every pick in the interface specification
+* full scan in 16 chains, and at least 95% of the flops behind a clock gate
+
+A path that could meet 1.0 GHz only with a change that the pins would see
+would go into ``signoff/pending`` with its figure and the change it needs.
+None did.
+
+Trial
+-----
+
+Release 1.4's routed database was timed with the 1.0 GHz constraints before
+any change (run 053), by the sign-off on its own extraction and by
+``make speed-trial`` (scripts/speed_trial.tcl) on the same parasitics. At
+``SS`` every path meets, the worst with +9.0 ps. At ``SS_aged`` the sign-off
+finds 911 of 45,025 endpoints short, by up to 53.2 ps. The class table comes
+from ``make speed-trial``, which times the same parasitics in a layout-tool
+session of its own. Its worst flop-to-flop figure is 3.4 ps lower than the
+sign-off's (-56.6 against -53.2 ps at the same pick, total -25.2 ns against
+the sign-off's 24 ns), and every trial and round figure below comes from it,
+so that the two columns compare alike. With the SRAM margins of section SRAM
+models (125 ps out of a macro, 30 ps into one), 966 endpoints are short.
+Each is classed by its worst path:
+
+=========================  =========  ==========  ===========  ==========
+Class                      Endpoints  Worst (ps)  Stages       Cell delay
+                                                  (logic)
+=========================  =========  ==========  ===========  ==========
+SRAM write (check bits)    66         -78.6       13 (7)       99%
+round-robin picks          351        -56.6       24 (18)      99%
+request tracker state      166        -51.9       21 (15)      99%
+lookup pipeline, L1 to L2  89         -50.3       21 (12)      99%
+other clock gate enables   150        -50.0       21 (11)      98%
+channel transmit registers 107        -44.9       24 (13)      98%
+bank clock gate enables    2          -38.6       18 (7)       98%
+forward tracker state      7          -36.6       21 (17)      99%
+staging buffer control     2          -36.4       20 (15)      99%
+register port counters     23         -35.4       19 (17)      99%
+SRAM read (parity)         2          -15.9       10 (9)       99%
+mesh outputs               1          -0.9        12 (2)       93%
+forward CAM match          0          +37.8       12 (6)       98%
+mesh inputs                0          +134.9      5 (0)        91%
+scan (shift mode)          0          +179.9      \-           \-
+=========================  =========  ==========  ===========  ==========
+
+Worst is the slack less the path's SRAM margin. Stages count every cell on
+the worst path and logic the cells that are neither buffers nor inverters.
+Cell delay is the share of the path's data delay from the launching clock
+pin onward that falls in cells, each with its load. The rest is the RC delay
+of the wires after their drivers, so no class is limited by wire.
+
+The worst paths of the four largest classes:
+
+* The picks. ``u_fwd_tracker.pending_read[1]`` through the reader pick to
+  ``u_read_pick.above[16]``: the prefix OR is written with log depth, but
+  synthesis at 1,111 ps mapped it as a chain of two- to five-input AND and
+  OR gates, 18 levels deep, since the path met. The capture mask register's
+  clock also arrives 63 ps before the launching register's.
+* The check bits. ``u_fwd_stage.write_data[215]`` through the 129-bit
+  encoder to the check macro: seven levels of XOR, three of them the full
+  adder's sum (``FAx1``, 67 to 78 ps each), into a macro whose clock arrives
+  180 ps before this register's at ``SS_aged``, with 30 ps of margin on top.
+  The macros lead the mean flop arrival by 61 to 71 ps at ``FF_aged``, inside
+  the 50 to 80 ps window of section SRAM clock, and the ``write_data``
+  registers sit below clock gate copies, about 35 ps later than the mean.
+* The request tracker. ``done[10]`` to ``pending_read[22]``: the entry's
+  next state behind the completion and release terms, 15 levels.
+* The lookup. ``l1_key`` to the row copy at L2: the write line buffer's
+  find, an 11-bit compare of the registered key against eight entries, and
+  the 64-bit one-hot select of the matching row, 12 logic levels among 21
+  stages. The hashes are computed in L0 as the pipeline states.
+
+Causes and fixes
+----------------
+
+Every class has one main cause: at 900 MHz the paths met, and synthesis and
+repair spent the slack on area, with slow mappings (the picks' AND chains,
+the encoder's full adders), small drives and few low-threshold cells (SLVT
+1.7% of the routed cells). None is limited by wire or by its logic's depth as the
+RTL writes it. Clock skew adds to some: the picks' capture mask register is
+clocked 63 ps before the waiting bits that launch its worst path, and the
+check-bit write has the macro's lead against it. The tree is left as it is,
+since the lead protects the macros' 50 ps hold and the skew on the picks is
+repaired with the logic. The fix for all of them is to synthesize and lay
+out at the grade's period:
+
+=========================  ============================  ==========  =========
+Class                      Fix                           Expected    Area
+                                                         gain (ps)   (um2)
+=========================  ============================  ==========  =========
+SRAM write (check bits)    encoder mapped with XOR       80 to 120   under 20
+                           cells and sized, at 1.0 GHz
+round-robin picks          prefix mapped as a tree (6    120 to 200  under 20
+                           levels for 24 entries)
+request tracker state      sizing and SLVT on the        60 to 100   under 30
+                           worst paths
+lookup pipeline            sizing and SLVT               60 to 100   under 10
+clock gate enables         sizing and SLVT, copies'      60 to 100   under 10
+                           enables rebuffered
+channel transmit           sizing and SLVT on the        50 to 80    under 10
+registers                  staging read-out mux
+register port counters     carry mapped for speed        60 to 100   under 5
+others                     sizing                        40 to 60    under 5
+=========================  ============================  ==========  =========
+
+Each gain is the delay that the worst path loses when its chain becomes a
+tree of the RTL's depth or its slowest cells are sized up a step or take the
+SLVT flavour (about 15% faster). The area figures are upper bounds from the
+cells on the failing paths. In all the fixes need at most about 110 um2.
+The outline is held to 52% within a point, so release 1.4's outline leaves
+room for about 13,815 um2 of cells at 52% and about 14,250 um2 at 53%, the
+ceiling:
+
+.. code-block:: text
+
+   core                = 296.352 x 148.230 um = 43,928 um2
+   at 53%              = 23,282 um2
+   less macros, taps   = 23,282 - 8,853.5 - 173.9 = 14,255 um2 of cells
+   at 52%              = 22,843 - 8,853.5 - 173.9 = 13,815 um2 of cells
+   release 1.4         = 13,731 um2, 84 um2 under 52% and 524 under 53%
+
+The fixes resynthesize the whole design, not only the failing paths, so the
+area that they move may exceed the 110 um2 above (release 1.4's synthesized
+logic moved by 355 um2). Should the routed cells pass 14,255 um2, area would
+be taken back on paths with slack (smaller drives, LVT in place of SLVT)
+before the outline is touched, since a new outline moves every pin. The
+outline therefore stays. The SLVT share and the gated share are measured on
+each round, since synthesis picks flavours over the whole design: the
+cells of the 966 failing worst paths are about 21,000, so a bound from them
+alone would not keep SLVT under 25%.
+
+RTL restructuring that keeps the pins' view was weighed for the three
+deepest classes and kept in reserve, because each change moves registers and
+the low ends of the expected gains (80 ps against 78.6 ps short for the
+check bits, 60 against 51.9 for the request tracker) left too little to
+plan on either way. A layout round at the grade decides:
+
+* computing the check bits one stage earlier, from the data before its
+  ``write_data`` register, which adds 21 check-bit registers per staging
+  buffer and moves the encoder's proof onto a new register stage
+* a two-level pick (groups of eight), which would change no order but would
+  need its own proof of every pick's order and bound
+* registering the request tracker's completion terms, which the pins would see: it would delay a
+  release by a cycle and change the release pick's bound
+
+Result
+------
+
+The first layout at the grade (run 053, round 1) took the database from
+synthesis to the routed ECO with no RTL change. At ``SS_aged`` on the
+sign-off's extraction every path meets with its SRAM margin, the worst class
+by 20.5 ps over it:
+
+=========================  ==========  ==========
+Class                      Trial (ps)  Round 1 (ps)
+=========================  ==========  ==========
+SRAM write (check bits)    -78.6       +20.5
+mesh outputs               -0.9        +53.1
+clock gate enables         -50.0       +53.6
+lookup pipeline            -50.3       +55.7
+SRAM read (parity)         -15.9       +55.9
+round-robin picks          -56.6       +56.6
+register port counters     -35.4       +56.7
+forward tracker state      -36.6       +59.0
+request tracker state      -51.9       +59.5
+bank clock gate enables    -38.6       +61.8
+forward CAM match          +37.8       +83.1
+mesh inputs                +134.9      +217.9
+=========================  ==========  ==========
+
+Figures are the slack less the SRAM margin. The failing classes gained 54 to
+113 ps and all ended between +20 and +62 ps, because repair after global
+route aims every path at the same 45 ps of margin. The gains are therefore
+set by the repair's target more than by each class's depth. Against the
+expected ranges, the request tracker (111 ps), the lookup (106), the clock
+gate enables (104), the forward tracker (96) and the bank gates (100) gained
+more than expected, and the picks (113 against 120 to 200) less. The worst
+pick path after round 1 runs from ``u_read_pick.above[4]`` to
+``reader_agent[0]``, 19 stages of which 14 are logic, so synthesis kept the
+longer chain where the repair could close it by sizing.
+
+The round's routed cells came to 13,724.5 um2, taps apart (release 1.4:
+13,731.0), with 51.79% utilization, SLVT 2.91% of 74,595 cells and 95.2% of
+the flops behind 2,270 clock gates (``make check-utilization``,
+``check-vt-share`` and ``check-clock-gating`` on round 1). The cells by
+class are in run 053's record. The check bits keep the least, 20.5 ps over
+a margin that is itself an estimate, so computing them a stage earlier
+stays the named fallback should a real macro view take more. The staging buffer control and channel transmit classes have no
+endpoint within 60 ps of their margin after round 1.
