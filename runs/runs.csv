@@ -69,3 +69,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 050.24,7453200,final,44.8,0.0,9.8,0,0,13904.8
 051,7add7d8,signoff,57.8,0.0,9.7,0,0,13731.0
 052,24f146c,signoff,57.8,0.0,9.7,0,0,13731.0
+053.0,24f146c,timing at 1.0 GHz,-53.2,-25220.7,9.7,0,0,13731.0
+053.1,91c6b5c,final,42.2,0.0,11.8,0,0,13898.4
