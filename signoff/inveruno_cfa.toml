@@ -10,7 +10,8 @@ max = 70.0
 
 # Release 1.4: 6% less cell area than release 1.3's 14,681 um2, the outline
 # that 13,800 um2 of cells with taps and macros gives at 52% and 2:1 (die
-# 44,893 um2), and no less setup slack than release 1.3's 39.0 ps
+# 44,893 um2), and no less setup slack than release 1.3's 39.0 ps. Release
+# 1.5 keeps all three: its layout at 1.0 GHz needed no area beyond them.
 [[goal]]
 figure = "cell_area_um2"
 max = 13800

@@ -7,6 +7,17 @@ design = "designs/inveruno_cfa_1ghz.json"
 figure = "die_area_um2"
 max = 44900
 
+# Workload power at TT and static IR drop of the grade, recorded with no
+# bound beyond the limits': the workload runs at 1.000 ns, so these are the
+# 1.0 GHz part's figures
+[[goal]]
+figure = "grade_power_mw"
+value = "power_mw"
+
+[[goal]]
+figure = "grade_ir_drop_pct"
+value = "ir_drop_pct"
+
 # Modes, at the 1.0 GHz speed grade
 [[mode]]
 name = "func"
