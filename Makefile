@@ -40,6 +40,14 @@ PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
+# Speed grades
+# One routed database is signed off at both grades. The constraints take the
+# grade from CFA_GRADE. The 900 MHz grade keeps the configuration, report and
+# view names of the releases before it, and the 1.0 GHz grade adds _1ghz.
+GRADES := 900mhz 1ghz
+grade_suffix = $(if $(filter-out 900mhz,$(1)),_$(1))
+grade_name = $(DESIGN)$(call grade_suffix,$(1))
+
 .DELETE_ON_ERROR:
 .PHONY: all place ci-flow early picture check-floorplan check-floorplan-selftest clean-flow FORCE
 .PHONY: cts grt drt eco gds routed-picture check-clock-layers check-clock-layers-selftest signoff
@@ -105,9 +113,12 @@ runs/placed.png: $(PLACED) flow/picture.tcl flow/picture_shrink.py flow/settings
 
 picture: runs/placed.png
 
-# Sign-off checks before routing, in a folder of their own
+# Sign-off checks before routing at each grade, in folders of their own
+early_run = $(SIGNOFF) run signoff/$(call grade_name,$(1)).toml --early $(PLACED_DEF) -j $(2) \
+  --out $(BUILD)/signoff-early/$(call grade_name,$(1))
+
 early: $(PLACED)
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early
+	status=0; $(foreach grade,$(GRADES),$(call early_run,$(grade),$(SIGNOFF_JOBS)) || status=1;) exit $$status
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(PLACED)
@@ -182,16 +193,48 @@ check-clock-layers-selftest:
 	grep "MISS" $(FLOW_BUILD)/selftest/check_clock_layers.out; exit $$status
 	@echo "check_clock_layers failed on the bad case with every expected miss"
 
-# Whole sign-off, both modes and every corner, then the project's own checks.
-# Each step runs even when an earlier one fails, and the target fails if any did.
-# The command empties its output folder first, so the run gets one of its own.
-# A release passes SIGNOFF_RUN_FLAGS=--release, the release bars.
-SIGNOFF_RUN_JOBS ?= 12
+# Whole sign-off of both grades, then the project's own checks
+# The two configurations run side by side on the one database, each with its
+# own folder, log and share of SIGNOFF_RUN_JOBS (SIGNOFF_RUN_JOBS_900mhz and
+# SIGNOFF_RUN_JOBS_1ghz). The own checks wait for both, since the timing
+# tables read their reports and two runs take most of the memory. Every step
+# runs even when an earlier one fails, and the target fails if any did. A
+# release passes SIGNOFF_RUN_FLAGS=--release, the release bars.
+SIGNOFF_RUN_JOBS ?= 14
+SIGNOFF_RUN_JOBS_900mhz ?= $(shell expr $(SIGNOFF_RUN_JOBS) / 2)
+SIGNOFF_RUN_JOBS_1ghz ?= $(shell expr $(SIGNOFF_RUN_JOBS) - $(SIGNOFF_RUN_JOBS_900mhz))
 SIGNOFF_RUN_FLAGS ?=
-SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
+signoff_dir = $(BUILD)/signoff/$(call grade_name,$(1))
+signoff_run = $(SIGNOFF) run signoff/$(call grade_name,$(1)).toml $(SIGNOFF_RUN_FLAGS) -j $(2) --out $(call signoff_dir,$(1))
+
+define signoff_start
+setsid $(call signoff_run,$(1),$(SIGNOFF_RUN_JOBS_$(1))) > $(call signoff_dir,$(1)).log 2>&1 & \
+pid_$(1)=$$!; groups="$$groups -$$!"; \
+echo "signoff: $(call grade_name,$(1)) started with -j $(SIGNOFF_RUN_JOBS_$(1)), log in $(call signoff_dir,$(1)).log";
+endef
+
+define signoff_wait
+wait $$pid_$(1); echo $$? > $(call signoff_dir,$(1)).status;
+endef
+
+define signoff_result
+tail -n 40 $(call signoff_dir,$(1)).log; \
+if [ "$$(cat $(call signoff_dir,$(1)).status 2> /dev/null)" = 0 ]; then \
+  echo "signoff: $(call grade_name,$(1)) ended with exit 0"; \
+else echo "signoff: $(call grade_name,$(1)) FAILED, log in $(call signoff_dir,$(1)).log"; status=1; fi;
+endef
+
+# The runs and the own checks stand on separate lines, because make -n runs
+# every line that calls make. Background jobs of a script ignore an
+# interrupt, so each run gets a process group of its own, which the trap
+# stops with all the tools that the run started.
 signoff: $(FINAL_GDS) handoff $(SCAN_VT_MODELS)
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(foreach grade,$(GRADES),$(call signoff_dir,$(grade)).status)
+	groups=""; $(foreach grade,$(GRADES),$(call signoff_start,$(grade))) \
+	trap 'kill -TERM $$groups 2> /dev/null; exit 1' INT TERM; \
+	$(foreach grade,$(GRADES),$(call signoff_wait,$(grade)))
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-clock-layers || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
@@ -205,43 +248,70 @@ signoff: $(FINAL_GDS) handoff $(SCAN_VT_MODELS)
 	$(MAKE) --no-print-directory timing-table || status=1; \
 	$(MAKE) --no-print-directory pick-paths || status=1; \
 	$(MAKE) --no-print-directory check-pin-order || status=1; \
+	$(MAKE) --no-print-directory check-lef-pins || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(foreach grade,$(GRADES),$(call signoff_result,$(grade))) \
 	exit $$status
+
+# One grade alone (make signoff-900mhz, make signoff-1ghz) on the database
+# and views that are built, between layouts. Nothing is made again, and the
+# run takes every core of SIGNOFF_RUN_JOBS.
+SIGNOFF_GRADE_TARGETS := $(addprefix signoff-,$(GRADES))
+.PHONY: $(SIGNOFF_GRADE_TARGETS)
+
+$(SIGNOFF_GRADE_TARGETS): signoff-%:
+	@for file in $(FINAL_DEF) $(FINAL_GDS); do \
+	  test -f $$file || { echo "no routed design at $$file, run make signoff first"; exit 1; }; done
+	$(call signoff_run,$*,$(SIGNOFF_RUN_JOBS))
 
 # Continuous integration
 # Every step runs with its output in a log of its own. The sign-off groups
 # on the sources (the bench and its mutants take most of the time) run in
-# the background beside the flow, and so does the early sign-off once the
-# design is placed. CI waits for both at the end. The first failure stops
-# the run and prints the end of its log. CI runs the flow on to detailed
-# placement, because the keep-out check needs legal cells.
+# the background beside the flow for each grade, and so do the early
+# sign-offs once the design is placed. CI waits for all four at the end. The
+# first failure stops the run and prints the end of its log. CI runs the flow
+# on to detailed placement, because the keep-out check needs legal cells.
+# The two source-check runs take 5 cores each and the two early runs 3, so
+# that with the flow's steps they keep near the 15 cores of the CI machine.
+# An early run of one grade took 7 minutes on 3 cores.
 CI_GROUPS ?= lock,design,bench,mutants,coverage
-CI_SIGNOFF_JOBS ?= 8
+CI_SIGNOFF_JOBS ?= 5
+CI_EARLY_JOBS ?= 3
 CI_DIR := $(BUILD)/ci
 CI_NETLIST := $(FLOW_BUILD)/place/$(DESIGN).v
+CI_SIGNOFF_STEPS := $(addprefix ci-signoff-,$(GRADES))
+CI_EARLY_STEPS := $(addprefix ci-early-,$(GRADES))
 CI_STEPS := synth ci-flow ci-netlist ci-equivalence check-floorplan check-floorplan-selftest \
             check-clock-layers-selftest xcheck xcheck-selftest bench-log-selftest bench-depth48 scan-shift \
             scan-shift-selftest ci-vt-share cell-classes-selftest check-clock-gating-selftest \
-            check-utilization-selftest check-pin-order-selftest timing-table-selftest \
+            check-utilization-selftest check-pin-order-selftest check-lef-pins-selftest timing-table-selftest \
             formal-head-bank formal-head-bank-selftest
 
 define ci_report
 printf 'ci: %-26s %-4s %3dm%02ds\n' $(1) $(2) $$(($(3) / 60)) $$(($(3) % 60))
 endef
 
-# A background step: its status file is written when it ends.
+# Shell variable of a background step
+ci_variable = $(subst -,_,$(1))
+
+# A background step: its status file is written when it ends. Each step
+# gets a process group of its own, so that a failure or an interrupt stops
+# it with every tool that it started.
 define ci_background
-( $(MAKE) --no-print-directory $(1) > $(CI_DIR)/logs/$(1).log 2>&1; echo $$? > $(CI_DIR)/$(1).status ) &
+$(call ci_variable,$(1))_start=$$(date +%s); \
+setsid sh -c '$(MAKE) --no-print-directory $(1) > $(CI_DIR)/logs/$(1).log 2>&1; echo $$? > $(CI_DIR)/$(1).status' & \
+$(call ci_variable,$(1))_pid=$$!; \
+background="$$background -$$!";
 endef
 
 # Waits for a background step and reports it; a failure stops CI.
 define ci_wait
-wait $$$(2); \
+wait $$$(call ci_variable,$(1))_pid; \
 if [ "$$(cat $(CI_DIR)/$(1).status)" = 0 ]; then result=pass; else result=FAIL; fi; \
-secs=$$(( $$(date +%s) - $(3) )); $(call ci_report,$(1),$$result,$$secs); \
+secs=$$(( $$(date +%s) - $$$(call ci_variable,$(1))_start )); $(call ci_report,$(1),$$result,$$secs); \
 if [ $$result = FAIL ]; then \
   tail -n 40 $(CI_DIR)/logs/$(1).log; echo "ci: $(1) failed, log in $(CI_DIR)/logs/$(1).log"; \
-  kill $$signoff_pid $$early_pid 2> /dev/null; exit 1; fi
+  kill -TERM $$background 2> /dev/null; exit 1; fi;
 endef
 
 ci:
@@ -251,10 +321,9 @@ ci:
 	if ! $(MAKE) --no-print-directory grade > $(CI_DIR)/logs/grade.log 2>&1; then \
 	  tail -n 40 $(CI_DIR)/logs/grade.log; echo "ci: stopped at grade"; exit 1; fi; \
 	secs=$$(( $$(date +%s) - begin )); $(call ci_report,grade,pass,$$secs); \
-	signoff_start=$$(date +%s); \
-	$(call ci_background,ci-signoff) \
-	signoff_pid=$$!; \
-	early_pid=""; \
+	background=""; \
+	trap 'kill -TERM $$background 2> /dev/null; exit 1' INT TERM; \
+	$(foreach step,$(CI_SIGNOFF_STEPS),$(call ci_background,$(step))) \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/logs/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
@@ -262,27 +331,31 @@ ci:
 	  if [ $$result = FAIL ]; then \
 	    tail -n 40 $(CI_DIR)/logs/$$step.log; \
 	    echo "ci: stopped at $$step, log in $(CI_DIR)/logs/$$step.log"; \
-	    kill $$signoff_pid $$early_pid 2> /dev/null; exit 1; \
+	    kill -TERM $$background 2> /dev/null; exit 1; \
 	  fi; \
 	  if [ $$step = ci-flow ]; then \
-	    early_start=$$(date +%s); \
-	    $(call ci_background,ci-early) \
-	    early_pid=$$!; \
+	    $(foreach step,$(CI_EARLY_STEPS),$(call ci_background,$(step))) \
 	  fi; \
 	done; \
-	$(call ci_wait,ci-early,early_pid,early_start); \
-	$(call ci_wait,ci-signoff,signoff_pid,signoff_start); \
+	$(foreach step,$(CI_EARLY_STEPS) $(CI_SIGNOFF_STEPS),$(call ci_wait,$(step))) \
 	secs=$$(( $$(date +%s) - begin )); $(call ci_report,total,pass,$$secs)
 
-ci-signoff: $(GRADE_LIB)/SS
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_GROUPS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
+# Source checks of each grade
+.PHONY: $(CI_SIGNOFF_STEPS) $(CI_EARLY_STEPS)
+ci-signoff: $(CI_SIGNOFF_STEPS)
+
+$(CI_SIGNOFF_STEPS): ci-signoff-%: $(GRADE_LIB)/SS
+	$(SIGNOFF) run signoff/$(call grade_name,$*).toml --only $(CI_GROUPS) -j $(CI_SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff-ci/$(call grade_name,$*)
 
 # The early sign-off of the placed design that ci-flow left, with no
 # prerequisites, so that it runs beside the other steps without making any
 # stage again
-ci-early:
+ci-early: $(CI_EARLY_STEPS)
+
+$(CI_EARLY_STEPS): ci-early-%:
 	@test -f $(PLACED_DEF) || { echo "no placed design at $(PLACED_DEF)"; exit 1; }
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early
+	$(call early_run,$*,$(CI_EARLY_JOBS))
 
 # Netlist of the placed design, scan flops and chains included, without the
 # tap cells

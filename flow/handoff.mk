@@ -10,9 +10,13 @@ HANDOFF_CORNERS := SS SS_aged FF FF_aged TT
 HANDOFF_MODES := func shift
 STA ?= sta
 
+# One abstract, netlist and SPEF serve both speed grades. The models and
+# constraints are made for each grade, under the grade's name.
 HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef .v _physical.v .spef)
-HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
-HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+handoff_models = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(call grade_name,$(1))_$(corner).lib)
+handoff_constraints = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(call grade_name,$(1))_$(mode).sdc)
+HANDOFF_MODELS := $(foreach grade,$(GRADES),$(call handoff_models,$(grade)))
+HANDOFF_CONSTRAINTS := $(foreach grade,$(GRADES),$(call handoff_constraints,$(grade)))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_CONSTRAINTS)
 
 handoff: $(HANDOFF_VIEWS)
@@ -31,17 +35,21 @@ HANDOFF_TIMING_INPUTS := $(HANDOFF_ODB) $(HANDOFF_DIR)/$(DESIGN).spef flow/hando
 handoff_libs = $(GRADE_LIB)/$(firstword $(subst _, ,$(1)))
 
 define handoff_timing
-HANDOFF_KIND=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_LIBS=$(call handoff_libs,$(3)) \
+CFA_GRADE=$(4) HANDOFF_NAME=$(call grade_name,$(4)) \
+  HANDOFF_KIND=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_LIBS=$(call handoff_libs,$(3)) \
   HANDOFF_DB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN).spef FLOW_OUT=$(HANDOFF_DIR) \
-  $(PNR) -log $(HANDOFF_DIR)/$(1)_$(2)_$(3).log flow/handoff_timing.tcl
+  $(PNR) -log $(HANDOFF_DIR)/$(4)_$(1)_$(2)_$(3).log flow/handoff_timing.tcl
 endef
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_TIMING_INPUTS)
-	$(call handoff_timing,model,func,$*)
-
 # The constraints carry the derates of the corner where setup is signed off.
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_TIMING_INPUTS)
-	$(call handoff_timing,constraints,$*,SS_aged)
+define handoff_grade_rules
+$(call handoff_models,$(1)): $(HANDOFF_DIR)/$(call grade_name,$(1))_%.lib: $$(HANDOFF_TIMING_INPUTS)
+	$$(call handoff_timing,model,func,$$*,$(1))
+
+$(call handoff_constraints,$(1)): $(HANDOFF_DIR)/$(call grade_name,$(1))_%.sdc: $$(HANDOFF_TIMING_INPUTS)
+	$$(call handoff_timing,constraints,$$*,SS_aged,$(1))
+endef
+$(foreach grade,$(GRADES),$(eval $(call handoff_grade_rules,$(grade))))
 
 # Committed copies of the small views, which the sign-off compares with
 # fresh builds
@@ -54,18 +62,24 @@ $(VIEWS_DIR)/%: $(HANDOFF_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Each view read back by the open tools
+# Each view read back by the open tools, the models and constraints of every
+# grade
+define handoff_check_grade
+HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME=$(call grade_name,$(1)) \
+  $(OPENROAD) -no_splash -exit flow/handoff_check_views.tcl > $(HANDOFF_DIR)/check/views_$(1).log 2>&1 || status=1; \
+grep -E "^(ok|MISS|handoff)" $(HANDOFF_DIR)/check/views_$(1).log || status=1; \
+for mode in $(HANDOFF_MODES); do \
+  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME=$(call grade_name,$(1)) HANDOFF_GRADE=$(1) \
+    HANDOFF_LIBS=$(GRADE_LIB)/SS HANDOFF_MODE=$$mode $(STA) -no_splash -exit flow/handoff_check_netlist.tcl \
+    > $(HANDOFF_DIR)/check/netlist_$(1)_$$mode.log 2>&1 || status=1; \
+  grep -E "^(ok|MISS|handoff)" $(HANDOFF_DIR)/check/netlist_$(1)_$$mode.log || status=1; \
+done;
+endef
+
 handoff-check: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_DIR)/check
 	@status=0; \
-	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -no_splash -exit flow/handoff_check_views.tcl \
-	  > $(HANDOFF_DIR)/check/views.log 2>&1 || status=1; \
-	grep -E "^(ok|MISS|handoff)" $(HANDOFF_DIR)/check/views.log || status=1; \
-	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBS=$(GRADE_LIB)/SS HANDOFF_MODE=$$mode \
-	    $(STA) -no_splash -exit flow/handoff_check_netlist.tcl > $(HANDOFF_DIR)/check/netlist_$$mode.log 2>&1 || status=1; \
-	  grep -E "^(ok|MISS|handoff)" $(HANDOFF_DIR)/check/netlist_$$mode.log || status=1; \
-	done; \
+	$(foreach grade,$(GRADES),$(call handoff_check_grade,$(grade))) \
 	if [ $$status -ne 0 ]; then echo "handoff-check failed, logs in $(HANDOFF_DIR)/check"; fi; \
 	exit $$status
 

@@ -1,6 +1,7 @@
 # Netlist linked against the kit and the macros, with the parasitics and one mode's constraints read onto it
 set views $::env(HANDOFF_DIR)
 set design inveruno_cfa
+set view_name $::env(HANDOFF_NAME)
 set misses 0
 
 proc miss {message} {
@@ -11,7 +12,7 @@ proc pass {message} {
   puts "ok: $message"
 }
 
-foreach file [list $views/$design.v $views/$design.spef $views/${design}_SS.lib] {
+foreach file [list $views/$design.v $views/$design.spef $views/${view_name}_SS.lib] {
   if {![file exists $file]} {
     miss "no view at $file"
   }
@@ -50,10 +51,10 @@ if {[llength $unlinked] > 0} {
 }
 
 # Ports against the timing model
-read_liberty $views/${design}_SS.lib
+read_liberty $views/${view_name}_SS.lib
 set ports [lsort [lmap port [get_ports *] {get_full_name $port}]]
 set model_pins {}
-foreach pin [get_lib_pins inveruno_cfa_SS/$design/*] {
+foreach pin [get_lib_pins ${view_name}_SS/$design/*] {
   if {![$pin is_bus]} {
     lappend model_pins [get_name $pin]
   }
@@ -113,7 +114,7 @@ if {[llength $loaded] > 0} {
 
 # Constraints of the mode, standing alone on the netlist
 set mode $::env(HANDOFF_MODE)
-set sdc $views/${design}_$mode.sdc
+set sdc $views/${view_name}_$mode.sdc
 if {![file exists $sdc]} {
   miss "no view at $sdc"
 } elseif {[catch {with_output_to_variable messages [list read_sdc $sdc]} message] || [llength [all_clocks]] == 0} {
@@ -131,10 +132,44 @@ if {![file exists $sdc]} {
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     pass [format "%s constraints stand alone, worst slack with the SS libraries %.1f ps setup, %.1f ps hold" $mode $setup $hold]
   }
+
+  # The grade's period, from its name (900mhz, 1ghz), must be the
+  # functional clock's and the bound on reset assertion in every mode.
+  set grade $::env(HANDOFF_GRADE)
+  if {![regexp {^([0-9.]+)(mhz|ghz)$} $grade -> number unit]} {
+    miss "speed grade $grade names no frequency"
+  } else {
+    set expected [expr {($unit eq "ghz" ? 1e3 : 1e6) / $number}]
+    set periods {}
+    if {$mode eq "func"} {
+      set clock [get_clocks -quiet mesh_clk]
+      if {[llength $clock] != 1} {
+        miss "$sdc has no clock mesh_clk"
+      } else {
+        lappend periods "mesh_clk period" [get_property $clock period]
+      }
+    }
+    set handle [open $sdc]
+    set text [string map [list "\\\n" " "] [read $handle]]
+    close $handle
+    set bounds [regexp -all -inline -line {^set_max_delay .*\{mesh_rst_n\}.*\s(-?[0-9.]+)\s*$} $text]
+    if {[llength $bounds] != 2} {
+      miss "$sdc has [expr {[llength $bounds] / 2}] bounds on mesh_rst_n, 1 expected"
+    } else {
+      lappend periods "reset bound" [lindex $bounds 1]
+    }
+    foreach {label value} $periods {
+      if {abs($value - $expected) > 0.5} {
+        miss [format "%s: %s %.1f ps, the %s grade's period is %.1f ps" $sdc $label $value $grade $expected]
+      } else {
+        pass [format "%s %s %.1f ps, the %s grade's period" $mode $label $value $grade]
+      }
+    }
+  }
 }
 
 if {$misses > 0} {
-  puts "handoff netlist: $misses misses"
+  puts "handoff netlist with $view_name $mode: $misses misses"
   exit 1
 }
-puts "handoff netlist: pass"
+puts "handoff netlist with $view_name $mode: pass"

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set views $::env(HANDOFF_DIR)
 set design inveruno_cfa
+set view_name $::env(HANDOFF_NAME)
 set corners {SS SS_aged FF FF_aged TT}
 set misses 0
 
@@ -14,7 +15,7 @@ proc pass {message} {
   puts "ok: $message"
 }
 
-foreach file [concat [list $views/$design.lef] [lmap corner $corners {string cat $views/${design}_$corner.lib}]] {
+foreach file [concat [list $views/$design.lef] [lmap corner $corners {string cat $views/${view_name}_$corner.lib}]] {
   if {![file exists $file]} {
     miss "no view at $file"
   }
@@ -163,19 +164,19 @@ proc model_arcs {file} {
 # Each model must hold the abstract's pins and arcs from both clocks.
 set lef_pins [lsort $lef_pins]
 foreach corner $corners {
-  set file $views/${design}_$corner.lib
+  set file $views/${view_name}_$corner.lib
   if {[catch {read_liberty $file} message]} {
     miss "$file could not be read: $message"
     continue
   }
-  set cell [get_lib_cells -quiet inveruno_cfa_$corner/$design]
+  set cell [get_lib_cells -quiet ${view_name}_$corner/$design]
   if {[llength $cell] == 0} {
-    miss "$file has no cell $design in library inveruno_cfa_$corner"
+    miss "$file has no cell $design in library ${view_name}_$corner"
     continue
   }
   # Buses are listed beside their bits.
   set lib_pins {}
-  foreach pin [get_lib_pins -quiet inveruno_cfa_$corner/$design/*] {
+  foreach pin [get_lib_pins -quiet ${view_name}_$corner/$design/*] {
     if {![$pin is_bus]} {
       lappend lib_pins [get_name $pin]
     }
@@ -184,11 +185,11 @@ foreach corner $corners {
   if {$lib_pins ne $lef_pins} {
     set only_lef [lmap pin $lef_pins {expr {$pin in $lib_pins ? [continue] : $pin}}]
     set only_lib [lmap pin $lib_pins {expr {$pin in $lef_pins ? [continue] : $pin}}]
-    miss "$corner model and abstract differ in pins: [llength $only_lef] only in the abstract, [llength $only_lib] only in the model"
+    miss "${view_name}_$corner model and abstract differ in pins: [llength $only_lef] only in the abstract, [llength $only_lib] only in the model"
   }
 
   if {[catch {model_arcs $file} result]} {
-    miss "$corner model could not be parsed: $result"
+    miss "${view_name}_$corner model could not be parsed: $result"
     continue
   }
   set arcs($corner) $result
@@ -200,17 +201,17 @@ foreach corner $corners {
   }
   foreach clock {mesh_clk reg_clk} {
     if {![dict exists $sources $clock]} {
-      miss "$corner model has no arc from $clock"
+      miss "${view_name}_$corner model has no arc from $clock"
     }
   }
   set counts {}
   foreach kind {rising_edge setup_rising hold_rising} {
     if {![dict exists $kinds $kind]} {
-      miss "$corner model has no $kind arc"
+      miss "${view_name}_$corner model has no $kind arc"
     }
     lappend counts "[expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}] $kind"
   }
-  pass "$corner model: [llength $lib_pins] pins, [join $counts {, }]"
+  pass "${view_name}_$corner model: [llength $lib_pins] pins, [join $counts {, }]"
 }
 
 # Aged against fresh
@@ -302,17 +303,17 @@ foreach fresh {SS FF} {
     set means "mean first entry [join $means {, }]"
     set found [dict get $failed $class]
     if {[llength $found] > 0} {
-      miss "$aged: [llength $found] of [dict get $counts $class] $class arcs not $rule than in $fresh ($means), first [join [lrange $found 0 2] {; }]"
+      miss "${view_name}_$aged: [llength $found] of [dict get $counts $class] $class arcs not $rule than in $fresh ($means), first [join [lrange $found 0 2] {; }]"
     } elseif {[dict get $counts $class] == 0} {
-      miss "$aged: no $class arc to compare with $fresh"
+      miss "${view_name}_$aged: no $class arc to compare with $fresh"
     } else {
-      pass "$aged: [dict get $counts $class] $class arcs, every one $rule than in $fresh ($means)"
+      pass "${view_name}_$aged: [dict get $counts $class] $class arcs, every one $rule than in $fresh ($means)"
     }
   }
 }
 
 if {$misses > 0} {
-  puts "handoff views: $misses misses"
+  puts "handoff views of $view_name: $misses misses"
   exit 1
 }
-puts "handoff views: pass"
+puts "handoff views of $view_name: pass"

@@ -4,12 +4,20 @@ source [file join [file dirname [info script]] common.tcl]
 set kind $::env(HANDOFF_KIND)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
+set view_name $::env(HANDOFF_NAME)
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
 if {$kind ni {model constraints}} {
   fail "unknown view kind $kind"
 }
+
+# The constraints fall back to the layout's speed grade, so a view must name
+# its own.
+if {![info exists ::env(CFA_GRADE)] || $::env(CFA_GRADE) eq ""} {
+  fail "no speed grade given for $view_name (CFA_GRADE)"
+}
+set grade $::env(CFA_GRADE)
 
 read_db $::env(HANDOFF_DB)
 
@@ -57,19 +65,19 @@ report_parasitic_annotation
 
 # View as the writer gives it
 if {$kind eq "model"} {
-  set view $stage_out/inveruno_cfa_$corner.lib
-  write_timing_model -scene $corner -library_name inveruno_cfa_$corner $view.raw
+  set view $stage_out/${view_name}_$corner.lib
+  write_timing_model -scene $corner -library_name ${view_name}_$corner $view.raw
   # The timer's own minimum period of each clock, with the corner's derates,
   # from register to register as the writer takes it
   set timer_period [dict create]
   foreach clock [all_clocks] {
     dict set timer_period [get_name $clock] [expr {[sta::find_clk_min_period $clock 0] * 1e12}]
   }
-  set title "/* inveruno_cfa timing model at $corner with the corner's derates in every arc, written by flow/handoff_timing.tcl from the routed database */"
+  set title "/* $design timing model of speed grade $grade at $corner with the corner's derates in every arc, written by flow/handoff_timing.tcl from the routed database */"
 } else {
-  set view $stage_out/inveruno_cfa_$mode.sdc
+  set view $stage_out/${view_name}_$mode.sdc
   write_sdc -digits 4 $view.raw
-  set title "# inveruno_cfa constraints of mode $mode with the derates of $corner, written by flow/handoff_timing.tcl from the routed database"
+  set title "# $design constraints of speed grade $grade in mode $mode with the derates of $corner, written by flow/handoff_timing.tcl from the routed database"
 }
 set handle [open $view.raw]
 set lines [split [read $handle] "\n"]

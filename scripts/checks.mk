@@ -126,15 +126,17 @@ check-vt-share-selftest: $(VT_SHARE_DESIGN)
 	  { echo "check_vt_share failed without reporting the share"; exit 1; }
 	@echo "check_vt_share failed with the limit at 1%, as it must"
 
-# Fresh and aged timing per corner, with the worst paths
-# The table is read from the whole sign-off's report and its timing reports
-# beside it. A missing figure or report, an unread path or a worst slack that
-# differs from the report's figure fails.
-TIMING_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
-TIMING_TABLE ?= $(BUILD)/signoff/timing_table.rst
+# Fresh and aged timing per corner, with the worst paths, one table a grade
+# Each table is read from its grade's whole sign-off report and the timing
+# reports beside it. A missing figure or report, an unread path or a worst
+# slack that differs from the report's figure fails.
+TIMING_REPORT_DIR ?= $(BUILD)/signoff
+TIMING_TABLE_DIR ?= $(BUILD)/signoff
+timing_table_run = tclsh scripts/timing_table.tcl $(TIMING_REPORT_DIR)/$(call grade_name,$(1))/report.json \
+  $(TIMING_TABLE_DIR)/timing_table$(call grade_suffix,$(1)).rst
 
 timing-table:
-	tclsh scripts/timing_table.tcl $(TIMING_REPORT) $(TIMING_TABLE)
+	status=0; $(foreach grade,$(GRADES),$(call timing_table_run,$(grade)) || status=1;) exit $$status
 
 # The table must fail on a report without the shift and aged figures, and on
 # one whose timing reports hold a missing, a cut-off and a disagreeing
@@ -179,12 +181,13 @@ grade-check-selftest:
 	@echo "grade check failed on the loosened set-up script, as it must"
 
 # Worst setup paths through the trackers' round-robin picks at SS_aged, on
-# the routed database with its extracted wires, beside the design's worst
+# the routed database with its extracted wires, beside the design's worst,
+# at the 1.0 GHz grade, the harder one
 PICK_REPORT ?= $(BUILD)/checks/pick_paths.txt
 
 pick-paths: $(FINAL_ODB) $(BUILD)/handoff/$(DESIGN).spef
 	@mkdir -p $(dir $(PICK_REPORT))
-	PICK_CORNER=SS_aged PICK_LIBS=$(GRADE_LIB)/SS PICK_DB=$(FINAL_ODB) PICK_SPEF=$(BUILD)/handoff/$(DESIGN).spef \
+	CFA_GRADE=1ghz PICK_CORNER=SS_aged PICK_LIBS=$(GRADE_LIB)/SS PICK_DB=$(FINAL_ODB) PICK_SPEF=$(BUILD)/handoff/$(DESIGN).spef \
 	  FLOW_OUT=$(dir $(PICK_REPORT)) $(PNR) -log $(dir $(PICK_REPORT))pick_paths.log scripts/pick_paths.tcl > $(PICK_REPORT)
 	@grep -v "^read \|^wrote \|INFO" $(PICK_REPORT)
 

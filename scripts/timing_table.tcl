@@ -143,7 +143,21 @@ proc table {header rows} {
     return [join $lines "\n"]
 }
 
-set text "Worst slack in ps per corner and mode, sign-off verdict [dict get $report verdict].\n\n"
+# Configuration and clock periods, where the report gives them
+set title "Worst slack in ps per corner and mode"
+if {[dict exists $report name]} {
+    append title " of [dict get $report name]"
+}
+set periods {}
+foreach name [lsort [dict keys $figures period_*_ns]] {
+    if {[regexp {^period_(.+)_ns$} $name -> clock]} {
+        lappend periods [format "%s %.1f ps" $clock [expr {1000.0 * [dict get $figures $name]}]]
+    }
+}
+if {[llength $periods] > 0} {
+    append title " at [join $periods {, }]"
+}
+set text "$title, sign-off verdict [dict get $report verdict].\n\n"
 append text [table $header $rows]
 append text "\n\nWorst setup and hold path of each mode and corner.\n\n"
 append text [table $path_header $path_rows]
