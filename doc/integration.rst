@@ -364,8 +364,11 @@ open tools.
        to M7, supply pins on M8 and M9.
    * - Liberty
      - ``inveruno_cfa_SS.lib``, ``_SS_aged``, ``_FF``, ``_FF_aged``, ``_TT``
+       (900 MHz grade) and ``inveruno_cfa_1ghz_SS.lib`` and so on (1.0 GHz
+       grade)
      - ``flow/handoff_timing.tcl``, one corner a session, from the routed
-       database and its SPEF (see below).
+       database and its SPEF (see below). The two grades' models differ in
+       their library name and title only, since no arc depends on the period.
    * - netlist
      - ``inveruno_cfa.v``, ``inveruno_cfa_physical.v``
      - ``flow/handoff_views.tcl``. The first leaves out taps and fill and
@@ -376,8 +379,10 @@ open tools.
      - one extraction with the kit's extraction rules. The kit has one set,
        so the SPEF serves all corners.
    * - SDC
-     - ``inveruno_cfa_func.sdc``, ``inveruno_cfa_shift.sdc``
-     - ``flow/handoff_timing.tcl`` (see below).
+     - ``inveruno_cfa_func.sdc``, ``inveruno_cfa_shift.sdc``, and
+       ``inveruno_cfa_1ghz_func.sdc``, ``inveruno_cfa_1ghz_shift.sdc``
+     - ``flow/handoff_timing.tcl`` (see below), with the grade's period,
+       mesh budgets and the bounds that follow the period.
    * - pin table
      - ``runs/pin_order.csv``
      - ``scripts/pin_table.tcl`` (``make pin-table``) from the routed pins, in
@@ -387,7 +392,7 @@ open tools.
      - ``flow/clock_picture.tcl`` (``make clock-picture``), the clock nets of
        the routed design coloured by layer, with the trunks on M6 and M7.
    * - timing table
-     - ``build/signoff/timing_table.rst``
+     - ``build/signoff/timing_table.rst``, ``timing_table_1ghz.rst``
      - ``scripts/timing_table.tcl`` (``make timing-table``), fresh and aged
        worst slack per corner and mode from the whole sign-off's report, with
        the worst setup and hold path of each (startpoint, endpoint, slack)
@@ -410,13 +415,14 @@ arrival of the port budgets included, which becomes a reference pin on the
 register nearest the mean. It carries the ``SS_aged`` derates, and its first
 line says so.
 
-The LEF, the five Liberty models and both SDC files of release 1.2 are
-committed in ``views/``, built from the ECO database, and those of release 1.1
-in ``views/release_1.1/``. Each configuration's rebuilt check compares its own
-with a fresh build, so they cannot drift from their routed databases.
-``make eco-handoff-views`` and ``make handoff-views`` copy fresh builds into
-the two folders. The LEF of the two releases is the same, since the ECO keeps
-every pin and the outline. The read-back
+The LEF, both grades' five Liberty models and their SDC files of release
+1.5 are committed in ``views/``. The LEF and the pin table are release
+1.4's, unchanged, and ``make check-lef-pins`` holds every pin shape of the
+LEF to release 1.4's table (``tests/cases/lef_pins_release_1.4.txt``), so
+the 1.0 GHz part drops into the chiplet floorplan in the 900 MHz part's
+place. Both configurations' rebuilt checks compare every committed view
+with a fresh build, so none can drift from the routed database, and
+``make handoff-views`` copies fresh builds into ``views/``. The read-back
 checks that the abstract is a block with its supply pins on M8 and M9 and its
 obstructions on M1 to M7 only, that each model has the abstract's pins and
 arcs from both clocks, that each aged model is slower than its fresh model in
