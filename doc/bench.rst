@@ -295,12 +295,13 @@ run that prints them.
    * - ``fill_gbps``
      - ``workload``
      - 256 lines delivered to the cluster after the first 32, per cycle, times
-       64 bytes over 1.111 ns
-     - 14.40
+       64 bytes over the run's ``+period_ns`` (1.111 ns at 900 MHz, 1.000 ns
+       in the 1.0 GHz grade's runs)
+     - 14.40, and 16.00 at 1.000 ns
    * - ``forward_gbps``
      - ``workload``
      - the same for lines returned to requesters
-     - 14.40
+     - 14.40, and 16.00 at 1.000 ns
    * - ``lookups_per_cycle``
      - ``lookup_burst``
      - 72 lookups in three bursts of 24, over the cycles they took to enter
