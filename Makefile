@@ -194,27 +194,24 @@ check-clock-layers-selftest:
 	@echo "check_clock_layers failed on the bad case with every expected miss"
 
 # Whole sign-off of both grades, then the project's own checks
-# The two configurations run side by side on the one database, each with its
-# own folder, log and share of SIGNOFF_RUN_JOBS (SIGNOFF_RUN_JOBS_900mhz and
-# SIGNOFF_RUN_JOBS_1ghz). The own checks wait for both, since the timing
-# tables read their reports and two runs take most of the memory. Every step
-# runs even when an earlier one fails, and the target fails if any did. A
-# release passes SIGNOFF_RUN_FLAGS=--release, the release bars.
-SIGNOFF_RUN_JOBS ?= 14
-SIGNOFF_RUN_JOBS_900mhz ?= $(shell expr $(SIGNOFF_RUN_JOBS) / 2)
-SIGNOFF_RUN_JOBS_1ghz ?= $(shell expr $(SIGNOFF_RUN_JOBS) - $(SIGNOFF_RUN_JOBS_900mhz))
+# The two configurations run one after the other on the one database, the
+# harder grade first, each with its own folder and log and all of
+# SIGNOFF_RUN_JOBS. Side by side they took more than the machine's 47 GB:
+# each run's own process holds 8 to 11 GB beside its timing sessions of
+# about 3.7 GB each, and run 055's first try lost its 900 MHz run to the
+# out-of-memory killer. Every step runs even when an earlier one fails, and
+# the target fails if any did. A release passes SIGNOFF_RUN_FLAGS=--release,
+# the release bars.
+SIGNOFF_RUN_JOBS ?= 10
 SIGNOFF_RUN_FLAGS ?=
+SIGNOFF_ORDER := 1ghz 900mhz
 signoff_dir = $(BUILD)/signoff/$(call grade_name,$(1))
 signoff_run = $(SIGNOFF) run signoff/$(call grade_name,$(1)).toml $(SIGNOFF_RUN_FLAGS) -j $(2) --out $(call signoff_dir,$(1))
 
-define signoff_start
-setsid $(call signoff_run,$(1),$(SIGNOFF_RUN_JOBS_$(1))) > $(call signoff_dir,$(1)).log 2>&1 & \
-pid_$(1)=$$!; groups="$$groups -$$!"; \
-echo "signoff: $(call grade_name,$(1)) started with -j $(SIGNOFF_RUN_JOBS_$(1)), log in $(call signoff_dir,$(1)).log";
-endef
-
-define signoff_wait
-wait $$pid_$(1); echo $$? > $(call signoff_dir,$(1)).status;
+define signoff_step
+echo "signoff: $(call grade_name,$(1)) with -j $(SIGNOFF_RUN_JOBS), log in $(call signoff_dir,$(1)).log"; \
+$(call signoff_run,$(1),$(SIGNOFF_RUN_JOBS)) > $(call signoff_dir,$(1)).log 2>&1; \
+echo $$? > $(call signoff_dir,$(1)).status;
 endef
 
 define signoff_result
@@ -225,15 +222,11 @@ else echo "signoff: $(call grade_name,$(1)) FAILED, log in $(call signoff_dir,$(
 endef
 
 # The runs and the own checks stand on separate lines, because make -n runs
-# every line that calls make. Background jobs of a script ignore an
-# interrupt, so each run gets a process group of its own, which the trap
-# stops with all the tools that the run started.
+# every line that calls make.
 signoff: $(FINAL_GDS) handoff $(SCAN_VT_MODELS)
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(foreach grade,$(GRADES),$(call signoff_dir,$(grade)).status)
-	groups=""; $(foreach grade,$(GRADES),$(call signoff_start,$(grade))) \
-	trap 'kill -TERM $$groups 2> /dev/null; exit 1' INT TERM; \
-	$(foreach grade,$(GRADES),$(call signoff_wait,$(grade)))
+	$(foreach grade,$(SIGNOFF_ORDER),$(call signoff_step,$(grade)))
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-clock-layers || status=1; \
