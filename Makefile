@@ -8,8 +8,8 @@ FLOW_BUILD := $(BUILD)/flow
 # A stage is redone when the content of its inputs changes, not their dates.
 # The stamp holds a hash of every input file (directories are walked) and is
 # rewritten only when that hash changes. Two makes may judge the same stamp
-# at once (make signoff runs both configurations side by side), so each
-# writes a file of its own and moves it into place.
+# at once (a second make run beside the first), so each writes a file of its
+# own and moves it into place.
 define stamp
 @mkdir -p $(@D)
 @new=$@.new.$$$$; find $(1) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > $$new; \
