@@ -2268,5 +2268,10 @@ the flops behind 2,270 clock gates (``make check-utilization``,
 ``check-vt-share`` and ``check-clock-gating`` on round 1). The cells by
 class are in run 053's record. The check bits keep the least, 20.5 ps over
 a margin that is itself an estimate, so computing them a stage earlier
-stays the named fallback should a real macro view take more. The staging buffer control and channel transmit classes have no
+stays the named fallback should a real macro view take more.
+
+No further round was needed. The release's sign-off runs rebuild this same
+database from a clean checkout, byte for byte in the routed DEF (runs 054
+and 055), and give +50.5 ps at 1.0 GHz and +160.3 ps at 900 MHz at
+``SS_aged``. The staging buffer control and channel transmit classes have no
 endpoint within 60 ps of their margin after round 1.

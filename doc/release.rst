@@ -2,6 +2,149 @@
 Inveruno-CFA releases
 ======================
 
+Release 1.5
+===========
+
+Release 1.5 is commit 5e5b539, signed off by run 055 with the release
+bars at both grades. It adds a 1.0 GHz speed grade for the chiplet bin
+whose die-to-die lanes run at 16 GT/s, with ``mesh_clk`` at 1.000 ns, the
+mesh budgets scaled to 401 ps in and 450 ps out, and 16.0 GB/s in each
+direction. The function, the RTL, the testbench (release 1.3's, locked),
+the outline, every pin and the pin order are release 1.4's, so the 1.0 GHz
+part drops into the chiplet floorplan unchanged.
+
+* The constraints take the grade as a variable (``CFA_GRADE``, ``900mhz``
+  or ``1ghz``), set by each sign-off configuration's modes and each set of
+  hand-off views. The period, the two mesh budgets, the crossing bounds and
+  the reset assertion follow it. Synthesis and layout take the 1.0 GHz
+  grade.
+* One database is judged by two configurations,
+  ``signoff/inveruno_cfa.toml`` at 900 MHz and
+  ``signoff/inveruno_cfa_1ghz.toml`` at 1.0 GHz, which share the
+  implementation file ``signoff/inveruno_cfa_shared.toml``. The grade's
+  design description (``designs/inveruno_cfa_1ghz.json``) gives ``mesh_clk`` a
+  target of 1.000 ns and runs the bench with ``+period_ns=1.000``.
+* Release 1.4 timed at 1.0 GHz missed by 53.2 ps at ``SS_aged`` on 911
+  endpoints (run 053). Every class came from mappings and sizes that
+  synthesis and repair had chosen for area while the paths met at 900 MHz,
+  so no RTL change was made: the layout at the grade closed every class,
+  the nearest 20.5 ps over its SRAM margin, with 6.5 um2 fewer cells than
+  release 1.4 (plan, section Speed grade).
+* Review 9.1 to 9.9 of the plan's section came before the release's
+  sign-off.
+* ``make signoff`` runs both configurations, one after the other, on the
+  one database, then every own check, among them ``make check-lef-pins``, which
+  holds the hand-off LEF's 1,420 pins to release 1.4's. CI runs the source
+  checks and the early sign-off of both configurations.
+* The hand-off views cover both grades: one LEF, and Liberty per corner and
+  SDC per mode for each grade. The timing tables of both grades are below.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 34 44
+
+   * - Run
+     - Commit
+     - Command, from a fresh clone with no ``build/``
+     - Verdict
+   * - 055
+     - 5e5b539
+     - ``make signoff SIGNOFF_RUN_FLAGS=--release``, with the release bars
+     - ``SIGNOFF PASS inveruno_cfa_1ghz: 30 passed; not applicable: frozen,
+       antenna, levels, faults`` and ``SIGNOFF PASS inveruno_cfa: 30 passed;
+       not applicable: frozen, antenna, levels, faults``; lock, rebuilt
+       (15/15), goals and record passed in both, the routed DEF equals run
+       054's, and every own check passed
+   * - 054
+     - e4d3668
+     - ``make signoff SIGNOFF_RUN_FLAGS=--record``
+     - ``SIGNOFF PASS inveruno_cfa: 28 passed; not applicable: lock, frozen,
+       antenna, levels, faults, record`` and the same for
+       ``inveruno_cfa_1ghz``; every own check passed; the figures of both
+       went to ``runs/signoff.csv``. ``lock`` had no locked copies beside the
+       clone to compare
+
+Run 055's first try ran the two configurations side by side, as run 054
+had, and lost its 900 MHz run to the out-of-memory killer 6 minutes in, so
+``make signoff`` now runs them one after the other (commit 5e5b539). Run
+053 holds the trial and the layout round.
+
+Release 1.4 still builds from its commit: a clean clone of 24f146c
+rebuilt with ``make gds`` gives run 051's routed DEF byte for byte (run 053).
+
+Against release 1.4
+-------------------
+
+==============================  ==================  ==================  ==================
+Figure                          Release 1.4 (051)   1.5 at 900 MHz      1.5 at 1.0 GHz
+                                                    (054)               (054)
+==============================  ==================  ==================  ==================
+``mesh_clk``                    1.111 ns            1.111 ns            1.000 ns
+setup, ``SS_aged``              +57.8 ps            +160.3 ps           +50.5 ps
+setup, ``SS``                   +120.0 ps           +184.1 ps           +104.5 ps
+hold, ``FF`` and ``FF_aged``    +9.7 ps             +11.2 ps            +11.2 ps
+hold, ``SS_aged``               +26.8 ps            +26.0 ps            +26.0 ps
+workload power, ``TT``          61.77 mW            62.16 mW            65.26 mW
+static IR drop, VDD and VSS     1.66%, 1.46%        1.66%, 1.46%        1.81%, 1.59%
+fill and forward rate           14.40 GB/s          14.40 GB/s          16.00 GB/s
+cells, taps apart               13,731 um2          13,724 um2          (one layout)
+die                             44,893 um2          44,893 um2          (one layout)
+utilization, routed             51.81%              51.79%              (one layout)
+routed wire length              647,156 um          640,031 um          (one layout)
+synthesis cells                 52,343              52,090              (one netlist)
+placed cells                    75,252              74,595              (one layout)
+SLVT share                      1.70%               2.91%               (one netlist)
+flops, gated share              20,881, 95.2%       20,881, 95.2%       (one netlist)
+lines, branches covered         957/957, 472/472    957/957, 472/472    957/957, 472/472
+mutants                         30/30, 20/20        30/30, 20/20        30/30, 20/20
+==============================  ==================  ==================  ==================
+
+Release 1.4's setup at 1.0 GHz was -53.2 ps at ``SS_aged`` and +9.0 ps at
+``SS`` (run 053). The routed cells by class against release 1.4 are in run
+053's record: synthesized logic fell by 41.7 um2 and hold buffers by 29.1,
+while resized logic, the clock tree and the scan-only buffers grew by 27.2,
+30.4 and 17.1 um2.
+
+Timing at both grades
+---------------------
+
+Worst slack in ps per corner and mode, fresh and aged, from ``make
+timing-table`` on run 054's reports. The timing tables with the worst path
+of each mode and corner are built into ``build/signoff/timing_table.rst``
+and ``timing_table_1ghz.rst``.
+
+========  =======  ==========  =========  ===========  ==========
+grade     corner   func setup  func hold  shift setup  shift hold
+========  =======  ==========  =========  ===========  ==========
+900 MHz   SS       184.1       28.9       356.2        28.9
+900 MHz   SS_aged  160.3       26.0       313.2        26.0
+900 MHz   FF       364.4       11.2       741.4        11.2
+900 MHz   FF_aged  352.8       11.2       720.9        11.2
+900 MHz   TT       302.0       16.4       604.1        16.4
+1.0 GHz   SS       104.5       28.9       245.2        28.9
+1.0 GHz   SS_aged  50.5        26.0       202.2        26.0
+1.0 GHz   FF       303.4       11.2       630.4        11.2
+1.0 GHz   FF_aged  291.8       11.2       609.9        11.2
+1.0 GHz   TT       241.0       16.4       493.1        16.4
+========  =======  ==========  =========  ===========  ==========
+
+The worst setup path at ``SS_aged`` of both grades is the check-bit write
+from ``u_fill_stage.write_data[32]`` into ``u_fill_stage.u_check``, and the
+worst hold path at ``FF`` and ``FF_aged`` runs between two ``l1_key`` bits of
+the lookup.
+
+Open items
+----------
+
+None stands in ``signoff/pending``. Release 1.5 leaves release 1.4's open
+items open (below), since the bench is locked and the function unchanged,
+and adds one: at 1.0 GHz the check-bit writes end 20.5 ps over their 30 ps
+SRAM margin, which rests on the typical-only views. Computing the check bits
+a stage earlier is the fallback, should real macro views take more.
+
 Release 1.4
 ===========
 

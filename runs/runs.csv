@@ -72,3 +72,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 053.0,24f146c,timing at 1.0 GHz,-53.2,-25220.7,9.7,0,0,13731.0
 053.1,91c6b5c,final,42.2,0.0,11.8,0,0,13898.4
 054,e4d3668,signoff,50.5,0.0,11.2,0,0,13724.4
+055,5e5b539,signoff,50.5,0.0,11.2,0,0,13724.4
