@@ -4,7 +4,8 @@
 // port reset is not replayed. The port raises port_req with the access held stable, drops it as
 // soon as the synchronized mesh_ack arrives, and then raises reg_ack with the sampled result. A new
 // access waits until mesh_ack has fallen. While the mesh domain is in reset no access starts or
-// completes, and a request pending there is performed after its release.
+// completes. An access that the mesh reset caught before reg_ack rose is sent again after the
+// release, so that it is performed on the reset values.
 module cfa_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst,
@@ -25,9 +26,8 @@ module cfa_reg_port (
   input  logic        mesh_in_reset
 );
 
-  // Mesh-side levels
+  // Mesh-side acknowledge
   logic ack_seen;
-  logic mesh_resetting;
 
   cfa_sync #(.WIDTH(1)) u_ack_sync (
     .clk (reg_clk),
@@ -36,26 +36,35 @@ module cfa_reg_port (
     .q   (ack_seen)
   );
 
-  cfa_sync #(.WIDTH(1)) u_reset_sync (
-    .clk (reg_clk),
-    .rst (reg_rst),
-    .d   (mesh_in_reset),
-    .q   (mesh_resetting)
-  );
+  // Mesh reset
+  // mesh_in_reset asserts asynchronously with the pin. Only reg_ack reads it as it is, so that no
+  // acknowledge rises once the reset has asserted. Every other decision takes this registered copy,
+  // so a reset close to a clock edge cannot leave port_req, busy and the result in disagreement.
+  logic mesh_held;
+
+  always_ff @(posedge reg_clk) begin
+    mesh_held <= mesh_in_reset;
+  end
 
   // Handshake
   logic armed;
+  logic busy;
   logic start;
+  logic resend;
+  logic accept;
   logic finish;
 
-  assign start = armed && reg_req && !port_req && !reg_ack && !ack_seen && !mesh_resetting;
-  assign finish = port_req && ack_seen && !mesh_resetting;
+  assign start = armed && reg_req && !busy && !reg_ack && !ack_seen && !mesh_held;
+  assign resend = busy && !port_req && !reg_ack && !ack_seen && !mesh_held;
+  assign accept = port_req && ack_seen && !mesh_held;
+  assign finish = accept && !mesh_in_reset;
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       // A request seen low during the reset arms the port. The synchronizer holds the reset two
       // cycles past the pin, and a host may raise reg_req again in that time.
       armed <= armed || !reg_req;
+      busy <= 1'b0;
       port_req <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
@@ -64,9 +73,15 @@ module cfa_reg_port (
       end else if (start) begin
         armed <= 1'b0;
       end
+      // busy covers the access from its start until reg_ack has risen
       if (start) begin
+        busy <= 1'b1;
+      end else if (reg_ack) begin
+        busy <= 1'b0;
+      end
+      if (start || resend) begin
         port_req <= 1'b1;
-      end else if (finish) begin
+      end else if (accept) begin
         port_req <= 1'b0;
       end
       if (finish) begin
@@ -86,11 +101,13 @@ module cfa_reg_port (
     end
   end
 
+  // The result is taken with every acknowledge. One that the reset kept from reg_ack is replaced
+  // when the access is sent again.
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       reg_error <= 1'b0;
       reg_rdata <= 32'd0;
-    end else if (finish) begin
+    end else if (accept) begin
       reg_error <= mesh_error;
       reg_rdata <= mesh_rdata;
     end

@@ -89,6 +89,17 @@ module inveruno_cfa
     .rst_out   (reg_rst)
   );
 
+  // The register port learns of a mesh reset from the pin, at once, so that it never sees an
+  // acknowledge from before the reset without the reset itself.
+  logic mesh_rst_on_reg;
+
+  cfa_reset_sync u_mesh_reset_reg_sync (
+    .clk       (reg_clk),
+    .rst_n_in  (mesh_rst_n),
+    .test_mode (test_mode),
+    .rst_out   (mesh_rst_on_reg)
+  );
+
   assign scan_out = '0;
 
   // Agent ID strap, registered once at the pins
@@ -199,7 +210,7 @@ module inveruno_cfa
     .mesh_ack      (mesh_ack),
     .mesh_error    (mesh_error),
     .mesh_rdata    (mesh_rdata),
-    .mesh_in_reset (mesh_rst)
+    .mesh_in_reset (mesh_rst_on_reg)
   );
 
   cfa_regs u_regs (

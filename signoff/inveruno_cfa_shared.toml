@@ -178,12 +178,12 @@ reason = "no register has a writable bit above bit 11"
 [[crossing]]
 scheme = "reset"
 from = ["mesh_rst_n", "mesh_cold_rst_n", "reg_rst_n"]
-reason = "asynchronous reset pins, each released through its own two-flop reset synchronizer, which holds its reset released in test mode"
+reason = "asynchronous reset pins, each released through two-flop reset synchronizers, which hold their resets released in test mode; mesh_rst_n has one on each clock, so that the register port sees the mesh reset as soon as it asserts"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.port_req*", "u_regs.mesh_ack*", "u_mesh_reset_sync.sync_q2*"]
-reason = "register-port request and acknowledge levels, and the mesh reset state seen by the port, each through a two-flop synchronizer"
+from = ["u_reg_port.port_req*", "u_regs.mesh_ack*"]
+reason = "register-port request and acknowledge levels, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
