@@ -7,12 +7,11 @@ create_clock -name mesh_clk -period $grade_period [get_ports mesh_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 # Scan held off
-# The flow leaves scan_en free and times it as an input, so that shift
-# paths get hold repair and scan_en gets its buffer tree.
-if {!$cfa_flow} {
-    # Scan muxes pass functional data while scan_en is low
-    set_case_analysis 0 [get_ports scan_en]
-}
+# scan_en has no input delay in either mode, so no path from it is timed.
+# The layout stages that repair hold lift this case analysis, which brings
+# the scan links under hold repair, and scan_en itself is held only to its
+# transition and load limits.
+set_case_analysis 0 [get_ports scan_en]
 
 # Reset synchronizers drive the resets while test_mode is low
 set_case_analysis 0 [get_ports test_mode]

@@ -1,10 +1,12 @@
 # inveruno_cfa constraints (ps, fF), read by synthesis, layout and sign-off
 
 # Mode and corner
-# Sign-off names both in the environment. The flow takes func at SS_aged,
-# with scan_en left free (cfa_flow).
-set cfa_flow [expr {![info exists ::env(SIGNOFF_MODE)]}]
-set cfa_mode [expr {$cfa_flow ? "func" : $::env(SIGNOFF_MODE)}]
+# Every reader names the mode in the environment. The flow takes func at
+# SS_aged.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    error "inveruno_cfa.sdc: no mode given (SIGNOFF_MODE)"
+}
+set cfa_mode $::env(SIGNOFF_MODE)
 set cfa_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS_aged"}]
 set cfa_constraints [file dirname [file normalize [info script]]]
 if {$cfa_mode ni {func shift}} {

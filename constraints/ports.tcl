@@ -39,10 +39,6 @@ set_input_delay {*}$reg_side -max [expr {0.4 * $reg_period}] [get_ports {scan_in
 set_input_delay {*}$reg_side -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$reg_side -max [expr {0.4 * $reg_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$reg_side -min 0 [get_ports {scan_out[15]}]
-if {$cfa_flow} {
-    set_input_delay {*}$mesh_side -max [expr {0.4 * $mesh_period}] [get_ports scan_en]
-    set_input_delay {*}$mesh_side -min 0 [get_ports scan_en]
-}
 
 # Test mode pin
 # test_mode is static in each mode and held by case analysis, so this delay

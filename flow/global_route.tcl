@@ -22,14 +22,22 @@ file delete -force $stage_out/congestion.rpt $stage_out/congestion_after_repair.
 global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $stage_out/congestion.rpt -allow_congestion
 
-# Overflow stops the flow here, before the long detailed route
-set overflow 0
-if {[file exists $stage_out/congestion.rpt]} {
-  set handle [open $stage_out/congestion.rpt]
-  set overflow [llength [regexp -all -inline {violation type:} [read $handle]]]
+# Overflow stops the flow here, before repair and the long detailed route
+proc congested_places {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set places [llength [regexp -all -inline {violation type:} [read $handle]]]
   close $handle
+  return $places
 }
+
+set overflow [congested_places $stage_out/congestion.rpt]
 puts "global route: $overflow congested places"
+if {$overflow > 0} {
+  fail "global route left $overflow congested places, see $stage_out/congestion.rpt"
+}
 
 # Repair on routed estimates
 estimate_parasitics -global_routing
@@ -49,6 +57,10 @@ set_case_analysis 0 $test_ports
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_out/congestion_after_repair.rpt
+set overflow [congested_places $stage_out/congestion_after_repair.rpt]
+if {$overflow > 0} {
+  fail "global route after repair left $overflow congested places, see $stage_out/congestion_after_repair.rpt"
+}
 global_connect
 check_placement -verbose
 check_supplies
