@@ -142,7 +142,9 @@ Resets
        ``reg_clk`` cycles.
 
 Each clock must run while its reset is asserted, because the flops behind the
-reset synchronizers reset synchronously. After a mesh reset the agent needs
+reset synchronizers reset synchronously. Outside a ``reg_rst_n`` reset,
+``reg_clk`` may stop, also during an access, which completes when the clock
+runs again. After a mesh reset the agent needs
 no help from the chip. It advances the epoch, waits before announcing its
 credits (see below) and initializes the owner table for 256 cycles, during
 which lookups go to home.
@@ -168,7 +170,7 @@ confidence threshold of 2 (``THRESHOLD``). The registers live in the
 ``mesh_clk`` domain and only ``mesh_rst_n`` resets them, so software that
 sets other values must write them again after every mesh reset. The error
 counters are 16 bits, saturate and clear on any write. While the mesh domain
-is in reset ``reg_ack`` stays low and the access waits. Otherwise ``reg_ack``
+is in reset ``reg_ack`` does not rise and the access waits. Otherwise ``reg_ack``
 follows within eight ``reg_clk`` cycles, which a host can use as its time-out.
 
 

@@ -253,15 +253,17 @@ The port uses a four-phase level handshake on ``reg_clk``:
    ``reg_ack`` with ``reg_rdata`` and ``reg_error`` valid.
 #. The host lowers ``reg_req``. ``reg_write``, ``reg_addr`` and ``reg_wdata``
    may change from the next cycle.
-#. The agent lowers ``reg_ack``. The host may raise ``reg_req`` for the next
-   access once it has sampled ``reg_ack`` low.
+#. The agent lowers ``reg_ack`` at the first ``reg_clk`` edge at which it
+   samples ``reg_req`` low. The host may raise ``reg_req`` for the next access
+   once it has sampled ``reg_ack`` low.
 
 The port arms whenever it samples ``reg_req`` low, at any ``reg_clk`` edge and
 also during a ``reg_rst_n`` reset, and it disarms when it starts an access. It
 starts an access only while armed. A host that has ``reg_req`` low at some edge
 during a reset and raises it in the first cycle after release is served, while a
 request whose access had already started is not replayed after a reset and is
-ignored until it is lowered.
+ignored until it is lowered. After ``reg_rst_n`` rises, the port starts no
+access before the third ``reg_clk`` edge at which it samples the pin high.
 The latency of each phase is set by the synchronizers and is not fixed. With the
 mesh side out of reset, ``reg_ack`` follows within eight ``reg_clk`` cycles,
 which a testbench may use as a time-out.
@@ -375,11 +377,15 @@ Resets at the pins
        release the epoch advances by one, credits return from edge *r*\ +33
        and the table initializes for 256 cycles (``STATUS.init_busy`` = 1),
        during which lookups go home and nothing trains.
-     - Registers and counters take their reset values. ``reg_ack`` is held low
-       while the mesh domain is in reset. An access pending at the reset is
-       performed after release, on the reset values. An access whose
-       acknowledge the reset cut off is performed again, which is harmless
-       because reads have no side effects and writes are idempotent.
+     - Registers and counters take their reset values. ``reg_ack`` does not
+       rise while the mesh domain is in reset, that is from the assertion of
+       ``mesh_rst_n`` until the second ``reg_clk`` edge at which the port
+       samples it high. One that is already high falls when ``reg_req``
+       falls, and its access is not performed again. An access pending at the
+       reset is performed after release, on the reset values, and only then
+       acknowledged. An access whose acknowledge the reset cut off is
+       performed again, which is harmless because reads have no side effects
+       and writes are idempotent.
    * - ``reg_rst_n`` alone
      - unaffected
      - ``reg_ack``, ``reg_error`` and ``reg_rdata`` go to 0. An access in flight
@@ -623,7 +629,13 @@ Owner table
      - The row is dropped and counted in ``DROPPED_UPDATES``, unless the queue
        head is written in that cycle.
    * - update while ``train_en`` is clear or the table initializes
-     - Dropped, not counted.
+     - Dropped, not counted. An update takes ``train_en`` and the
+       initialization flag as they are in the cycle its request enters the
+       training FIFO. Updates to one row reach the table in the order in which
+       they enter it. With nothing ahead of it, a ``NACK`` sampled at edge *s*
+       enters in the cycle from *s*\ +2, and a first ``DATA`` or ``SNP_DATA``
+       beat in the cycle from *s*\ +3 (one cycle later when a fill update meets
+       a ``NACK`` update).
    * - lookup while the table initializes
      - A lookup whose bank read (L1) falls in the initialization reads no bank
        and goes home without a parity check. The flag is taken in that cycle,
@@ -654,7 +666,9 @@ Resources
    * - forward tracker full
      - Forwards wait in a 3-entry forward queue, and once that is full every
        ``snp_in`` forward waits at the head with its credit withheld, also one
-       that an entry would hold.
+       that an entry would hold. The same happens while the forward tracker's
+       two-place ``SNOOP`` slot is full, for example while the local class of
+       ``snp_out`` has no credit, however many entries are free.
    * - fill lines exhausted (R11, second review case 6)
      - The beat waits in the dispatch register, and the ``dat_in`` head and
        every flit behind it wait with their credits withheld. Fills drain to
@@ -710,7 +724,9 @@ Register port
      - ``reg_ack`` stays low, and the access is performed after release on the
        reset values.
    * - mesh reset after the access was performed but before ``reg_ack`` rose
-     - Performed again after release, harmless.
+     - Performed again after release, harmless, and acknowledged only then.
+   * - mesh reset after ``reg_ack`` rose
+     - Not performed again. The register holds its reset value after release.
    * - register port reset during an access (R7)
      - Performed once or not at all. The port returns to idle.
    * - access in the first cycle after either reset ends

@@ -259,8 +259,9 @@ forward is ever written into an entry that frees (R2). A forward that travels wi
 an L3 lookup fills the new entry's slot, so a second forward compared while that
 lookup allocates finds the slot full and goes to the forward queue.
 
-The forward queue has three entries, and the forward tracker takes one forward
-per cycle from it or from the released held forwards. A released forward goes
+The forward queue has three entries, and while its two-place ``SNOOP`` slot has
+room the forward tracker takes one forward per cycle from it or from the
+released held forwards. A released forward goes
 first, one at a time by entry number, and the queue keeps arrival order. F0 and
 F1 advance only while the queue has room for the forwards in F1 and F2, so F2
 never waits, and a forward travelling with an L3 lookup always meets it at L4.
@@ -323,8 +324,10 @@ Training
 --------
 
 Three events train the table. Each becomes an update request (kind, line
-address, agent S) as the event arrives, so that updates to one row reach the
-table in the order of their events:
+address, agent S) that enters the training FIFO a fixed number of cycles after
+the event is sampled at the pins (the interface specification gives them,
+section Collisions and ordering), and updates to one row reach the table in the
+order in which they enter it:
 
 .. list-table::
    :header-rows: 1
@@ -346,8 +349,9 @@ table in the order of their events:
      - the way whose tag matches loses one confidence (0 empties it), and
        without a match nothing is written
 
-For ``FILL_TRAIN`` and ``SERVED``, a way whose tag matches and whose owner is S
-gains one confidence, up to 3. A matching way with another owner takes owner S
+A way matches an update only when its confidence is not 0, as for a lookup, so
+an emptied way is only ever a victim. For ``FILL_TRAIN`` and ``SERVED``, a way
+whose tag matches and whose owner is S gains one confidence, up to 3. A matching way with another owner takes owner S
 and confidence 1. Without a match the victim is the way with the lower
 confidence (empty counts as 0, way 0 on a tie), which gets the tag, owner S and
 confidence 1. Both ways of the new row get fresh parity. While ``parity_en`` is
@@ -406,7 +410,8 @@ the same answers. Holding the pending rows in the buffer itself removes the
 queue's own row storage (about 680 flip-flops).
 
 Updates are dropped without counting while ``train_en`` is clear or while the
-table initializes. Back-to-back lookups leave no cycle for re-reads until the
+table initializes, as both are in the cycle in which the request enters the
+training FIFO. Back-to-back lookups leave no cycle for re-reads until the
 FIFO fills, and from then on each update takes one cycle from the burst.
 
 Initialization
@@ -646,9 +651,9 @@ The register port crosses in both directions with levels:
    * - ``mesh_error``, ``mesh_rdata``
      - mesh to reg
      - stable while ``mesh_ack`` is high, not synchronized
-   * - ``mesh_in_reset``
-     - mesh to reg
-     - ``cfa_sync``
+   * - ``mesh_rst_n`` (pin)
+     - to reg
+     - ``cfa_reset_sync`` on ``reg_clk``, asserted with the pin
 
 The unsynchronized buses are held for at least two cycles of the receiving clock
 before the level that qualifies them arrives, so their paths get a maximum delay
@@ -2105,26 +2110,26 @@ so that the two columns compare alike. With the SRAM margins of section SRAM
 models (125 ps out of a macro, 30 ps into one), 966 endpoints are short.
 Each is classed by its worst path:
 
-=========================  =========  ==========  ===========  ==========
-Class                      Endpoints  Worst (ps)  Stages       Cell delay
-                                                  (logic)
-=========================  =========  ==========  ===========  ==========
-SRAM write (check bits)    66         -78.6       13 (7)       99%
-round-robin picks          351        -56.6       24 (18)      99%
-request tracker state      166        -51.9       21 (15)      99%
-lookup pipeline, L1 to L2  89         -50.3       21 (12)      99%
-other clock gate enables   150        -50.0       21 (11)      98%
-channel transmit registers 107        -44.9       24 (13)      98%
-bank clock gate enables    2          -38.6       18 (7)       98%
-forward tracker state      7          -36.6       21 (17)      99%
-staging buffer control     2          -36.4       20 (15)      99%
-register port counters     23         -35.4       19 (17)      99%
-SRAM read (parity)         2          -15.9       10 (9)       99%
-mesh outputs               1          -0.9        12 (2)       93%
-forward CAM match          0          +37.8       12 (6)       98%
-mesh inputs                0          +134.9      5 (0)        91%
-scan (shift mode)          0          +179.9      \-           \-
-=========================  =========  ==========  ===========  ==========
+==========================  =========  ==========  ===========  ==========
+Class                       Endpoints  Worst (ps)  Stages       Cell delay
+                                                   (logic)
+==========================  =========  ==========  ===========  ==========
+SRAM write (check bits)     66         -78.6       13 (7)       99%
+round-robin picks           351        -56.6       24 (18)      99%
+request tracker state       166        -51.9       21 (15)      99%
+lookup pipeline, L1 to L2   89         -50.3       21 (12)      99%
+other clock gate enables    150        -50.0       21 (11)      98%
+channel transmit registers  107        -44.9       24 (13)      98%
+bank clock gate enables     2          -38.6       18 (7)       98%
+forward tracker state       7          -36.6       21 (17)      99%
+staging buffer control      2          -36.4       20 (15)      99%
+register port counters      23         -35.4       19 (17)      99%
+SRAM read (parity)          2          -15.9       10 (9)       99%
+mesh outputs                1          -0.9        12 (2)       93%
+forward CAM match           0          +37.8       12 (6)       98%
+mesh inputs                 0          +134.9      5 (0)        91%
+scan (shift mode)           0          +179.9      \-           \-
+==========================  =========  ==========  ===========  ==========
 
 Worst is the slack less the path's SRAM margin. Stages count every cell on
 the worst path and logic the cells that are neither buffers nor inverters.
