@@ -22,7 +22,10 @@ file delete -force $stage_out/congestion.rpt $stage_out/congestion_after_repair.
 global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $stage_out/congestion.rpt -allow_congestion
 
-# Overflow stops the flow here, before repair and the long detailed route
+# Overflow
+# The route after repair is the one that detailed routing takes, so only its
+# overflow stops the flow. Repair moves cells and reroutes their nets, which
+# can clear a congested place of the first route.
 proc congested_places {report} {
   if {![file exists $report]} {
     return 0
@@ -33,11 +36,8 @@ proc congested_places {report} {
   return $places
 }
 
-set overflow [congested_places $stage_out/congestion.rpt]
-puts "global route: $overflow congested places"
-if {$overflow > 0} {
-  fail "global route left $overflow congested places, see $stage_out/congestion.rpt"
-}
+set first_overflow [congested_places $stage_out/congestion.rpt]
+puts "global route: $first_overflow congested places before repair"
 
 # Repair on routed estimates
 estimate_parasitics -global_routing
@@ -58,8 +58,9 @@ set_case_analysis 0 $test_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_out/congestion_after_repair.rpt
 set overflow [congested_places $stage_out/congestion_after_repair.rpt]
+puts "global route: $overflow congested places after repair"
 if {$overflow > 0} {
-  fail "global route after repair left $overflow congested places, see $stage_out/congestion_after_repair.rpt"
+  fail "global route left $overflow congested places after repair, see $stage_out/congestion_after_repair.rpt"
 }
 global_connect
 check_placement -verbose
@@ -109,7 +110,7 @@ set summary [open $stage_out/summary.txt w]
 foreach {key value} [list \
   setup_wns_ps [format %.1f $setup_worst] setup_tns_ps [format %.1f $setup_total] \
   hold_wns_ps [format %.1f $hold_worst] hold_tns_ps [format %.1f $hold_total] \
-  overflow $overflow cell_area_um2 [format %.1f $cell_area] \
+  overflow_before_repair $first_overflow overflow $overflow cell_area_um2 [format %.1f $cell_area] \
   utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]] \
   limit_misses $limit_misses instances [llength [$block getInsts]]] {
   puts $summary "$key $value"

@@ -93,7 +93,9 @@ set hold_setup_margin 40
 # one track over capacity stood on the strap columns under the forward
 # staging macro, so M4 keeps back 0.1, and at its lower corner by the
 # channel, where the wires from its pins turn down, so M5 keeps back 0.15.
-set route_adjustments {M2 0.45 M3 0.35 M4 0.1 M5 0.15 M6 0 M7 0.15}
+# A vertical place one track over capacity then stood in logic packed with
+# eight-input OA332 cells, whose pins take M3, so M3 keeps back 0.3.
+set route_adjustments {M2 0.45 M3 0.3 M4 0.1 M5 0.15 M6 0 M7 0.15}
 set route_congestion_iterations 60
 # Setup repair starting far from its margin sizes every cell at once: aimed
 # straight at 45 ps from -124 ps it resized 13,751 cells for +230 um2 (run
