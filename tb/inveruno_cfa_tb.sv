@@ -1752,10 +1752,19 @@ module inveruno_cfa_tb;
     end
   end
 
-  // reg_ack may not rise without a request, and stays low while the mesh side is in reset
+  // reg_ack may not rise without a request, nor while the mesh side is in reset
+  // The port counts the mesh reset up to the second reg_clk edge that samples mesh_rst_n high. A
+  // reg_ack that rose before the reset may stay high until the host lowers reg_req, which this
+  // host does within two cycles.
   logic reg_ack_seen = 1'b0;
   logic reg_req_seen = 1'b0;
+  int   mesh_high_reg_edges = 3;
   int   mesh_reset_reg_cycles = 0;
+
+  always @(posedge reg_clk) begin
+    if (mesh_rst_n !== 1'b1) mesh_high_reg_edges <= 0;
+    else if (mesh_high_reg_edges < 3) mesh_high_reg_edges <= mesh_high_reg_edges + 1;
+  end
 
   always @(negedge reg_clk) begin
     mesh_reset_reg_cycles <= mesh_rst_n ? 0 : mesh_reset_reg_cycles + 1;
@@ -1763,8 +1772,10 @@ module inveruno_cfa_tb;
     if (reg_ack === 1'b1 && !reg_ack_seen && !reg_req_seen)
       fail("reg_ack rises without a request");
     reg_req_seen <= reg_req === 1'b1;
+    if (reg_ack === 1'b1 && !reg_ack_seen && mesh_high_reg_edges <= 2)
+      fail("reg_ack rises while the mesh side is in reset");
     if (reg_ack === 1'b1 && mesh_reset_reg_cycles > 4)
-      fail("reg_ack high while the mesh side is in reset");
+      fail("reg_ack stays high while the mesh side is in reset");
     reg_ack_seen <= reg_ack === 1'b1;
   end
 
@@ -1888,10 +1899,11 @@ module inveruno_cfa_tb;
   endtask
 
   // Mesh reset of the agent and the mesh stop, released skew cycles apart (positive:
-  // the mesh stop leaves reset later)
+  // the mesh stop leaves reset later). With at_once set the reset is asserted at the time of
+  // the call rather than at the next mesh_clk edge.
   task automatic mesh_reset(input int length, input int skew, input bit cold = 1'b0,
-                            input int cold_delay = 1);
-    @(posedge mesh_clk);
+                            input int cold_delay = 1, input bit at_once = 1'b0);
+    if (!at_once) @(posedge mesh_clk);
     mesh_rst_n <= 1'b0;
     if (cold) mesh_cold_rst_n <= 1'b0;
     ms_in_reset = 1'b1;
@@ -3194,6 +3206,7 @@ module inveruno_cfa_tb;
     end
     wait_idle(3000, "mesh reset");
     fair_mesh_reset();
+    reg_write_reset_sweep();
   endtask
 
   // Mesh reset in mid-traffic with five or more rsp_out slots in use and some credits left at
@@ -3244,6 +3257,90 @@ module inveruno_cfa_tb;
     wait_init();
     wait_idle(3000, "mesh reset with rsp_out withheld");
     end_case("fair_mesh_reset", PICK_FWD_NACK);
+  endtask
+
+  // Mesh reset at every point of a THRESHOLD write, from the reg_clk edge that samples the
+  // request to just past the rise of reg_ack. The step divides neither clock period, so the
+  // trials meet every phase of both clocks. Every offset is an odd number of ps after a reg_clk
+  // edge, which keeps it off the edges of both clocks.
+  localparam realtime SWEEP_FIRST  = 0.051;
+  localparam realtime SWEEP_STEP   = 0.374;
+  localparam realtime SWEEP_MARGIN = 3.0;
+  localparam int      SWEEP_RESET  = 30;
+
+  task automatic reg_write_reset_sweep();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic error;
+    realtime sampled_at;
+    realtime acked_at;
+    realtime window;
+    realtime offset;
+    realtime mesh_period;
+    realtime mesh_phase;
+    realtime reg_phase;
+    bit acked_before;
+    int trials = 0;
+    int acked_first = 0;
+
+    @(posedge mesh_clk);
+    mesh_period = $realtime;
+    @(posedge mesh_clk);
+    mesh_period = $realtime - mesh_period;
+
+    // Undisturbed write
+    reg_edge();
+    fork
+      reg_access(1'b1, REG_THRESHOLD, 32'h1, rdata, error, 1'b1);
+      begin
+        @(posedge reg_clk);
+        sampled_at = $realtime;
+        wait (reg_ack === 1'b1);
+        acked_at = $realtime;
+      end
+    join
+    if (error !== 1'b0) fail("THRESHOLD write gives reg_error");
+    set_register_values(model_control, 2'h1, cycle);
+    window = acked_at - sampled_at + SWEEP_MARGIN;
+
+    // One trial per offset
+    for (offset = SWEEP_FIRST; offset < window; offset = SWEEP_FIRST + trials * SWEEP_STEP) begin
+      value = trials % 2 ? 32'h3 : 32'h1;
+      reg_edge();
+      fork
+        reg_access(1'b1, REG_THRESHOLD, value, rdata, error, 1'b1);
+        begin
+          @(posedge reg_clk);
+          #(offset);
+          mesh_phase = $realtime - mesh_edge_time;
+          reg_phase = $realtime - reg_edge_time;
+          if (mesh_phase < 0.0005 || mesh_phase > mesh_period - 0.0005 || reg_phase < 0.0005
+              || reg_phase > 9.9995)
+            fail($sformatf("sweep: mesh reset %0.3f ns after the request lands on a clock edge",
+                           offset));
+          acked_before = reg_ack === 1'b1;
+          mesh_reset(SWEEP_RESET, 0, 1'b0, 1, 1'b1);
+        end
+      join
+      if (error !== 1'b0)
+        fail($sformatf("sweep: write with a mesh reset %0.3f ns after the request gives reg_error",
+                       offset));
+
+      // An acknowledged write is lost to the reset, any other is performed after it
+      if (acked_before) acked_first++;
+      else set_register_values(model_control, value[1:0], cycle);
+      reg_read_check(REG_THRESHOLD, acked_before ? THRESHOLD_RESET : value, 1'b0,
+                     $sformatf("after a mesh reset %0.3f ns into its write", offset));
+      trials++;
+    end
+    $display("THRESHOLD write sweep: %0d resets %0.3f to %0.3f ns by %0.3f ns, %0d after reg_ack",
+             trials, SWEEP_FIRST, offset - SWEEP_STEP, SWEEP_STEP, acked_first);
+    if (acked_first == 0 || acked_first == trials)
+      fail("sweep: the window does not span the rise of reg_ack");
+
+    wait_init();
+    wait_idle(3000, "register write sweep");
+    check_status_idle("after the register write sweep");
   endtask
 
   // Lookups every other cycle to one row across the end of initialization. A lookup whose
