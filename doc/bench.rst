@@ -93,8 +93,12 @@ allows.
        epoch after a cold reset. Forwards are served before each reset, so
        that the round-robin picks are away from their reset state, and a
        request and a forward wait for the first credits after the release.
-     - 5,843
-     - 0.29 s
+       Last, a mesh reset of 30 cycles swept over a ``THRESHOLD`` write in
+       steps of 0.374 ns, off every clock edge, from the edge that samples the
+       request to 3 ns past the rise of ``reg_ack`` (89 trials). Each must read
+       back the written value, or the reset value where ``reg_ack`` rose first.
+     - 23,719
+     - 1.2 s
    * - ``+test=reg_reset``
      - Register-port reset during a write and with a request left high, with
        misses and forwards in flight, mesh reset during a write, and an access

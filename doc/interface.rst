@@ -276,8 +276,9 @@ A write of 0x3 to ``THRESHOLD``, with a typical latency:
 0                 1            1              0x01          0x3            0            request sampled
 1                 1            1              0x01          0x3            0            written in the mesh domain about 3 ns after edge 0
 2                 1            1              0x01          0x3            0            acknowledge in the synchronizer
-3                 1            1              0x01          0x3            1            ``reg_ack`` high after edge 2
-4                 0            x              x             x              1            host lowers ``reg_req``
+3                 1            1              0x01          0x3            0            acknowledge seen, ``reg_ack`` rises after this edge
+4                 1            1              0x01          0x3            1            host sees ``reg_ack`` and lowers ``reg_req``
+5                 0            x              x             x              1            ``reg_req`` low sampled, ``reg_ack`` falls after this edge
 6                 0            x              x             x              0            ``reg_ack`` low, the next access may start
 ================  ===========  =============  ============  =============  ===========  ==============================
 

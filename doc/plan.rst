@@ -660,8 +660,8 @@ before the level that qualifies them arrives, so their paths get a maximum delay
 of one ``mesh_clk`` period instead of being timed as synchronous paths.
 
 Scan is full scan in 16 chains. Chains never mix clocks. Chain 15 holds the
-``reg_clk`` flops (53) and chains 0 to 14 share the ``mesh_clk`` flops evenly
-(1,375 or 1,376 each). The reset synchronizers' flops are the only ones left
+``reg_clk`` flops (61) and chains 0 to 14 share the ``mesh_clk`` flops evenly
+(1,387 or 1,388 each). The reset synchronizers' flops are the only ones left
 out. In RTL ``scan_out`` is tied to 0. The chains are first stitched by
 location after global placement, and then again after the clock tree, clock
 leaf by clock leaf, so that most links join two flops under one clock buffer
