@@ -49,6 +49,7 @@ module inveruno_cfa_tb;
   logic         mesh_rst_n = 1'b0;
   logic         mesh_cold_rst_n = 1'b0;
   logic         reg_rst_n = 1'b0;
+  logic         test_mode = 1'b0;
   logic [3:0]   in_valid = '0;
   logic [319:0] in_flit [4];
   logic [3:0]   in_credit;
@@ -74,6 +75,12 @@ module inveruno_cfa_tb;
       out_credit[c] = '0;
     end
   end
+
+  // The reset synchronizers hold their resets released while test_mode is high, so the mesh
+  // stop and the monitors take the mesh reset from this copy of the pin.
+  logic mesh_rst_n_applied;
+
+  assign mesh_rst_n_applied = mesh_rst_n || test_mode;
 
   assign out_flit[CH_REQ] = {192'b0, req_out_flit};
   assign out_flit[CH_SNP] = {192'b0, snp_out_flit};
@@ -127,7 +134,7 @@ module inveruno_cfa_tb;
     .reg_error           (reg_error),
     .reg_rdata           (reg_rdata),
     .scan_en             (1'b0),
-    .test_mode           (1'b0),
+    .test_mode           (test_mode),
     .scan_in             (16'b0),
     .scan_out            (scan_out)
   );
@@ -1505,8 +1512,8 @@ module inveruno_cfa_tb;
     InFlit in_item;
     OutFlit out_item;
     int pick;
-    dut_in_reset = !mesh_rst_n || cycle < dut_release_at + 2;
-    if (!mesh_rst_n) clear_fair();
+    dut_in_reset = !mesh_rst_n_applied || cycle < dut_release_at + 2;
+    if (!mesh_rst_n_applied) clear_fair();
     else if (fair_release < 0) fair_release = cycle + 1;
     count_open_edges();
 
@@ -1729,14 +1736,14 @@ module inveruno_cfa_tb;
       start_write = reg_write;
       start_addr  = reg_addr;
       start_wdata = reg_wdata;
-      landing_countdown = mesh_rst_n === 1'b1 && cycle > dut_release_at + 2 ? 3 : 0;
+      landing_countdown = mesh_rst_n_applied === 1'b1 && cycle > dut_release_at + 2 ? 3 : 0;
     end
   end
 
   always @(posedge mesh_clk) begin
     mesh_edge_time = $realtime;
     if (mesh_edge_time == reg_edge_time) fail("mesh_clk and reg_clk rise together");
-    if (landing_countdown > 0 && (mesh_rst_n !== 1'b1 || reg_rst_n !== 1'b1))
+    if (landing_countdown > 0 && (mesh_rst_n_applied !== 1'b1 || reg_rst_n !== 1'b1))
       landing_countdown = 0;
     if (landing_countdown > 0) begin
       landing_countdown--;
@@ -1762,12 +1769,12 @@ module inveruno_cfa_tb;
   int   mesh_reset_reg_cycles = 0;
 
   always @(posedge reg_clk) begin
-    if (mesh_rst_n !== 1'b1) mesh_high_reg_edges <= 0;
+    if (mesh_rst_n_applied !== 1'b1) mesh_high_reg_edges <= 0;
     else if (mesh_high_reg_edges < 3) mesh_high_reg_edges <= mesh_high_reg_edges + 1;
   end
 
   always @(negedge reg_clk) begin
-    mesh_reset_reg_cycles <= mesh_rst_n ? 0 : mesh_reset_reg_cycles + 1;
+    mesh_reset_reg_cycles <= mesh_rst_n_applied ? 0 : mesh_reset_reg_cycles + 1;
     if (reg_rst_n && $isunknown(reg_ack)) fail("reg_ack is unknown");
     if (reg_ack === 1'b1 && !reg_ack_seen && !reg_req_seen)
       fail("reg_ack rises without a request");
@@ -3386,6 +3393,34 @@ module inveruno_cfa_tb;
     check_counters(bad_parity ? "parity at the end of initialization" : "end of initialization");
   endtask
 
+  // Port reset with the result of the last access on the pins. reg_rdata and reg_error must stay
+  // 0 from the release until the next access, a THRESHOLD read, raises reg_ack.
+  task automatic port_reset_clears_result(input string after);
+    logic [31:0] value;
+    logic error;
+    bit acked = 1'b0;
+    bit reported = 1'b0;
+    reg_edge();
+    reg_rst_n <= 1'b0;
+    reg_edge(2);
+    reg_rst_n <= 1'b1;
+    fork
+      reg_access(1'b0, REG_THRESHOLD, 32'h0, value, error);
+      for (int i = 0; i < reg_timeout && !acked; i++) begin
+        @(negedge reg_clk);
+        acked = reg_ack === 1'b1;
+        if (!acked && !reported && (reg_rdata !== 32'h0 || reg_error !== 1'b0)) begin
+          fail($sformatf("reg_rdata 0x%0h and reg_error %0b after a port reset that followed %s",
+                         reg_rdata, reg_error, after));
+          reported = 1'b1;
+        end
+      end
+    join
+    if (value !== 32'(model_threshold) || error !== 1'b0)
+      fail($sformatf("first read after a port reset that followed %s gives 0x%0h error %0b", after,
+                     value, error));
+  endtask
+
   // Register-port reset alone and mesh reset during an access
   task automatic test_reg_reset();
     logic [31:0] value;
@@ -3407,6 +3442,12 @@ module inveruno_cfa_tb;
       issue_forward(forward, cycle + 1 + i * 8);
       forwarded.push_back(forward);
     end
+
+    // Port reset after a read and after a refused one
+    reg_read_check(REG_CONTROL, 32'(model_control), 1'b0, "before a port reset");
+    port_reset_clears_result("a CONTROL read");
+    reg_read_check(8'h0a, 32'h0, 1'b1, "before a port reset");
+    port_reset_clears_result("a refused read");
 
     // Port reset while a write waits for its acknowledge
     reg_edge();
@@ -3522,6 +3563,24 @@ module inveruno_cfa_tb;
     reg_read(REG_STATUS, value);
     if (value[27:24] != 4'd0) fail($sformatf("epoch %0d after a cold reset alone", value[27:24]));
     wait_idle(3000, "cold reset");
+
+    // Mesh reset in capture mode, where the synchronizers hold it released. The port must serve
+    // accesses while mesh_rst_n is low, and the registers and the epoch must keep their values.
+    reg_edge();
+    test_mode <= 1'b1;
+    reg_edge(2);
+    mesh_rst_n <= 1'b0;
+    reg_edge(2);
+    reg_write_check(REG_CONTROL, 32'h6b7);
+    reg_read_check(REG_CONTROL, 32'h6b7, 1'b0, "with mesh_rst_n low in capture mode");
+    reg_edge();
+    mesh_rst_n <= 1'b1;
+    reg_edge(3);
+    test_mode <= 1'b0;
+    reg_read_check(REG_CONTROL, 32'h6b7, 1'b0, "after a mesh reset in capture mode");
+    reg_write_check(REG_CONTROL, CONTROL_RESET);
+    check_status_idle("after a mesh reset in capture mode");
+    wait_idle(3000, "capture mode");
   endtask
 
   // Staging faults: every stored bit of a word, double errors, correction off
