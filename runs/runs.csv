@@ -73,3 +73,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 053.1,91c6b5c,final,42.2,0.0,11.8,0,0,13898.4
 054,e4d3668,signoff,50.5,0.0,11.2,0,0,13724.4
 055,5e5b539,signoff,50.5,0.0,11.2,0,0,13724.4
+056.0,a8d3684,global route stopped before repair,,,,1,,
+056.1,a8d3684,global route stopped after repair,,,,1,,
+056.2,ece5d05,final,45.2,0.0,9.6,0,0,13962.2
