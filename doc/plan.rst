@@ -659,6 +659,21 @@ The unsynchronized buses are held for at least two cycles of the receiving clock
 before the level that qualifies them arrives, so their paths get a maximum delay
 of one ``mesh_clk`` period instead of being timed as synchronous paths.
 
+The port must learn of a mesh reset no later than of an acknowledge sent before
+it. Two separate two-flop synchronizers can deliver the acknowledge one
+``reg_clk`` edge ahead of the reset, so the port takes the reset from the pin
+instead, through a reset synchronizer that asserts with the pin and releases
+two ``reg_clk`` edges after it. Only the ``reg_ack`` flop reads that output as
+it is. A reset that asserts inside that flop's setup window can leave it
+metastable, and it settles within the 10 ns cycle before the host or the port
+samples it, either way an allowed outcome. The port's other flops (``port_req``,
+the result and ``busy``) decide on a registered copy, so one edge can never
+leave them disagreeing with ``reg_ack``. When the reset keeps ``reg_ack`` low
+after ``port_req`` has fallen, ``busy`` sends the access again once the mesh
+side is out of reset and ``mesh_ack`` has fallen. The path from ``mesh_rst_n``
+to ``reg_ack`` is bounded like every path from a reset pin, by a maximum
+delay of one ``mesh_clk`` period.
+
 Scan is full scan in 16 chains. Chains never mix clocks. Chain 15 holds the
 ``reg_clk`` flops (61) and chains 0 to 14 share the ``mesh_clk`` flops evenly
 (1,387 or 1,388 each). The reset synchronizers' flops are the only ones left
