@@ -104,9 +104,12 @@ allows.
        misses and forwards in flight, mesh reset during a write, and an access
        in the first cycle after each reset (R7). Then ``mesh_cold_rst_n``
        alone, with a register read across it and a request and a forward
-       sampled at the first edge after its release.
-     - 6,704
-     - 0.36 s
+       sampled at the first edge after its release. Port resets after a read
+       and after a refused read, with ``reg_rdata`` and ``reg_error`` at 0
+       until the next access, and a mesh reset with ``test_mode`` high, which
+       must leave the registers and the port alone.
+     - 7,549
+     - 0.4 s
    * - ``+test=ecc``
      - A single error on each of the 277 stored bits of a forward staging word,
        double and triple errors, correction off, 4,100 uncorrectable forward
@@ -509,3 +512,24 @@ the earlier runs, each after a fresh power-up:
        mesh resets together, with a register access in the first cycle after
        each reset ends.
 
+
+The draw on the repaired register port left two survivors, both caught by
+cases in ``reg_reset``:
+
+* 92 (control), ``accept`` inverted as the load condition of ``reg_rdata`` and
+  ``reg_error``. The mutant loads them in every cycle but the acknowledge, and
+  while ``reg_ack`` is high the value is the same, so it shows only where
+  ``reg_ack`` is low. The specification has both go to 0 at a port reset, so a
+  port reset after a read of ``CONTROL`` and after a refused read must leave
+  them at 0 until the next ``reg_ack``. The mutant gives ``reg_rdata`` 0xfff at
+  cycle 441 in the simulator.
+* 2 (all modules), ``~test_mode`` stuck at 1 in the register port's reset
+  synchronizer of ``mesh_rst_n``, which no run could show while the testbench
+  tied ``test_mode`` low. With ``test_mode`` high the synchronizers hold their
+  resets released, so a write and a read-back with ``mesh_rst_n`` low must
+  complete and keep their value. With the mutant the port waits for the reset
+  and the read gives 0x0 for 0x6b7 at cycle 9,726.
+
+The same mutant in the synchronizers of ``reg_rst_n`` and ``mesh_cold_rst_n``
+would still survive, because no run asserts those resets with ``test_mode``
+high.
