@@ -28,7 +28,7 @@ Runs
 
 Each run is one entry of the bench's plusargs in ``design.json``. Cycles and
 wall times are from the sign-off's own Verilator build in run 048, on a shared
-machine. The whole set takes about 18 s, against the 40 s that the sign-off
+machine, and for ``mesh_reset`` and ``reg_reset`` in run 058. The whole set takes about 18 s, against the 40 s that the sign-off
 allows.
 
 .. list-table::
@@ -98,7 +98,7 @@ allows.
        request to 3 ns past the rise of ``reg_ack`` (89 trials). Each must read
        back the written value, or the reset value where ``reg_ack`` rose first.
      - 23,719
-     - 1.2 s
+     - 0.76 s
    * - ``+test=reg_reset``
      - Register-port reset during a write and with a request left high, with
        misses and forwards in flight, mesh reset during a write, and an access
@@ -108,8 +108,8 @@ allows.
        and after a refused read, with ``reg_rdata`` and ``reg_error`` at 0
        until the next access, and a mesh reset with ``test_mode`` high, which
        must leave the registers and the port alone.
-     - 7,549
-     - 0.4 s
+     - 7,531
+     - 0.43 s
    * - ``+test=ecc``
      - A single error on each of the 277 stored bits of a forward staging word,
        double and triple errors, correction off, 4,100 uncorrectable forward

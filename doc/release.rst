@@ -2,6 +2,102 @@
 Inveruno-CFA releases
 ======================
 
+Release 1.6
+===========
+
+Release 1.6 repairs the register port under a mesh reset. An access that
+the mesh side had performed and acknowledged shortly before a mesh reset
+could be acknowledged on ``reg_clk`` during the reset, and its write was then
+lost to the reset, because the acknowledge and the reset reached ``reg_clk``
+through separate synchronizers and the acknowledge could arrive one edge
+first. Speed grades, outline, pins, pin order and the LEF are release 1.5's.
+
+* The port takes the mesh reset from ``mesh_rst_n`` through a reset
+  synchronizer of its own on ``reg_clk``, so ``reg_ack`` never rises during a
+  mesh reset, and an access that the reset caught before ``reg_ack`` rose is
+  sent again and performed on the reset values (plan, section Clocking).
+* The testbench's ``reg_ack`` check fails on any rise during a mesh reset,
+  and the ``mesh_reset`` run sweeps a reset over a register write in 89
+  steps; 54 of them fail on release 1.5. Two cases in ``reg_reset`` catch the
+  two mutants that the new RTL's draw first left alive (``doc/bench.rst``).
+* The constraints hold ``scan_en`` by case analysis in both modes, as every
+  step already did, and global route stops the flow when its route after
+  repair leaves a place over capacity. M3 keeps back 0.3 of its capacity.
+* The interface specification, the plan and the integration notes state the
+  repaired port, the cycle in which an update takes ``train_en``, the
+  ``SNOOP`` slot's hold on ``snp_in``, ``reg_clk`` stopping outside its
+  reset, and the handshake's edges.
+* The layout is new from synthesis (run 056).
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 34 44
+
+   * - Run
+     - Commit
+     - Command
+     - Verdict
+   * - 058
+     - final commit of the release
+     - ``signoff run`` of each configuration with ``--only
+       lock,design,bench,coverage,mutants,gatesim`` on run 057's database
+     - PARTIAL by design, every check run passed; mutants 30 of 30 and 20 of
+       20 at both grades
+   * - 057
+     - ab65ff3
+     - ``make signoff SIGNOFF_RUN_FLAGS=--record`` from a fresh clone with no
+       ``build/``
+     - ``SIGNOFF PASS inveruno_cfa_1ghz: 29 passed`` and ``SIGNOFF PASS
+       inveruno_cfa: 29 passed`` (not applicable: frozen, antenna, levels,
+       faults, record); lock and rebuilt (15/15) passed; the own check of
+       clock gating failed on a stale list entry, mended in 9074cb5 and then
+       passing
+
+Release 1.6 has no run with the release bars (``--release``). A whole ``make
+signoff`` took 201 minutes in run 057, and a second one on the final commit
+did not fit before the release. The commits after ab65ff3 change the
+testbench (two cases), the ungated register list, documents and run records,
+and no input of the layout, so run 057's database and hand-off views stand.
+The sign-off's ``record`` check has not yet compared a run against run 057's
+figures.
+
+Timing at both grades
+---------------------
+
+Worst slack in ps per corner and mode, fresh and aged, from ``make
+timing-table`` on run 057's reports.
+
+========  =======  ==========  =========  ===========  ==========
+grade     corner   func setup  func hold  shift setup  shift hold
+========  =======  ==========  =========  ===========  ==========
+900 MHz   SS       200.9       26.2       448.3        26.2
+900 MHz   SS_aged  164.8       25.6       410.3        25.6
+900 MHz   FF       383.8       9.2        788.8        9.2
+900 MHz   FF_aged  373.5       9.2        770.7        9.2
+900 MHz   TT       319.7       15.9       668.4        15.9
+1.0 GHz   SS       106.4       26.2       337.3        26.2
+1.0 GHz   SS_aged  53.8        25.6       299.3        25.6
+1.0 GHz   FF       322.8       9.2        677.8        9.2
+1.0 GHz   FF_aged  312.5       9.2        659.7        9.2
+1.0 GHz   TT       258.7       15.9       557.4        15.9
+========  =======  ==========  =========  ===========  ==========
+
+Run 057's record compares the figures with release 1.5.
+
+Open items
+----------
+
+None stands in ``signoff/pending``. Release 1.5's open items stay open. The
+check-bit writes at 1.0 GHz end 24.4 ps over their 30 ps SRAM margin. The
+``~test_mode`` mutants of the ``reg_rst_n`` and ``mesh_cold_rst_n``
+synchronizers would survive, since no run asserts those resets in capture
+mode, and the testbench's ``mesh_clk`` runs at 1.112 ns where it is asked for
+1.111 ns, because half a period is rounded to whole picoseconds, so its
+900 MHz rates read 0.09% high.
+
 Release 1.5
 ===========
 
