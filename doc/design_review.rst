@@ -841,3 +841,78 @@ asked for a measurement, on its database.
      - Each now gives both grades' period, and the plan both line rates.
        Every cycle count stays.
      - sign-off ``sdc`` and ``bench`` of both configurations
+
+Review of the release 1.6 register port
+=======================================
+
+The plan's account of how the register port takes a mesh reset (section
+Clocking) was reviewed by a reviewer who had no part in it and was given only
+the requirements and the plan. The review worked a mesh reset asserted at each
+point of an access, a short reset, a reset while ``reg_clk`` is stopped, a
+port reset overlapping a mesh reset and ``test_mode`` high. A reset before the
+mesh side sees the request, while the acknowledge is on its way, at the edge
+where ``reg_ack`` would rise and after ``reg_ack`` rose, runt resets, the port
+reset and test mode held. The RTL had been written and laid out (run 057)
+before the review, so each finding was settled against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10.1
+     - At the edge where the port's copy of the reset still shows it and the
+       synchronizer has released, ``reg_ack`` could rise while ``port_req``,
+       ``busy`` and the result take the path of an access held back, so the
+       host gets a stale result and a later acknowledge.
+     - high, if the design did this
+     - The RTL already prevents it: ``reg_ack`` rises only on the condition
+       that completes the access, with the synchronizer's output clear as
+       well, so at either edge of the reset it can only be held back. The
+       plan did not say so and now does.
+     - ``mesh_reset``: the sweep of 89 resets over a write; no run stops
+       ``reg_clk`` during a mesh reset
+   * - 10.2
+     - If the copy is a flop on the synchronizer's output, two flops sample an
+       asynchronous signal. With the copy clear and the output set at one
+       edge, the access completes without ``reg_ack``, ``busy`` clears, and
+       the host waits for ever.
+     - high, if the design did this
+     - ``busy`` clears only after ``reg_ack`` has risen, so the access is sent
+       again. The plan names both flops that sample the output and what
+       ``busy`` does.
+     - ``mesh_reset`` sweep, whose steps meet every phase of both clocks
+   * - 10.3
+     - If ``mesh_rdata`` were reset, or came from a live multiplexer, a reset
+       just before the acknowledge edge could change it inside the result
+       flops' setup window, and the host would take a torn result.
+     - medium, if the design did this
+     - The read data and error are loaded only by an access and have no
+       reset. The plan now says so.
+     - ``mesh_reset`` sweep: every read-back after the reset
+   * - 10.4
+     - A mesh reset shorter than a ``reg_clk`` period ends while ``port_req``
+       is still high, so the mesh side performs the access again by itself,
+       beside the port's own resend.
+     - low
+     - None. Where the port still holds the access, it completes on the mesh
+       side's repeat and sends nothing more. Where the reset held back its
+       completion at the edge, it also sends the access again, so the access
+       is performed twice after the release. Reads have no side effect and
+       writes repeat harmlessly, as the interface specification states.
+     - ``mesh_reset`` sweep
+   * - 10.5
+     - The plan gave ``reg_ack`` 10 ns to settle, where its 4.5 ns output
+       budget leaves about 5.5 ns, and the bound on the path from
+       ``mesh_rst_n`` may not reach ``reg_ack``, since the timer does not
+       follow set-to-output arcs.
+     - low
+     - The plan gives 5.5 ns and says that the bound ends at the
+       synchronizer's set pins and that the short path on to ``reg_ack`` is
+       not timed. It stays open in the README.
+     - sign-off ``slack`` (recovery at the synchronizers' set pins) and
+       ``constrained``

@@ -663,16 +663,25 @@ The port must learn of a mesh reset no later than of an acknowledge sent before
 it. Two separate two-flop synchronizers can deliver the acknowledge one
 ``reg_clk`` edge ahead of the reset, so the port takes the reset from the pin
 instead, through a reset synchronizer that asserts with the pin and releases
-two ``reg_clk`` edges after it. Only the ``reg_ack`` flop reads that output as
-it is. A reset that asserts inside that flop's setup window can leave it
-metastable, and it settles within the 10 ns cycle before the host or the port
-samples it, either way an allowed outcome. The port's other flops (``port_req``,
-the result and ``busy``) decide on a registered copy, so one edge can never
-leave them disagreeing with ``reg_ack``. When the reset keeps ``reg_ack`` low
-after ``port_req`` has fallen, ``busy`` sends the access again once the mesh
-side is out of reset and ``mesh_ack`` has fallen. The path from ``mesh_rst_n``
-to ``reg_ack`` is bounded like every path from a reset pin, by a maximum
-delay of one ``mesh_clk`` period.
+two ``reg_clk`` edges after it. Two flops sample that output: ``reg_ack`` and a
+one-bit copy register. ``port_req``, the result and ``busy`` decide on the
+copy, and the port completes an access (drops ``port_req`` and loads the
+result) when the copy shows no reset and the acknowledge is seen. ``reg_ack``
+rises on exactly that condition with the synchronizer's output clear as well,
+so it can only ever be held back, never rise alone, at the edge where the
+reset asserts or releases. ``busy`` stays set until ``reg_ack`` has risen, and
+while it is set with ``port_req`` and ``reg_ack`` low and the acknowledge gone,
+the port raises ``port_req`` again, so an access whose completion the reset
+held back is performed once more after the release. ``mesh_rdata`` and
+``mesh_error`` are loaded only by an access and have no reset, so they stay
+stable across the reset while the acknowledge crosses. A reset that asserts
+inside the setup window of ``reg_ack`` or the copy can leave that flop
+metastable. Both outcomes are allowed, and it settles well within the 5.5 ns
+that ``reg_ack`` has before the host samples it, or the 10 ns before the copy
+is read. The constraints bound the path from ``mesh_rst_n`` to the
+synchronizer's set pins by one ``mesh_clk`` period. The timer does not follow
+the set-to-output arc, so the short path from there to ``reg_ack`` is not
+timed.
 
 Scan is full scan in 16 chains. Chains never mix clocks. Chain 15 holds the
 ``reg_clk`` flops (61) and chains 0 to 14 share the ``mesh_clk`` flops evenly
