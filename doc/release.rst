@@ -41,11 +41,11 @@ Sign-off
      - Command
      - Verdict
    * - 058
-     - final commit of the release
+     - ce40ea3
      - ``signoff run`` of each configuration with ``--only
        lock,design,bench,coverage,mutants,gatesim`` on run 057's database
-     - PARTIAL by design, every check run passed; mutants 30 of 30 and 20 of
-       20 at both grades
+     - ``SIGNOFF PARTIAL`` by its ``--only``, every check run passed;
+       mutants 30 of 30 and 20 of 20 at both grades
    * - 057
      - ab65ff3
      - ``make signoff SIGNOFF_RUN_FLAGS=--record`` from a fresh clone with no

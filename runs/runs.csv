@@ -77,3 +77,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 056.1,a8d3684,global route stopped after repair,,,,1,,
 056.2,ece5d05,final,45.2,0.0,9.6,0,0,13962.2
 057,ab65ff3,signoff,53.8,0.0,9.2,0,0,13788.2
+058,ce40ea3,source and gate-level checks,,,,,,
