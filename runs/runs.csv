@@ -78,3 +78,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 056.2,ece5d05,final,45.2,0.0,9.6,0,0,13962.2
 057,ab65ff3,signoff,53.8,0.0,9.2,0,0,13788.2
 058,ce40ea3,source and gate-level checks,,,,,,
+059,88d4818,signoff,53.8,0.0,9.2,0,0,13788.2
