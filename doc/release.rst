@@ -32,6 +32,8 @@ first. Speed grades, outline, pins, pin order and the LEF are release 1.5's.
 Sign-off
 --------
 
+Release 1.6 is commit 88d4818, signed off by run 059 with the release bars.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 12 34 44
@@ -40,35 +42,23 @@ Sign-off
      - Commit
      - Command
      - Verdict
-   * - 058
-     - ce40ea3
-     - ``signoff run`` of each configuration with ``--only
-       lock,design,bench,coverage,mutants,gatesim`` on run 057's database
-     - ``SIGNOFF PARTIAL`` by its ``--only``, every check run passed;
-       mutants 30 of 30 and 20 of 20 at both grades
-   * - 057
-     - ab65ff3
-     - ``make signoff SIGNOFF_RUN_FLAGS=--record`` from a fresh clone with no
-       ``build/``
-     - ``SIGNOFF PASS inveruno_cfa_1ghz: 29 passed`` and ``SIGNOFF PASS
-       inveruno_cfa: 29 passed`` (not applicable: frozen, antenna, levels,
-       faults, record); lock and rebuilt (15/15) passed; the own check of
-       clock gating failed on a stale list entry, mended in 9074cb5 and then
-       passing
+   * - 059
+     - 88d4818
+     - ``make signoff SIGNOFF_RUN_FLAGS=--release`` from a fresh clone with
+       no ``build/``
+     - ``SIGNOFF PASS inveruno_cfa_1ghz: 30 passed`` and ``SIGNOFF PASS
+       inveruno_cfa: 30 passed`` (not applicable: frozen, antenna, levels,
+       faults); lock, rebuilt (15/15) and record passed; every own check
+       passed
 
-Release 1.6 has no run with the release bars (``--release``). A whole ``make
-signoff`` took 201 minutes in run 057, and a second one on the final commit
-did not fit before the release. The commits after ab65ff3 change the
-testbench (two cases), the ungated register list, documents and run records,
-and no input of the layout, so run 057's database and hand-off views stand.
-The sign-off's ``record`` check has not yet compared a run against run 057's
-figures.
+Run 059 rebuilt the same routed DEF as run 057, and its figures equal those
+that run 057 recorded in ``runs/signoff.csv``.
 
 Timing at both grades
 ---------------------
 
 Worst slack in ps per corner and mode, fresh and aged, from ``make
-timing-table`` on run 057's reports.
+timing-table`` on run 059's reports.
 
 ========  =======  ==========  =========  ===========  ==========
 grade     corner   func setup  func hold  shift setup  shift hold
